@@ -511,34 +511,36 @@ module jaipur_rx #(
   // stream to the mac
   logic        header_valid;
   logic        header_ready;
-  logic [31:0] header_word0;
-  logic [31:0] header_word1;
-  logic        packet_open;
+  logic        block_push;
+  logic        block_opens;
+  logic        block_closes;
   logic [1:0]  packet_kind;
-  logic        packet_close;
-  logic        packet_error;
-  logic [14:0] derandomizer_seed;
-  logic        derandomizer_load;
+  logic [3:0]  packet_index;
+  logic        packet_drop;
   logic        stream_idle;
+  logic [31:0] cell_word;
+  logic [31:0] timing_word;
+  logic [15:0] frame_count;
 
   stream_out u_stream_out (
     .clk              (core_clk_root),
     .rst_n            (core_rst_sync_n),
     .header_valid     (header_valid),
     .header_ready     (header_ready),
-    .header_word0     (header_word0),
-    .header_word1     (header_word1),
-    .packet_open      (packet_open),
+    .header_word0     (cell_word),
+    .header_word1     (timing_word),
+    .frame_number     (frame_count),
+    .block_push       (block_push),
+    .block_opens      (block_opens),
+    .block_closes     (block_closes),
     .packet_kind      (packet_kind),
-    .packet_close     (packet_close),
-    .packet_error     (packet_error),
-    .seed             (derandomizer_seed),
-    .seed_load        (derandomizer_load),
+    .packet_index     (packet_index),
+    .packet_drop      (packet_drop),
+    .idle             (stream_idle),
     .byte_valid       (byte_valid),
     .byte_ready       (byte_ready),
     .byte_data        (byte_data),
     .byte_block_last  (byte_block_last),
-    .idle             (stream_idle),
     .dl_tdata         (dl_tdata),
     .dl_tkeep         (dl_tkeep),
     .dl_tlast         (dl_tlast),
@@ -548,17 +550,17 @@ module jaipur_rx #(
   );
 
   // registers on cfg_clk
-  logic [31:0] setup_control;
+  logic        acquire_enable;
   logic [31:0] setup_threshold;
   logic        rearm_toggle;
-  logic [4:0]  desc_rd_index;
-  logic [63:0] desc_rd_data;
-  logic        desc_consume_toggle;
+  logic [3:0]  error_flags;
+  logic [3:0]  irq_enable;
+  logic [3:0]  desc_rd_index;
+  logic [31:0] desc_rd_data;
+  logic [15:0] desc_ready;
+  logic        desc_committed;
   logic [31:0] status_word;
-  logic [31:0] cell_word;
-  logic [31:0] timing_word;
   logic [15:0] skipped_count;
-  logic [15:0] frame_count;
   logic [3:0]  error_events;
 
   cfg_regs u_cfg_regs (
@@ -582,24 +584,26 @@ module jaipur_rx #(
     .cfg_rresp        (cfg_rresp),
     .cfg_rvalid       (cfg_rvalid),
     .cfg_rready       (cfg_rready),
-    .control          (setup_control),
+    .acquire_enable   (acquire_enable),
     .threshold        (setup_threshold),
     .rearm_toggle     (rearm_toggle),
+    .error_flags      (error_flags),
+    .irq_enable       (irq_enable),
     .pre_wr_en        (pre_wr_en),
     .pre_wr_addr      (pre_wr_addr),
     .pre_wr_data      (pre_wr_data),
     .pre_wr_ready     (pre_wr_ready),
     .desc_rd_index    (desc_rd_index),
     .desc_rd_data     (desc_rd_data),
-    .desc_consume_toggle(desc_consume_toggle),
+    .desc_ready       (desc_ready),
+    .desc_committed   (desc_committed),
     .status_word      (status_word),
     .cell_word        (cell_word),
     .timing_word      (timing_word),
     .search_cycles    (search_cycles),
     .skipped_count    (skipped_count),
     .frame_count      (frame_count),
-    .error_events     (error_events),
-    .irq              (stat_irq)
+    .error_events     (error_events)
   );
 
   // acquisition and symbol scheduling
@@ -607,39 +611,35 @@ module jaipur_rx #(
     .clk              (core_clk_root),
     .rst_n            (core_rst_sync_n),
     .cfg_in_reset     (cfg_in_reset),
-    .control          (setup_control),
+    .acquire_enable   (acquire_enable),
     .threshold        (setup_threshold),
     .rearm_toggle     (rearm_toggle),
+    .error_flags      (error_flags),
+    .irq_enable       (irq_enable),
     .detect_enable    (detect_enable),
     .detect_threshold (detect_threshold),
     .ring_rearm       (ring_rearm),
     .fifo_restart     (fifo_restart),
     .fifo_overflow    (fifo_overflow),
     .ring_wr_index    (ring_wr_index),
-    .ring_fill        (ring_fill),
-    .lag_valid        (lag_valid),
     .detect_hit       (detect_hit),
-    .detect_index     (detect_index),
     .timing_close     (timing_close),
     .timing_index     (timing_index),
     .timing_phase_step(timing_phase_step),
-    .timing_strobe    (timing_strobe),
+    .strobe_enable    (strobe_enable),
     .load_start       (load_start),
     .load_first_index (load_first_index),
     .load_busy        (load_busy),
     .load_overrun     (load_overrun),
     .fft_park         (fft_park),
-    .fft_busy         (fft_busy),
     .fft_done         (fft_done),
     .fft_exponent     (fft_exponent),
     .chan_mem_search_owns(chan_mem_search_owns),
     .search_start     (search_start),
-    .search_busy      (search_busy),
     .search_done      (search_done),
     .search_preamble  (search_preamble),
     .search_segment   (search_segment),
     .search_offset    (search_offset),
-    .search_metric    (search_metric),
     .pair_start       (pair_start),
     .pair_cell_id     (pair_cell_id),
     .pair_segment     (pair_segment),
@@ -666,17 +666,16 @@ module jaipur_rx #(
     .byte_block_last  (byte_block_last),
     .desc_rd_index    (desc_rd_index),
     .desc_rd_data     (desc_rd_data),
-    .desc_consume_toggle(desc_consume_toggle),
+    .desc_ready       (desc_ready),
+    .desc_committed   (desc_committed),
     .header_valid     (header_valid),
     .header_ready     (header_ready),
-    .header_word0     (header_word0),
-    .header_word1     (header_word1),
-    .packet_open      (packet_open),
+    .block_push       (block_push),
+    .block_opens      (block_opens),
+    .block_closes     (block_closes),
     .packet_kind      (packet_kind),
-    .packet_close     (packet_close),
-    .packet_error     (packet_error),
-    .derandomizer_seed(derandomizer_seed),
-    .derandomizer_load(derandomizer_load),
+    .packet_index     (packet_index),
+    .packet_drop      (packet_drop),
     .stream_idle      (stream_idle),
     .status_word      (status_word),
     .cell_word        (cell_word),
@@ -687,7 +686,7 @@ module jaipur_rx #(
     .stat_acquired    (stat_acquired),
     .stat_cell_valid  (stat_cell_valid),
     .stat_error       (stat_error),
-    .strobe_enable    (strobe_enable)
+    .stat_irq         (stat_irq)
   );
 
   // frame strobe transport to the east edge

@@ -1,0 +1,148 @@
+Control
+-------
+
+Three units control the receiver. frame_ctrl, on core_clk, runs acquisition, schedules every symbol load and transform, walks the slots of each pair, sequences the FCH, the DL-MAP and the bursts, and keeps the status. stream_out, on core_clk, derandomizes the decoded bytes, frames them into packets and drives the AXI4-Stream port. cfg_regs, on cfg_clk, is the AXI4-Lite slave with the setup registers, the descriptor table and the preamble table's write path. The registers and the stream format are specified in the interface manual. This section gives the schedule behind them.
+
+Acquisition
+~~~~~~~~~~~
+
+With CONTROL.ENABLE set, frame_ctrl re-arms the sample ring, the detector, the timing search and the derotator with one pulse (ring_rearm), latches THRESHOLD into the detector and raises detect_enable. The detector's first crossing starts the timing search. While the detector and the timing search run, strobe_enable is high, so the timing unit's strobe, which it sends when it finds the peak and before it reports the close, reaches ul_strobe through a fixed four-stage chain.
+
+At the close, frame_ctrl records the close index (the ring index of the preamble's first FFT sample) and the phase step, and loads the preamble: load_start with load_first_index equal to the close index and fft_park set. When that transform is done the preamble's spectrum is in u_chan_mem, and the cell search starts, with chan_mem_search_owns high until it is done. The search result, the close index and the phase step form the frame's header, which is offered to stream_out as soon as the search ends, and the frame number (FRAMES) counts up at that moment.
+
+The first data symbol (subframe symbol 1) is loaded from close index + 576 with fft_park set, and symbol 2 from close index + 1,152 without it. Symbol 1's last transform pass writes its spectrum over the preamble's in u_chan_mem, so the search must be over by then. frame_ctrl counts 2,560 cycles from symbol 1's load_start and drops the frame with ERROR.SEARCH_LATE if the search has not ended by then. The first park write comes at least 512 + 2,102 cycles after load_start (a full-rate load and the pass timing of the FFT section), so the check is early by at least 54 cycles. With the close about 64 samples after the preamble's last sample, symbol 1 is complete about 6,860 cycles after the close and the search starts about 3,130 cycles after it, which leaves the search about 6,290 cycles.
+
+Symbol schedule
+~~~~~~~~~~~~~~~
+
+Symbol m of the subframe (0 for the preamble) is loaded from ring index close + 576 m, modulo 1,024. frame_ctrl keeps the age of the next symbol to be loaded, that is, the ring's newest sample index (ring_wr_index) minus the symbol's first index, as a signed count that follows every ring write and drops by 576 at every load. It sets the age at the close from ring_wr_index and the close index, and it checks the ring this way itself besides watching load_overrun.
+
+.. table:: Conditions for a load
+
+   ==========================  ================================================================
+   Symbol                      Loaded when
+   ==========================  ================================================================
+   every symbol                the age is at least 511 (all 512 samples written), no load is
+                               running, and the previous symbol's transform is done
+   preamble (0)                at the close
+   first of pair n (2n + 1)    in addition, row n - 1 is finished, including its kept part
+   second of pair n (2n + 2)   no further condition
+   ==========================  ================================================================
+
+fft_park is set for the preamble and for the first symbol of every pair. No symbol beyond the pair count of the FCH is loaded. The age must not pass 984: at 985 the frame is dropped with ERROR.OVERRUN before sample_buffer, which accepts a load only while the first sample is at most 1,021 samples old, would refuse it. A refused load (load_overrun) also drops the frame. A symbol can therefore wait up to (984 - 511) x 13.39 = 6,335 cycles after it is complete.
+
+The second symbol of a pair stays in u_fft_mem while the pair's row is demapped, so the next pair's first symbol waits for that hold. A full-width 16-QAM row holds u_fft_mem for about 5,900 cycles after its second transform, and the next symbol then waits about 1,330 cycles (99 samples) beyond its completion. The following second symbol is loaded on time again, because the first one's load and transform take only about 3,140 cycles of the pair's 7,714.
+
+.. list-table:: Memory schedule of pair n, cycles from the load_start of symbol 2n + 1 (L1) and of symbol 2n + 2 (L2)
+   :header-rows: 1
+
+   * - Memory
+     - Interval
+     - Use
+   * - u_fft_mem
+     - L1 to L1 + 512 and more
+     - load of symbol 2n + 1 from the ring
+   * - u_fft_mem
+     - to about L1 + 3,140
+     - transform, done 2,615 cycles after the last sample
+   * - u_fft_mem
+     - L2 to about L2 + 3,140
+     - load and transform of symbol 2n + 2, L2 not before the previous done
+   * - u_fft_mem
+     - until row n is finished
+     - held, read by chan_est through the tone port
+   * - u_chan_mem
+     - about L1 + 2,620 to L1 + 3,130
+     - pass 5 of symbol 2n + 1 parks its spectrum
+   * - u_chan_mem
+     - from pair_start until row n ends
+     - chan_est reads pilots and first-symbol tones
+   * - u_chan_mem
+     - with the keep requests
+     - chan_est writes the kept part of the DL-MAP's last row, cluster by cluster
+   * - u_chan_mem
+     - from the row's release
+     - chan_est reads the kept words for kept bursts
+   * - u_chan_mem
+     - until pass 5 of pair n + 1
+     - unused, so no park meets a chan_est write
+   * - u_dint_mem
+     - from each block_start
+     - the fill bank takes the block's slots
+   * - u_dint_mem
+     - after the block's last slot
+     - the decoder reads it while the other bank fills
+
+During acquisition u_chan_mem holds the preamble's spectrum from its pass 5 to the end of the cell search. The fft never writes u_chan_mem while chan_est does, because a pair's first symbol is loaded only after the previous row, kept part included, is finished.
+
+Slot walk
+~~~~~~~~~
+
+After the second transform of pair n, frame_ctrl gives chan_est pair_start with the cell ID, segment and integer offset of the search, the two block exponents and the index 2n + 1 of the pair's first symbol, and then walks the row's subchannels 0 to 14 in order. An allocation (FCH, DL-MAP or burst) is a run of consecutive slots, g = 15 n + j, that can continue into the next row, and its FEC blocks are cut by the frame definition's concatenation rule: with d distinct slots left and j_max the largest block (6 for QPSK, 3 for 16-QAM), the next block has d slots if d <= j_max, j_max slots if d >= 2 j_max, and otherwise ceil(d / 2). Before the first slot of each block, block_start gives the deinterleaver the block's coded bits (96 or 192 a slot), its modulation and R, and stream_out receives the block's packet kind, descriptor index and whether it opens or closes its packet. Each slot copy is then one slot request (subchannel and modulation). frame_ctrl keeps at most four blocks between block_start and their last decoded byte.
+
+The FCH is slots 0 to 3: one block of 96 coded bits with R = 4. frame_ctrl reads the FCH's six bytes as they leave the decoder (they are not randomized), checks that the two copies agree, that the coding field is 0, that the DL-MAP length and the pair count are not zero, that the length is a multiple of R and that the DL-MAP fits the pair count, and otherwise drops the frame with ERROR.FCH. The walk waits for this check. The DL-MAP then starts at slot 4, QPSK with the FCH's repetition, and it is cut into blocks like any allocation.
+
+When the DL-MAP ends inside a row, the rest of that row is kept: frame_ctrl requests each remaining subchannel with slot_req_keep, and chan_est equalizes it into u_chan_mem. The row's hold on u_fft_mem ends there, but the row is finished only after its release, which comes at the first of these: COMMIT for this frame, a ready descriptor at the head of the queue whose first slot lies beyond the row, or the row's deadline. At the release the ready descriptors are sampled, and bursts in the kept part are demapped with slot_req_from_kept.
+
+Bursts are taken in descriptor order. At the start of each later row, and after each allocation ends, frame_ctrl samples which descriptors are ready and reads the next one. A burst that starts in the current row is demapped, one that starts later ends the row's walk, and one whose first slot has passed or whose fields are out of range is skipped and counted. The frame ends after the row of the last pair, or earlier when COMMIT is set and no ready descriptor is left. The remaining ready descriptors are then counted as skipped, the decoder is drained and, with ENABLE still set, detection starts again.
+
+Descriptor deadlines
+~~~~~~~~~~~~~~~~~~~~
+
+For a burst whose first row n follows the DL-MAP's last row, the decision falls on pair_start of row n, after the second transform of pair n. That is about 3,150 cycles after the last sample of subframe symbol 2n + 2 when the pair is on time, and later when its load waited.
+
+For the DL-MAP's last row r with K kept slots (K = 15 minus the first kept subchannel), the deadline is the cycle in which the age of symbol 2r + 3, the first symbol of the next pair, reaches
+
+.. math::
+
+   D(K) = 984 - 48 K
+
+samples. 48 samples (643 cycles) is the decoder's interval for a one-slot QPSK block, the slowest slot there is, so the kept bursts are demapped and the next load starts before the age passes 984, even when every kept slot is its own block. Counted from the last sample of symbol 2r + 2, whose FFT window ends 65 samples before the next one starts, the deadline falls (65 + D(K)) x 13.39 cycles later.
+
+.. table:: Deadline of the DL-MAP's last row
+
+   ==================================  ==  ======  =====================================
+   Case                                K   D(K)    Cycles after symbol 2r + 2 ends
+   ==================================  ==  ======  =====================================
+   DL-MAP of 1 slot in pair 0          10  504     7,621
+   DL-MAP of 5 slots in pair 0         6   696     10,192
+   DL-MAP of 3 slots in pair 0         8   600     8,906
+   DL-MAP ending at subchannel 0       14  312     5,049
+   ==================================  ==  ======  =====================================
+
+With a DL-MAP of 5 slots in pair 0 the DL-MAP's last byte leaves the decoder about 6,000 cycles after symbol 2 ends (the second transform, the FCH block's 750 cycles and the DL-MAP block's 1,730 in the decoder), which leaves the firmware about 4,000 cycles (53 us) to write the row's descriptors. This figure is an estimate from the unit timings. When the DL-MAP is not decoded by the deadline, the kept bursts are skipped.
+
+Faults and drops
+~~~~~~~~~~~~~~~~
+
+A frame is dropped on the first of: the age passing 984 or a refused load (OVERRUN), the search-late check (SEARCH_LATE), a sample FIFO restart or overflow (RESTART), a failed FCH (FCH), or a REARM write, which sets no flag. frame_ctrl then tells stream_out, which ends the open packet with dl_tlast and dl_tuser and discards the bytes of every block of the frame still in the decoder. A block that was started but not fully requested receives its remaining slot requests, whatever the memories hold, so that the deinterleaver and the decoder finish it and drain. When the decoder, chan_est, the fft, the load and the search are idle and every block has left, detection starts again.
+
+Resets
+~~~~~~
+
+The interface manual tables what each reset alone does at the ports. Inside, the two in-reset flags keep the timed crossing between cfg_clk and core_clk consistent. rearm_toggle and the error events cross as toggles, so a one-cycle cfg_clk write is seen exactly once by core_clk and a core event once by cfg_clk. Each side copies the other's toggles while it or the other is in reset, because both reset their own toggles at the same edge at which they raise their flag. While cfg_in_reset is high frame_ctrl reads ENABLE, the descriptors, COMMIT, ERROR and IRQ_ENABLE as zero. While core_in_reset is high cfg_regs holds cfg_arready low for core-side registers and cfg_awready and cfg_wready low for the preamble table, and a table write already accepted keeps pre_wr_en up and completes after the reset.
+
+Stream assembly
+~~~~~~~~~~~~~~~
+
+stream_out keeps a queue of four block entries from frame_ctrl (packet kind, descriptor index, opens, closes). At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+cfg_regs registers every output. A preamble table write holds pre_wr_en with its address and data until it sees pre_wr_ready at a cfg_clk edge, and cell_search writes the word at every core edge with both high, so the same word may be written twice, which is harmless. frame_ctrl reads a descriptor through desc_rd_index and the registered desc_rd_data, holding the index for three core cycles and registering the word before any check. desc_ready is one bit per descriptor, VALID and the frame number compared in cfg_regs, so the snapshot at a decision is taken in one cycle.
+
+Size and verification
+~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Cells after synthesis (yosys with read_slang, sky130_fd_sc_hd at ss, each module alone)
+
+   ==========  =====  ==============================================
+   Unit        Cells  Main content
+   ==========  =====  ==============================================
+   cfg_regs    1,876  16 descriptors in flops, read multiplexers
+   frame_ctrl  1,998  sequencers, counters, descriptor checks
+   stream_out  829    block queue, word assembly, skid buffer
+   ==========  =====  ==============================================
+
+The unit test (tests/unit/ctrl_tb.sv) runs the three units with behavioural stand-ins for the datapath units. It checks the AXI4-Lite slave in the first cycle after reset, with a read and a write of one register in the same cycle, with held-back responses and with SLVERR cases, and a table write that waits for a search. It runs frames with the DL-MAP's last row kept, checking every slot request, block and packet byte, the strobe's latency and the age at which the kept row is released, then a kept-row descriptor written after its deadline, a long dl_tready stall that overruns the ring, core_rst_n and cfg_rst_n each alone in mid-frame with accesses right after, a frame ended early by COMMIT, a failed FCH and a late cell search. It runs under Verilator (``--binary --timing``). The stand-ins follow the other units' port behaviour but not their timing, so this test does not check the cycle figures above.

@@ -1,0 +1,322 @@
+Channel estimation and equalizer
+--------------------------------
+
+``chan_est`` demaps the data symbols pair by pair. The first symbol of a pair
+(A) is parked in ``u_chan_mem``, bin k at address k. The second (B) stays in
+``u_fft_mem`` and is read through the FFT's tone port. When a pair starts, the
+unit measures the pair's level from all 120 pilots. It then serves slot
+requests from ``frame_ctrl``. For each slot it forms the estimates of the
+slot's two clusters from their pilots, interpolates them across the cluster
+and hands the 48 data tones to its ``equalizer``, which multiplies every tone
+by the conjugate channel estimate and turns it into 4-bit soft values for the
+deinterleaver. The estimate follows the reference chapter "Realization of
+AeroMACS demodulator functions", section 4.3, with pilots on tones 0 and 12 of
+one symbol and 4 and 8 of the other, linear interpolation between them, H(13)
+equal to H(12) and one estimate for both symbols. Tone map, pilot sequence and
+slot order are those of the frame definition.
+
+Both units run on ``core_clk`` with the synchronous core reset. The datapath
+is a fixed pipeline without stalls. Data tones enter it at most every second
+cycle, because one dot product forms first the real and then the imaginary part
+of each equalized tone. Backpressure from the deinterleaver is absorbed by an
+8-word output FIFO, and a tone is only read while a FIFO place is free for its
+result.
+
+Ports
+~~~~~
+
+.. list-table:: chan_est
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``pair_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a pair, only while ``busy`` is low
+   * - ``cell_id``, ``segment``
+     - in
+     - 7, 2
+     - cell ID (taken modulo 38, so the preamble index works as well) and segment, seed of the pilot sequence
+   * - ``offset``
+     - in
+     - 3
+     - integer offset mu, -2 to +2 (received bin k holds transmitted tone k + mu)
+   * - ``exponent_a``, ``exponent_b``
+     - in
+     - 5, 5
+     - block exponents of A and B, a tone word times 2^exponent being the true value
+   * - ``symbol_index``
+     - in
+     - 8
+     - subframe symbol number of A, counted from the preamble (odd)
+   * - ``slot_req_valid``, ``slot_req_ready``
+     - in, out
+     - 1, 1
+     - slot request handshake
+   * - ``slot_req_subchannel``
+     - in
+     - 4
+     - subchannel j, 0 to 14, whose clusters j and j + 15 make up the slot
+   * - ``slot_req_qam16``
+     - in
+     - 1
+     - 16-QAM when high, QPSK when low, not used by a kept slot
+   * - ``slot_req_keep``
+     - in
+     - 1
+     - store the slot's soft values in ``u_chan_mem`` instead of sending them
+   * - ``slot_req_from_kept``
+     - in
+     - 1
+     - send the slot's soft values from the words stored by an earlier kept slot
+   * - ``busy``
+     - out
+     - 1
+     - a pair's prepass, a slot or any of its results is in progress
+   * - ``chan_rd_en``, ``chan_rd_addr``, ``chan_rd_data``
+     - out, out, in
+     - 1, 9, 32
+     - ``u_chan_mem`` read, data three cycles after the request
+   * - ``chan_wr_en``, ``chan_wr_addr``, ``chan_wr_data``
+     - out
+     - 1, 9, 32
+     - ``u_chan_mem`` write of a kept word
+   * - ``tone_rd_en``, ``tone_rd_addr``, ``tone_rd_data``
+     - out, out, in
+     - 1, 9, 32
+     - FFT tone port, bin index, data two cycles after the request
+   * - ``soft_valid``, ``soft_ready``, ``soft_data``
+     - out, in, out
+     - 1, 1, 16
+     - one tone of soft values, first value in [3:0]
+   * - ``soft_qam16``
+     - out
+     - 1
+     - four soft values in the word when high, two in [7:0] when low
+   * - ``soft_slot_end``
+     - out
+     - 1
+     - the word is the slot's last tone
+
+Every output comes from a register. Handshakes transfer in a cycle where valid
+and ready are both high. After the first clock edge of a reset,
+``slot_req_ready``, ``busy``, ``soft_valid`` and the three enables are low, and
+the unit forgets its pair, so that the first slot after a reset must follow a
+new ``pair_start``. A ``pair_start`` in the first cycle after the reset is
+taken.
+
+Pair start
+~~~~~~~~~~
+
+``pair_start`` latches mu, the two exponents and the two rotation steps, clears
+the level sum and starts the prepass. ``slot_req_ready`` stays low until the
+prepass is done. The two symbols are brought to the larger exponent e, each
+symbol X being shifted right by its alignment e - exponent_X.
+
+The integer offset turns symbol n by 2 pi mu 576 / 512 relative to the
+preamble, that is by n mu eighths of a turn. The unit removes this turn from
+both symbols, A with the step (mu n) mod 8 and B with (mu (n + 1)) mod 8, where
+n is ``symbol_index``. Only the difference matters to the soft values, because
+the cluster estimate takes up whatever turn both symbols share.
+
+The pilot sequence is generated as the frame definition prescribes, from the
+cell ID within the segment and the segment. A register holding the sequence
+word for bit 4j steps four bits a cycle. The word for bit 4j + 60, which serves
+cluster j + 15, is formed from it by a fixed 60-step matrix, so that any
+subchannel is reached in at most 14 cycles and the next one in 1.
+
+Pair level
+~~~~~~~~~~
+
+The prepass reads the four pilots of all 30 clusters, 120 tone reads, and sums
+their magnitudes. Each pilot word is aligned, scaled by 2^-7 and limited to
++-255, and the sum L is taken over :math:`|I| + |Q|`. The position of L's
+leading one, lambda (0 for L = 0), and the round bit r = b(lambda - 1) OR
+(b(lambda - 2) AND b(lambda - 3)), with b(i) bit i of L and 0 for i < 0, fix
+the number formats of the pair:
+
+* tone words of symbol X are taken as floor(w 16 / 2^s), limited to +-255, with
+  s = min(31, alignment of X + max(0, lambda - 1))
+* the soft values are rounded by 2^(1 + r)
+
+This places the mean pilot magnitude between about 27 and 60 in 9-bit words,
+with room for peaks of about four times that. Since s is never below the
+alignment, a weak pair is amplified by at most 16. The level is found by
+shifting L up until its leading one reaches bit 15, so the prepass takes about
+150 cycles from ``pair_start`` to ``slot_req_ready``.
+
+Pilots and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitted tone t of cluster q sits at used index u = 14 q + t, and is read
+at bin (u - 210 - mu) mod 512 for q below 15 and (u - 209 - mu) mod 512 above.
+Every tone read, pilot or data, is aligned and scaled as above and then turned
+by its symbol's step times 45 degrees. A pilot sent as -4/3 gets four more
+steps, which removes its sign. Quarter turns are exact. The eighth turn is a
+multiplication by (1 + j), and its gain of sqrt(2) is taken back by 23/32, as
+floor((23 v + 16) / 32) on each part. The result is 1.6% high against 1/sqrt(2),
+a mismatch that only arises between the two symbols when mu is odd and that
+changes the soft values by less than their rounding. The turned tone is limited
+to +-255.
+
+The four pilots of a cluster, P0 to P3 on tones 0, 4, 8 and 12, are kept
+without dividing by their boost of 4/3. A data tone t takes
+s = min(floor(t / 4), 3), f = t mod 4 (0 for s = 3) and
+
+.. math::
+
+   H(t) = \left\lfloor \frac{(4 - f) P_s + f P_{s+1} + 2}{4} \right\rfloor
+
+for both its parts.
+
+Equalizer and soft values
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer works in the units of the tone products, 2^-6 of Y H. For a data
+tone Y and its estimate H it forms
+
+.. math::
+
+   e_r = \left\lfloor \frac{Y_i H_i + Y_q H_q + 32}{64} \right\rfloor, \qquad
+   e_i = \left\lfloor \frac{Y_q H_i - Y_i H_q + 32}{64} \right\rfloor,
+
+the real and the imaginary part of Y conj(H), and the 16-QAM threshold
+
+.. math::
+
+   T = \left\lfloor \frac{15 p + 256}{512} \right\rfloor, \qquad
+   p = \lfloor H_i / 2 \rfloor^2 + \lfloor H_q / 2 \rfloor^2 .
+
+T is :math:`0.469 |H|^2` in product units. The boundary between the inner and
+outer 16-QAM levels lies at 2 / sqrt(10) of the equalized amplitude, and with
+pilots sent at 4/3 the estimate H is 4/3 of the channel, so the exact factor is
+(3/4)(2 / sqrt(10)) = 0.474. No division is needed, because every soft value is
+scaled by :math:`|H|^2` alike, which also weights each tone by its channel
+power as a log-likelihood ratio should be. The values before scaling are
+:math:`e_r` and :math:`e_i` for QPSK, and :math:`e_r`, :math:`T - |e_r|`,
+:math:`e_i` and :math:`T - |e_i|` for 16-QAM, in the order of the mapper's bits
+b0 to b3. Positive means that the bit is more likely 0.
+
+Each value v becomes the soft value
+
+.. math::
+
+   \mathrm{clamp}\left(\left\lfloor \frac{\mathrm{clamp}(\lfloor v / 2^r \rfloor, -16, 15) + 1}{2} \right\rfloor, -7, 7\right)
+
+which rounds v / 2^(1 + r) to the nearest integer, with halves rounded up, and
+never gives -8. A QPSK bit on a tone at the pair's mean channel power gives a soft
+value between about 3 and 7, depending on where the pair's level falls between
+two powers of two. The soft word holds b0 in [3:0] upward, with [15:8] zero for
+QPSK.
+
+Slot order and pacing
+~~~~~~~~~~~~~~~~~~~~~
+
+A slot is read cluster by cluster, first cluster j, then cluster j + 15. For
+each cluster the unit reads the four pilots, A0, B4, B8 and A12, then the data
+tones in the slot order of the frame definition, the twelve of A and then the
+twelve of B, each in rising tone order. Pilots are read back to back and data
+tones at most every second cycle. A tone whose soft word is to be sent is only
+read while the output FIFO has a place free for it. The 4-bit results leave in
+the same order, with ``soft_slot_end`` on the last tone of cluster j + 15 in
+B.
+
+A normal slot request is accepted as soon as the previous slot's reads have all
+been requested, so that consecutive normal slots follow each other without
+draining the pipeline. A kept slot, or a slot sent from kept words, waits until
+everything before it has left the unit, and the slot after it waits in the same
+way.
+
+Kept row
+~~~~~~~~
+
+A slot requested with ``slot_req_keep`` is estimated and demapped like any
+other, but its soft words go to ``u_chan_mem`` and none to ``soft_data``. It is
+always demapped as 16-QAM, because its modulation is only known from the burst
+descriptors that arrive later. The 16-QAM values b0 and b2 are exactly the
+QPSK values b0 and b1, so one kept word serves either modulation. The data
+tones of a cluster are taken tone by tone, A before B where a tone carries data
+in both symbols, and every tone t of the cluster gets one word at the bin of t
+in A, which is the address its raw A tone came from.
+
+.. list-table:: Kept word at the bin of cluster tone t
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [15:0]
+     - soft word of t in A, zero for t = 0 and 12 (pilots of A)
+   * - [31:16]
+     - soft word of t in B, zero for t = 4 and 8 (pilots of B)
+
+The word of tone t is written once both of its halves are known, 13 cycles or
+more after the last read of that bin, and the cluster's pilots are read first,
+so a kept cluster only overwrites raw tones that are no longer needed. Other
+clusters use other bins, so the rest of the pair stays readable. The kept words
+stay valid until ``u_chan_mem`` is written by the next park.
+
+A slot requested with ``slot_req_from_kept`` reads the 48 words of the slot
+order from the same bins, using the mu of the last ``pair_start``, and sends
+the half of the symbol in question. For 16-QAM the half is sent as it is, and
+for QPSK its bits [11:8] and [3:0] are sent as [7:4] and [3:0]. No estimate is
+formed. The subchannel must be that of the kept request.
+
+Cycle counts
+~~~~~~~~~~~~
+
+.. list-table:: Cycles with soft_ready always high
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - prepass, ``pair_start`` to ``slot_req_ready``
+     - about 150
+   * - normal slot, between accepted requests
+     - 104 to 106
+   * - kept slot, including the drain before the next request
+     - 118
+   * - slot from kept words, including the drain
+     - 58 to 68
+   * - first read of a slot to its first soft word
+     - about 18
+   * - full-width 16-QAM row (15 slots), first request to last soft word
+     - 1,603
+
+A normal slot takes 8 pilot reads and 48 data reads two cycles apart, 104
+cycles, and the request handshake adds two. The deinterleaver takes a 16-QAM
+tone every second cycle, so a 16-QAM row is not slowed by the unit's own
+rate. A full-width row fits in about a quarter of the roughly 5,900 cycles for
+which ``u_fft_mem`` holds the pair's second symbol.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/chan_est_ref.py`` is a fixed-point model of both units, exact to
+the bit, and writes the test vectors. The pairs are built from the frame
+definition's pilots and random QPSK and 16-QAM data, passed through random
+multipath channels of 1 to 11 taps at 8 to 30 dB SNR, shifted by a random mu
+with its phase step, and stored as tone words with block exponents that differ
+by up to two. ``tests/unit/chan_est_tb.sv`` models the two memory ports with
+their latencies, plays the pair starts and slot requests, drives
+``soft_ready`` high, at random, in long stalls or one cycle in four, and
+compares every soft word and, after each pair, the whole of ``u_chan_mem``. It
+also checks that no read and write meet on one address in the macro, that the
+outputs are quiet in reset, and it resets once in the middle of a slot,
+followed by a ``pair_start`` in the first cycle after the reset.
+
+::
+
+   python3 tests/unit/chan_est_ref.py --out build/eq/vectors --seed 1 --pairs 16
+   iverilog -g2012 -o build/eq/tb.vvp tests/unit/chan_est_tb.sv rtl/chan_est.sv \
+       rtl/equalizer.sv rtl/equalizer_product.sv rtl/equalizer_square.sv \
+       rtl/soft_scale.sv rtl/tone_rotate.sv rtl/channel_estimate.sv \
+       rtl/pilot_prbs.sv rtl/soft_fifo.sv
+   vvp -n build/eq/tb.vvp +vectors=build/eq/vectors
+
+The test prints ``PASS chan_est`` and the cycle figures above. The first pairs
+are fixed: a full-width 16-QAM row, a full-width QPSK row, a DL-MAP row with
+six kept slots sent back in another order, and a timing row. The rest are
+random mixes of subchannels, modulations, kept slots and gaps.

@@ -248,6 +248,7 @@ module jaipur_rx #(
     .rst_n          (core_rst_sync_n),
     .rearm          (ring_rearm),
     .start          (detect_hit),
+    .decimated_valid(dec_valid),
     .lag_valid      (lag_valid),
     .lag_current    (lag_current),
     .lag_064        (lag_064),
@@ -690,15 +691,15 @@ module jaipur_rx #(
   );
 
   // frame strobe transport to the east edge
-  logic [2:0] strobe_stage;
+  logic strobe_transport;
 
   always_ff @(posedge core_clk_root) begin
     if (!core_rst_sync_n) begin
-      strobe_stage <= '0;
-      ul_strobe    <= 1'b0;
+      strobe_transport <= 1'b0;
+      ul_strobe        <= 1'b0;
     end else begin
-      strobe_stage <= {strobe_stage[1:0], timing_strobe && strobe_enable};
-      ul_strobe    <= strobe_stage[2];
+      strobe_transport <= timing_strobe && strobe_enable;
+      ul_strobe        <= strobe_transport;
     end
   end
 

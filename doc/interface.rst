@@ -340,4 +340,4 @@ stat_acquired and stat_cell_valid are STATUS bits 0 and 1, and stat_error is the
 Frame strobe
 ------------
 
-ul_strobe is a one-cycle pulse for each acquired frame, sent when the timing search finds the preamble's timing. It leaves through a dedicated chain exactly four core_clk cycles after the timing unit's strobe register, whose latency from the closing sample is given in the front end section. The chain is enabled from the start of detection until the close, so the latency is the same in every run, and no strobe is sent at any other time.
+ul_strobe is a one-cycle pulse for each acquired frame, sent when the timing search finds the preamble's timing. It is asserted exactly 3 core_clk cycles after the decimated sample that closes the timing search leaves the decimator: one cycle in the timing unit and two transport registers, the last beside the pin. The chain is enabled from the start of detection until the close, so the latency is the same in every run, and no strobe is sent at any other time.

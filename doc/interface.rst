@@ -83,7 +83,7 @@ Each reset is synchronized in its own domain. The core and cfg domains pass regi
                 sets of the FIFO are cleared.                     acquisition starts again when samples return.
    ===========  ================================================  ================================================================
 
-An access may start in the first cfg_clk cycle after cfg_rst_n is released, and an access to a core-side address in the first cycle after the core's in-reset flag falls, which is one core_clk cycle after core_rst_n is released through its synchronizer.
+An access may start in the first cfg_clk cycle after cfg_rst_n is released, and an access to a core-side address in the first cycle after the core's in-reset flag falls, which is two core_clk cycles after core_rst_n is released through its synchronizer. The flag is held for that extra cycle so that even a one-cycle core reset is seen at a cfg_clk edge.
 
 AXI4-Lite slave
 ---------------
@@ -252,7 +252,7 @@ Firmware reads each frame's DL-MAP from the stream and describes the frame's bur
    31:24  FRAME             low byte of the frame number of the frame it belongs to
    =====  ================  ==================================================================
 
-Bits 19:0 have the layout of a word of the test cases' descriptors.hex. A descriptor is ready for a frame when VALID is set and FRAME equals the low byte of that frame's number, which every packet's tag word carries. Descriptors of earlier frames therefore never need clearing, and a late write for a finished frame cannot act on the next one.
+Bits 19:0 have the layout of a word of the test cases' descriptors.hex. A descriptor is ready for a frame when VALID is set and FRAME equals the low byte of that frame's number, which every packet's tag word carries. Descriptors of earlier frames therefore never need clearing, and a late write for a finished frame cannot act on the next one. A core reset starts the frame numbers again from 1, so a descriptor or COMMIT written before the core's in-reset flag falls is not ready for any frame after the reset, although it reads back unchanged. Firmware writes it again for the new frame.
 
 A ready descriptor is checked when frame_ctrl reaches it. It is skipped and counted in SKIPPED if a field is out of range (subchannel above 14, no slots, 16-QAM with repetition, N not a multiple of R, or an end beyond the frame's pair count), if its first slot has already been passed, or if the frame ends before it is reached.
 

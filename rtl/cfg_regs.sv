@@ -260,6 +260,26 @@ module cfg_regs #(
             desc_slots[index], desc_pair[index], desc_channel[index]};
   endfunction
 
+  // a core reset restarts the frame numbers, so words written before it must not match the new frames
+  logic [15:0] desc_current;
+  logic        commit_current;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || core_in_reset) begin
+      desc_current   <= 16'd0;
+      commit_current <= 1'b0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (write_descriptor && write_whole && write_desc_index == 4'(i)) begin
+          desc_current[i] <= 1'b1;
+        end
+      end
+      if (write_register && write_word == REG_COMMIT) begin
+        commit_current <= 1'b1;
+      end
+    end
+  end
+
   // core side of the table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,9 +287,9 @@ module cfg_regs #(
       desc_committed <= 1'b0;
     end else begin
       for (int i = 0; i < 16; i++) begin
-        desc_ready[i] <= desc_valid[i] && (desc_tag[i] == frame_count[7:0]);
+        desc_ready[i] <= desc_valid[i] && desc_current[i] && (desc_tag[i] == frame_count[7:0]);
       end
-      desc_committed <= commit_bit && (commit_tag == frame_count[7:0]);
+      desc_committed <= commit_bit && commit_current && (commit_tag == frame_count[7:0]);
     end
   end
 

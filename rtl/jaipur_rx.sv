@@ -109,10 +109,13 @@ module jaipur_rx #(
 
   // in-reset flags between the timed pair
   logic core_in_reset;
+  logic core_reset_tail;
   logic cfg_in_reset;
 
+  // the core flag is held one cycle longer, so that a one-cycle core reset still meets a cfg_clk edge
   always_ff @(posedge core_clk_root) begin
-    core_in_reset <= !core_rst_sync_n;
+    core_reset_tail <= !core_rst_sync_n;
+    core_in_reset   <= !core_rst_sync_n || core_reset_tail;
   end
 
   always_ff @(posedge cfg_clk_root) begin
@@ -400,7 +403,6 @@ module jaipur_rx #(
 
   // channel estimation and equalization
   logic        pair_start;
-  logic        pair_first_is_preamble;
   logic [6:0]  pair_cell_id;
   logic [1:0]  pair_segment;
   logic [2:0]  pair_offset;

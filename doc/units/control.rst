@@ -130,7 +130,7 @@ stream_out keeps a queue of four block entries from frame_ctrl (packet kind, des
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
-cfg_regs registers every output. A preamble table write holds pre_wr_en with its address and data until it sees pre_wr_ready at a cfg_clk edge, and cell_search writes the word at every core edge with both high, so the same word may be written twice, which is harmless. frame_ctrl reads a descriptor through desc_rd_index and the registered desc_rd_data, holding the index for three core cycles and registering the word before any check. desc_ready is one bit per descriptor, VALID and the frame number compared in cfg_regs, so the snapshot at a decision is taken in one cycle.
+cfg_regs registers every output. A preamble table write holds pre_wr_en with its address and data until it sees pre_wr_ready at a cfg_clk edge, and cell_search writes the word at every core edge with both high, so the same word may be written twice, which is harmless. frame_ctrl reads a descriptor through desc_rd_index and the registered desc_rd_data, holding the index for three core cycles and registering the word before any check. desc_ready is one bit per descriptor, VALID and the frame number compared in cfg_regs, so the snapshot at a decision is taken in one cycle. A descriptor or COMMIT written before the last core reset never counts as ready, because the frame numbers start again after it.
 
 Size and verification
 ~~~~~~~~~~~~~~~~~~~~~
@@ -140,7 +140,7 @@ Size and verification
    ==========  =====  ==============================================
    Unit        Cells  Main content
    ==========  =====  ==============================================
-   cfg_regs    1,876  16 descriptors in flops, read multiplexers
+   cfg_regs    1,915  16 descriptors in flops, read multiplexers
    frame_ctrl  1,998  sequencers, counters, descriptor checks
    stream_out  829    block queue, word assembly, skid buffer
    ==========  =====  ==============================================

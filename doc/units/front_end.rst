@@ -179,8 +179,8 @@ Frame detector
 ~~~~~~~~~~~~~~
 
 sync_detect keeps, for the newest sample n, the correlation
-C = sum of r(m) conj(r(m - 170)) and the powers P_recent = sum of |r(m)|^2 and
-P_lagged = sum of |r(m - 170)|^2, each over m = n - 339 to n. Samples enter the
+C = sum of r(m) conj(r(m - 170)) and the powers P_recent = sum of \|r(m)\|^2 and
+P_lagged = sum of \|r(m - 170)\|^2, each over m = n - 339 to n. Samples enter the
 sums as their top 12 bits (I[15:4] and Q[15:4]). Each sample adds its own terms
 and removes the terms of sample n - 340 (lags 340 and 510). The complex
 products take three real products each (Gauss), and each power difference
@@ -188,11 +188,11 @@ takes two (difference of squares), so one 13 x 13 multiplier does the ten
 products of a sample in ten cycles. The sums are 34 bits wide and are added in
 two 17-bit halves.
 
-A sample is declared when |C|^2 > lambda^2 max(P_recent, P_lagged)^2, which is
+A sample is declared when \|C\|^2 > lambda^2 max(P_recent, P_lagged)^2, which is
 the metric of equation 4.13 of the reference chapter compared by
 multiplication. The three sums are first scaled by 2^-4k, with k the smallest
 value that brings both powers below 2^11. That leaves 12-bit values with at
-least 7 significant bits, and then |C'|^2 is compared with
+least 7 significant bits, and then \|C'\|^2 is compared with
 (lambda^2 max(P')) max(P'). Every other sample (the first, third and so on
 after rearm) is measured, and the hit for sample j comes 16 cycles after the
 lag_valid of sample j + 2.
@@ -216,23 +216,23 @@ Timing search
 
 sync_timing starts on hit and clears its sums. From the first sample after
 start it keeps gamma = sum of r(m) conj(r(m - 512)) and the window energies
-E_recent = sum of |r(m)|^2 and E_lagged = sum of |r(m - 512)|^2 over the last
+E_recent = sum of \|r(m)\|^2 and E_lagged = sum of \|r(m - 512)\|^2 over the last
 64 samples, with the samples that leave the window (lags 64 and 576) removed
 once 64 samples have been added. This is equation 4.21 of the reference chapter
 in running form. The datapath is a second lag_correlator instance. It measures
 every sample, position d = n - 575 for newest sample n, from the 64th sample
 after start on.
 
-For each position |gamma'|^2 and E_recent' E_lagged' are formed at a common
+For each position \|gamma'\|^2 and E_recent' E_lagged' are formed at a common
 scale 2^-4k. The scale never decreases during a search, so the running maximum
 stays comparable, and a stored maximum is shifted by 8 bits when the scale
-steps up. A position qualifies when |gamma|^2 > E_recent E_lagged / 4, so
-|rho| > 1/2 for the normalized correlation rho. In noise |rho|^2 over 64
+steps up. A position qualifies when \|gamma\|^2 > E_recent E_lagged / 4, so
+\|rho\| > 1/2 for the normalized correlation rho. In noise \|rho\|^2 over 64
 samples is about exponential with mean 1/64, so a position qualifies by chance
-with probability e^-16 (about 10^-7). At the preamble's prefix |rho| is close
+with probability e^-16 (about 10^-7). At the preamble's prefix \|rho\| is close
 to SNR / (1 + SNR), so the preamble qualifies from about 0 dB SNR on. The
 running arg max prefers a qualified position to an unqualified one, and among
-equals keeps the larger |gamma|^2 (a tie keeps the earlier position).
+equals keeps the larger \|gamma\|^2 (a tie keeps the earlier position).
 
 A measurement of sample j is applied five cycles after the lag_valid of sample
 j + 2, about 20 cycles after sample j + 2 leaves the decimator. The search
@@ -270,8 +270,8 @@ so a missed preamble peak never ends the search on a data symbol.
      - angle(gamma) / 512 at the maximum, rounded, with 2 pi as 2^16 (within
        -64 to 64)
    * - peak_magnitude
-     - bit 15 qualified, bits 14:12 scale k, bits 11:0 |gamma'|^2 / 2^12, so
-       |gamma|^2 is about bits 11:0 times 2^(12 + 8k) in 12-bit sample units
+     - bit 15 qualified, bits 14:12 scale k, bits 11:0 \|gamma'\|^2 / 2^12, so
+       \|gamma\|^2 is about bits 11:0 times 2^(12 + 8k) in 12-bit sample units
 
 jaipur_rx carries strobe through two more registers, one placed midway across
 the die and the last beside the ul_strobe pin, so ul_strobe is asserted 3

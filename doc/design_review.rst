@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading concrete cases through it. A second reading of the plan found the cases S1 to S5. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slot spans two symbols. Demapped a symbol at a time, a full-width 16-QAM row leaves five half blocks (1,440 soft bits) against a two-block store of 1,152, and the cluster estimate, which needs the pilots of both symbols, cannot be formed.
+     - high
+     - Decoding by slot pair. The first symbol is parked in u_chan_mem by the FFT's last pass, the second stays in u_fft_mem, and the pair is demapped slot by slot, paced by the decoder.
+     - test=qam16_row, test=qpsk_row, test=workload
+   * - R2
+     - A burst in the DL-MAP's last slot row is demapped before firmware can write its descriptor, so it is lost in every such frame.
+     - high
+     - The row holding the end of the DL-MAP is kept in u_chan_mem until the descriptors arrive or the deadline passes. A late burst is skipped and counted.
+     - test=dlmap_row_deadline, test=dlmap_row_late
+   * - R3
+     - After a reset the detector's recursive sums subtract ring contents that were never added, so it fires on noise or never fires.
+     - high
+     - Lagged terms read as zero until enough samples are written, and the lag reads have fixed ring slots (see also S2).
+     - test=reset_core, gate-level runs from random memory contents
+   * - R4
+     - An asynchronous cfg_rst_n just before a core edge can capture half a descriptor, and core_rst_n alone can leave an AXI4-Lite transfer without a response.
+     - high
+     - core_rst_n and cfg_rst_n are asserted and released synchronously, each domain passes an in-reset flag, and the slave holds ready low for core-side addresses while the core is in reset.
+     - test=reset_core, test=reset_cfg
+   * - R5
+     - With rx_rst_n alone the FIFO's write pointer clears while the read side keeps its count, and stale samples enter the ring.
+     - medium
+     - Either reset clears both pointer sets, each side released by its own synchronizer, and a restart marker makes frame_ctrl acquire again.
+     - test=reset_rx, test=reset_core
+   * - R6
+     - The timing close had no rule, and the search deadline left out the preamble's load and the parking pass, so L = 12 to 14 miss.
+     - medium
+     - The close is the running arg max standing 64 positions, with a hard bound. The deadline is 7,162 - t_close cycles, so L lies between 15 and 20.
+     - SEARCH_CYCLES in test=workload, the strobe latency measurement
+   * - R7
+     - The integer offset turns each symbol by 2 pi mu 576/512, so pilots of the two symbols of a cluster disagree and the FCH fails for four of the five offsets.
+     - medium
+     - Tones are indexed by k + mu and that rotation, counted from the preamble, is removed before pilots are paired.
+     - test=offsets
+   * - R8
+     - The outline left out taps and endcaps, so utilization measured about 47% at the start.
+     - medium
+     - The outline formula counts tap and endcap area.
+     - the floorplan check in CI
+   * - R9
+     - One lane is about 150 cells, so L from 15 to 20 moves the size by less than the estimate's error.
+     - low
+     - None. L stays the sizing parameter. A count far from 40,000 corrects the planned size.
+     - the first synthesis's cell count in runs/
+   * - S1
+     - The timing search can close on gap noise. Before the CP peak, gamma(d) is small and random, and an early maximum that stands 64 positions closes the search about 160 samples early.
+     - high
+     - The 64-position count starts only for a maximum whose squared magnitude exceeds a set fraction of the product of the two windows' energies, compared by multiplication.
+     - test=offsets, test=low_snr
+   * - S2
+     - Zeroing every lagged term until 510 samples are written leaves the energy of samples 0 to 169 in P for ever, so a detector re-armed in a strong signal misses every later preamble.
+     - high
+     - Each term is zeroed by its own lag (170, 340 and 510), and only the decision waits for 510 samples.
+     - test=reset_core, test=workload
+   * - S3
+     - The kept part of the DL-MAP's last row (up to 672 equalized tones) does not fit in u_chan_mem beside the first symbol's 420 raw tones.
+     - high
+     - The row is kept cluster by cluster after its pilots are read, reduced to 16 bits a tone, with both symbols' results for tone k in word k.
+     - test=dlmap_row_deadline
+   * - S4
+     - The descriptors for the DL-MAP's last row can be due before the DL-MAP itself is decoded.
+     - high
+     - The next even symbol's load waits for the kept row, up to the ring's limit, and the descriptor deadline is derived from that.
+     - test=dlmap_row_deadline, test=dlmap_row_late
+   * - S5
+     - A long dl_tready stall lets the ring overwrite samples of a symbol not yet loaded, and mixed symbols reach the MAC as good data.
+     - high
+     - Before each load the ring distance is checked. On an overrun the frame is dropped, an error flag is set and the open packet ends with dl_tlast and an error mark.
+     - test=backpressure

@@ -148,6 +148,7 @@ module jaipur_rx #(
     .wr_valid      (capture_valid),
     .rd_clk        (core_clk_root),
     .rd_rst_n      (core_rst_sync_n),
+    .scan_mode     (scan_mode),
     .rd_sample     (fifo_sample),
     .rd_valid      (fifo_valid),
     .rd_restart    (fifo_restart),

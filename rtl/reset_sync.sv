@@ -9,11 +9,15 @@ module reset_sync #(
 
   logic stage1;
   logic stage2;
+  logic clear_n;
+
+  // the stages shift in the chains, so the raw reset is kept off them in shift mode
+  assign clear_n = rst_in_n || scan_mode;
 
   // scan_mode holds the domain out of reset while chains shift
   if (ASYNC_ASSERT) begin : g_async
-    always_ff @(posedge clk or negedge rst_in_n) begin
-      if (!rst_in_n) begin
+    always_ff @(posedge clk or negedge clear_n) begin
+      if (!clear_n) begin
         stage1 <= 1'b0;
         stage2 <= 1'b0;
       end else begin

@@ -5,6 +5,7 @@ module rx_sample_fifo (
   input  logic        wr_valid,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        scan_mode,
   output logic [23:0] rd_sample,
   output logic        rd_valid,
   output logic        rd_restart,
@@ -15,8 +16,14 @@ module rx_sample_fifo (
   logic clear_n;
   logic write_open;
   logic read_open;
+  logic write_clear_n;
+  logic read_clear_n;
 
   assign clear_n = wr_rst_n && rd_rst_n;
+
+  // the release flops shift with their chains, so scan_mode keeps their clears off
+  assign write_clear_n = write_open || scan_mode;
+  assign read_clear_n  = read_open || scan_mode;
 
   sync_cell u_write_release (
     .clk  (wr_clk),
@@ -60,8 +67,8 @@ module rx_sample_fifo (
 
   assign write_full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
 
-  always_ff @(posedge wr_clk or negedge write_open) begin
-    if (!write_open) begin
+  always_ff @(posedge wr_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       write_pointer   <= '0;
       write_gray      <= '0;
       overflow_toggle <= 1'b0;
@@ -84,7 +91,7 @@ module rx_sample_fifo (
   for (genvar i = 0; i < 4; i++) begin : g_read_gray
     sync_cell u_sync (
       .clk  (wr_clk),
-      .rst_n(write_open),
+      .rst_n(write_clear_n),
       .d    (read_gray[i]),
       .q    (read_gray_synced[i])
     );
@@ -94,7 +101,7 @@ module rx_sample_fifo (
   for (genvar i = 0; i < 4; i++) begin : g_write_gray
     sync_cell u_sync (
       .clk  (rd_clk),
-      .rst_n(read_open),
+      .rst_n(read_clear_n),
       .d    (write_gray[i]),
       .q    (write_gray_synced[i])
     );
@@ -102,7 +109,7 @@ module rx_sample_fifo (
 
   sync_cell u_overflow_sync (
     .clk  (rd_clk),
-    .rst_n(read_open),
+    .rst_n(read_clear_n),
     .d    (overflow_toggle),
     .q    (overflow_synced)
   );
@@ -115,8 +122,8 @@ module rx_sample_fifo (
                         && 6'(read_gap) + 6'(gap_first) + 6'(gap_second) + 6'(gap_third) >= 6'd13;
   assign read_now     = read_allowed && !read_empty;
 
-  always_ff @(posedge rd_clk or negedge read_open) begin
-    if (!read_open) begin
+  always_ff @(posedge rd_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
       read_pointer  <= '0;
       read_gray     <= '0;
       read_gap      <= 4'd13;

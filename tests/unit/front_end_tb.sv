@@ -94,6 +94,7 @@ module front_end_tb;
     .wr_valid   (capture_valid),
     .rd_clk     (core_clk),
     .rd_rst_n   (core_reset_n),
+    .scan_mode  (1'b0),
     .rd_sample  (fifo_sample),
     .rd_valid   (fifo_valid),
     .rd_restart (fifo_restart),

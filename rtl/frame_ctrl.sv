@@ -606,6 +606,7 @@ module frame_ctrl #(
       blocks_pushed  <= 8'd0;
       read_wait      <= 2'd0;
       desc_rd_index  <= 4'd0;
+      row            <= 4'd0;
     end else begin
       pair_start <= 1'b0;
       block_push <= 1'b0;

@@ -1,0 +1,171 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/checks/strobe
+sources=("$root"/rtl/*.sv)
+netlist=0
+negative=0
+
+usage() {
+  echo "usage: scripts/strobe_latency.sh [--netlist FILE | --bad]"
+  exit 2
+}
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --netlist)
+      [ $# -ge 2 ] || usage
+      if [ ! -f "$2" ]; then
+        echo "STROBE LATENCY FAIL: netlist $2 not found"
+        exit 1
+      fi
+      sources=("$(cd "$(dirname "$2")" && pwd)/$(basename "$2")")
+      build=$root/build/checks/strobe_netlist
+      netlist=1
+      shift 2
+      ;;
+    --bad)
+      negative=1
+      build=$root/build/checks/strobe_bad
+      shift
+      ;;
+    *)
+      usage
+      ;;
+  esac
+done
+
+mkdir -p "$build"
+
+# negative test on a patched copy
+if [ $negative -eq 1 ]; then
+  rm -rf "$build/patched"
+  mkdir -p "$build/patched"
+  cp -r "$root/rtl" "$build/patched/rtl"
+  if ! patch -s -p1 -d "$build/patched" < "$root/tests/cases/strobe_latency_bad.patch"; then
+    echo "STROBE LATENCY FAIL: tests/cases/strobe_latency_bad.patch does not apply to rtl/"
+    exit 1
+  fi
+  sources=("$build"/patched/rtl/*.sv)
+fi
+
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+if [ ! -f "$cells/primitives.v" ] || [ ! -f "$cells/sky130_fd_sc_hd.v" ]; then
+  echo "STROBE LATENCY FAIL: standard cell models not found in $cells"
+  exit 1
+fi
+
+# the kit's flip-flop primitives race in Verilator, so a netlist runs in Icarus
+if [ $netlist -eq 1 ]; then
+  tools="iverilog vvp timeout"
+else
+  tools="verilator timeout"
+fi
+for tool in $tools; do
+  if ! command -v $tool > /dev/null; then
+    echo "STROBE LATENCY FAIL: $tool not found"
+    exit 1
+  fi
+done
+
+# build
+rm -rf "$build/obj"
+if [ $netlist -eq 1 ]; then
+  mkdir -p "$build/obj"
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s strobe_tb -o "$build/obj/strobe_tb.vvp" \
+    "$root/tests/strobe/strobe_tb.sv" \
+    "${sources[@]}" \
+    "$root"/tests/models/behavioural/*.v \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1
+  built=$?
+  simulator=(vvp -n "$build/obj/strobe_tb.vvp")
+  run_seconds=14400
+else
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL -DUNIT_DELAY= --top-module strobe_tb -Mdir "$build/obj" -o strobe_tb \
+    "$root/tests/strobe/strobe_tb.sv" \
+    "${sources[@]}" \
+    "$root"/tests/models/behavioural/*.v \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1
+  built=$?
+  simulator=("$build/obj/strobe_tb")
+  run_seconds=600
+fi
+if [ $built -ne 0 ]; then
+  grep -i "error" "$build/build.log" | head -20
+  echo "STROBE LATENCY FAIL: build failed (${build#$root/}/build.log)"
+  exit 1
+fi
+
+# every offset case and the workload, which RTL runs again at a second phase of rx_fclk
+cases=$root/tests/cases
+runs="offset_0 offset_0 3000
+offset_m1 offset_m1 3000
+offset_m2 offset_m2 3000
+offset_p1 offset_p1 3000
+offset_p2 offset_p2 3000
+workload workload 3000"
+if [ $netlist -eq 0 ]; then
+  runs="$runs
+workload_late workload 17300"
+fi
+
+run_case() {
+  timeout "$run_seconds" "${simulator[@]}" +case="$cases/$2" +label="$1" +rx_phase_ps="$3" \
+    > "$build/runs/$1.log" 2>&1
+  echo $? > "$build/runs/$1.status"
+}
+
+# two at a time, longest first
+rm -rf "$build/runs"
+mkdir -p "$build/runs"
+while read -r label folder phase; do
+  run_case "$label" "$folder" "$phase" &
+  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+    wait -n
+  done
+done <<< "$(echo "$runs" | sort -r -k2,2)"
+wait
+
+# verdict
+problems=0
+for label in $(echo "$runs" | cut -d" " -f1); do
+  grep -h "^STROBE LATENCY\|^STROBE FAIL" "$build/runs/$label.log"
+  status=$(cat "$build/runs/$label.status")
+  if [ "$status" = "124" ]; then
+    echo "STROBE FAIL $label: timed out after $run_seconds s"
+    problems=$((problems + 1))
+  elif [ "$status" != "0" ] || ! grep -q "^STROBE CASE DONE" "$build/runs/$label.log"; then
+    [ "$status" = "0" ] || tail -3 "$build/runs/$label.log"
+    problems=$((problems + 1))
+  fi
+done
+
+latencies=$(cat "$build"/runs/*.log | sed -n 's/^STROBE LATENCY .*: \([0-9]*\) cycles.*/\1/p' | sort -n | uniq | tr '\n' ' ')
+frames=$(cat "$build"/runs/*.log | grep -c "^STROBE LATENCY")
+distinct=$(echo $latencies | wc -w)
+runs_counted=$(echo "$runs" | wc -l)
+
+verdict=FAIL
+if [ $problems -eq 0 ] && [ "$distinct" -eq 1 ] && [ $latencies -le 12 ]; then
+  verdict=PASS
+  echo "STROBE LATENCY PASS: $frames frames in $runs_counted runs, each strobed ${latencies}core cycles after its closing sample (limit 12)"
+elif [ "$distinct" -eq 0 ]; then
+  echo "STROBE LATENCY FAIL: no frame was strobed in $runs_counted runs"
+else
+  echo "STROBE LATENCY FAIL: $frames frames in $runs_counted runs, latencies ${latencies}core cycles (limit 12, all equal), $problems runs failed"
+fi
+
+if [ $negative -eq 0 ]; then
+  [ $verdict = PASS ]
+  exit $?
+fi
+
+# the patch delays every second strobe by one cycle
+if [ $verdict = FAIL ] && [ "$distinct" -gt 1 ]; then
+  echo "STROBE LATENCY NEGATIVE PASS: the patched RTL fails with latencies ${latencies}core cycles"
+  exit 0
+fi
+echo "STROBE LATENCY NEGATIVE FAIL: the patched RTL was not caught"
+exit 1

@@ -232,7 +232,12 @@ module stream_out (
             if (head_discard) begin
               state <= STATE_IDLE;
             end else begin
-              assembly[8*fill[1:0] +: 8] <= clear_byte;
+              case (fill[1:0])
+                2'd0:    assembly[7:0]   <= clear_byte;
+                2'd1:    assembly[15:8]  <= clear_byte;
+                2'd2:    assembly[23:16] <= clear_byte;
+                default: assembly[31:24] <= clear_byte;
+              endcase
               if (fill == 3'd3) begin
                 fill  <= 3'd4;
                 state <= STATE_PUSH;

@@ -1,0 +1,149 @@
+THREADS ?= 8
+LANES ?= 16
+RTL ?= $(wildcard rtl/*.sv)
+
+BUILD ?= build/jaipur_rx
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+
+export BUILD THREADS LANES RTL
+export CORE_PERIOD := 13.3333
+export SDC := constraints/func.sdc
+export STAGE
+export TMPDIR ?= /tmp
+
+OPENROAD := openroad -no_init -exit
+ORFS_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+
+.PHONY: all synth floorplan pdn global place report picture cts grt route final eco check-floorplan check-floorplan-fails early ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.gds
+
+# content stamps
+# a stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
+# change, so a stage reruns on changed content and never on a touched file
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/views.sha: FORCE
+	$(call stamp,flow/views.tcl $(foreach s,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(s).lef $(KIT)/sky130_sram_macros/lib/$(s)_TT_1p8V_25C.lib))
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL) flow/synth.tcl $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib,$(LANES) $(CORE_PERIOD))
+
+$(STAMPS)/floorplan.sha: $(BUILD)/synth.v $(STAMPS)/views.sha FORCE
+	$(call stamp,$(BUILD)/synth.v $(STAMPS)/views.sha flow/setup.tcl flow/floorplan.tcl)
+
+$(STAMPS)/pdn.sha: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/setup.tcl flow/pdn.tcl)
+
+$(STAMPS)/global.sha: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/setup.tcl flow/place_global.tcl)
+
+$(STAMPS)/place.sha: $(BUILD)/global.odb FORCE
+	$(call stamp,$(BUILD)/global.odb flow/setup.tcl flow/place.tcl $(SDC))
+
+$(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb flow/setup.tcl flow/cts.tcl $(SDC))
+
+$(STAMPS)/grt.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/setup.tcl flow/route_global.tcl $(SDC))
+
+$(STAMPS)/route.sha: $(BUILD)/grt.odb FORCE
+	$(call stamp,$(BUILD)/grt.odb flow/setup.tcl flow/route.tcl $(SDC))
+
+$(STAMPS)/final.sha: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/setup.tcl flow/final.tcl $(SDC))
+
+# stages
+$(BUILD)/views/.done: $(STAMPS)/views.sha
+	tclsh flow/views.tcl
+	@touch $@
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD)/views/.done
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.sha
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log
+
+$(BUILD)/global.odb: $(STAMPS)/global.sha
+	$(OPENROAD) flow/place_global.tcl > $(LOGS)/place_global.log
+
+$(BUILD)/place.odb: $(STAMPS)/place.sha
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log
+
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha
+	$(OPENROAD) flow/route_global.tcl > $(LOGS)/route_global.log
+
+$(BUILD)/route.odb: $(STAMPS)/route.sha
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log
+
+$(BUILD)/final.gds: $(STAMPS)/final.sha
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd gds=$@ -rd platform=$(ORFS_PLATFORM) -rd build=$(BUILD) \
+		-rd gds_files="$(ORFS_PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach s,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(s).gds)" \
+		-r flow/stream.py > $(LOGS)/stream.log
+
+# an ECO is a change script run on the routed database: make eco ECO=eco/change.tcl
+eco: $(BUILD)/route.odb $(BUILD)/final.gds
+	test -n "$(ECO)"
+	ECO=$(ECO) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log
+
+# timing, slew and area of a stage: make report STAGE=place
+STAGE ?= place
+report: $(BUILD)/$(STAGE).odb
+	$(OPENROAD) flow/report.tcl > $(LOGS)/report_$(STAGE).log
+	cat $(BUILD)/reports/$(STAGE)_timing.rpt
+
+# layout picture of the placed design
+picture: $(BUILD)/place.odb
+	PICTURE=runs/jaipur_rx_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log
+
+# checks
+# CI checks the design after global placement and legalization; PLACED may name a later stage
+PLACED ?= $(BUILD)/global.odb
+
+check-floorplan: $(PLACED)
+	$(OPENROAD) -python scripts/check_floorplan.py $(PLACED)
+
+# the faults case mirrors a north macro, moves a scan pin north and drops a capture flop outside
+# its fence; the check must fail on each
+check-floorplan-fails: $(PLACED)
+	! $(OPENROAD) -python scripts/check_floorplan.py $(PLACED) tests/cases/floorplan_faults.py > $(LOGS)/check_floorplan_faults.log 2>&1
+	grep "^FAIL orientation R0" $(LOGS)/check_floorplan_faults.log
+	grep "^FAIL pin edges" $(LOGS)/check_floorplan_faults.log
+	grep "^FAIL capture keep-out" $(LOGS)/check_floorplan_faults.log
+
+early: $(PLACED)
+	signoff run signoff/jaipur_rx.toml --early $(PLACED)
+
+ci: check-floorplan check-floorplan-fails early
+	signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants
+
+signoff: final
+	signoff run signoff/jaipur_rx.toml
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,10 @@
+source [file dirname [info script]]/setup.tcl
+load_design grt
+
+# detailed routing
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/reports/route_antenna.rpt
+
+write_db $build/route.odb

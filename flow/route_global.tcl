@@ -1,0 +1,32 @@
+source [file dirname [info script]]/setup.tcl
+load_design cts
+set_dont_use $dont_use
+
+# global routing
+# the adjustments leave met1 and met2 room for pin access and the channels between macros
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/route_congestion.rpt
+
+# antennas, including the sram inputs whose abstract now carries a gate area
+repair_antennas -iterations 5 -ratio_margin 30
+
+# repair on global routes, on one thread as in placement
+set_thread_count 1
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+set_thread_count $::env(THREADS)
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+
+# fill and decap ahead of detailed routing
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+
+write_db $build/grt.odb

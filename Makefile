@@ -119,7 +119,8 @@ report: $(BUILD)/$(STAGE).odb
 
 # layout picture of the placed design
 picture: $(BUILD)/place.odb
-	PICTURE=runs/jaipur_rx_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log
+	PICTURE=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log
+	convert $(BUILD)/reports/place.png -resize 800x -colors 64 runs/jaipur_rx_place.png
 
 # checks
 # CI checks the design after global placement and legalization; PLACED may name a later stage

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - first-synthesis.rst
+     - c4548e1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 45,967
+     - 438,151
+   * - yosys-read-byte-lane.rst
+     - bc485b6
+     - bench on the Yosys-read RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - placed-timing.rst
+     - c4548e1
+     - placement
+     - -0.697 (rx_fclk), +1.589 (core_clk), +6.850 (cfg_clk)
+     - -4.849
+     - +0.055
+     -
+     -
+     -
+     - 47% utilization

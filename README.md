@@ -54,4 +54,5 @@ The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF P
 - doc/specification.rst: the block, its floorplan, clocking and units
 - doc/interface.rst: ports and registers
 - doc/design_review.rst: review findings and what covers them
+- doc/verification.rst: the bench runs, the project checks and the known misses
 - runs/index.rst: the run table and the run records

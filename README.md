@@ -32,7 +32,7 @@ The figures below were measured on the commits named, by the runs named. Nothing
 
     make ci
 
-It takes the design through synthesis and global placement, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs `signoff run signoff/jaipur_rx.toml --early` on the placed database, and then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants`. It takes about 25 minutes.
+It takes the design through synthesis and global placement, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs `signoff run signoff/jaipur_rx.toml --early` on the placed database, and then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants`. A clean run of commit f11cd2c took 21 minutes and ended SIGNOFF PARTIAL, with mutants open as signoff/pending lists.
 
 ## Other targets
 

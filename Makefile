@@ -17,7 +17,7 @@ export TMPDIR ?= /tmp
 OPENROAD := openroad -no_init -exit
 ORFS_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: all synth floorplan pdn global scan place report picture cts grt route final eco check-floorplan check-floorplan-fails early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn global scan place report picture cts hold grt route final eco check-floorplan check-floorplan-fails early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -29,6 +29,7 @@ global: $(BUILD)/global.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+hold: $(BUILD)/hold.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
@@ -65,16 +66,19 @@ $(STAMPS)/place.sha: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/setup.tcl flow/place.tcl $(SDC))
 
 $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb flow/setup.tcl flow/cts.tcl $(SDC))
+	$(call stamp,$(BUILD)/place.odb flow/setup.tcl flow/tree.tcl flow/cts.tcl $(SDC))
 
-$(STAMPS)/grt.sha: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/setup.tcl flow/route_global.tcl $(SDC))
+$(STAMPS)/hold.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/setup.tcl flow/tree.tcl flow/hold_shift.tcl constraints/shift.sdc)
+
+$(STAMPS)/grt.sha: $(BUILD)/hold.odb FORCE
+	$(call stamp,$(BUILD)/hold.odb flow/setup.tcl flow/tree.tcl flow/route_global.tcl $(SDC))
 
 $(STAMPS)/route.sha: $(BUILD)/grt.odb FORCE
-	$(call stamp,$(BUILD)/grt.odb flow/setup.tcl flow/route.tcl $(SDC))
+	$(call stamp,$(BUILD)/grt.odb flow/setup.tcl flow/antenna.tcl flow/route.tcl $(SDC))
 
 $(STAMPS)/eco.sha: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl $(wildcard eco/*.tcl) $(SDC))
+	$(call stamp,$(BUILD)/route.odb flow/setup.tcl flow/antenna.tcl flow/extract.tcl flow/eco.tcl $(wildcard eco/*.tcl) $(SDC))
 
 $(STAMPS)/final.sha: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/setup.tcl flow/final.tcl $(SDC))
@@ -107,6 +111,11 @@ $(BUILD)/place.odb: $(STAMPS)/place.sha
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log
+
+# hold repair with the shift constraints, between the functional repairs of the tree and of
+# global routing
+$(BUILD)/hold.odb: $(STAMPS)/hold.sha
+	SDC=constraints/shift.sdc $(OPENROAD) flow/hold_shift.tcl > $(LOGS)/hold_shift.log
 
 $(BUILD)/grt.odb: $(STAMPS)/grt.sha
 	$(OPENROAD) flow/route_global.tcl > $(LOGS)/route_global.log

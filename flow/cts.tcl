@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/tree.tcl
 load_design place
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -173,9 +174,162 @@ foreach {iterm net} $sram_clocks {
 }
 puts "sram clock pins on the register tree: $count"
 
+# far sinks
+# the tree builder left some registers and clock gates on branch nets or wide leaves, up to
+# 0.8 mm from the buffer that drives them, and the slew at such a pin reached 532 ps at tt; each
+# sink farther than 150 um from its driver gets a buffer of its own beside it, fed from the input
+# of the nearest leaf buffer of its tree that clocks the same kind of cell, so that it keeps the
+# latency of that leaf
+proc sink_kind {master} {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} { return gate }
+    if {[string match sky130_fd_sc_hd__sdf* $master] || [string match sky130_fd_sc_hd__dlxtn_* $master]} { return reg }
+    return ""
+}
+
+proc clock_buffer {inst} {
+    return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    return ""
+}
+
+proc tree_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![clock_buffer [$driver getInst]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc kind_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {![clock_buffer $inst]} continue
+                set out [[$inst findITerm X] getNet]
+                if {$out eq "NULL"} continue
+                set kinds {}
+                foreach load [$out getITerms] {
+                    if {[$load getIoType] ne "INPUT"} continue
+                    set kind [sink_kind [[[$load getInst] getMaster] getName]]
+                    if {$kind ne "" && $kind ni $kinds} { lappend kinds $kind }
+                }
+                if {[llength $kinds]} { lappend leaves [list $inst $kinds] }
+                lappend next $out
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
+set far_limit [ord::microns_to_dbu 150]
+set far {}
+foreach inst [$block getInsts] {
+    set kind [sink_kind [[$inst getMaster] getName]]
+    if {$kind eq ""} continue
+    set iterm NULL
+    foreach name {CLK CLK_N GATE_N} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} break
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![clock_buffer [$driver getInst]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+    lappend far [list $iterm $kind $x $y]
+}
+
+set roots {}
+set count 0
+foreach item $far {
+    lassign $item iterm kind x y
+    set root [tree_root [$iterm getNet]]
+    set key [$root getName]
+    if {![dict exists $roots $key]} { dict set roots $key [kind_leaves $root] }
+    set best ""
+    set best_distance inf
+    foreach leaf [dict get $roots $key] {
+        lassign $leaf inst kinds
+        if {$kind ni $kinds} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} continue
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] far_clock_buffer_$count]
+    set buffered [odb::dbNet_create $block far_clock_net_$count]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm X] connect $buffered
+    $iterm disconnect
+    $iterm connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+}
+puts "far clock sinks on buffers of their own: $count of [llength $far]"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# sample-port lanes
+# the rx_fclk tree reaches the capture flops about 2.6 ns after the pin at ss, more than the
+# inputs' 2.0 ns minimum delay, so each lane of the port gets the same delay cell behind its input
+# buffer (about 1.1 ns at ss and 0.36 ns at ff), in the capture fence; the lanes stay matched to
+# each other, and setup keeps over 1 ns at ss
+set capture [$block findGroup rx_capture]
+set lane 0
+foreach port {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_frame} {
+    set input [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set out [[$input findITerm X] getNet]
+    set load_iterms [lmap iterm [$out getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set iterm
+    }]
+    set loads [lmap iterm $load_iterms { get_pins [$iterm getName /] }]
+    lassign [$input getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets [$out getName]] -load_pins $loads \
+        -buffer_name sample_lane_delay_$lane -net_name sample_lane_delayed_$lane \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set delay [[net_driver [[lindex $load_iterms 0] getNet]] getInst]
+    $capture addInst $delay
+    incr lane
+}
+puts "sample-port lanes with a delay cell: $lane"
+
+# scan clock into the rx_fclk root
+# under scan_clk the rx_fclk tree reached the capture flops 1.4 ns before the mean of the port
+# registers, so scan_in missed setup at the falling-edge chain heads and the sample FIFO's
+# synchronizers missed hold from the rx_fclk side in shift; two delay buffers on the mux's scan
+# input delay that tree in shift mode alone (about 1.5 ns at ss and 0.55 ns at ff)
+set mux [$block findInst u_rx_clk_mux.u_mux]
+lassign [$mux getLocation] x y
+for {set step 0} {$step < 2} {incr step} {
+    set pin [$mux findITerm A1]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net [get_nets [[$pin getNet] getName]] \
+        -load_pins [get_pins [$pin getName /]] \
+        -buffer_name rx_scan_clock_delay_$step -net_name rx_scan_clock_delay_net_$step \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
@@ -219,8 +373,7 @@ for {set step 0} {$step < 12} {incr step} {
 # port budgets follow the tree
 # the constraints are read again now that the clocks are propagated, so that every port delay
 # counts from the mean arrival at the registers
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+constraints_on_tree
 estimate_parasitics -placement
 
 # timing repair at both corners, on one thread as in placement

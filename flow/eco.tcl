@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/antenna.tcl
 load_design route
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -54,15 +55,8 @@ global_route -end_incremental
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64
 
-# antennas on the detailed routes
-# repair on global routes left 122 nets over the side-area ratio once the wires were drawn, so
-# diodes go on the routed nets and the router joins them, for up to three rounds
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 10
-    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64
-}
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
+# antennas on the rerouted nets
+repair_routed_antennas $build/reports/eco_drc.rpt
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 write_db $build/eco.odb

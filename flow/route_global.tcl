@@ -1,5 +1,7 @@
 source [file dirname [info script]]/setup.tcl
-load_design cts
+source [file dirname [info script]]/tree.tcl
+load_design hold
+constraints_on_tree
 set_dont_use $dont_use
 
 # global routing
@@ -18,9 +20,13 @@ repair_antennas -iterations 5 -ratio_margin 30
 set_thread_count 1
 # the diodes load long read-data nets out of the south macros' port 1 beyond the slew limit, so the
 # electrical repair runs again on the routed lengths
+# the scan enable nets are repaired with the case analysis lifted, as in the tree stage, since
+# under it the resizer skipped 17 scan enable pins that the routed wires took over the slew limit
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -76,6 +76,8 @@ Sample port timing
 
 The sample port is center aligned. At the block pins data is valid from 2.0 ns before to 2.0 ns after each rx_fclk edge. Counted from the opposite edge that launched it, half a period (11.16 ns) earlier, data therefore arrives at most 9.16 ns and at least 2.0 ns after that edge, and these are the input delays on both edges. The duty cycle lies between 45% and 55%, so a half period can be 1.12 ns shorter than nominal, and that loss is added as setup uncertainty on the half-cycle paths inside rx_fclk. The capture flops sit in one cluster beside the pins so that the seven lanes see matched data-minus-clock arrivals, within 0.4 ns of each other at each corner, with an rx_fclk insertion delay of at most 3.0 ns.
 
+At the slow corner the rx_fclk tree reaches the capture flops about 2.6 ns after the pin, which is more than the 2.0 ns of hold that the port gives. Each lane therefore carries the same delay cell (sky130_fd_sc_hd__dlygate4sd3_1, about 1.1 ns at ss and 0.36 ns at ff) between its input buffer and its two capture flops, inside the capture cluster. The lanes stay matched, and the setup margin of the half-cycle paths at ss stays above 1 ns.
+
 Floorplan
 ---------
 
@@ -115,6 +117,8 @@ Test
 ----
 
 Every flop is a scan flop, in eight chains balanced by placement. The falling-edge flops of rx_capture sit at the head of their chain or behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates take scan_en as their test enable.
+
+In shift mode one scan clock drives all three trees. The rx_fclk tree is much shorter than the core_clk tree, so the scan input of its root mux carries two delay buffers (sky130_fd_sc_hd__clkdlybuf4s50_2, about 1.5 ns at ss together). The capture cluster is then clocked near the mean of the port registers, which keeps the tester's 16 ns budget to the falling-edge chain heads and the hold of the sample FIFO's synchronizers. Hold in shift mode is repaired on the shift constraints in a stage of its own after the clock tree.
 
 .. include:: units/frame.rst
 .. include:: units/front_end.rst

@@ -61,8 +61,13 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - +0.05
      - 64
      - As qam16_margin_b with QPSK.
+   * - qam16_margin_c
+     - 11.25
+     - +1.27
+     - 16
+     - As qam16_margin.
 
-The four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. They sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
+The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
 
 Checks in every run
 -------------------
@@ -124,8 +129,8 @@ Runs
      - The burst in the DL-MAP's last row (K = 6, D = 696) has its descriptor taken 4 or 5 cycles before the deadline. STATUS before the deadline is exactly ACQUIRED, CELL_VALID, FCH_VALID, DLMAP_DONE and KEPT_WAIT with the pair count, and KEPT_WAIT is clear 40 cycles after it. The second descriptor and COMMIT follow. Every packet is expected. Then dlmap_kept, whose descriptors and COMMIT the firmware writes after its DL-MAP packet. That packet must leave at least 3 cycles before the deadline of the 14 kept slots, and every burst, the kept 16-QAM one and the QPSK one of the next pair, must decode exactly.
      - R2, S3, S4
    * - test=dlmap_row_late
-     - dlmap_row
-     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1.
+     - dlmap_row, qam16_margin_c
+     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c, which must decode exactly.
      - R2, S4
    * - test=reset_core
      - offset_p2, qpsk_margin_b
@@ -137,7 +142,7 @@ Runs
      - R4
    * - test=reset_rx
      - offset_m1, low_snr
-     - rx_fclk stops, rx_rst_n is asserted without a clock while the DL-MAP packet is open, and the clock returns with the next case and beat 0 moved to the rising edge. The DL-MAP packet must end with dl_tuser, stat_error RESTART and stat_irq must rise within 60 cycles of the release, ERROR reads 4 and clears by writing 4. The next case is decoded exactly.
+     - rx_fclk stops, rx_rst_n is asserted without a clock while the DL-MAP packet is open, and the clock returns with the next case and beat 0 moved to the rising edge. The DL-MAP packet must end with dl_tuser, and stat_error RESTART and stat_irq must rise within 60 cycles of the release. ERROR then reads 4 and is cleared at once by writing 4. Nothing later in the run can restart or overflow the sample FIFO, so no flag may be set again while the next case is decoded exactly. A FIFO whose write side kept a pointer across the reset would let the read side run ahead of it and overflow a few hundred samples later.
      - R5
    * - test=axi_collide
      - pair_boundary, qam16_margin
@@ -153,7 +158,7 @@ The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_s
 Results
 -------
 
-The table gives the last run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run on a shared machine, with six runs at a time.
+The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run on a shared machine, with three runs at a time. They depend on the machine's load. Two later runs of the same bench, at a load average of about 14 on 15 processors, passed in the same way and took 42.5 s and 46.7 s in all. The runs simulate 21.8 ms together, of which qam16_margin_c adds 0.82 ms.
 
 .. list-table::
    :header-rows: 1
@@ -163,45 +168,45 @@ The table gives the last run of the bench by sign-off on the RTL as it stands, b
      - CPU s
    * - test=workload
      - pass, search_cycles 5,357
-     - 5.6
+     - 6.6
    * - test=offsets
      - pass, search abandoned 368 samples after the preamble's prefix began
-     - 3.1
+     - 4.4
    * - test=low_snr
      - pass
-     - 2.9
+     - 2.4
    * - test=qam16_row
      - pass
-     - 2.4
+     - 1.7
    * - test=qpsk_row
      - pass
      - 2.2
    * - test=dlmap_row_deadline
      - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 510 cycles before its deadline
-     - 3.5
+     - 3.2
    * - test=dlmap_row_late
-     - pass, descriptor taken 4 cycles after the deadline
-     - 1.4
+     - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c decoded
+     - 2.2
    * - test=reset_core
      - pass
-     - 1.9
+     - 2.1
    * - test=reset_cfg
      - pass
-     - 2.0
+     - 2.8
    * - test=reset_rx
-     - pass
-     - 2.0
+     - pass, ERROR cleared 33 cycles after the release
+     - 2.7
    * - test=axi_collide
      - pass, table write answered 5,295 cycles after it was offered
      - 2.5
    * - test=backpressure
      - pass, OVERRUN 8,457 cycles into the stall, 3 cycles after the estimated cycle
-     - 3.2
+     - 2.4
    * - all runs
      -
-     - 32.6
+     - 35.1
 
-Sign-off's mutant check on these runs caught 24 of the 30 mutants drawn over all modules (bar 26) and 17 of the 20 drawn in control logic (bar 14). Coverage of all runs together is 98.1% of lines and 97.2% of branches.
+Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 27 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 17 of the 20 drawn in control logic (bar 14). test=dlmap_row_late catches the quarter unit in the FFT multiplier's imaginary products and the truncated channel-estimate interpolation with qam16_margin_c, and test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. Sign-off's coverage check on the same runs gives 98.1% of lines and 97.2% of branches.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -209,20 +214,12 @@ Sign-off's mutant check on these runs caught 24 of the 30 mutants drawn over all
 
    * - Place
      - Why the runs do not see it
-   * - fft_complex_multiplier, rounding constant of the imaginary part
-     - Adds a quarter unit to every imaginary product, well below one tone-word LSB after the butterfly's rounding. No margin case moves a block across the edge with it.
-   * - channel_estimate, rounding constant of the interpolated I part
-     - Rounds H_i down instead of to nearest, about 1% of the estimate, absorbed like the one above.
-   * - cell_search_lane, readout bit of lane 10 and cell_search_product, bit 1 of the imaginary sum
-     - Change metrics of the cell search by a few units. CELL shows only the winner, which every case wins by a wide margin.
-   * - sram_512x32 of u_fft_mem, port 1 read register while it holds
-     - Changes the wrapper's output register only in cycles without a read, and no run shows a reader using the register in such a cycle.
-   * - rx_sample_fifo, write_gray without reset
-     - Can show only after power-up or an rx reset, before the re-arm that follows every restart, and no run shows a difference at the ports.
+   * - cell_search_lane, bit 6 of lane 10's held imaginary readout stuck at 1 after a shift, and cell_search_product, bit 1 of the partial imaginary sum inverted
+     - Each changes the metrics of some hypotheses by a few units. Only the winner reaches the ports (CELL and the header), and no register shows a metric. The largest cross-correlation between different hypotheses is 40 of the 142 products, so such a change moves the winner only where two hypotheses nearly tie, which no case is built to give. A test needs a preamble spectrum in which two hypotheses come within a few units of each other, and the case must be computed bit-exactly from the sample port through the decimator, derotator, FFT and search. The model does not do this, and the decimator's phase at the top level depends on the cycle of the last core reset.
+   * - sram_512x32 of u_fft_mem, bit 15 of the port 1 read register inverted while it holds
+     - Changes the register only in cycles without a port 1 read. The FFT section defines tone_rd_data only two cycles after a request, and the transform takes the read data in the same fixed cycle, so no behaviour that the specification defines depends on the held value. It is taken as equivalent at the ports. This is argued from the specification and not proved, and sign-off's proof did not replace it.
    * - lag_correlator of the detector, d_i loaded in every cycle, chan_est round_high updated in every cycle, deinterleaver arrival_valid without reset
-     - Each changes its register only in cycles in which the value is not used, or in the cycles of a core reset, and no run shows a difference at the ports.
-
-
+     - Each changes its register only in cycles in which the value is not used, or in the first cycle of a core reset, and no run shows a difference at the ports.
 
 Project checks
 --------------
@@ -364,8 +361,8 @@ No routed database had been written when these were run, so the clock and captur
 Known misses
 ------------
 
-* The model is not bit-accurate below the decoded bytes, so the bench sees the datapath through the bytes, the header and the timing of ul_strobe. The four margin cases make changes of rounding visible only where they push one of their blocks across the decoding edge, so small changes can still pass, as the surviving mutants show.
-* The SNR of each margin case was found by running the RTL in these runs, not from the model. A change of the bench that moves a reset or a case in time changes the decimator's phase and the re-arm point, and can move a margin case across its edge without any change of the design. Its SNR must then be found again.
+* The model is not bit-accurate below the decoded bytes, so the bench sees the datapath through the bytes, the header and the timing of ul_strobe. The margin cases make changes of rounding visible only where they push one of their blocks across the decoding edge, so small changes can still pass. The two rounding mutants that the bench catches are caught by qam16_margin_c alone, which was chosen for them, and the cell search mutants still survive.
+* The SNR of each margin case was found by running the RTL in these runs, not from the model. A change of the bench that moves a reset or a case in time changes the decimator's phase and the re-arm point, and can move a margin case across its edge without any change of the design. Its SNR must then be found again. qam16_margin_c catches its two mutants only in its place at the end of test=dlmap_row_late, so a change earlier in that run can lose them without any change of the design.
 * PHASE_STEP and TIMING.INDEX are checked against the case's fractional offset within 3/128 tone and against the TIMING register, not exactly, because the decimator's phase and the ring index depend on the cycles of the last core reset and re-arm.
 * The deadline of the DL-MAP's last row is located from ul_strobe to about one cycle, so the two dlmap_row runs take the descriptor 4 or 5 cycles before and 3 or 4 cycles after it, around the three cycles in which the interface manual leaves the outcome free, rather than exactly at it and one cycle after. For dlmap_kept only the time of the DL-MAP packet against the deadline is checked.
 * ERROR.FCH is raised only by a DL-MAP that does not fit the pair count. FCH copies that differ, a coding field other than 0, a zero length or a length that is not a multiple of R are not tried. No case produces a late cell search or a FIFO overflow, so ERROR.SEARCH_LATE and the overflow path of the sample FIFO are not exercised.
@@ -377,6 +374,6 @@ Known misses
 * Scan shift is not driven. scan_mode and scan_en are held low, and the scan shift simulation covers the chains.
 * In the first core_clk edges of a power-up reset, before core_rst_n has passed its synchronizer, the outputs are not yet defined. The bench checks the outputs only from four cycles after the first release of the resets.
 * The FFT window starts at the first useful sample, while the reference model (model/receiver.py) starts it four samples inside the cyclic prefix. Both decode every case except qpsk_margin_b, which only the RTL decodes, so ``python3 model/receiver.py`` reports that case as failed.
-* Gate-level runs (signoff gatesim, commit 7bfca13): 22 of 24 pass. test=qpsk_row fails from the random start seed2 on both synth.v and the final netlist, with one wrong byte in a burst of qpsk_margin. That case sits at the decoding edge of its channel, and the power-up state of registers without reset moves it across. The failing run stays in.
-* qpsk_margin fails at 7.6 dB on the RTL, above the 7 dB that the specification gives as the lowest supported SNR. The float model decodes it at 7.7 dB and was not run at 7.6 dB, so whether the channel or the design sets that edge is not known.
+* Gate-level runs (signoff gatesim, commit 7bfca13): 22 of 24 pass. test=qpsk_row fails from the random start seed2 on both synth.v and the final netlist, with one wrong byte in a burst of qpsk_margin (byte 80 is f7, expected fd). The seed also drives the bench's dl_tready stalls, which decide the decimator phase at which qpsk_margin starts. With full-rate ready and the start delayed by one input word at a time, one of the four phases fails with the same byte. The RTL fails the same way with seeds 2 and 6 of 40, with zero, one or random start values, so neither synthesis nor the power-up state is the cause. The failing run stays in.
+* qpsk_margin fails at 7.6 dB on the RTL, above the 7 dB that the specification gives as the lowest supported SNR, and its edge depends on the decimator phase. A probe copy of the bench, started at each phase with full-rate ready, found edges of 7.9, 7.7, 7.5 and 7.7 dB. TIMING.INDEX, PHASE_STEP and CELL are correct at every phase, and the soft values of the failing block differ between phases by at most one LSB. The phase moves the FFT window's late edge by a quarter sample per input word, and the specification starts the window at the first useful sample, so the window takes in 1.25 to 3 samples of the next symbol in this channel. The float model fails the same block at 7.7 dB at two phases when given the RTL's samples and window, and decodes all four with its own window four samples inside the cyclic prefix. A scratch copy of the RTL with that four-sample backoff decoded qpsk_row at every phase (edges 7.0 to 7.7 dB). The window start is a choice of the specification, which a backoff would change, and qpsk_margin at 7.7 dB cannot show the 7 dB figure either way. These probe runs are not part of the bench.
 * The rtl check of sign-off (commit 7bfca13) finds cfg_wready, dl_tkeep[0] and 976 registers different from the RTL in random simulation, while equiv proves the final netlist equal to synth.v and the bench passes on both netlists. Synthesis merged equal registers, such as cfg_awready and cfg_wready, which leaves registers without a partner; that this is the whole cause has not been shown.

@@ -91,6 +91,10 @@ CASES = [
     ])]),
     Case("qam16_margin_b", 122, 10.6, 1.0 - 0.12, [margin_frame(3, 4)]),
     Case("qpsk_margin_b", 123, 6.25, 0.05, [margin_frame(64, 2)]),
+    Case("qam16_margin_c", 136, 11.25, 1.0 + 0.27, [FrameSpec(16, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])]),
 ]
 
 

@@ -1133,8 +1133,12 @@ module jaipur_rx_tb;
       write_descriptor(frame, slot);
     write_commit(frame);
     finish_case(frame);
-    if (late)
+    if (late) begin
+      firmware_mode = 0;
+      start_case("qam16_margin_c", 1'b0);
+      finish_case(1);
       return;
+    end
 
     // a DL-MAP ending in subchannel 0 keeps 14 slots of its last row
     firmware_mode = 0;
@@ -1345,7 +1349,8 @@ module jaipur_rx_tb;
     repeat (4) @(posedge core_clk);
     if (!stat_irq)
       fail("stat_irq low with RESTART set and enabled");
-    wait_frame(0);
+
+    // cleared at once, so that a FIFO overflow in the first samples after the reset would show
     cfg_read(ERROR, value);
     if (value != 32'h4)
       fail($sformatf("ERROR reads %08h after the rx reset", value));
@@ -1354,6 +1359,8 @@ module jaipur_rx_tb;
     if (stat_error != 0 || stat_irq)
       fail($sformatf("stat_error %04b stat_irq %0d after clearing ERROR", stat_error, stat_irq));
     error_allowed = '0;
+    $display("ERROR cleared %0d cycles after the rx reset", core_cycle - released);
+    wait_frame(0);
     finish_case(1);
   endtask
 

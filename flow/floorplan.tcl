@@ -68,7 +68,6 @@ set grid_pitch 6.9
 set grid_offset 0.6
 set site_width 0.46
 set row_height 2.72
-set utilization 0.46
 set aspect 2.2
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set endcap_master sky130_fd_sc_hd__decap_3
@@ -96,8 +95,6 @@ proc grid_below {y} {
 }
 
 # outline, macros and taps for a core area
-# taps and endcaps depend on the rows, so the outline is laid out once without them and once
-# with the tap area that the first pass measured
 proc lay_out {core_area} {
     set core_height [expr {round(sqrt($core_area / $::aspect) / $::row_height) * $::row_height}]
     set core_width [expr {round($core_area / $core_height / $::site_width) * $::site_width}]
@@ -143,17 +140,13 @@ proc lay_out {core_area} {
     return $tap_area
 }
 
-proc remove_taps {} {
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] in [list $::tap_master $::endcap_master]} { odb::dbInst_destroy $inst }
-    }
-}
-
-set tap_area [lay_out [expr {($cell_area + $macro_area) / $utilization}]]
-remove_taps
-set tap_area [lay_out [expr {($cell_area + $tap_area + $macro_area) / $utilization}]]
+# the outline froze with the RTL: the core that the formula gave at the first synthesis
+# (3,824.90 x 1,738.08 um), which later synthesis changes no longer move
+set frozen_core_area 6647982
+set tap_area [lay_out $frozen_core_area]
 set_routing_layers -signal met1-met4 -clock met3-met4
-puts [format "outline: cells %.0f um2, taps and endcaps %.0f um2, macros %.0f um2" $cell_area $tap_area $macro_area]
+puts [format "outline: cells %.0f um2, taps and endcaps %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $cell_area $tap_area $macro_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $frozen_core_area}]]
 
 # sample port pins
 # the seven lanes sit at the west edge middle with rx_fclk between them, at equal pitch, so that

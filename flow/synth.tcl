@@ -12,10 +12,40 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024
 yosys read_slang --top jaipur_rx -G LANES=$::env(LANES) {*}$::env(RTL)
 yosys hierarchy -check -top jaipur_rx
 
-# generic synthesis, with parallel-prefix adders since the default ripple carry misses the period by 12 ns in the fft
-yosys synth -top jaipur_rx -flatten -run :fine
+# generic synthesis, the steps of synth with -keepdc on each pass that merges flops or ties them off.
+# without it equal registers (cfg_awready and cfg_wready) share one flop and constant ones become ties,
+# which holds only from equal start states, and the rtl check of sign-off starts both designs at random
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys check
+
+# resets and enables go into each flop before opt_merge shares their input muxes, which would leave the
+# kept copies with plain muxes. fsm extraction then finds no state register, so the encodings stay the RTL's
+yosys opt_dff -keepdc
+yosys opt -nodffe -nosdff -keepdc
+yosys opt -keepdc
+yosys wreduce -keepdc
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+
+# read registers stay flops of their own, and register arrays keep the RTL's word numbering
+yosys memory -nomap -nordff -nowiden
+yosys opt_clean
+
+# parallel-prefix adders, since the default ripple carry misses the period by 12 ns in the fft
 yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
-yosys synth -top jaipur_rx -run fine: -noabc
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap
+yosys opt -fast -keepdc
+yosys check
 yosys opt_clean -purge
 
 # clock gates for enabled register groups; the test enable is tied off here and joined to scan_en with the chains

@@ -76,7 +76,7 @@ Sample port timing
 
 The sample port is center aligned. At the block pins data is valid from 2.0 ns before to 2.0 ns after each rx_fclk edge. Counted from the opposite edge that launched it, half a period (11.16 ns) earlier, data therefore arrives at most 9.16 ns and at least 2.0 ns after that edge, and these are the input delays on both edges. The duty cycle lies between 45% and 55%, so a half period can be 1.12 ns shorter than nominal, and that loss is added as setup uncertainty on the half-cycle paths inside rx_fclk. The capture flops sit in one cluster beside the pins so that the seven lanes see matched data-minus-clock arrivals, within 0.4 ns of each other at each corner, with an rx_fclk insertion delay of at most 3.0 ns.
 
-At the slow corner the rx_fclk tree reaches the capture flops about 2.6 ns after the pin, which is more than the 2.0 ns of hold that the port gives. Each lane therefore carries the same delay cell (sky130_fd_sc_hd__dlygate4sd3_1, about 1.1 ns at ss and 0.36 ns at ff) between its input buffer and its two capture flops, inside the capture cluster. The lanes stay matched, and the setup margin of the half-cycle paths at ss stays above 1 ns.
+At the slow corner the rx_fclk tree reaches the capture flops about 2.6 ns after the pin, which is more than the 2.0 ns of hold that the port gives. Each lane therefore carries the same delay cell (sky130_fd_sc_hd__dlygate4sd3_1, about 1.1 ns at ss and 0.36 ns at ff) between its input buffer and its two capture flops, inside the capture cluster. The lanes stay matched. The cell takes most of the setup margin of the half-cycle paths from the falling edge, of which 0.14 ns remained at ss on the routed database of commit 8e5793c (rx_frame into its rising-edge flop), so a cell of about 0.75 ns at ss would balance setup and hold better.
 
 Floorplan
 ---------

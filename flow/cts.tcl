@@ -295,7 +295,7 @@ estimate_parasitics -placement
 # the rx_fclk tree reaches the capture flops about 2.6 ns after the pin at ss, more than the
 # inputs' 2.0 ns minimum delay, so each lane of the port gets the same delay cell behind its input
 # buffer (about 1.1 ns at ss and 0.36 ns at ff), in the capture fence; the lanes stay matched to
-# each other, and setup keeps over 1 ns at ss
+# each other, and the half-cycle setup from the falling edge keeps about 0.14 ns at ss
 set capture [$block findGroup rx_capture]
 set lane 0
 foreach port {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_frame} {

@@ -99,6 +99,8 @@ proc check_parasitics {nets} {
         set net [get_nets -quiet [string map {\\ ""} $name]]
         if {$net eq ""} { set net [get_nets -quiet $name] }
         if {$net eq ""} { error "clock net $name not found by the timer" }
+        # a buffer whose sinks all moved away drives a net without loads, which no latency passes
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
         if {[$net wire_capacitance [sta::cmd_scene] max] == 0.0} {
             error "clock net $name carries no parasitics"
         }

@@ -293,7 +293,7 @@ check-fails runs each script on its bad input and passes only if each fails and 
 Clock and capture reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each report runs in its own OpenROAD session for one corner. It reads the corner's Liberty (ss_100C_1v60 or ff_n40C_1v95, the SRAMs by their typical view), the functional constraints with every clock propagated, and either the corner's SPEF or, with SPEF=none, parasitics estimated from placement. A net of a reported path or of a clock tree without wire capacitance stops the report, so that a SPEF that misses a net cannot pass.
+Each report runs in its own OpenROAD session for one corner. It reads the corner's Liberty (ss_100C_1v60 or ff_n40C_1v95, the SRAMs by their typical view), the functional constraints with every clock propagated, and either the corner's SPEF or, with SPEF=none, parasitics estimated from placement. A net of a reported path or of a clock tree without wire capacitance stops the report, so that a SPEF that misses a net cannot pass. A clock net without any load (a leaf buffer whose sinks were moved) carries no latency and is skipped.
 
 The insertion of a sink is the late arrival of the clock edge at its pin less the time of the edge at the port, with the 5% late derate of the constraints. The sinks of core_clk are the clock pins of every register and the clk0 and clk1 pins of the nine SRAMs on both edges, since an SRAM registers its inputs on the rising edge and drives its outputs after the falling one. The report fails if any of the 18 SRAM clock pins is missing. A clock's insertion is that of its latest sink, and its skew is the latest less the earliest, so that no OCV between sinks enters it. The report lists every SRAM clock pin and names the earliest and latest sink.
 
@@ -357,6 +357,21 @@ No routed database had been written when these were run, so the clock and captur
    * - utilization
      - global.odb, and cts.odb in place of final.odb
      - Passes with 46.05% of the core at the start and 48.82% after the clock tree. Cells, taps and endcaps fill 14.74% and 19.41% of the core less macros and placement blockages.
+   * - clock report, ss and ff
+     - final.odb of commit fdbf14b with its SPEFs (make signoff on a clean clone)
+     - Fails at ss: core_clk skew 1.124 ns, from u_fft_mem clk0 to u_viterbi.metric[0][124]_reg, and insertion 5.433 ns, cfg_clk +0.068 ns from core_clk. Passes at ff: skew 0.467 ns, insertion 2.041 ns, cfg_clk -0.013 ns.
+   * - capture report, ss and ff
+     - as above
+     - Passes at ss: setup 1.252 ns, hold 0.040 ns after the ECO's hold buffers on the lanes, spread 0.319 ns, rx_fclk insertion 2.628 ns. Passes at ff: setup 0.720 ns, hold 1.218 ns, spread 0.106 ns, insertion 0.975 ns.
+   * - utilization, strobe latency, reset check, scan flush
+     - as above, and synth.v of fdbf14b
+     - Pass: 46.05% of the core at the start and 49.07% at the end, 3 cycles in all frames of the RTL and the netlist, every control output known, 8 chains of 1,199 bits.
+   * - clock report, ss and ff
+     - route.odb of commit 8e5793c with route_ss.spef and route_ff.spef, before the ECO
+     - Fails at ss: core_clk skew 1.416 ns, from tone_rd_data[30]_reg to u_viterbi.metric[0][124]_reg, and insertion 5.446 ns, cfg_clk +0.089 ns from core_clk. Passes at ff: skew 0.559 ns, insertion 2.026 ns, cfg_clk +0.007 ns. The first attempt stopped at a clock net without load, which the report now skips.
+   * - capture report, ss and ff
+     - as above
+     - Passes at ss: setup 0.142 ns, hold 0.617 ns, spread 0.060 ns, rx_fclk insertion 2.587 ns. Passes at ff: setup 0.331 ns, hold 1.415 ns, spread 0.028 ns, insertion 0.959 ns.
 
 Known misses
 ------------

@@ -3,6 +3,8 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the full make signoff of fdbf14b, as sign-off wrote them.
+
 .. list-table::
    :header-rows: 1
 
@@ -85,4 +87,24 @@ Each row is one flow or sign-off run that decided something. Its record is the f
      -
      -
      - 45,958
+     -
+   * - full-make-signoff.rst
+     - fdbf14b
+     - sign-off, both modes, from a clean checkout
+     - +0.888 (func), -1.577 (shift)
+     -
+     - +0.026 (func, ff), -0.976 (shift, ss)
+     - 28 in 17 cells of the first global route, cleared by detailed routing
+     - 0 (router and deck)
+     - 45,958 at synthesis
+     - 698,426
+   * - propagated-clocks.rst
+     - 8e5793c
+     - detailed routing, its database judged for timing, clocks, slew and antennas
+     - +0.142 (func), +0.095 (shift)
+     -
+     - +0.023 (func, ff), -0.009 (shift, ff)
+     - 24 in 18 cells of the first global route, cleared by detailed routing
+     - 0 (router)
+     - 45,958 at synthesis
      -

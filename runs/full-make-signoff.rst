@@ -13,6 +13,8 @@ Commit fdbf14b was cloned into an empty folder and built with ``make signoff THR
 
 record failed only because signoff/pending still held its row; the run wrote runs/signoff.csv, which is committed as sign-off wrote it.
 
+The project's checks (``make -k checks``) then ran on the final database and netlists. Every one passed except check-clocks-ss (core_clk skew 1.124 ns and insertion 5.433 ns at ss, against 0.6 and 3.5 ns), and check-fails saw each script fail on its bad input and on a missing or garbled input. ``make signoff`` therefore ended with exit status 2, 4 h 32 min after it started.
+
 ECO stage
 ---------
 

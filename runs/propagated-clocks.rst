@@ -63,3 +63,41 @@ The ECO stage was still running when the routed database was judged by itself: `
      - all on met4 into the data inputs of u_pre0 and its neighbours
 
 The shift misses are gone but for 9 ps at ff. Three new or remaining misses are left for the next round: a register on a branch net closer than the 150 um limit (the far-sink rule should also move sinks off any net that drives several clock buffers), the core_clk port registers that now arrive 0.77 ns early at ss, and the met4 antenna nets into u_pre0, whose ratios diodes cannot bring under the limit. The lane delay cell leaves 0.14 ns of setup at ss, and a cell of about 0.75 ns would balance setup and hold better.
+
+After the ECO
+-------------
+
+The ECO stage then repaired the extracted routes: 39 slew and 1 capacitance violations (20 cells resized, 2 buffers) and 5 hold endpoints (5 buffers), and 85 nets were routed again. Its antenna rounds found 30, 7 and 1 nets and inserted 260, 81 and 21 diodes, which left 1. The final database went through ``signoff run signoff/jaipur_rx.toml -j 9 --out FOLDER`` from the repository at commit 8db9506, whose bench and pending list it read, while the project's checks ran from a clone of c2fc42b, whose flow files match the build's stamps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 8e5793c, routed, no ECO
+     - 8e5793c, final
+   * - hold, func, ss / tt / ff
+     - +0.230 / +0.102 / +0.023 ns
+     - +0.230 / +0.108 / -0.028 ns (2 endpoints, u_cfg_regs.desc_current[13]_reg/SCD)
+   * - setup, shift, ss
+     - +0.095 ns
+     - +0.095 ns
+   * - hold, shift, ss / tt / ff
+     - +0.087 / +0.037 / -0.009 ns
+     - +0.085 / +0.022 / -0.028 ns (3 endpoints)
+   * - data slew
+     - 12 pins at ss, up to 0.855 ns
+     - 41 pins at ss, 8 of them on net2130 at 2.531 ns (which the buffer wire2130 drives from 150 um away into the register file) and 33 up to 0.909 ns, and the 8 of net2130 at tt and ff
+   * - clock pin slew, tt
+     - 6 pins, 242 ps
+     - 6 pins, 242 ps
+   * - core_clk port skew, func, ss
+     - 0.773 ns
+     - 0.773 ns
+   * - antennas
+     - 22 nets
+     - 1 net, u_pre0 din0[30], 0.5% over
+
+The ECO fixed the antennas and kept the shift timing, but it left two scan data pins 28 ps short of hold at ff and made one net far slower than any before it. Why net2130 reaches 2.5 ns at ss after the ECO was not found in this run; its driver chain (wire2131, wire2130) comes from the long-wire buffering of an earlier repair.
+
+The project's clock and capture reports and the utilization script on the final database, with its SPEF at each corner: core_clk skew 1.420 ns and insertion 5.449 ns at ss (0.559 and 2.026 ns at ff), cfg_clk +0.084 ns from core_clk; capture lanes at ss setup 0.143 ns, hold 0.615 ns, spread 0.060 ns, rx_fclk insertion 2.588 ns, and passing at ff; utilization 46.05% at the start and 49.13% at the end.

@@ -6,11 +6,11 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit fdbf14b, from the full make signoff of a clean checkout (runs/full-make-signoff.rst), with the sample port on the west edge at the left and the stream port on the east edge.
 
-The RTL is frozen at commit 4120323 (runs/rtl-freeze.rst). The design is not signed off. `make signoff` on a clean checkout of fdbf14b ran to its verdict in both modes: SIGNOFF FAIL with 21 checks passed, DRC and LVS among them, every functional hold met, and the shift-mode timing, slew, clock pin slew, scan port skew, antennas, the rtl check, one gate-level run and the mutant bar missed. Commit 8e5793c repairs on propagated clocks, matches the sample lanes and delays the scan clock into the rx_fclk root. Its routed database, judged before its ECO (runs/propagated-clocks.rst), meets every shift-mode check but 9 ps of hold at ff. The bench of c2fc42b catches 27 of 30 mutants, and the synthesis of 2c39faf keeps every RTL register for the rtl check. No layout has yet been built from 2c39faf. Every miss of the latest runs stands in signoff/pending with its figure.
+The RTL is frozen at commit 4120323 (runs/rtl-freeze.rst). The design is not signed off. `make signoff` on a clean checkout of fdbf14b ran to its verdict in both modes: SIGNOFF FAIL with 21 checks passed, DRC and LVS among them, every functional hold met, and the shift-mode timing, slew, clock pin slew, scan port skew, antennas, the rtl check, one gate-level run and the mutant bar missed. Commit 8e5793c repairs on propagated clocks, matches the sample lanes and delays the scan clock into the rx_fclk root. Its final database (runs/propagated-clocks.rst) meets every shift-mode setup and the scan port skew, and misses hold by 28 ps at ff on three pins, a core_clk port skew of 0.773 ns and the slew of one net that the ECO slowed to 2.5 ns. The bench of c2fc42b catches 27 of 30 mutants, and the synthesis of 2c39faf keeps every RTL register for the rtl check. No layout has yet been built from 2c39faf. Every miss of the latest runs stands in signoff/pending with its figure.
 
 ## Status
 
-Each figure names the commit and the run that gave it. "make signoff of fdbf14b" is `make signoff THREADS=8` on a clean clone of that commit: the flow to GDS with its ECO stage, `signoff run signoff/jaipur_rx.toml -j 8 --record`, and the project's checks on the final database with its extracted SPEF at each corner. "routed 8e5793c" is `signoff run signoff/jaipur_rx.toml -D build=FOLDER --only slack,clocks,electrical,antenna` on the routed database of that commit's flow, in the place of the final one, and the project's clock and capture reports on it with the route stage's SPEF. Figures that rest on the SRAMs' typical-only timing and power views are estimates.
+Each figure names the commit and the run that gave it. "make signoff of fdbf14b" is `make signoff THREADS=8` on a clean clone of that commit: the flow to GDS with its ECO stage, `signoff run signoff/jaipur_rx.toml -j 8 --record`, and the project's checks on the final database with its extracted SPEF at each corner. "final 8e5793c" is `signoff run signoff/jaipur_rx.toml` on the final database that `make final THREADS=6` built with that commit's flow (synthesis to placement reused from the build folder), and the project's clock and capture reports on it with its SPEFs. "routed 8e5793c" is the same sign-off, limited to slack, clocks, electrical and antenna, on the routed database of that flow before its ECO. Figures that rest on the SRAMs' typical-only timing and power views are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -28,18 +28,18 @@ Each figure names the commit and the run that gave it. "make signoff of fdbf14b"
 | No unknown control output after reset | none | none in 1,761 cycles, RTL and synth.v | fdbf14b, make signoff (check-reset) |
 | Starting utilization | 46% | 46.05%; 46.2% with the synthesis of 2c39faf | fdbf14b, make signoff (check-utilization); 2c39faf, CI run (check_floorplan.py) |
 | Routing | no router violation | 0 violations, no open or short; 2.88 m of wire; the first global route left an overflow of 28 in 17 cells by the register file, which detailed routing cleared | fdbf14b, make signoff (routing) |
-| Setup, func, ss with 5% OCV | positive | +0.888 ns; +0.142 ns (rx_frame through its lane delay cell) | fdbf14b, make signoff (slack); routed 8e5793c |
-| Hold, func | positive at ss, tt and ff | +0.040, +0.076, +0.026 ns; +0.230, +0.102, +0.023 ns | fdbf14b, make signoff (slack); routed 8e5793c |
-| Setup and hold, shift | positive | setup -1.577 ns (the ECO's hold buffers on the sample lanes), hold -0.976 ns at ss (the FIFO synchronizers' D pins); setup +0.095 ns, hold +0.087 ns at ss and -0.009 ns at ff at one endpoint | fdbf14b, make signoff (slack); routed 8e5793c |
-| Data slew at ss | 0.75 ns | 20 pins up to 0.977 ns; 12 pins up to 0.855 ns | fdbf14b, make signoff (electrical); routed 8e5793c |
-| Clock pin slew at tt | 150 ps | 30 pins up to 529 ps; 6 pins up to 242 ps | fdbf14b, make signoff (clocks); routed 8e5793c |
-| Port skew | 0.5 ns func, 1.2 ns shift | scan 1.475 ns, core_clk 0.470 ns; scan 0.788 ns, core_clk 0.773 ns | fdbf14b, make signoff (clocks); routed 8e5793c |
-| Antennas | none | 16 nets; 22 nets, all on met4 into u_pre0 and u_pre1 pins | fdbf14b, make signoff (antenna); routed 8e5793c |
+| Setup, func, ss with 5% OCV | positive | +0.888 ns; +0.142 ns (rx_frame through its lane delay cell) | fdbf14b, make signoff (slack); routed 8e5793c (slack) |
+| Hold, func | positive at ss, tt and ff | +0.040, +0.076, +0.026 ns; +0.230, +0.108, -0.028 ns (2 scan data pins at ff) | fdbf14b, make signoff (slack); final 8e5793c (slack) |
+| Setup and hold, shift | positive | setup -1.577 ns (the ECO's hold buffers on the sample lanes), hold -0.976 ns at ss (the FIFO synchronizers' D pins); setup +0.095 ns, hold +0.085 ns at ss and -0.028 ns at ff at 3 endpoints | fdbf14b, make signoff (slack); final 8e5793c (slack) |
+| Data slew | 0.75 ns | 20 pins at ss up to 0.977 ns; 41 pins at ss, 8 of them on net2130 at 2.531 ns after the ECO (1.737 ns at tt) and 33 up to 0.909 ns | fdbf14b, make signoff (electrical); final 8e5793c (electrical) |
+| Clock pin slew at tt | 150 ps | 30 pins up to 529 ps; 6 pins up to 242 ps | fdbf14b, make signoff (clocks); final 8e5793c (clocks) |
+| Port skew | 0.5 ns func, 1.2 ns shift | scan 1.475 ns, core_clk 0.470 ns; scan 0.788 ns, core_clk 0.773 ns | fdbf14b, make signoff (clocks); final 8e5793c (clocks) |
+| Antennas | none | 16 nets; 1 net (u_pre0 din0[30] on met4, 0.5% over) | fdbf14b, make signoff (antenna); final 8e5793c (antenna) |
 | Power, workload run at tt | for the IR budget | 139.9 mW, with 6 mW for each SRAM (estimate) | fdbf14b, make signoff (power) |
 | Static IR drop | 3% per rail | 0.54% VPWR, 0.55% VGND (estimate) | fdbf14b, make signoff (ir) |
-| core_clk skew, insertion, every sink | 0.6 ns, 3.5 ns | ss 1.124 ns, 5.433 ns, ff 0.467 ns, 2.041 ns; ss 1.416 ns, 5.446 ns, ff 0.559 ns, 2.026 ns | fdbf14b, make signoff (check-clocks); routed 8e5793c, scripts/clock_report.tcl |
-| cfg_clk against core_clk | within 0.3 ns | +0.068 ns at ss, -0.013 ns at ff; +0.089 ns, +0.007 ns | fdbf14b, make signoff (check-clocks); routed 8e5793c |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: hold 0.040 ns, setup 1.252 ns, spread 0.319 ns, insertion 2.628 ns; ss: hold 0.617 ns, setup 0.142 ns, spread 0.060 ns, insertion 2.587 ns; ff passes in both | fdbf14b, make signoff (check-capture); routed 8e5793c, scripts/capture_report.tcl |
+| core_clk skew, insertion, every sink | 0.6 ns, 3.5 ns | ss 1.124 ns, 5.433 ns, ff 0.467 ns, 2.041 ns; ss 1.420 ns, 5.449 ns, ff 0.559 ns, 2.026 ns | fdbf14b, make signoff (check-clocks); final 8e5793c, scripts/clock_report.tcl |
+| cfg_clk against core_clk | within 0.3 ns | +0.068 ns at ss, -0.013 ns at ff; +0.084 ns, +0.006 ns | fdbf14b, make signoff (check-clocks); final 8e5793c, scripts/clock_report.tcl |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: hold 0.040 ns, setup 1.252 ns, spread 0.319 ns, insertion 2.628 ns; ss: hold 0.615 ns, setup 0.143 ns, spread 0.060 ns, insertion 2.588 ns; ff passes in both | fdbf14b, make signoff (check-capture); final 8e5793c, scripts/capture_report.tcl |
 | Utilization, start and end | 46% at the start | 46.05% at global placement, 49.07% in the final database | fdbf14b, make signoff (check-utilization) |
 | LVS | clean | passes, 11 of 11 (SRAMs as the kit's black boxes) | fdbf14b, make signoff (lvs) |
 | DRC | clean | passes, 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | fdbf14b, make signoff (drc) |

@@ -101,3 +101,12 @@ The ECO stage then repaired the extracted routes: 39 slew and 1 capacitance viol
 The ECO fixed the antennas and kept the shift timing, but it left two scan data pins 28 ps short of hold at ff and made one net far slower than any before it. Why net2130 reaches 2.5 ns at ss after the ECO was not found in this run; its driver chain (wire2131, wire2130) comes from the long-wire buffering of an earlier repair.
 
 The project's clock and capture reports and the utilization script on the final database, with its SPEF at each corner: core_clk skew 1.420 ns and insertion 5.449 ns at ss (0.559 and 2.026 ns at ff), cfg_clk +0.084 ns from core_clk; capture lanes at ss setup 0.143 ns, hold 0.615 ns, spread 0.060 ns, rx_fclk insertion 2.588 ns, and passing at ff; utilization 46.05% at the start and 49.13% at the end.
+
+The run ended::
+
+    figures: cell_area_um2=7.0244e+05 wire_length_um=2.8947e+06 power_mw=140.08
+      setup_slack_ns=0.09512 hold_slack_ns=-0.027719 timed_endpoints=40837
+    SIGNOFF FAIL jaipur_rx (not signed off): 23 passed; failed: rtl, slack, electrical, record;
+      open: gatesim, antenna, clocks; not applicable: frozen, rebuilt, levels, faults
+
+DRC (3 of 3, 47 min) and LVS (11 of 11) pass. rtl fails as on fdbf14b, since this build kept the synthesis from before 2c39faf. slack and electrical failed rather than stood open because the run read the pending list of 8db9506, before the rows for this database were written. record fails because runs/signoff.csv holds the figures of fdbf14b (setup -1.577 ns, hold -0.976 ns), and this run was made without --record.

@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit fdbf14b, from the full make signoff of a clean checkout (runs/full-make-signoff.rst), with the sample port on the west edge at the left and the stream port on the east edge.
 
-The RTL is frozen at commit 4120323 (runs/rtl-freeze.rst). The design is not signed off. `make signoff` on a clean checkout of fdbf14b ran to its verdict in both modes: SIGNOFF FAIL with 21 checks passed, DRC and LVS among them, every functional hold met, and the shift-mode timing, slew, clock pin slew, scan port skew, antennas, the rtl check, one gate-level run and the mutant bar missed. Commit 8e5793c repairs on propagated clocks, matches the sample lanes and delays the scan clock into the rx_fclk root. Its final database (runs/propagated-clocks.rst) meets every shift-mode setup and the scan port skew, and misses hold by 28 ps at ff on three pins, a core_clk port skew of 0.773 ns and the slew of one net that the ECO slowed to 2.5 ns. The bench of c2fc42b catches 27 of 30 mutants, and the synthesis of 2c39faf keeps every RTL register for the rtl check. No layout has yet been built from 2c39faf. Every miss of the latest runs stands in signoff/pending with its figure.
+The RTL is frozen at commit 4120323 (runs/rtl-freeze.rst). The design is not signed off. `make signoff` on a clean checkout of fdbf14b ran to its verdict in both modes: SIGNOFF FAIL with 21 checks passed, DRC and LVS among them, every functional hold met, and the shift-mode timing, slew, clock pin slew, scan port skew, antennas, the rtl check, one gate-level run and the mutant bar missed. Commit 8e5793c repairs on propagated clocks, matches the sample lanes and delays the scan clock into the rx_fclk root. Its final database (runs/propagated-clocks.rst) ended SIGNOFF FAIL with 23 checks passed, DRC and LVS among them. It meets every shift-mode setup and the scan port skew, and misses hold by 28 ps at ff on three pins, a core_clk port skew of 0.773 ns and the slew of one net that the ECO slowed to 2.5 ns. The bench of c2fc42b catches 27 of 30 mutants, and the synthesis of 2c39faf keeps every RTL register for the rtl check. No layout has yet been built from 2c39faf. Every miss of the latest runs stands in signoff/pending with its figure.
 
 ## Status
 

@@ -10,8 +10,9 @@ foreach inst [$block getInsts] {
 # the repair times a net that it creates on the extracted database with no parasitics at all
 # (EST-0027 falls back to wire load models), so a buffer it adds looks as fast unloaded as it
 # would be next to its loads; each new net is loaded instead with signal wire over its pins' half
-# perimeter, stretched by the 90th percentile of routed length to half perimeter on a routed
-# database of this floorplan (1.1 up to four pins, 1.3 up to eight, 1.9 above)
+# perimeter, scaled by the 95th percentile of extracted to estimated wire capacitance over the
+# nets longer than 100 um on the routed database of e33c3eb (1.45 up to four pins, 1.6 up to eight,
+# 2.25 above), since extraction adds coupling that the flow's wire model leaves out
 set extracted_nets [dict create]
 foreach net [$block getNets] { dict set extracted_nets [$net getName] 1 }
 
@@ -31,7 +32,7 @@ proc load_new_nets {} {
         }
         set pins [llength $xs]
         if {$pins < 2} continue
-        set stretch [expr {$pins <= 4 ? 1.1 : ($pins <= 8 ? 1.3 : 1.9)}]
+        set stretch [expr {$pins <= 4 ? 1.45 : ($pins <= 8 ? 1.6 : 2.25)}]
         set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set sta_net [get_nets -quiet $name]
         if {$sta_net eq ""} { error "eco: new net $name not found by the timer" }
@@ -127,9 +128,11 @@ set_dont_use $registers
 set weak_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 set_dont_use $weak_buffers
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# a net that the last round creates is repaired in a round of its own, until no round adds one
 load_new_nets
 repair_design -slew_margin 15 -cap_margin 10
-for {set round 1} {$round <= 3 && [set loaded [load_new_nets]] > 0} {incr round} {
+for {set round 1} {[set loaded [load_new_nets]] > 0} {incr round} {
+    if {$round > 6} { error "eco: electrical repair still adds nets after 6 rounds" }
     puts "eco: $loaded new nets loaded with estimated wire, electrical repair round $round"
     repair_design -slew_margin 15 -cap_margin 10
 }
@@ -217,12 +220,24 @@ foreach line [split [read $listing] \n] {
 }
 close $listing
 
+# a pin that func does not time for hold (cfg_rst_n carries only a maximum delay there) gets no
+# help from the uncertainty, so a delay cell goes in front of it, which shift's 40 ns period and
+# func's maximum delay both allow
 set raised {}
 foreach {name slack} [lsort -stride 2 -index 1 -real $shift_slack] {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
+    if {$pin eq ""} { error "eco: shift hold endpoint $name not found" }
     set func_slack [get_property $pin slack_min]
-    if {![string is double -strict $func_slack] || $func_slack > 1e3 || $func_slack < $slack + 0.001} continue
+    if {![string is double -strict $func_slack] || $func_slack > 1e3} {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [[$inst findITerm [lindex [split $name /] end]] getAvgXY] found x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.72}]] \
+            -buffer_name shift_hold_delay -net_name shift_hold
+        puts "eco: $name hold [format %.3f $slack] ns in shift, not timed in func, delay cell added"
+        continue
+    }
+    if {$func_slack < $slack + 0.001} continue
     set clocks [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"]
     if {$clocks eq "" || [get_full_name [lindex $clocks 0]] in $raised} continue
     # a pin's uncertainty replaces its clock's, whose value the first setting shows

@@ -284,3 +284,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router)
      -
      -
+   * - eco-shift-hold.rst
+     - cc5cbcf on the route.odb of e33c3eb
+     - ECO and final database, sign-off limited to slack, clocks, electrical, antenna and routing
+     - +0.296
+     - 0
+     - +0.038
+     -
+     - 0 (router)
+     -
+     -

@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of release 1.0 (commit 81a7314, tag v1.0), from its make signoff on a clean checkout, with the sample port on the west edge and the stream port on the east edge.
 
-Release 1.0 is not signed off. `make signoff THREADS=12` on a clean checkout of 81a7314, with `make handoff THREADS=12` after it, ended SIGNOFF FAIL with 26 checks passed, among them DRC, LVS, routing, antennas, slack in both modes at ss, tt and ff, the rtl check and equivalence. Every data pin meets its slew limit, and the electrical check failed only on two pending rows of the previous run that no longer matched a failure. The clock pin slew at tt misses on 9 of 9,669 pins at 152.28 ps, and test=qpsk_row stays open in the gate-level runs. Of the project's own checks, the core_clk skew at ss (0.797 ns against 0.6) and the reset check on synth.v fail. Each miss is listed below with its best figure and cause, and signoff/pending lists the misses that main still has. The release run is recorded in runs/release-1.0.rst, and main has moved on since with fixes for four of the misses. A routed run of three of them (runs/routed-83556a9.rst) cleared the clock pin slew and balanced the sample lanes, but its ECO left 9 data slew pins and one antenna net (an ECO change since, runs/eco-new-buffers.rst, clears the antenna and leaves 2 pins at 0.779 ns on the same routed database). A routed run of all four (runs/routed-e33c3eb.rst) met the core_clk skew at 0.417 ns, with clock slew, electrical and antenna passing and one shift hold miss of 0.011 ns at cfg_rst_n at ff. Neither run has been through the whole of make signoff.
+Release 1.0 is not signed off. `make signoff THREADS=12` on a clean checkout of 81a7314, with `make handoff THREADS=12` after it, ended SIGNOFF FAIL with 26 checks passed, among them DRC, LVS, routing, antennas, slack in both modes at ss, tt and ff, the rtl check and equivalence. Every data pin meets its slew limit, and the electrical check failed only on two pending rows of the previous run that no longer matched a failure. The clock pin slew at tt misses on 9 of 9,669 pins at 152.28 ps, and test=qpsk_row stays open in the gate-level runs. Of the project's own checks, the core_clk skew at ss (0.797 ns against 0.6) and the reset check on synth.v fail. Each miss is listed below with its best figure and cause, and signoff/pending lists the misses that main still has. The release run is recorded in runs/release-1.0.rst, and main has moved on since with fixes for four of the misses. A routed run of three of them (runs/routed-83556a9.rst) cleared the clock pin slew and balanced the sample lanes, but its ECO left 9 data slew pins and one antenna net (an ECO change since, runs/eco-new-buffers.rst, clears the antenna and leaves 2 pins at 0.779 ns on the same routed database). A routed run of all four (runs/routed-e33c3eb.rst) met the core_clk skew at 0.417 ns, with clock slew, electrical and antenna passing and one shift hold miss of 0.011 ns at cfg_rst_n at ff. The ECO now puts a delay cell in front of that pin and loads the nets it creates by extracted rather than estimated capacitance, and on the same routed database slack, clocks, electrical, antenna and routing pass, with shift hold at +0.038 ns (runs/eco-shift-hold.rst). None of these runs has been through the whole of make signoff.
 
 ## Status of release 1.0
 

@@ -286,6 +286,8 @@ puts "sample-port lanes with a delay pair: $lane"
 
 # the pairs stay as placed, since the setup repair at global routing removed the pair of the
 # worst lane, rx_frame, in the make signoff of 81a7314, and hold repair then put 1.19 ns back
+# global_connect skips a cell under dont_touch, so the pairs take their supplies first
+global_connect
 set_dont_touch [get_cells sample_lane_*]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading concrete cases through it. A second reading of the plan found the cases S1 to S5. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed against the requirements before design work, by reading concrete cases through it. A second reading of the plan found the cases S1 to S5. Case V1 came from the gate-level runs after the RTL freeze and has no fix merged. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was reviewed against the requirements before design work, by reading co
      - high
      - Before each load the ring distance is checked. On an overrun the frame is dropped, an error flag is set and the open packet ends with dl_tlast and an error mark.
      - test=backpressure
+   * - V1
+     - Multipath places the timing search's estimate of the first useful sample late, for qpsk_margin by 1.25 to 3 samples depending on the decimator's phase. The FFT window starts at that estimate, takes in samples of the next symbol, and at 7.7 dB one phase of four decodes byte 80 of a qpsk_margin burst wrong.
+     - medium
+     - None merged. Three changes were built and run against the margin cases at the four decimator phases: a window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst), the same window without its phase slope (runs/fft-window-slope.rst), and that window with the cluster estimate fitted as a line through its four pilots (runs/fft-window-est.rst). Each decodes qpsk_margin at every phase and loses other margin cases at their decoding edge, so the bench fails with each.
+     - test=qpsk_row from seed2 on the RTL, on synth.v and on the final netlist

@@ -294,3 +294,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router)
      -
      -
+   * - fft-window-est.rst
+     - 5efc552 and 1afa522 of the branch fft-window-est (not merged)
+     - bench on the RTL, mutants and coverage on a copy
+     -
+     -
+     -
+     -
+     -
+     -
+     -

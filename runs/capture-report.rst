@@ -1,7 +1,7 @@
 Sample port capture
 ===================
 
-Written by scripts/capture_report.tcl (make capture-doc) from final.odb of the make signoff of a clean clone of commit 81a7314 (release 1.0), with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
+Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit 11b4638, make final, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
 
 Corner ss
 ---------
@@ -20,102 +20,102 @@ Parasitics final_ss.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.377
-     - 0.844
-     - -0.871
-     - -1.341
-     - 2.286
+     - 0.357
+     - 0.884
+     - -0.826
+     - -1.284
+     - 2.192
    * - rx_data[0]
      - fall
+     - 1.477
+     - 0.658
+     - -0.873
+     - -1.334
+     - 2.242
+   * - rx_data[1]
+     - rise
+     - 0.389
+     - 0.853
+     - -0.851
+     - -1.311
+     - 2.215
+   * - rx_data[1]
+     - fall
+     - 1.484
+     - 0.651
+     - -0.879
+     - -1.340
+     - 2.244
+   * - rx_data[2]
+     - rise
+     - 0.296
+     - 0.935
+     - -0.788
+     - -1.249
+     - 2.191
+   * - rx_data[2]
+     - fall
+     - 1.412
+     - 0.717
+     - -0.828
+     - -1.291
+     - 2.232
+   * - rx_data[3]
+     - rise
+     - 0.365
+     - 0.871
+     - -0.842
+     - -1.302
+     - 2.203
+   * - rx_data[3]
+     - fall
+     - 1.479
+     - 0.654
+     - -0.879
+     - -1.342
+     - 2.243
+   * - rx_data[4]
+     - rise
+     - 0.356
+     - 0.879
+     - -0.835
+     - -1.296
+     - 2.201
+   * - rx_data[4]
+     - fall
      - 1.469
-     - 0.653
-     - -0.887
-     - -1.356
-     - 2.301
-   * - rx_data[1]
-     - rise
-     - 0.393
-     - 0.831
-     - -0.882
-     - -1.351
-     - 2.288
-   * - rx_data[1]
-     - fall
-     - 1.476
-     - 0.648
-     - -0.889
-     - -1.358
-     - 2.294
-   * - rx_data[2]
-     - rise
-     - 0.385
-     - 0.838
-     - -0.876
-     - -1.345
-     - 2.285
-   * - rx_data[2]
-     - fall
-     - 1.471
-     - 0.653
-     - -0.886
-     - -1.355
-     - 2.294
-   * - rx_data[3]
-     - rise
-     - 0.448
-     - 0.780
-     - -0.924
-     - -1.393
-     - 2.298
-   * - rx_data[3]
-     - fall
-     - 1.533
-     - 0.593
-     - -0.934
-     - -1.403
-     - 2.307
-   * - rx_data[4]
-     - rise
-     - 0.454
-     - 0.773
-     - -0.929
-     - -1.399
-     - 2.300
-   * - rx_data[4]
-     - fall
-     - 1.535
-     - 0.592
-     - -0.936
-     - -1.404
-     - 2.305
+     - 0.664
+     - -0.872
+     - -1.334
+     - 2.239
    * - rx_data[5]
      - rise
-     - 0.440
-     - 0.789
-     - -0.915
-     - -1.383
-     - 2.294
+     - 0.326
+     - 0.907
+     - -0.811
+     - -1.272
+     - 2.202
    * - rx_data[5]
      - fall
-     - 1.524
-     - 0.605
-     - -0.924
-     - -1.391
-     - 2.302
+     - 1.437
+     - 0.694
+     - -0.847
+     - -1.309
+     - 2.239
    * - rx_frame
      - rise
-     - 0.171
-     - 1.060
-     - -0.640
-     - -1.103
-     - 2.281
+     - 0.344
+     - 0.891
+     - -0.825
+     - -1.285
+     - 2.194
    * - rx_frame
      - fall
-     - 1.287
-     - 0.848
-     - -0.676
-     - -1.135
-     - 2.298
+     - 1.455
+     - 0.679
+     - -0.860
+     - -1.322
+     - 2.231
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,19 @@ Parasitics final_ss.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.171 ns
+     - 0.296 ns
      - pass
    * - Worst hold slack
      - positive
-     - 0.592 ns
+     - 0.651 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.296 ns (rise edge hold paths, from rx_data[4] to rx_frame)
+     - 0.062 ns (rise edge setup paths, from rx_data[1] to rx_data[2])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 2.307 ns
+     - 2.244 ns
      - pass
 
 Corner ff
@@ -158,102 +158,102 @@ Parasitics final_ff.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.392
-     - 1.501
-     - -0.365
-     - -0.506
-     - 0.836
+     - 0.385
+     - 1.513
+     - -0.353
+     - -0.492
+     - 0.809
    * - rx_data[0]
      - fall
-     - 1.528
-     - 1.424
-     - -0.377
-     - -0.520
-     - 0.850
-   * - rx_data[1]
-     - rise
-     - 0.396
-     - 1.497
+     - 1.525
+     - 1.431
      - -0.368
-     - -0.509
-     - 0.837
+     - -0.510
+     - 0.826
+   * - rx_data[1]
+     - rise
+     - 0.397
+     - 1.501
+     - -0.364
+     - -0.504
+     - 0.819
    * - rx_data[1]
      - fall
      - 1.528
-     - 1.424
-     - -0.376
-     - -0.519
-     - 0.846
+     - 1.427
+     - -0.371
+     - -0.513
+     - 0.828
    * - rx_data[2]
      - rise
-     - 0.394
-     - 1.500
-     - -0.366
-     - -0.507
-     - 0.835
+     - 0.365
+     - 1.532
+     - -0.337
+     - -0.475
+     - 0.803
    * - rx_data[2]
      - fall
-     - 1.526
-     - 1.426
-     - -0.375
-     - -0.517
-     - 0.846
+     - 1.504
+     - 1.450
+     - -0.353
+     - -0.493
+     - 0.822
    * - rx_data[3]
      - rise
-     - 0.414
-     - 1.480
-     - -0.383
-     - -0.525
-     - 0.840
+     - 0.387
+     - 1.509
+     - -0.356
+     - -0.495
+     - 0.810
    * - rx_data[3]
      - fall
-     - 1.548
-     - 1.404
-     - -0.392
-     - -0.537
-     - 0.851
+     - 1.527
+     - 1.427
+     - -0.371
+     - -0.514
+     - 0.828
    * - rx_data[4]
      - rise
-     - 0.415
-     - 1.478
-     - -0.384
-     - -0.527
-     - 0.841
+     - 0.385
+     - 1.511
+     - -0.354
+     - -0.494
+     - 0.809
    * - rx_data[4]
      - fall
-     - 1.548
-     - 1.404
-     - -0.392
-     - -0.537
-     - 0.851
+     - 1.523
+     - 1.431
+     - -0.369
+     - -0.511
+     - 0.826
    * - rx_data[5]
      - rise
-     - 0.411
-     - 1.484
-     - -0.379
-     - -0.521
-     - 0.839
+     - 0.375
+     - 1.521
+     - -0.346
+     - -0.485
+     - 0.809
    * - rx_data[5]
      - fall
-     - 1.544
-     - 1.409
-     - -0.388
-     - -0.532
-     - 0.850
+     - 1.514
+     - 1.441
+     - -0.361
+     - -0.502
+     - 0.826
    * - rx_frame
      - rise
-     - 0.326
-     - 1.589
-     - -0.292
-     - -0.413
-     - 0.835
+     - 0.378
+     - 1.518
+     - -0.348
+     - -0.487
+     - 0.804
    * - rx_frame
      - fall
-     - 1.469
-     - 1.505
-     - -0.311
-     - -0.434
-     - 0.849
+     - 1.517
+     - 1.437
+     - -0.363
+     - -0.505
+     - 0.822
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +264,18 @@ Parasitics final_ff.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.326 ns
+     - 0.365 ns
      - pass
    * - Worst hold slack
      - positive
-     - 1.404 ns
+     - 1.427 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.114 ns (rise edge hold paths, from rx_data[4] to rx_frame)
+     - 0.030 ns (rise edge hold paths, from rx_data[1] to rx_data[2])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 0.851 ns
+     - 0.828 ns
      - pass
 

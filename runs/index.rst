@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of 81a7314 (release 1.0), as sign-off wrote them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of 11b4638, as sign-off wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,11 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 46,788 at synthesis
      - 626,326 with the tree and repairs
    * - capture-report.rst
-     - 81a7314 (release 1.0)
+     - 11b4638
      - per-lane capture on the final database, ss and ff
-     - +0.171 (worst lane, ss)
+     - +0.296 (worst lane, ss)
      -
-     - +0.592 (worst lane, ss)
+     - +0.651 (worst lane, ss)
      -
      -
      -
@@ -304,3 +304,23 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      -
      -
+   * - lane-supply.rst
+     - e33c3eb with the ECO of cc5cbcf; 11b4638 at the hold stage
+     - grid and netlist checks on the final database; supply pins on the hold-stage database
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - make-signoff-11b4638.rst
+     - 11b4638, make signoff of a clean clone
+     - sign-off and the project's checks on the final database
+     - +0.296 (func), +0.411 (shift)
+     - 0
+     - +0.066 (func, ff), +0.038 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 47,700 at synthesis
+     - 657,440 with the tree and repairs

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 81a7314, make final
+.. written by scripts/integration_tables.py from final.odb of commit 11b4638, make final
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -26,8 +26,8 @@
      - scan_out[2]
      - 1207
      - 1207
-     - 1
-     - cfg,core
+     - 0
+     - core
    * - scan_in[3]
      - scan_out[3]
      - 1208

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 81a7314, make final
+.. written by scripts/integration_tables.py from final.odb of commit 11b4638, make final
 
 .. list-table:: Paths between core_clk and cfg_clk, worst slack (ns), and the skew at the pins that they absorb
    :header-rows: 1
@@ -10,17 +10,17 @@
      - cfg_clk late by at most
      - cfg_clk early by at most
    * - ss
-     - 4.395 / 0.719
-     - 5.485 / 0.655
-     - 0.719
-     - 0.655
+     - 4.461 / 0.607
+     - 4.896 / 0.633
+     - 0.607
+     - 0.633
    * - tt
-     - 5.582 / 0.382
-     - 9.356 / 0.251
-     - 0.382
-     - 0.251
+     - 5.646 / 0.340
+     - 8.902 / 0.258
+     - 0.340
+     - 0.258
    * - ff
-     - 6.133 / 0.234
-     - 10.775 / 0.106
-     - 0.234
-     - 0.106
+     - 6.171 / 0.220
+     - 10.427 / 0.115
+     - 0.220
+     - 0.115

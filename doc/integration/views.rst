@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 81a7314, make final
+.. written by scripts/integration_tables.py from final.odb of commit 11b4638, make final
 
 .. list-table:: Hand-off constraints and Liberty models against sign-off timing of the block (ns)
    :header-rows: 1
@@ -13,43 +13,43 @@
      - Model output hold, optimism left
    * - func
      - ss
-     - 0 of 194, 0.0003
-     - 2.503 (core_rst_n)
-     - 0.221 (dl_tready)
-     - -0.004 (scan_out[7])
-     - 0.021 (cfg_arready)
+     - 0 of 194, 0.0005
+     - 2.862 (core_rst_n)
+     - 0.230 (cfg_rready)
+     - -0.004 (scan_out[3])
+     - 0.020 (cfg_rdata[0])
    * - func
      - tt
-     - 0 of 194, 0.0005
-     - 1.445 (core_rst_n)
-     - 0.125 (dl_tready)
+     - 0 of 194, 0.0003
+     - 1.658 (core_rst_n)
+     - 0.131 (scan_in[7])
      - -0.002 (scan_out[7])
-     - 0.011 (cfg_arready)
+     - 0.013 (cfg_rdata[10])
    * - func
      - ff
      - 0 of 194, 0.0004
-     - 0.990 (core_rst_n)
-     - 0.083 (scan_in[4])
+     - 1.135 (core_rst_n)
+     - 0.087 (scan_in[7])
      - -0.001 (ul_strobe)
-     - 0.008 (cfg_arready)
+     - 0.008 (cfg_rdata[11])
    * - shift
      - ss
-     - 0 of 194, 0.0004
-     - 0.386 (cfg_awaddr[12])
-     - 0.297 (dl_tready)
-     - -0.004 (scan_out[7])
-     - 0.021 (cfg_arready)
+     - 0 of 194, 0.0005
+     - 0.368 (dl_tready)
+     - 0.296 (scan_in[7])
+     - -0.004 (scan_out[3])
+     - 0.020 (cfg_rdata[0])
    * - shift
      - tt
-     - 0 of 194, 0.0005
-     - 0.206 (cfg_awaddr[12])
-     - 0.168 (dl_tready)
+     - 0 of 194, 0.0004
+     - 0.209 (dl_tready)
+     - 0.169 (scan_in[7])
      - -0.002 (scan_out[7])
-     - 0.011 (cfg_arready)
+     - 0.013 (cfg_rdata[10])
    * - shift
      - ff
      - 0 of 194, 0.0003
-     - 0.135 (cfg_awaddr[15])
-     - 0.111 (scan_in[4])
+     - 0.135 (dl_tready)
+     - 0.112 (scan_in[7])
      - -0.001 (ul_strobe)
-     - 0.008 (cfg_arready)
+     - 0.008 (cfg_rdata[11])

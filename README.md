@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit 11b4638, from its make signoff on a clean checkout, with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 11b4638 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and every project check passes, the core_clk skew among them. The gate-level miss comes from the FFT window, and three different changes at its cause were built and not merged, because each of them fails other margin cases of the bench. Its two rows stay in signoff/pending. The run is recorded in runs/make-signoff-11b4638.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it, with the misses that main has since fixed.
+jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 11b4638 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and every project check passes, the core_clk skew among them. The gate-level miss comes from the FFT window, and three different changes at its cause were built and not merged, because each of them fails other margin cases of the bench. Its two rows stay in signoff/pending. The sample port's lanes pass with 0.296 ns of setup and 0.651 ns of hold at ss, but are not yet balanced between the two, as the Open table says. The run is recorded in runs/make-signoff-11b4638.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it, with the misses that main has since fixed.
 
 ## Status
 
@@ -63,6 +63,8 @@ Every figure comes from the make signoff of 11b4638, from sign-off's check named
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
 | test=qpsk_row on the netlists and on the RTL from seed2 | 22 of 24 gate-level runs | at 7.7 dB one decimator phase of four decodes one byte of qpsk_margin wrong, because the FFT window starts at the first useful sample and the timing estimate lies up to 3 samples late in the test channel | three changes, none merged. A window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst) and the same window without its phase slope (runs/fft-window-slope.rst) decode qpsk_margin at every phase but lose qpsk_margin_b and qam16_margin_b. The same window with the cluster estimate fitted as a line through its four pilots (runs/fft-window-est.rst) also decodes qpsk_margin_b, but loses qam16_margin and qam16_margin_b, so its bench fails 2 of 18 runs. Playing every margin case at the four decimator phases by construction fails three runs on the present RTL, and cannot land while sign-off's mutant and coverage checks need a passing bench (doc/verification.rst, known misses) |
+| Sample-port lanes not balanced between setup and hold | worst setup 0.296 ns against worst hold 0.651 ns at ss | the lane pair was chosen for an earlier rx_fclk tree, and the routed tree of 11b4638 reaches the capture flops 2.24 ns after the pin at ss | a pair with clkbuf_2 in place of clkdlybuf4s15_1 balances them at 0.443 and 0.465 ns on the 11b4638 layout (runs/lane-balance.rst). Its own layout (branch lane-balance) failed electrical on the scan_clk net into the clock muxes, so it is not merged |
+| scan_clk net into the clock muxes | 0.567 ns of slew at ss on 11b4638, 0.839 ns on the layout of branch lane-balance (limit 0.75) | one buf_16 from the repair at global routing drives about 1.1 mm of wire to the muxes, and the ECO holds that net, so the check depends on its detailed route | none yet: the net needs a route or a repeater of its own near the muxes (runs/lane-balance.rst) |
 
 ## Test command
 

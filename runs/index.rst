@@ -324,3 +324,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 47,700 at synthesis
      - 657,440 with the tree and repairs
+   * - lane-balance.rst
+     - 3b87d23 on branch lane-balance (not merged), make signoff of a clean clone
+     - sign-off on the final database; the project's checks in part
+     - +0.384 (shift), +0.558 (func)
+     - 0
+     - +0.064 (func, ff), +0.042 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass; electrical fails
+     - 47,700 at synthesis
+     - 657,540 with the tree and repairs

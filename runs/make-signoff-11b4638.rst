@@ -90,6 +90,45 @@ runs/signoff.csv holds the figures of this run as ``--record`` wrote them. gates
 
 The worst setup path at every corner is rx_data[2] into its capture flop, and the worst hold in shift is cfg_wdata[29] into its register. Routing has no violation, open or short over 56,555 signal nets and 2.80 m of wire, and no net breaks an antenna rule. LVS compared 423,324 instances and 56,633 nets, and DRC ran the kit's 236 KLayout rules with no marker (SRAMs as the kit's black boxes, density not checked). The workload run dissipates 133.8 mW at tt, and static IR drop is 0.53% on each rail (both estimates, since the SRAMs' views are typical only). The bench passed 18 of 18 runs, 29 of 30 mutants and 19 of 20 in control logic were caught, and coverage is 98.1% of lines and 97.2% of branches. The final netlist is equal to the RTL and to the synthesised netlist in every register, output and macro input.
 
+Clock trees
+-----------
+
+scripts/clock_report.tcl on the final database with the flow's extraction (check-clocks), every sink with the nine SRAM clock pins among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+     - Limit
+   * - core_clk insertion
+     - 3.171 ns
+     - 1.242 ns
+     - 3.5 ns
+   * - core_clk skew
+     - 0.417 ns
+     - 0.188 ns
+     - 0.6 ns
+   * - cfg_clk against core_clk
+     - +0.112 ns
+     - -0.026 ns
+     - 0.3 ns
+
+Latency at each stage's outputs at ss, core_clk (stage 1 is the clock mux, 2 the two roots, 3 the spine segments, 4 the ribs, 5 the branches, 6 the leaf drivers with their delay cells, 7 the clock gates and leaf buffers, and 8 one buffer behind a leaf)::
+
+    core_clk  stage  cells   min ns  mean ns   max
+                  1      1    0.491    0.491    0.
+                  2      2    0.885    0.898    0.
+                  3      4    1.577    1.635    1.
+                  4     36    1.875    2.092    2.
+                  5    197    1.988    2.356    2.
+                  6   1328    2.337    2.725    3.
+                  7   1186    2.754    3.049    3.
+                  8      1    3.085    3.085    3.
+
+The earliest core_clk sink at ss is the clock pin of u_sample_buffer.u_sbuf0 and the latest u_cell_search.g_lane[14].u_lane.sum_im[12]_reg.
+
 Project checks
 --------------
 

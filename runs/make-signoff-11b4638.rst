@@ -117,15 +117,15 @@ scripts/clock_report.tcl on the final database with the flow's extraction (check
 
 Latency at each stage's outputs at ss, core_clk (stage 1 is the clock mux, 2 the two roots, 3 the spine segments, 4 the ribs, 5 the branches, 6 the leaf drivers with their delay cells, 7 the clock gates and leaf buffers, and 8 one buffer behind a leaf)::
 
-    core_clk  stage  cells   min ns  mean ns   max
-                  1      1    0.491    0.491    0.
-                  2      2    0.885    0.898    0.
-                  3      4    1.577    1.635    1.
-                  4     36    1.875    2.092    2.
-                  5    197    1.988    2.356    2.
-                  6   1328    2.337    2.725    3.
-                  7   1186    2.754    3.049    3.
-                  8      1    3.085    3.085    3.
+    core_clk  stage  cells   min ns  mean ns   max ns
+                  1      1    0.491    0.491    0.491
+                  2      2    0.885    0.898    0.910
+                  3      4    1.577    1.635    1.713
+                  4     36    1.875    2.092    2.309
+                  5    197    1.988    2.356    2.697
+                  6   1328    2.337    2.725    3.169
+                  7   1186    2.754    3.049    3.169
+                  8      1    3.085    3.085    3.085
 
 The earliest core_clk sink at ss is the clock pin of u_sample_buffer.u_sbuf0 and the latest u_cell_search.g_lane[14].u_lane.sum_im[12]_reg.
 
@@ -164,3 +164,4 @@ Open
 ----
 
 test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL with that seed. Three different changes at its cause were built on branches and not merged, since each fails other margin cases (runs/fft-window-backoff.rst, runs/fft-window-slope.rst, runs/fft-window-est.rst). Its two pending rows stay, and the design is not signed off. The strobe latency was not run on the SDF of this run's hand-off views.
+

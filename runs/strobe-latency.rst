@@ -3,6 +3,55 @@ Frame strobe latency
 
 ul_strobe must follow the decimated sample that closes the timing search by a constant number of core_clk cycles, at most 12. scripts/strobe_latency.sh measures it on the RTL in Verilator and on synth.v and the final netlist in Icarus, and with ``--sdf`` on the final netlist with the delays of the hand-off SDF of one corner.
 
+make signoff of 11b4638
+-----------------------
+
+The make signoff of a clean checkout of 11b4638 (runs/make-signoff-11b4638.rst) ran check-strobe on its RTL, synth.v and final netlist. ``make -j2 check-strobe-sdf THREADS=2`` then ran in the same build folder, after that run, and rebuilt the hand-off views from its final database first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 16 28
+
+   * - Netlist and models
+     - Runs
+     - Frames
+     - Latency
+     - Closing sample of offset_0
+   * - RTL, Verilator
+     - 7
+     - 11
+     - 3 cycles
+     -
+   * - synth.v, Icarus, functional
+     - 6
+     - 8
+     - 3 cycles
+     -
+   * - final.v, Icarus, functional
+     - 6
+     - 8
+     - 3 cycles
+     -
+   * - final.v, Icarus, SDF at ss
+     - offset_0
+     - 1
+     - 3 cycles
+     - cycle 29,152
+   * - final.v, Icarus, SDF at ff
+     - offset_0
+     - 1
+     - 3 cycles
+     - cycle 29,151
+
+::
+
+    SDF ANNOTATED jaipur_rx_ss.sdf
+    STROBE LATENCY offset_0 frame 1: 3 cycles (closing sample at cycle 29152, ul_strobe at 29155)
+    STROBE offset_0: packets sent: 1 header, 1 FCH, 1 DL-MAP, 2 burst
+    STROBE LATENCY PASS: 1 frames in 1 runs, each strobed 3 core cycles after its closing sample (limit 12)
+
+scripts/sdf_names.py made 20,756 escaped names plain and left out 363,535 decap, fill and tap cells, 194 port and 84 tie-cell interconnects, 10,808 timing check blocks and the nine SRAMs' delays. The two SDF runs took about 27 minutes each, side by side. At ss the closing sample falls one cycle later than at ff, and the latency is 3 cycles at both corners. Only offset_0 was run with delays, and tt was not run.
+
 Release 1.0
 -----------
 

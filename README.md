@@ -24,7 +24,7 @@ Every figure comes from the make signoff of 11b4638, from sign-off's check named
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist | check-strobe |
+| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist, and in offset_0 on the final netlist with the SDF delays at ss and at ff (runs/strobe-latency.rst) | check-strobe |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
 | Starting utilization | 46% within 0.5 points | 46.23% of the core | check-utilization |
 | Routing | no router violation | 0 violations, no open or short, 2.80 m of wire | routing |

@@ -10,7 +10,7 @@ jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 11
 
 ## Status
 
-Every figure comes from the make signoff of 11b4638, from sign-off's check named in the last column or from the project's check that make signoff runs after it. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
+Every figure comes from the make signoff of 11b4638, from sign-off's check named in the last column or from the project's check that make signoff runs after it, except the strobe runs with SDF delays, which make check-strobe-sdf ran on the same build folder afterwards. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
 
 | Target | Specification | 11b4638 | Check |
 |---|---|---|---|

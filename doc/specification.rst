@@ -100,7 +100,7 @@ Sample port timing
 
 The sample port is center aligned. At the block pins data is valid from 2.0 ns before to 2.0 ns after each rx_fclk edge. Counted from the opposite edge that launched it, half a period (11.16 ns) earlier, data therefore arrives at most 9.16 ns and at least 2.0 ns after that edge, and these are the input delays on both edges. The duty cycle lies between 45% and 55%, so a half period can be 1.12 ns shorter than nominal, and that loss is added as setup uncertainty on the half-cycle paths inside rx_fclk. The capture flops sit in one cluster beside the pins so that the seven lanes see matched data-minus-clock arrivals, within 0.4 ns of each other at each corner, with an rx_fclk insertion delay of at most 3.0 ns.
 
-At the slow corner the rx_fclk tree reaches the capture flops about 2.5 ns after the pin, which is more than the 2.0 ns of hold that the port gives. Each lane therefore carries the same pair of delay cells (sky130_fd_sc_hd__dlygate4sd2_1 and sky130_fd_sc_hd__clkdlybuf4s15_1, about 0.95 ns at ss and 0.34 ns at ff together) between its input buffer and its two capture flops, inside the capture cluster. The lanes stay matched. The pair is chosen so that the worst setup, on the half-cycle paths from the falling edge, and the worst hold, on the falling-edge flops at ss, come out about equal. A single dlygate4sd3_1 (about 1.2 ns at ss) left 0.14 ns of setup against 0.62 ns of hold.
+At the slow corner the rx_fclk tree reaches the capture flops about 2.2 ns after the pin, which is more than the 2.0 ns of hold that the port gives. Each lane therefore carries the same pair of delay cells (sky130_fd_sc_hd__dlygate4sd2_1 and sky130_fd_sc_hd__clkbuf_2, about 0.75 ns at ss and 0.24 ns at ff together) between its input buffer and its two capture flops, inside the capture cluster. The lanes stay matched. The pair is chosen so that the worst setup over ss and ff, on the half-cycle paths from the falling edge, and the worst hold, on the falling-edge flops at ss, come out about equal. A single dlygate4sd3_1 (about 1.2 ns at ss) left 0.14 ns of setup against 0.62 ns of hold, and the pair with clkdlybuf4s15_1 in place of clkbuf_2 left 0.30 ns against 0.65 ns on the routed database of 11b4638.
 
 Floorplan
 ---------

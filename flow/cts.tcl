@@ -256,18 +256,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # sample-port lanes
-# the rx_fclk tree reaches the capture flops about 2.6 ns after the pin at ss, more than the
+# the rx_fclk tree reaches the capture flops about 2.2 ns after the pin at ss, more than the
 # inputs' 2.0 ns minimum delay, so each lane of the port gets the same pair of delay cells behind
 # its input buffer, in the capture fence; the lanes stay matched to each other, and the pair
-# (about 0.95 ns at ss and 0.34 ns at ff) splits the margin so that the rising-edge setup and the
-# falling-edge hold at ss come out about equal, each near 0.37 ns
+# (about 0.75 ns at ss and 0.24 ns at ff) was chosen by swapping cells on the routed database of
+# 11b4638 so that the worst setup over ss and ff (0.44 ns, at ff) and the worst hold (0.47 ns, at
+# ss) come out about equal
 set capture [$block findGroup rx_capture]
 set lane 0
 foreach port {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_frame} {
     set input [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
     lassign [$input getLocation] x y
     set driver $input
-    foreach {cell name} {dlygate4sd2_1 sample_lane_delay clkdlybuf4s15_1 sample_lane_trim} {
+    foreach {cell name} {dlygate4sd2_1 sample_lane_delay clkbuf_2 sample_lane_trim} {
         set out [[$driver findITerm X] getNet]
         set load_iterms [lmap iterm [$out getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue

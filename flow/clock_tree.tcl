@@ -626,3 +626,36 @@ proc pad_clock_leaves {clock mux table {target ""}} {
         $clock $target $added $changed $removed [llength $leaves]]
     return $target
 }
+
+# scan clock trunk
+# the nets from the scan_clk port to the clock muxes' scan inputs, through the port buffer, the
+# repeaters and any delay cells on the way; scan_clk is a clock in shift mode only, so these nets
+# carried the signal type, and the router was free to take them on met1 and met2
+proc scan_clock_trunk {} {
+    set block [ord::get_db_block]
+    set trunk {}
+    set nets [list [[$block findBTerm scan_clk] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net in $trunk} continue
+        lappend trunk $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} continue
+            set out [[$inst getFirstOutput] getNet]
+            if {$out ne "NULL"} { lappend nets $out }
+        }
+    }
+    return $trunk
+}
+
+# the trunk takes the clock type, so that the router keeps it on the clock layers
+proc type_scan_clock_trunk {} {
+    set names {}
+    foreach net [scan_clock_trunk] {
+        $net setSigType CLOCK
+        lappend names [$net getName]
+    }
+    puts "scan clock trunk on the clock layers: [join $names {, }]"
+}

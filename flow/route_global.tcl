@@ -26,6 +26,11 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
+# the scan_clk trunk runs about 1.7 mm from its port at the south edge to the core_clk and
+# cfg_clk muxes at the north edge; as a signal net the lane-balance run of 3b87d23 routed its
+# last 1.1 mm on met1 and met2, and its slew at the muxes reached 0.839 ns at ss, against 0.567 ns
+# on met3 and met4 in the run of 11b4638
+type_scan_clock_trunk
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/route_congestion.rpt
 
 # antennas, including the sram inputs whose abstract now carries a gate area
@@ -59,6 +64,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# a repeater that the repair puts on the trunk starts a new net of the signal type
+type_scan_clock_trunk
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

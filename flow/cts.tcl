@@ -13,8 +13,13 @@ set db [ord::get_db]
 # at most 8 registers, because sdlclkp_4, the strongest gate, left most of its groups of 12 and
 # more over the clock pin slew limit at tt in the first routed run of this tree, and groups of 9
 # and 10 at 141 to 152 ps in the second
+# within 90 um of half perimeter, because at tt the gate's output slew grows by about 2.7 ps for
+# each fF of load, and a group's routed wire came to about 0.31 fF for each um of the span of its
+# registers: with 120 um, the routed layout of 9deb238 left a group of 7 registers over 117 um at
+# 49 fF and 153.6 ps, and those of 8 registers over 100 to 112 um at 133 to 148 ps; at 90 um a
+# group of 8 comes to about 43 fF and 138 ps
 set gate_limit 8
-set gate_span [ord::microns_to_dbu 120]
+set gate_span [ord::microns_to_dbu 90]
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue

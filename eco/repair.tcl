@@ -129,13 +129,97 @@ set weak_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 set_dont_use $weak_buffers
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # a net that the last round creates is repaired in a round of its own, until no round adds one
-load_new_nets
-repair_design -slew_margin 15 -cap_margin 10
-for {set round 1} {[set loaded [load_new_nets]] > 0} {incr round} {
-    if {$round > 6} { error "eco: electrical repair still adds nets after 6 rounds" }
-    puts "eco: $loaded new nets loaded with estimated wire, electrical repair round $round"
+proc repair_electrical {} {
+    load_new_nets
     repair_design -slew_margin 15 -cap_margin 10
+    for {set round 1} {[set loaded [load_new_nets]] > 0} {incr round} {
+        if {$round > 6} { error "eco: electrical repair still adds nets after 6 rounds" }
+        puts "eco: $loaded new nets loaded with estimated wire, electrical repair round $round"
+        repair_design -slew_margin 15 -cap_margin 10
+    }
 }
+repair_electrical
+
+# routed detours
+# the repair judges a net by its Steiner tree, which runs straight across a macro, so a net whose
+# route goes round one keeps its slew: in the routed run of 659bc65, net3419 ran from wire3419
+# below u_fft_mem to wire3418 above it over 1,040 um of met1 and met2 round the macro's west edge,
+# against 470 um of half perimeter, and kept 0.758 ns at ss through the repair; a pin still over
+# the repair's target gets a buffer on its net's global route, at the point of the route farthest
+# from both the driver and the pin, and the new nets are repaired as above
+set detour_target [expr {0.75 * (1 - 0.15)}]
+set detour_min [ord::microns_to_dbu 200]
+
+proc route_split_point {net from to} {
+    lassign [$from getAvgXY] found x0 y0
+    lassign [$to getAvgXY] found x1 y1
+    set step [ord::microns_to_dbu 5]
+    set best {}
+    set best_distance -1
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set points {}
+        if {[$box dx] >= [$box dy]} {
+            for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} { lappend points [list $x $cy] }
+        } else {
+            for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $step} { lappend points [list $cx $y] }
+        }
+        foreach point $points {
+            lassign $point x y
+            set distance [expr {min(abs($x - $x0) + abs($y - $y0), abs($x - $x1) + abs($y - $y1))}]
+            if {$distance > $best_distance} {
+                set best $point
+                set best_distance $distance
+            }
+        }
+    }
+    return [list $best $best_distance]
+}
+
+set detours {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set gxs {}
+    set gys {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend gxs [$box xMin] [$box xMax]
+        lappend gys [$box yMin] [$box yMax]
+    }
+    if {[tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::min {*}$gxs] + [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::min {*}$gys] < $detour_min} continue
+    set driver ""
+    set late {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $detour_target} { lappend late [list $iterm $pin $slew] }
+        }
+    }
+    if {$driver eq "" || [llength $late] == 0 || [[$driver getInst] isDoNotTouch]} continue
+    lappend detours [list $net $driver $late]
+}
+foreach detour $detours {
+    lassign $detour net driver late
+    set worst [lindex [lsort -real -decreasing -index 2 $late] 0]
+    lassign [route_split_point $net $driver [lindex $worst 0]] point distance
+    if {$point eq ""} { error "eco: no point on the route of [$net getName]" }
+    lassign $point x y
+    set name [$net getName]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -load_pins [lmap item $late { lindex $item 1 }] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name detour_buffer -net_name detour
+    puts [format "eco: %s split on its route at (%.1f, %.1f), %.0f um from its ends, for %d pins up to %.3f ns" \
+        $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $distance] [llength $late] [lindex $worst 2]]
+}
+puts "eco: [llength $detours] nets split on their routes"
+if {[llength $detours]} { repair_electrical }
 unset_dont_use $registers
 unset_dont_use $weak_buffers
 foreach object $held { $object setDoNotTouch 0 }

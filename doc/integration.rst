@@ -3,7 +3,7 @@ Integration notes
 
 jaipur_rx is placed in the chip as one hard block with nine SRAM macros inside it. Samples from the transceiver's pad-ring segment enter at the west edge, the MAC subsystem connects at the east edge, and the chip interconnect reaches the AXI4-Lite slave, the clocks and the resets at the north edge. The scan ports are on the south edge. What is seen at the ports is specified in the interface manual, and the block itself in the specification.
 
-Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables in this revision come from the final database of the make signoff of a clean checkout of commit 11b4638 (runs/make-signoff-11b4638.rst). Release 1.0 (commit 81a7314, runs/release-1.0.rst) shipped with tables of its own, which that commit holds.
+Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables in this revision come from the final database of the make signoff of a clean checkout of commit 7cc8978 (runs/make-signoff-7cc8978.rst). Release 1.0 (commit 81a7314, runs/release-1.0.rst) shipped with tables of its own, which that commit holds.
 
 Outline and placement
 ---------------------
@@ -33,7 +33,7 @@ VPWR and VGND are carried by vertical met4 straps and horizontal met5 straps ove
 
 .. include:: integration/straps.rst
 
-The static drop inside the block is 0.53% of the supply on VPWR (9.51 mV) and 0.53% on VGND (9.57 mV), with the supply applied at the strap ends, the workload's power of 133.8 mW at tt and 6 mW for each SRAM, on the database of 11b4638. These are estimates, because the SRAMs have no power view. Against the 3% budget for each rail, the chip grid, the package and the pads may therefore drop 2.47% (44.4 mV of 1.80 V) on each rail up to the strap ends.
+The static drop inside the block is 0.54% of the supply on VPWR (9.67 mV) and 0.54% on VGND (9.73 mV), with the supply applied at the strap ends, the workload's power of 137.5 mW at tt and 6 mW for each SRAM, on the database of 7cc8978. These are estimates, because the SRAMs have no power view. Against the 3% budget for each rail, the chip grid, the package and the pads may therefore drop 2.46% (44.3 mV of 1.80 V) on each rail up to the strap ends.
 
 Clocks
 ------
@@ -53,7 +53,7 @@ Clocks
      - core_clk divided by two ahead of the block, from the same source, with its rising edges on rising edges of core_clk. Paths between the two clocks are timed in both directions, so the skew between the two pins must stay within the window below.
    * - rx_fclk
      - 22.3214 ns
-     - Forwarded by the transceiver with the sample lanes, asynchronous to the other clocks, with 45% to 55% duty. Data must be valid from 2.0 ns before to 2.0 ns after each edge at the block pins, so the chip routes rx_fclk and the seven lanes from the pad ring as one matched group. Inside the block the worst lane keeps 0.296 ns of setup and 0.651 ns of hold at ss with that window (runs/capture-report.rst).
+     - Forwarded by the transceiver with the sample lanes, asynchronous to the other clocks, with 45% to 55% duty. Data must be valid from 2.0 ns before to 2.0 ns after each edge at the block pins, so the chip routes rx_fclk and the seven lanes from the pad ring as one matched group. Inside the block the worst lane keeps 0.449 ns of setup (at ff) and 0.449 ns of hold (at ss) with that window (runs/capture-report.rst).
    * - scan_clk
      - 40 ns
      - From a test pad, used only in shift mode, where it drives all three trees. The tester drives and strobes every pin within 16 ns of the scan_clk edge as the block's registers see it.
@@ -228,4 +228,4 @@ RUN names the run that built the database in every file's note, and defaults to 
 Known misses
 ------------
 
-The block is not signed off. Its one miss, test=qpsk_row on the netlists, is in the README's status table and in signoff/pending, and concerns the decoded bytes, not the views. Inside the block the core_clk skew is 0.417 ns at ss and every clock pin meets the 150 ps slew limit at tt, and the sample port's worst setup is 0.296 ns at ss (runs/make-signoff-11b4638.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.
+The block is not signed off. Its one miss, test=qpsk_row on the netlists, is in the README's status table and in signoff/pending, and concerns the decoded bytes, not the views. Inside the block the core_clk skew is 0.465 ns and its insertion delay 3.486 ns at ss, every clock pin meets the 150 ps slew limit at tt, and the sample port's worst setup is 0.449 ns at ff (runs/make-signoff-7cc8978.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of 11b4638, as sign-off wrote them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of 7cc8978, as sign-off wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +334,43 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass; electrical fails
      - 47,700 at synthesis
      - 657,540 with the tree and repairs
+   * - scan-trunk.rst
+     - 9deb238 on branch scan-trunk, make signoff of a clean clone
+     - sign-off on the final database
+     - +0.404 (shift), +0.542 (func)
+     - 0
+     - +0.047 (func, ff), +0.042 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass; clock pin slew fails at tt (153.62 ps)
+     - 47,700 at synthesis
+     - 657,432 with the tree and repairs
+   * - scan-trunk.rst
+     - 659bc65 on branch scan-trunk, make signoff of a clean clone
+     - sign-off on the final database
+     - +0.158 (shift), +0.549 (func)
+     - 0
+     - +0.047 (func, ff), +0.053 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass; electrical fails (wire3418/A 0.758 ns at ss)
+     - 47,700 at synthesis
+     - 668,335 with the tree and repairs
+   * - scan-trunk.rst
+     - 7cc8978 ECO on the route.odb of 659bc65, sign-off of six checks
+     - parasitics, electrical, slack, clocks, antenna and routing on the final database
+     - +0.160 (shift)
+     - 0
+     - +0.047
+     -
+     - 0 (router), antenna pass
+     -
+     -
+   * - make-signoff-7cc8978.rst
+     - 7cc8978, make signoff of a clean clone
+     - sign-off and the project's checks on the final database
+     - +0.160 (shift), +0.549 (func)
+     - 0
+     - +0.060 (func, ff), +0.053 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 47,700 at synthesis
+     - 668,492 with the tree and repairs

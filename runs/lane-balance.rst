@@ -78,3 +78,5 @@ On that layout the lanes came out as the swap predicted. scripts/capture_report.
 Every other sign-off check passed on it but gatesim, which failed as on 11b4638. Of the project checks that make signoff runs after sign-off, check-floorplan, check-scan-flush, check-reset on the RTL and on synth.v and check-strobe on the RTL and on synth.v had passed when this record was written. check-strobe on the final netlist, check-capture (its figures above come from the same script run by hand), check-clocks, check-utilization, check-views and check-fails had not finished.
 
 The three pins over the slew limit are the scan_clk inputs of the core_clk and cfg_clk muxes and a diode beside them, on net4099. Its driver wire4099, a buf_16 that the repair at global routing placed at (1923, 635) um, reaches the muxes at the die's north edge over about 1.1 mm. The driver's own slew is 0.380 ns, and the wire's resistance takes it to 0.839 ns at the muxes, with 0.28 pF of wire. On 11b4638 the same net and driver, with 0.26 pF of wire, reached the muxes at 0.567 ns, so the detailed route of this one net decides the check. The ECO leaves the net alone, because it holds the fan-in of the clock muxes, since buffering the scan_clk trunk moves the shift-mode port budgets. The net is a clock in shift mode and a data net in func, and it needs a route or a repeater of its own near the muxes. That has not been built, so the branch is not merged, and the lanes of main keep 0.296 ns of setup against 0.651 ns of hold at ss.
+
+The branch was then merged with three changes that its run and the two after it called for, each recorded in runs/scan-trunk.rst: the scan_clk trunk routed as a clock on met3 and met4 (9deb238), the clock gate groups held within 90 um (659bc65), and the ECO's split of nets that detour round a macro (7cc8978). Its make signoff is recorded in runs/make-signoff-7cc8978.rst.

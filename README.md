@@ -4,15 +4,15 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 ![Routed jaipur_rx: nine SRAM macros in two rows, the datapath in the middle band](runs/jaipur_rx_final.png)
 
-The routed design of commit 11b4638, from its make signoff on a clean checkout, with the sample port on the west edge and the stream port on the east edge.
+The routed design of commit 7cc8978, from its make signoff on a clean checkout, with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 11b4638 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and every project check passes, the core_clk skew among them. The gate-level miss comes from the FFT window, and three different changes at its cause were built and not merged, because each of them fails other margin cases of the bench. Its two rows stay in signoff/pending. The sample port's lanes pass with 0.296 ns of setup and 0.651 ns of hold at ss, but are not yet balanced between the two, as the Open table says. The run is recorded in runs/make-signoff-11b4638.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it, with the misses that main has since fixed.
+jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 7cc8978 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and every project check passes, the core_clk skew and insertion among them. The gate-level miss comes from the FFT window, and three different changes at its cause were built and not merged, because each of them fails other margin cases of the bench. Its two rows stay in signoff/pending. The sample port's lanes are balanced, with 0.449 ns of worst setup and 0.449 ns of worst hold over ss and ff. The core_clk insertion delay passes by 14 ps at ss, as the Open table says. The run is recorded in runs/make-signoff-7cc8978.rst, and the run of 11b4638 before it in runs/make-signoff-11b4638.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it, with the misses that main has since fixed.
 
 ## Status
 
-Every figure comes from the make signoff of 11b4638, from sign-off's check named in the last column or from the project's check that make signoff runs after it, except the strobe runs with SDF delays, which make check-strobe-sdf ran on the same build folder afterwards. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
+Every figure comes from the make signoff of 7cc8978, from sign-off's check named in the last column or from the project's check that make signoff runs after it, except the strobe runs with SDF delays, which make check-strobe-sdf ran on the build folder of 11b4638 afterwards, and which this run did not repeat. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
 
-| Target | Specification | 11b4638 | Check |
+| Target | Specification | 7cc8978 | Check |
 |---|---|---|---|
 | Cell count | about 40,000 (estimate), at most 80,000 | 47,700 at synthesis; 46,530 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
@@ -24,22 +24,22 @@ Every figure comes from the make signoff of 11b4638, from sign-off's check named
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist, and in offset_0 on the final netlist with the SDF delays at ss and at ff (runs/strobe-latency.rst) | check-strobe |
+| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist of 11b4638 (runs/strobe-latency.rst) | check-strobe |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
 | Starting utilization | 46% within 0.5 points | 46.23% of the core | check-utilization |
-| Routing | no router violation | 0 violations, no open or short, 2.80 m of wire | routing |
-| Setup, func, with 5% OCV | positive | +0.296 ns at ss (rx_data[2] into its capture flop), +0.372 ns at tt, +0.365 ns at ff | slack |
-| Hold, func | positive at ss, tt and ff | +0.423, +0.168, +0.066 ns | slack |
-| Setup and hold, shift | positive | setup +0.411 ns at ss; hold +0.241, +0.107, +0.038 ns | slack |
-| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.592 ns at ss | electrical |
-| Clock pin slew at tt | 150 ps | 0 of 9,668 pins over, worst 147.07 ps | clocks |
-| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.074 ns, cfg_clk 0.160 ns, rx_fclk 0.114 ns, scan_clk 0.203 ns at ss | clocks |
+| Routing | no router violation | 0 violations, no open or short, 2.81 m of wire | routing |
+| Setup, func, with 5% OCV | positive | +0.549 ns at ss (rx_data[2] into its capture flop), +0.503 ns at tt, +0.449 ns at ff | slack |
+| Hold, func | positive at ss, tt and ff | +0.433, +0.147, +0.060 ns (sign-off's slack items); +0.204, +0.089, +0.047 ns with the timed paths from the sample FIFO's read_open_reg into its write pointer synchronizers, which sign-off's figures count | slack |
+| Setup and hold, shift | positive | setup +0.160 ns at ss (rx_data[2] into its falling-edge capture flop); hold +0.433, +0.147, +0.053 ns | slack |
+| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.585 ns at ss | electrical |
+| Clock pin slew at tt | 150 ps | 0 of 9,668 pins over, worst 130.52 ps | clocks |
+| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.128 ns, cfg_clk 0.153 ns, rx_fclk 0.100 ns, scan_clk 0.555 ns at ss | clocks |
 | Antennas | none | none | antenna |
-| Power, workload run at tt | for the IR budget | 133.8 mW (estimate) | power |
-| Static IR drop | 3% per rail | 0.53% on VPWR and on VGND (estimate) | ir |
-| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.417 ns and 3.171 ns at ss; 0.188 ns and 1.242 ns at ff | check-clocks |
-| cfg_clk against core_clk | within 0.3 ns | +0.112 ns at ss, -0.026 ns at ff | check-clocks |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.296 ns, hold 0.651 ns, spread 0.062 ns, insertion 2.244 ns; ff: 0.365, 1.427, 0.030, 0.828 ns (runs/capture-report.rst) | check-capture |
+| Power, workload run at tt | for the IR budget | 137.5 mW (estimate) | power |
+| Static IR drop | 3% per rail | 0.54% on VPWR and on VGND (estimate) | ir |
+| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.465 ns and 3.486 ns at ss; 0.222 ns and 1.364 ns at ff | check-clocks |
+| cfg_clk against core_clk | within 0.3 ns | -0.032 ns at ss, -0.053 ns at ff | check-clocks |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.549 ns, hold 0.449 ns, spread 0.045 ns, insertion 2.242 ns; ff: 0.449, 1.357, 0.024, 0.828 ns (runs/capture-report.rst) | check-capture |
 | LVS | clean | 11 of 11 (SRAMs as the kit's black boxes) | lvs |
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
 | Scan shift through every chain | every chain flushes | 8 chains of 1,216 bits each flush on the final netlist | check-scan-flush |
@@ -50,10 +50,10 @@ Every figure comes from the make signoff of 11b4638, from sign-off's check named
 ## Closed
 
 - Timing in both modes at ss, tt and ff. The ECO repairs hold in both modes to margins measured against sign-off's extraction (runs/eco-margin.rst, runs/eco-repair.rst), and puts a delay cell ahead of a shift hold endpoint that func does not time (runs/eco-shift-hold.rst).
-- Data slew: the ECO loads the nets that it creates by the extracted capacitance of routed nets of their size before it repairs again (runs/eco-shift-hold.rst), and splits far SRAM inputs at the macro's edge (runs/eco-new-buffers.rst).
-- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), 0.417 ns of skew and 3.171 ns of insertion at ss, against 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
-- Clock pin slew, with clock gates cloned to at most 8 registers (runs/clock-gate-limit.rst).
-- The sample port's lanes, whose delay pairs are kept from repair and now take their supplies before they are held (runs/lane-supply.rst).
+- Data slew: the ECO loads the nets that it creates by the extracted capacitance of routed nets of their size before it repairs again (runs/eco-shift-hold.rst), splits far SRAM inputs at the macro's edge (runs/eco-new-buffers.rst), and puts a buffer on the route of a net that detours round a macro and stays over its slew target (runs/scan-trunk.rst). The scan_clk trunk into the clock muxes is routed as a clock on met3 and met4 (runs/scan-trunk.rst).
+- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), 0.465 ns of skew and 3.486 ns of insertion at ss, against 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
+- Clock pin slew, with clock gates cloned to at most 8 registers (runs/clock-gate-limit.rst) within 90 um (runs/scan-trunk.rst).
+- The sample port's lanes, whose delay pairs are kept from repair and take their supplies before they are held (runs/lane-supply.rst), balanced between setup and hold at 0.449 ns each (runs/lane-balance.rst, runs/make-signoff-7cc8978.rst).
 - The reset check on synth.v: the 810 registers whose next state reads their own output keep their synchronous reset as a gate of their own.
 - Antennas, routing, DRC, LVS, the power grid and IR drop, the rtl check on a layout of the synthesis that keeps every register, and equivalence of the final netlist.
 - The frame strobe latency on the RTL and the netlists (runs/strobe-latency.rst) and the hand-off views with the integration notes (doc/integration.rst).
@@ -63,8 +63,8 @@ Every figure comes from the make signoff of 11b4638, from sign-off's check named
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
 | test=qpsk_row on the netlists and on the RTL from seed2 | 22 of 24 gate-level runs | at 7.7 dB one decimator phase of four decodes one byte of qpsk_margin wrong, because the FFT window starts at the first useful sample and the timing estimate lies up to 3 samples late in the test channel | three changes, none merged. A window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst) and the same window without its phase slope (runs/fft-window-slope.rst) decode qpsk_margin at every phase but lose qpsk_margin_b and qam16_margin_b. The same window with the cluster estimate fitted as a line through its four pilots (runs/fft-window-est.rst) also decodes qpsk_margin_b, but loses qam16_margin and qam16_margin_b, so its bench fails 2 of 18 runs. Playing every margin case at the four decimator phases by construction fails three runs on the present RTL, and cannot land while sign-off's mutant and coverage checks need a passing bench (doc/verification.rst, known misses) |
-| Sample-port lanes not balanced between setup and hold | worst setup 0.296 ns against worst hold 0.651 ns at ss | the lane pair was chosen for an earlier rx_fclk tree, and the routed tree of 11b4638 reaches the capture flops 2.24 ns after the pin at ss | a pair with clkbuf_2 in place of clkdlybuf4s15_1 balances them at 0.443 and 0.465 ns on the 11b4638 layout (runs/lane-balance.rst). Its own layout (branch lane-balance) failed electrical on the scan_clk net into the clock muxes, so it is not merged |
-| scan_clk net into the clock muxes | 0.567 ns of slew at ss on 11b4638, 0.839 ns on the layout of branch lane-balance (limit 0.75) | one buf_16 from the repair at global routing drives about 1.1 mm of wire to the muxes, and the ECO holds that net, so the check depends on its detailed route | none yet: the net needs a route or a repeater of its own near the muxes (runs/lane-balance.rst) |
+| core_clk insertion delay at ss, a margin rather than a miss | 3.486 ns against 3.5 ns | the clock gate groups held within 90 um, which cleared the clock pin slew, made 133 more clones, and the register tree took 243 gates and buffers one stage deeper (runs/scan-trunk.rst) | a split of each gate group by its estimated load, cloning only the groups near the slew limit, has not been built |
+| Shift-mode setup of the sample port, a margin rather than a miss | +0.160 ns at ss, rx_data[2] into its falling-edge capture flop under scan_clk | the port budget follows the mean scan_clk arrival, which at the port registers the more numerous gate clones moved from 4.12 to 4.38 ns, while the capture flops stay at 3.82 ns | none yet |
 
 ## Test command
 

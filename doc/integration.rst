@@ -58,7 +58,7 @@ Clocks
      - 40 ns
      - From a test pad, used only in shift mode, where it drives all three trees. The tester drives and strobes every pin within 16 ns of the scan_clk edge as the block's registers see it.
 
-The window for cfg_clk against core_clk follows from the worst paths between the two clocks. If cfg_clk arrives at its pin later than core_clk, the paths from core_clk to cfg_clk lose hold and the paths from cfg_clk to core_clk lose setup, and the reverse holds if it arrives earlier. The uncertainties of the constraints (0.05 ns of hold, 0.40 and 0.80 ns of setup) are already inside these slacks. Hold at ff binds, so the chip must bring the two clocks to the pins within about 0.1 ns of each other (0.220 ns late or 0.115 ns early for cfg_clk on the database of 11b4638), which is tighter than the 0.3 ns that the block allows between the two trees inside it.
+The window for cfg_clk against core_clk follows from the worst paths between the two clocks. If cfg_clk arrives at its pin later than core_clk, the paths from core_clk to cfg_clk lose hold and the paths from cfg_clk to core_clk lose setup, and the reverse holds if it arrives earlier. The uncertainties of the constraints (0.05 ns of hold, 0.40 and 0.80 ns of setup) are already inside these slacks. Hold at ff binds, so the chip must bring the two clocks to the pins within about 0.1 ns of each other (0.209 ns late or 0.125 ns early for cfg_clk on the database of 7cc8978), which is tighter than the 0.3 ns that the block allows between the two trees inside it.
 
 .. include:: integration/crossing.rst
 
@@ -206,7 +206,7 @@ Views
      - TT_1p8V_25C, with a 10% derate
      - minimum RC
 
-The SRAMs have only a typical timing view, so every figure that rests on them is an estimate: the SRAM paths inside the block, the clock tree latencies in the models (through the macros' clock pin load) and any port arc that starts or ends at a macro. No port arc of the database of 11b4638 does. Each Liberty file says so in its comment.
+The SRAMs have only a typical timing view, so every figure that rests on them is an estimate: the SRAM paths inside the block, the clock tree latencies in the models (through the macros' clock pin load) and any port arc that starts or ends at a macro. On the database of 11b4638 no port arc did; that was not checked again on the database of 7cc8978. Each Liberty file says so in its comment.
 
 The constraints are those of the sign-off with two changes. The mean clock arrival that the sign-off measures on the database is written in as numbers, the register's late arrival into every maximum delay and its early arrival into every minimum delay, as the timer uses them, and every clock is propagated. Because the arrival differs between corners, each corner has a file of its own. Each file is checked against the sign-off constraints on the final database (flow/handoff_sdc_check.tcl), and every port's setup and hold slack must agree within 1 ps.
 
@@ -219,7 +219,7 @@ Rebuilding the views
 
 The views are built from a final database and checked with::
 
-    make check-views RUN="commit 11b4638, make signoff THREADS=12" THREADS=2
+    make check-views RUN="commit 7cc8978, make signoff THREADS=12" THREADS=2
 
 RUN names the run that built the database in every file's note, and defaults to the current commit. check-views runs ``make handoff`` first, which takes about 12 minutes with one thread and depends on ``make final`` as the other targets do, so the flow runs first if its stamps have changed. The check holds the LEF pins, the Liberty pins and both netlists' ports to one set with the same directions, reads every Liberty file with OpenSTA, and holds the LEF size and the GDS outline to the die (scripts/check_views.py). The tables of this manual are refreshed with::
 

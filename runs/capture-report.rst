@@ -1,7 +1,7 @@
 Sample port capture
 ===================
 
-Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit 11b4638, make final, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
+Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit 7cc8978, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
 
 Corner ss
 ---------
@@ -20,102 +20,102 @@ Parasitics final_ss.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.357
-     - 0.884
-     - -0.826
-     - -1.284
-     - 2.192
+     - 0.589
+     - 0.682
+     - -1.032
+     - -1.470
+     - 2.180
    * - rx_data[0]
      - fall
-     - 1.477
-     - 0.658
-     - -0.873
-     - -1.334
+     - 1.713
+     - 0.451
+     - -1.084
+     - -1.526
+     - 2.236
+   * - rx_data[1]
+     - rise
+     - 0.611
+     - 0.660
+     - -1.051
+     - -1.490
+     - 2.205
+   * - rx_data[1]
+     - fall
+     - 1.714
+     - 0.449
+     - -1.087
+     - -1.528
      - 2.242
-   * - rx_data[1]
-     - rise
-     - 0.389
-     - 0.853
-     - -0.851
-     - -1.311
-     - 2.215
-   * - rx_data[1]
-     - fall
-     - 1.484
-     - 0.651
-     - -0.879
-     - -1.340
-     - 2.244
    * - rx_data[2]
      - rise
-     - 0.296
-     - 0.935
-     - -0.788
-     - -1.249
-     - 2.191
+     - 0.549
+     - 0.719
+     - -1.009
+     - -1.445
+     - 2.179
    * - rx_data[2]
      - fall
-     - 1.412
-     - 0.717
-     - -0.828
-     - -1.291
+     - 1.669
+     - 0.496
+     - -1.052
+     - -1.492
+     - 2.225
+   * - rx_data[3]
+     - rise
+     - 0.580
+     - 0.688
+     - -1.031
+     - -1.469
+     - 2.187
+   * - rx_data[3]
+     - fall
+     - 1.697
+     - 0.468
+     - -1.073
+     - -1.513
      - 2.232
-   * - rx_data[3]
-     - rise
-     - 0.365
-     - 0.871
-     - -0.842
-     - -1.302
-     - 2.203
-   * - rx_data[3]
-     - fall
-     - 1.479
-     - 0.654
-     - -0.879
-     - -1.342
-     - 2.243
    * - rx_data[4]
      - rise
-     - 0.356
-     - 0.879
-     - -0.835
-     - -1.296
-     - 2.201
+     - 0.570
+     - 0.697
+     - -1.025
+     - -1.463
+     - 2.188
    * - rx_data[4]
      - fall
-     - 1.469
-     - 0.664
-     - -0.872
-     - -1.334
-     - 2.239
+     - 1.687
+     - 0.478
+     - -1.066
+     - -1.507
+     - 2.232
    * - rx_data[5]
      - rise
-     - 0.326
-     - 0.907
-     - -0.811
-     - -1.272
-     - 2.202
-   * - rx_data[5]
-     - fall
-     - 1.437
+     - 0.573
      - 0.694
-     - -0.847
-     - -1.309
-     - 2.239
+     - -1.027
+     - -1.465
+     - 2.188
+   * - rx_data[5]
+     - fall
+     - 1.691
+     - 0.474
+     - -1.070
+     - -1.510
+     - 2.234
    * - rx_frame
      - rise
-     - 0.344
-     - 0.891
-     - -0.825
-     - -1.285
-     - 2.194
+     - 0.565
+     - 0.703
+     - -1.019
+     - -1.456
+     - 2.182
    * - rx_frame
      - fall
-     - 1.455
-     - 0.679
-     - -0.860
-     - -1.322
-     - 2.231
+     - 1.682
+     - 0.484
+     - -1.061
+     - -1.500
+     - 2.226
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,19 @@ Parasitics final_ss.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.296 ns
+     - 0.549 ns
      - pass
    * - Worst hold slack
      - positive
-     - 0.651 ns
+     - 0.449 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.062 ns (rise edge setup paths, from rx_data[1] to rx_data[2])
+     - 0.045 ns (rise edge hold paths, from rx_data[1] to rx_data[2])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 2.244 ns
+     - 2.242 ns
      - pass
 
 Corner ff
@@ -158,102 +158,102 @@ Parasitics final_ff.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.385
-     - 1.513
-     - -0.353
-     - -0.492
-     - 0.809
+     - 0.464
+     - 1.441
+     - -0.424
+     - -0.561
+     - 0.807
    * - rx_data[0]
      - fall
-     - 1.525
-     - 1.431
-     - -0.368
-     - -0.510
-     - 0.826
+     - 1.603
+     - 1.359
+     - -0.439
+     - -0.578
+     - 0.824
    * - rx_data[1]
      - rise
-     - 0.397
-     - 1.501
-     - -0.364
-     - -0.504
-     - 0.819
+     - 0.472
+     - 1.432
+     - -0.433
+     - -0.570
+     - 0.818
    * - rx_data[1]
      - fall
-     - 1.528
-     - 1.427
-     - -0.371
-     - -0.513
+     - 1.605
+     - 1.357
+     - -0.441
+     - -0.580
      - 0.828
    * - rx_data[2]
      - rise
-     - 0.365
-     - 1.532
-     - -0.337
-     - -0.475
-     - 0.803
+     - 0.449
+     - 1.456
+     - -0.412
+     - -0.547
+     - 0.802
    * - rx_data[2]
      - fall
-     - 1.504
-     - 1.450
-     - -0.353
-     - -0.493
-     - 0.822
+     - 1.588
+     - 1.374
+     - -0.428
+     - -0.566
+     - 0.820
    * - rx_data[3]
      - rise
-     - 0.387
-     - 1.509
-     - -0.356
-     - -0.495
-     - 0.810
+     - 0.460
+     - 1.444
+     - -0.421
+     - -0.557
+     - 0.806
    * - rx_data[3]
      - fall
-     - 1.527
-     - 1.427
-     - -0.371
-     - -0.514
-     - 0.828
+     - 1.599
+     - 1.364
+     - -0.436
+     - -0.575
+     - 0.824
    * - rx_data[4]
      - rise
-     - 0.385
-     - 1.511
-     - -0.354
-     - -0.494
-     - 0.809
+     - 0.457
+     - 1.447
+     - -0.419
+     - -0.555
+     - 0.807
    * - rx_data[4]
      - fall
-     - 1.523
-     - 1.431
-     - -0.369
-     - -0.511
-     - 0.826
+     - 1.596
+     - 1.366
+     - -0.435
+     - -0.573
+     - 0.825
    * - rx_data[5]
      - rise
-     - 0.375
-     - 1.521
-     - -0.346
-     - -0.485
-     - 0.809
+     - 0.458
+     - 1.446
+     - -0.420
+     - -0.556
+     - 0.807
    * - rx_data[5]
      - fall
-     - 1.514
-     - 1.441
-     - -0.361
-     - -0.502
+     - 1.598
+     - 1.364
+     - -0.436
+     - -0.575
      - 0.826
    * - rx_frame
      - rise
-     - 0.378
-     - 1.518
-     - -0.348
-     - -0.487
-     - 0.804
+     - 0.453
+     - 1.451
+     - -0.415
+     - -0.551
+     - 0.802
    * - rx_frame
      - fall
-     - 1.517
-     - 1.437
-     - -0.363
-     - -0.505
-     - 0.822
+     - 1.593
+     - 1.370
+     - -0.431
+     - -0.570
+     - 0.821
 
 .. list-table::
    :header-rows: 1
@@ -264,15 +264,15 @@ Parasitics final_ff.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.365 ns
+     - 0.449 ns
      - pass
    * - Worst hold slack
      - positive
-     - 1.427 ns
+     - 1.357 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.030 ns (rise edge hold paths, from rx_data[1] to rx_data[2])
+     - 0.024 ns (rise edge hold paths, from rx_data[1] to rx_data[2])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns

@@ -158,3 +158,39 @@ scripts/capture_report.tcl on the final database with the flow's extraction:
      - 3.0 ns
 
 The worst setup over both corners (0.449 ns at ff) and the worst hold (0.449 ns at ss) are equal, against 0.296 and 0.651 ns with the pair of 11b4638.
+
+Project checks
+--------------
+
+``make -k checks`` after sign-off, on the final database and its SPEF at ss and ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-floorplan
+     - pass: 46.3% of 6.648 mm2, macros in their rows and gaps, 196 pins on their edges, capture keep-out, 8 chains of 1,207 to 1,208 flops
+   * - check-scan-flush
+     - pass: 8 chains, 1,216 bits each, on the final netlist
+   * - check-reset
+     - pass on the RTL and on synth.v: 14 control outputs known in all 1,761 core cycles after all resets and after each reset alone
+   * - check-strobe
+     - pass: 3 core cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist
+   * - check-capture
+     - pass: ss setup 0.549 ns, hold 0.449 ns, spread 0.045 ns, rx_fclk insertion 2.242 ns; ff 0.449, 1.357, 0.024, 0.828 ns
+   * - check-clocks
+     - pass: core_clk skew 0.465 ns and insertion 3.486 ns at ss, 0.222 and 1.364 ns at ff; cfg_clk -0.032 ns from core_clk at ss, -0.053 ns at ff
+   * - check-utilization
+     - pass: 46.23% of the core at the start, cell density +4.03 points to the end
+   * - check-views
+     - pass: 194 ports and 2 power pins agree in the LEF, six Liberty files and both netlists, OpenSTA reads every Liberty file, the LEF is 3845.14 x 1759.84 um as the die, and the GDS holds both SRAMs
+   * - check-fails
+     - pass: every check fails on its bad input, and on a missing file, an empty report and an unparsed row
+
+check-views ran ``make handoff`` first, which rebuilt the hand-off views from the final database. ``make signoff`` took 2 h 10 min in all, and make reported no error, so its status was 0. The strobe latency was not run on the SDF of this run's hand-off views.
+
+Open
+----
+
+test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL with that seed. Three different changes at its cause were built on branches and not merged, since each fails other margin cases (runs/fft-window-backoff.rst, runs/fft-window-slope.rst, runs/fft-window-est.rst). Its two pending rows stay, and the design is not signed off. The core_clk insertion delay passes at ss by 14 ps, and the shift-mode sample port keeps 0.160 ns of setup at ss; both are in the README's Open table.

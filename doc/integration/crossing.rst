@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 11b4638, make final
+.. written by scripts/integration_tables.py from final.odb of commit 7cc8978, make final
 
 .. list-table:: Paths between core_clk and cfg_clk, worst slack (ns), and the skew at the pins that they absorb
    :header-rows: 1
@@ -10,17 +10,17 @@
      - cfg_clk late by at most
      - cfg_clk early by at most
    * - ss
-     - 4.461 / 0.607
-     - 4.896 / 0.633
-     - 0.607
-     - 0.633
+     - 4.523 / 0.603
+     - 4.853 / 0.683
+     - 0.603
+     - 0.683
    * - tt
-     - 5.646 / 0.340
-     - 8.902 / 0.258
-     - 0.340
-     - 0.258
+     - 5.699 / 0.324
+     - 8.851 / 0.292
+     - 0.324
+     - 0.292
    * - ff
-     - 6.171 / 0.220
-     - 10.427 / 0.115
-     - 0.220
-     - 0.115
+     - 6.193 / 0.209
+     - 10.398 / 0.125
+     - 0.209
+     - 0.125

@@ -168,6 +168,7 @@ early: $(PLACED)
 
 ci: check-floorplan check-floorplan-fails early
 	signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) check-margin-phases
 
 # every sign-off check, then the project's own checks, which run whatever sign-off found
 signoff: final

@@ -258,6 +258,10 @@ These checks cover the limits that the sign-off command does not measure. mk/che
      - scripts/strobe_latency.sh --sdf
      - final.v in Icarus with the delays of the hand-off SDF at ss and at ff, offset_0
      - as check-strobe
+   * - check-margin-phases
+     - scripts/margin_phases.sh
+     - the RTL in Verilator, run margin_phase of the bench
+     - every margin case of tests/cases decodes from each of the four decimator phases, with dl_tready high
    * - check-reset
      - scripts/reset_check.sh
      - the RTL and synth.v in Icarus
@@ -293,6 +297,9 @@ check-fails runs each script on its bad input and passes only if each fails and 
    * - scripts/strobe_latency.sh --bad
      - tests/cases/strobe_latency_bad.patch
      - latencies of 3 and 4 cycles
+   * - scripts/margin_phases.sh --bad
+     - tests/cases/margin_phases_bad.patch
+     - qam16_margin fails at all four phases, with the soft values negated
    * - scripts/scan_flush.py --cut 4
      - the scan input of the middle flop of chain 4 tied low
      - chain 4 fails
@@ -308,6 +315,11 @@ check-fails runs each script on its bad input and passes only if each fails and 
    * - scripts/check_views.py
      - tests/cases/views_faults.py
      - ul_strobe missing from the LEF, dl_tready an output in one model, an unparsed line in another, the LEF one site too wide and the GDS missing
+
+Margin cases at every phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decimator takes every input word that the sample FIFO hands it from the core reset on, and its phase is that count modulo 4. Which input word of a case becomes its first decimated sample therefore depends on when the case starts, and in the bench's runs that depends on the stalls and resets before it. The run margin_phase of the bench (``+test=margin_phase +case=NAME +phase=K``) plays one case alone after the resets, with dl_tready high, and starts it on the input word that the decimator counts at K modulo 4. In this run's reset sequence the decimator's count is one word behind the words that the bench has driven since the resets ended, as a probe copy of the bench that read the decimator's count showed at two phases. scripts/margin_phases.sh builds the bench in Verilator, unoptimized (-O0), and plays every folder of tests/cases whose name holds _margin at the four phases. It prints one line per case and phase with the first wrong byte of a failing play, and fails if any play fails, or has no verdict. The run is not one of sign-off's bench runs, because sign-off allows twelve and its mutant and coverage checks need every run to pass. The earlier phase runs of runs/fft-window-slope.rst counted their phases one word later, so their phase k is phase k + 1 modulo 4 here.
 
 Clock and capture reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~

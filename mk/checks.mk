@@ -2,12 +2,12 @@ CHECKS := $(BUILD)/checks
 MISSING := $(CHECKS)/missing
 CHECK_TIMEOUT := timeout 3600
 
-.PHONY: checks check-scan-flush check-reset check-strobe check-strobe-rtl check-strobe-netlist check-strobe-final check-capture \
+.PHONY: checks check-scan-flush check-reset check-strobe check-margin-phases check-strobe-rtl check-strobe-netlist check-strobe-final check-capture \
 	check-clocks check-capture-ss check-capture-ff check-clocks-ss check-clocks-ff check-utilization check-views check-fails \
 	check-strobe-sdf check-strobe-sdf-ss check-strobe-sdf-ff capture-doc
 
-checks: check-floorplan check-scan-flush check-reset check-strobe check-capture check-clocks check-utilization check-views \
-	check-fails
+checks: check-floorplan check-scan-flush check-reset check-strobe check-margin-phases check-capture check-clocks check-utilization \
+	check-views check-fails
 
 # a check writes its log under $(CHECKS) and prints its verdict lines, and its exit status is the verdict
 define check
@@ -48,6 +48,22 @@ check-strobe-sdf-ss check-strobe-sdf-ff: check-strobe-sdf-%: handoff
 	$(call check,strobe_sdf_$*,scripts/strobe_latency.sh --netlist $(BUILD)/final.v --sdf $(BUILD)/handoff/sdf/jaipur_rx_$*.sdf \
 		--runs offset_0)
 
+# every margin case at each of the four decimator phases, on the rtl
+# a failure stays open while signoff/pending holds its row, and the row must go once it passes
+check-margin-phases:
+	@mkdir -p $(CHECKS)
+	@echo "scripts/margin_phases.sh > $(CHECKS)/margin_phases.log"
+	@scripts/margin_phases.sh > $(CHECKS)/margin_phases.log 2>&1; status=$$?; \
+		grep -E "^PHASE|^MARGIN PHASES" $(CHECKS)/margin_phases.log; \
+		row=$$(grep -c "^margin-phases " signoff/pending); \
+		if [ $$status -ne 0 ] && [ $$row -eq 1 ]; then \
+			echo "margin-phases open, as signoff/pending lists it"; \
+		elif [ $$status -ne 0 ]; then \
+			echo "margin_phases failed (exit $$status, $(CHECKS)/margin_phases.log)"; exit 1; \
+		elif [ $$row -ne 0 ]; then \
+			echo "margin-phases passes, so its row in signoff/pending must go"; exit 1; \
+		fi
+
 # per-lane capture and clock trees on the routed database, with the extracted parasitics of each corner
 check-capture: check-capture-ss check-capture-ff
 
@@ -87,6 +103,9 @@ check-utilization: final
 check-fails: final check-floorplan-fails handoff
 	$(call check,reset_check_bad,scripts/reset_check.sh --bad)
 	$(call check,strobe_bad,scripts/strobe_latency.sh --bad)
+	$(call check,margin_phases_bad,! scripts/margin_phases.sh --bad --only qam16_margin)
+	grep -q "^PHASE qam16_margin 0 FAIL qam16_margin frame 0 " $(CHECKS)/margin_phases_bad.log
+	grep -q "^MARGIN PHASES FAIL: 4 of 4 plays failed" $(CHECKS)/margin_phases_bad.log
 	$(call check,scan_flush_cut,$(CHECK_TIMEOUT) python3 scripts/scan_flush.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.rpt --build $(CHECKS)/scan_flush_cut --cut 4)
 	$(call check,timing_faults,$(CHECK_TIMEOUT) scripts/timing_reports.sh --faults $(BUILD)/final.odb $(CHECKS)/timing_faults)
 	$(call check,utilization_faults,! $(CHECK_TIMEOUT) $(OPENROAD) -python scripts/utilization.py $(BUILD)/global.odb $(BUILD)/final.odb tests/cases/utilization_faults.py)
@@ -110,10 +129,11 @@ check-fails: final check-floorplan-fails handoff
 	! python3 scripts/scan_flush.py $(BUILD)/final.v $(MISSING)/empty.rpt --build $(MISSING)/flush > $(MISSING)/flush_empty.log 2>&1
 	! python3 scripts/scan_flush.py $(BUILD)/final.v $(MISSING)/garbled.rpt --build $(MISSING)/flush > $(MISSING)/flush_garbled.log 2>&1
 	! scripts/strobe_latency.sh --netlist $(MISSING)/none.v > $(MISSING)/strobe.log 2>&1
+	! scripts/margin_phases.sh --cases $(MISSING)/cases > $(MISSING)/margin_phases.log 2>&1
 	! $(PYTHON_EXE) scripts/check_views.py $(MISSING)/handoff $(BUILD)/final.def > $(MISSING)/views.log 2>&1
 	grep -q "unparsed line" $(MISSING)/flush_garbled.log
 	grep -q "lists chains \[\]" $(MISSING)/flush_empty.log
-	for log in clock capture timing utilization flush_netlist strobe views; do \
+	for log in clock capture timing utilization flush_netlist strobe margin_phases views; do \
 		grep -qi "not found\|does not exist\|cannot read" $(MISSING)/$$log.log || exit 1; \
 	done
 	@echo "MISSING INPUTS PASS: every check failed on a missing file, an empty report and an unparsed row"

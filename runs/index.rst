@@ -244,6 +244,10 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      -
      -
+     -
+     -
+     -
+     -
    * - clock-skew-tree.rst
      - ac8c0eb on branch clock-skew3, placement of 81a7314
      - clock trees and global routing, estimated parasitics

@@ -240,6 +240,8 @@ module jaipur_rx_tb;
   bit sample_clock_on = 1'b1;
   bit sample_slip = 1'b0;
   int beat = 0;
+  int words_driven = 0;
+  event word_started;
   logic [23:0] beat_word = '0;
   longint word_cycle [SAMPLE_WORDS];
   real rx_period = 22.3230;
@@ -253,6 +255,9 @@ module jaipur_rx_tb;
       return;
     end
     if (beat == 0) begin
+      if (core_rst_n && rx_rst_n)
+        words_driven++;
+      -> word_started;
       if (sample_playing && sample_next < sample_count) begin
         beat_word = samples[sample_next][23:0];
         word_cycle[sample_next] = core_cycle;
@@ -330,6 +335,7 @@ module jaipur_rx_tb;
   logic [19:0] descriptor_words [$];
 
   string case_name = "";
+  string case_folder = "tests/cases/";
 
   task automatic load_case(input string name);
     int position;
@@ -340,7 +346,7 @@ module jaipur_rx_tb;
     case_name = name;
     for (int i = 0; i < SAMPLE_WORDS; i++)
       samples[i] = NO_SAMPLE;
-    $readmemh({"tests/cases/", name, "/input.hex"}, samples);
+    $readmemh({case_folder, name, "/input.hex"}, samples);
     sample_count = 0;
     while (sample_count < SAMPLE_WORDS && samples[sample_count] != NO_SAMPLE)
       sample_count++;
@@ -349,7 +355,7 @@ module jaipur_rx_tb;
 
     for (int i = 0; i < FILE_WORDS; i++)
       file_words[i] = '0;
-    $readmemh({"tests/cases/", name, "/descriptors.hex"}, file_words);
+    $readmemh({case_folder, name, "/descriptors.hex"}, file_words);
     position = 1;
     frame_total = file_words[0];
     for (int f = 0; f < frame_total; f++) begin
@@ -365,7 +371,7 @@ module jaipur_rx_tb;
 
     for (int i = 0; i < FILE_WORDS; i++)
       file_words[i] = '0;
-    $readmemh({"tests/cases/", name, "/expected.hex"}, file_words);
+    $readmemh({case_folder, name, "/expected.hex"}, file_words);
     if (file_words[0] != frame_total)
       fail($sformatf("case %s: expected.hex and descriptors.hex disagree on frames", name));
     position = 1;
@@ -1016,6 +1022,37 @@ module jaipur_rx_tb;
     finish_case(1);
   endtask
 
+  // one margin case from a chosen decimator phase, with dl_tready high
+  // the phase is the decimator's input count modulo 4 when the case's first word enters it; the
+  // decimator counts the words that the sample FIFO hands it from the core reset on, and in this
+  // run's reset sequence that count is one word behind words_driven
+  localparam int DECIMATOR_LAG = 1;
+
+  task automatic run_margin_phase();
+    string name;
+    int phase;
+
+    if (!$value$plusargs("case=%s", name) || !$value$plusargs("phase=%d", phase) || phase < 0 || phase > 3) begin
+      fail("a margin phase run needs +case=NAME and +phase=0 to 3");
+      finish_run();
+    end
+    void'($value$plusargs("case_folder=%s", case_folder));
+    load_case(name);
+    extend_watchdog(500000.0);
+    setup_receiver();
+
+    step = "decimator phase";
+    do
+      @(word_started);
+    while ((words_driven - DECIMATOR_LAG) % 4 != phase);
+    play_from(0);
+    $display("case %s from decimator input %0d, phase %0d", name, words_driven - DECIMATOR_LAG, phase);
+    load_table();
+
+    for (int frame = 0; frame < frames.size(); frame++)
+      finish_case(frame);
+  endtask
+
   // REARM while leakage 6 dB above the preamble fills the detector's sums
   localparam int LEAKAGE_WORDS = 2400;
 
@@ -1664,6 +1701,7 @@ module jaipur_rx_tb;
       "reset_rx": run_reset_rx();
       "axi_collide": run_axi_collide();
       "backpressure": run_backpressure();
+      "margin_phase": run_margin_phase();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

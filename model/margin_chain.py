@@ -892,6 +892,19 @@ def report(folder):
     print("\nframes lost/gained against main at the case's SNR, of %d" % draws)
     print(rst_table(header, table))
 
+    table = []
+    for name in cases:
+        group = [row for p in range(PHASES) for row in groups[(name, p)]]
+        steps = sorted({float(key.split("@")[1]) for key in group[0]["pass"] if key.startswith("main@")})
+        curve = {step: failures(group, f"main@{step:+.2f}") / len(group) for step in steps}
+        line = [name, "%d" % failures(group, "main@+0.00")]
+        for variant in CANDIDATES:
+            count = failures(group, f"{variant}@+0.00")
+            line.append("%d (%s)" % (count, loss_text(curve, count / len(group))))
+        table.append(line)
+    print("\nframes failed of %d at the case's SNR (dB that main needs for the same rate)" % (PHASES * draws))
+    print(rst_table(["case", "main"] + CANDIDATES, table))
+
     late = {}
     for row in rows:
         if row["late"] is not None:

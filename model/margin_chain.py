@@ -773,11 +773,16 @@ def chain_for(name):
     return CHAINS[name]
 
 
+def prepend_words(phase):
+    # the bench's phase p, counted in input words from time 0, is p + 1 zero words here
+    return (phase + 1) % PHASES
+
+
 def committed_job(job):
     name, phase, parity, variants = job
     chain = chain_for(name)
     real, imag = read_case_words(name)
-    results, found = chain.run(real, imag, phase + 4 * parity, variants)
+    results, found = chain.run(real, imag, prepend_words(phase) + 4 * parity, variants)
     return name, phase, parity, results, found
 
 
@@ -790,7 +795,7 @@ def draw_job(job):
     for step in snr_steps:
         real, imag = input_words(chain.scene, noise, chain.case.snr_db + step)
         names = variants if step == 0.0 else ["main"]
-        results, found = chain.run(real, imag, phase, names)
+        results, found = chain.run(real, imag, prepend_words(phase), names)
         for variant, error in results.items():
             outcome[f"{variant}@{step:+.2f}"] = error is None
         if step == 0.0 and found is not None:

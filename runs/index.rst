@@ -374,3 +374,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 47,700 at synthesis
      - 668,492 with the tree and repairs
+   * - margin-losses.rst
+     - 77d0769, bit-exact chain of the unit models, and main's RTL in a copy of the bench
+     - margin cases at the four phases, 200 noise draws each, losses and candidate changes
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -291,6 +291,39 @@ tone every second cycle, so a 16-QAM row is not slowed by the unit's own
 rate. A full-width row fits in about a quarter of the roughly 5,900 cycles for
 which ``u_fft_mem`` holds the pair's second symbol.
 
+Implementation loss
+~~~~~~~~~~~~~~~~~~~
+
+The margin that each part of the receiver costs was measured on a chain of the
+unit models that is bit-exact with the RTL, on 200 noise draws of each margin
+case at each of the four decimator phases (run record "Where the decoding
+margin goes", section Losses). A loss is the rise in SNR that the design needs
+to reach the frame error rate of a receiver without that loss, at the case's
+SNR and over the four phases together.
+
+.. table:: Losses at the margin cases (dB)
+
+   ==============  ======  ======  ========  ===========  ==========
+   Case            SNR     Window  Estimate  Soft values  Equalizer
+   ==============  ======  ======  ========  ===========  ==========
+   qpsk_margin     7.7     0.04    1.81      0.28         0.14
+   qpsk_margin_b   6.25    0.04    1.70      0.19         0.03
+   qam16_margin    11.9    0.04    1.59      0.43         0.27
+   qam16_margin_b  10.6    0.08    1.10      0.32         0.15
+   qam16_margin_c  11.25   0.08    1.53      0.38         0.22
+   ==============  ======  ======  ========  ===========  ==========
+
+The window column compares with windows at the true first useful sample, the
+estimate column with the true channel in the estimate's 9-bit format, the soft
+values with unrounded and unlimited values in a floating-point Viterbi metric,
+and the equalizer with e_r, e_i and T formed without rounding. The cluster
+estimate takes most of the margin, because each tone's estimate rests on two
+noisy pilots. A line through the cluster's four pilots, floor((16 L + (t - 6) S
++ 32) / 64) with L = P0 + P1 + P2 + P3 and S = 5 (P3 - P0) + (P2 - P1), gains
+0.36 to 0.58 dB on the same draws and is no worse at any case and phase.
+Rounding the 16-QAM inner bits b1 and b3 by 2^r alone loses 0.43 to 0.56 dB,
+because they then weigh twice as much as b0 and b2 in the Viterbi metric.
+
 Verification
 ~~~~~~~~~~~~
 

@@ -774,7 +774,8 @@ def chain_for(name):
 
 
 def prepend_words(phase):
-    # the bench's phase p, counted in input words from time 0, is p + 1 zero words here
+    # phase p of the earlier phase records, counted in input words from time 0, is p + 1 zero words
+    # here and phase p + 1 of scripts/margin_phases.sh, which counts the decimator's inputs
     return (phase + 1) % PHASES
 
 

@@ -388,3 +388,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      -
      -
+   * - margin-phases.rst
+     - 84e179b, make check-margin-phases
+     - every margin case at the four decimator phases on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -6,7 +6,7 @@ The five margin cases decode or fail by the decimator phase at which they start,
 Chain
 -----
 
-model/margin_chain.py runs the decimator, detector, timing search and derotator of the front end's unit model, the fft512 model, the chan_est model (pilot level, per-pair soft scale, interpolated cluster estimate, equalizer) and the decoder model (deinterleaver and Viterbi), in the order that frame_ctrl gives them. Symbol m is loaded from the first useful sample that the timing search reports plus 576 m, with the derotator's phase counted from the preamble's first load. The timing search starts 4 samples after the detector's hit, as the front end's unit test records it. Every row is walked subchannel by subchannel, the rest of the DL-MAP's last row is kept and its burst read back from the kept words, and repetition copies are summed with saturation in arrival order. The cell search is not modelled, so the chain takes the case's preamble and integer offset. Phases are numbered as the bench numbers them, by input words from time 0. Phase p is played with (p + 1) mod 4 zero words in front of the case, and the rearm parity of the detector (one more decimated sample in front) changed no result on the committed cases.
+model/margin_chain.py runs the decimator, detector, timing search and derotator of the front end's unit model, the fft512 model, the chan_est model (pilot level, per-pair soft scale, interpolated cluster estimate, equalizer) and the decoder model (deinterleaver and Viterbi), in the order that frame_ctrl gives them. Symbol m is loaded from the first useful sample that the timing search reports plus 576 m, with the derotator's phase counted from the preamble's first load. The timing search starts 4 samples after the detector's hit, as the front end's unit test records it. Every row is walked subchannel by subchannel, the rest of the DL-MAP's last row is kept and its burst read back from the kept words, and repetition copies are summed with saturation in arrival order. The cell search is not modelled, so the chain takes the case's preamble and integer offset. Phases are numbered as runs/fft-window-slope.rst and runs/fft-window-est.rst number them, by input words from time 0, so that phase p here is phase p + 1 modulo 4 of the phase check (runs/margin-phases.rst), which counts the decimator's own inputs. Phase p is played with (p + 1) mod 4 zero words in front of the case, and the rearm parity of the detector (one more decimated sample in front) changed no result on the committed cases.
 
 Where speed needed it, a step runs in numpy. ``python3 model/margin_chain.py --selftest`` checks every such step against the unit model's own function on qpsk_margin and qam16_margin, and all were bit-exact:
 

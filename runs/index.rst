@@ -398,3 +398,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      -
      -
+   * - margin-edges.rst
+     - 84e179b, model/margin_edges.sh
+     - every margin case at the four decimator phases on the RTL, SNR in steps of 0.2 dB
+     -
+     -
+     -
+     -
+     -
+     -
+     -

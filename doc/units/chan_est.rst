@@ -291,6 +291,25 @@ tone every second cycle, so a 16-QAM row is not slowed by the unit's own
 rate. A full-width row fits in about a quarter of the roughly 5,900 cycles for
 which ``u_fft_mem`` holds the pair's second symbol.
 
+Decoding edges
+~~~~~~~~~~~~~~
+
+Each margin case of the bench sits at the decoding edge of its own channel and noise, and the decimator phase at which it starts moves that edge. Written again from its own seed in steps of 0.2 dB and played at the four phases on the RTL, the cases decode from the SNRs below (run record "Decoding edges of the margin cases").
+
+.. table:: Decoding edges by decimator phase (dB)
+
+   ==============  ======  =======  =======  =======  =======
+   Case            SNR     Phase 0  Phase 1  Phase 2  Phase 3
+   ==============  ======  =======  =======  =======  =======
+   qpsk_margin     7.7     7.9      7.7      7.5      7.7
+   qpsk_margin_b   6.25    6.25     6.25     6.25     6.25
+   qam16_margin    11.9    11.7     11.9     11.9     11.9
+   qam16_margin_b  10.6    11.6     10.6     10.8     11.0
+   qam16_margin_c  11.25   11.65    10.85    11.25    11.45
+   ==============  ======  =======  =======  =======  =======
+
+The largest gap between a case's worst edge and its own SNR is 1.0 dB (qam16_margin_b at phase 0).
+
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~
 

@@ -89,7 +89,7 @@ core_clk and cfg_clk enter at the north edge, and their registers fill the 600 u
    6      leaf buffer, clock gate or SRAM pin buffer    see below        0.50 ns
    =====  ============================================  ===============  ==========
 
-The budgets sum to 3.2 ns, which leaves 0.3 ns of the 3.5 ns insertion limit for the spread of the stage delays and for extraction. A leaf buffer clocks up to 16 registers within 80 um. Clock gates sit in the leaf stage, so that gated and ungated registers see the same number of stages and no delay chain is needed to balance them, and a gate with more or wider-spread registers is cloned so that each copy clocks up to 8 registers within 90 um of half perimeter, since the strongest gate cell, sdlclkp_4, took groups of 9 and more over the clock pin slew limit at tt, and a group of 7 over 117 um to 153.6 ps. Groups of a quarter of the limit or fewer join the nearest group that has room. Each SRAM clock pin has a buffer of its own in the leaf stage, chosen among clock and delay buffers for the arrival closest to the registers' median. The four inverting stages keep the clock's sense. Inverters drive the upper stages because at ss a clkinv_16 drives 0.4 pF in about half the time of a clkbuf_16, whose small first stage adds its own delay. Leaf, branch, rib and spine drivers are then sized, from the leaves up, so that each one's delay comes closest to the median of its stage, and a leaf or branch driver only takes a size that keeps the slew at its loads under 0.20 ns at ss. The root, spine and rib nets are routed with double spacing.
+The budgets sum to 3.2 ns, which leaves 0.3 ns of the 3.5 ns insertion limit for the spread of the stage delays and for extraction. A leaf buffer clocks up to 16 registers within 80 um. Clock gates sit in the leaf stage, so that gated and ungated registers see the same number of stages and no delay chain is needed to balance them, and a gate whose registers load it too heavily is cloned. Its registers are halved across the longer side of their box until the load of each group keeps the strongest gate cell, sdlclkp_4, within 140 ps at tt. The load is the registers' pin capacitance and 0.31 fF of wire for each um of their half perimeter, and 0.0175 fF more for each um and each register beyond 8. The slew of that cell at tt grows by about 2.7 ps for each fF of routed load, a group of 7 registers over 117 um reached 153.6 ps at 49 fF, and the 10 ps under the 150 ps limit covers the spread of the route. Groups of a quarter of the limit or fewer join the nearest group that has room. Each SRAM clock pin has a buffer of its own in the leaf stage, chosen among clock and delay buffers for the arrival closest to the registers' median. The four inverting stages keep the clock's sense. Inverters drive the upper stages because at ss a clkinv_16 drives 0.4 pF in about half the time of a clkbuf_16, whose small first stage adds its own delay. Leaf, branch, rib and spine drivers are then sized, from the leaves up, so that each one's delay comes closest to the median of its stage, and a leaf or branch driver only takes a size that keeps the slew at its loads under 0.20 ns at ss. The root, spine and rib nets are routed with double spacing.
 
 Sizing evens the stage delays but not the arrivals, so each leaf driver whose sinks are early then gets a delay cell, or a pair of them, ahead of it. The cell is looked up in a table of the delay that each candidate adds to either edge ahead of one sample of each leaf cell, measured once per run, and is the one that leaves the smaller of the leaf's earliest and latest sinks' misses from the target. The target lies 0.07 ns below the middle of the latest leaf's sink latencies among the leaves without a delay cell, and no sink may pass it by more than 0.07 ns, so that none ends after that leaf. At an SRAM pin both edges count, and the falling edge arrives about 0.18 ns after the rising one, most of it from the clock mux. A candidate may not take the slew at the leaf's sinks over 0.20 ns at ss, the bound that the sizing keeps at leaves and branches, nor raise it where it is over already. Global routing chooses the cells again with the routed wires, because the routed loads of the rib and branch nets move whole subtrees by up to 0.2 ns, and aims cfg_clk at the target of core_clk. Delay cells sit at the leaves only, because ahead of an inverter a delay cell sharpens the inverter's input slew and unloads the net above it, which a table of pairs cannot foresee.
 

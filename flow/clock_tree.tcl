@@ -29,6 +29,42 @@ proc split_group {sinks limit span} {
         [split_group [lrange $sorted $half end] $limit $span]]
 }
 
+# estimated load of a clock gate's group in fF, pins and wire; each sink carries its pin
+# capacitance after x, y and pin; groups of up to 8 registers came to about 0.31 fF of routed wire
+# for each um of their span, and on the global routes of a tree with groups of up to 14, each
+# register beyond 8 added about 0.0175 fF for each um
+proc gate_load {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set pins [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 3 }]]
+    set wire_per_um [expr {0.31 + 0.0175 * max(0, [llength $sinks] - 8)}]
+    return [expr {$pins + $wire_per_um * $span}]
+}
+
+# sinks halved as in split_group until each group's load is within the limit in fF
+proc split_load {sinks limit} {
+    if {[llength $sinks] == 1 || [gate_load $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_load [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_load [lrange $sorted $half end] $limit]]
+}
+
+# capacitance of a pin in fF, the larger of the loaded corners (ff, about 5% over tt)
+proc pin_capacitance {iterm} {
+    set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    set ports [get_lib_pins -quiet */$name]
+    if {[llength $ports] == 0} { error "no Liberty pin $name" }
+    return [expr {1000 * [tcl::mathfunc::max {*}[lmap port $ports { get_property $port capacitance }]]}]
+}
+
 # groups that halving left with a few members, far out on a sparse edge, would switch early, so
 # each joins the nearest group that has room within the span
 proc merge_small {groups limit span} {

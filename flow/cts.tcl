@@ -10,16 +10,15 @@ set db [ord::get_db]
 # a gate whose registers spread wide needs a deep tree of its own below it, which left them up to
 # 1.8 ns behind the ungated registers; the gate is cloned so that each copy clocks one compact
 # group, and the tree above reaches every copy
-# at most 8 registers, because sdlclkp_4, the strongest gate, left most of its groups of 12 and
-# more over the clock pin slew limit at tt in the first routed run of this tree, and groups of 9
-# and 10 at 141 to 152 ps in the second
-# within 90 um of half perimeter, because at tt the gate's output slew grows by about 2.7 ps for
-# each fF of load, and a group's routed wire came to about 0.31 fF for each um of the span of its
-# registers: with 120 um, the routed layout of 9deb238 left a group of 7 registers over 117 um at
-# 49 fF and 153.6 ps, and those of 8 registers over 100 to 112 um at 133 to 148 ps; at 90 um a
-# group of 8 comes to about 43 fF and 138 ps
-set gate_limit 8
-set gate_span [ord::microns_to_dbu 90]
+# a group is halved until its estimated load keeps sdlclkp_4, the strongest gate, within 140 ps at
+# tt; on the routed gates of 9deb238 the slew grew by about 2.7 ps for each fF of load, through
+# 153.6 ps at 49 fF
+# the 10 ps under the 150 ps limit is for the route: one group came to 146.4 ps on 11b4638 and
+# 153.6 ps on 9deb238, and the worst routed gate of 9deb238 and of 7cc8978 came 7 to 9 ps under
+# the worst estimate of its groups
+# there is no count limit, since the limit of 8 stood for groups of 9 and 10 registers over up to
+# 120 um, whose load the estimate now covers
+set gate_load_limit [expr {49 - (153.6 - 140) / 2.7}]
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
@@ -28,10 +27,10 @@ foreach inst [$block getInsts] {
     foreach iterm [$out getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $x $y $iterm]
+        lappend sinks [list $x $y $iterm [pin_capacitance $iterm]]
     }
     if {[llength $sinks] < 2} continue
-    set groups [split_group $sinks $gate_limit $gate_span]
+    set groups [split_load $sinks $gate_load_limit]
     set first 1
     foreach group $groups {
         set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]

@@ -374,3 +374,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 47,700 at synthesis
      - 668,492 with the tree and repairs
+   * - clock-gate-load.rst
+     - deabb8b on branch clock, from the placement of f3e7825
+     - global routing, estimated parasitics
+     - +0.747 (rx_fclk), +1.141 (core_clk), +4.367 (cfg_clk)
+     - 0
+     - +0.051
+     -
+     -
+     -
+     -

@@ -408,3 +408,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      -
      -
+   * - clock-gate-load.rst
+     - deabb8b on branch clock, from the placement of f3e7825
+     - global routing, estimated parasitics
+     - +0.747 (rx_fclk), +1.141 (core_clk), +4.367 (cfg_clk)
+     - 0
+     - +0.051
+     -
+     -
+     -
+     -

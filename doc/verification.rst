@@ -75,7 +75,7 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - none
      - 0
      - none
-     - No frame and no channel or noise. Two pairs of real pulses, interpolated as the frames are, at 5.6 MS/s samples 800 and 970 and samples 1,801 and 1,971, of 1,800 and 900 units. Within each pair the pulses are 170 samples apart, so the detector's correlation over any window reaches at most a quarter of the larger window power, |C|^2 <= (ab)^2 <= max(P)^2 / 4 for heights a = 2b, about 0.21 max(P)^2 after the decimator at any of its phases. A detector whose lagged power loses its oldest sample one step early sees |C|^2 / max(P)^2 of 0.63 or more at the sample that reaches back to the first pulse, at every decimator phase. The second pair lies an odd number of samples after the first, so one of them meets the measured parity.
+     - No frame and no channel or noise. Two pairs of real pulses, interpolated as the frames are, at 5.6 MS/s samples 800 and 970 and samples 1,801 and 1,971, of 1,800 and 900 units. Within each pair the pulses are 170 samples apart, so the detector's correlation over any window reaches at most a quarter of the larger window power, ``|C|^2 <= (ab)^2 <= max(P)^2 / 4`` for heights a = 2b, about 0.21 max(P)^2 after the decimator at any of its phases. A detector whose lagged power loses its oldest sample one step early sees ``|C|^2 / max(P)^2`` of 0.63 or more at the sample that reaches back to the first pulse, at every decimator phase. The second pair lies an odd number of samples after the first, so one of them meets the measured parity.
 
 The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
 
@@ -435,6 +435,6 @@ Known misses
 * The FFT window starts at the first useful sample, while the reference model (model/receiver.py) starts it four samples inside the cyclic prefix. Both decode every case except qpsk_margin_b, which only the RTL decodes, so ``python3 model/receiver.py`` reports that case as failed. It also reports tone_preamble as failed (preamble 25 at offset +1), because its cell search works in floating point without the level shift, so that its winner on that spectrum comes from rounding noise.
 * Gate-level runs (signoff gatesim, commit 7bfca13): 22 of 24 pass. test=qpsk_row fails from the random start seed2 on both synth.v and the final netlist, with one wrong byte in a burst of qpsk_margin (byte 80 is f7, expected fd). The seed also drives the bench's dl_tready stalls, which decide the decimator phase at which qpsk_margin starts. With full-rate ready and the start delayed by one input word at a time, one of the four phases fails with the same byte. The RTL fails the same way with seeds 2 and 6 of 40, with zero, one or random start values, so neither synthesis nor the power-up state is the cause. The failing run stays in.
 * qpsk_margin fails at 7.6 dB on the RTL, above the 7 dB that the specification gives as the lowest supported SNR, and its edge depends on the decimator phase. A probe copy of the bench, started at each phase with full-rate ready, found edges of 7.9, 7.7, 7.5 and 7.7 dB. TIMING.INDEX, PHASE_STEP and CELL are correct at every phase, and the soft values of the failing block differ between phases by at most one LSB. The phase moves the FFT window's late edge by a quarter sample per input word, and the specification starts the window at the first useful sample, so the window takes in 1.25 to 3 samples of the next symbol in this channel. The float model fails the same block at 7.7 dB at two phases when given the RTL's samples and window, and decodes all four with its own window four samples inside the cyclic prefix. A scratch copy of the RTL with that four-sample backoff decoded qpsk_row at every phase (edges 7.0 to 7.7 dB). The window start is a choice of the specification, which a backoff would change, and qpsk_margin at 7.7 dB cannot show the 7 dB figure either way. These probe runs are not part of the bench. A window 8 samples inside the cyclic prefix was built and run on a copy of commit 30c1a58 (runs/fft-window-backoff.rst): qpsk_margin then decoded at every phase (edges 7.0 to 7.3 dB), but test=backpressure failed on qam16_margin_b and the cell search deadline fell to 5,301 cycles, under the 5,357 that the search takes, so the change was not merged. Its review (runs/fft-window-review.rst) found that 3 samples is the only backoff that keeps the present search deadline, that it still fails qam16_margin_b in test=backpressure, and that the deadline can instead be read from the close, which leaves room for a larger backoff.
-* Played at the four decimator phases by construction (commit 7145c47 of the branch fft-window-slope, runs/fft-window-slope.rst), the margin cases fail on the present RTL at some phases: qpsk_margin at phase 3 (byte 80, f7 for fd), qam16_margin_c at phase 2 and qam16_margin_b at phases 1 and 3, so test=qpsk_row, test=dlmap_row_late and test=backpressure would fail. The bench of main plays each case once, at the phase that the run's earlier stalls and resets leave it, and passes. The phase runs are not in it, because sign-off's mutant and coverage checks stop on a bench that fails with no mutant on, and the window change that decodes qpsk_margin at every phase fails qpsk_margin_b and qam16_margin_b at every phase. A third change (branch fft-window-est, runs/fft-window-est.rst) keeps that window and fits the cluster estimate as a straight line through its four pilots, with 1.8 dB less estimate noise. qpsk_margin_b then decodes at every phase and test=qpsk_row passes from seeds 2 and 6, but qam16_margin fails at phases 0 and 3 and qam16_margin_b in its place and at phases 2 and 3, so the bench fails 2 of 18 runs and the change is not merged either. Three different changes have missed, and test=qpsk_row stays a listed miss on the RTL and the netlists.
+* Played at the four decimator phases by construction (commit 7145c47 of the branch fft-window-slope, runs/fft-window-slope.rst), the margin cases fail on the present RTL at some phases: qpsk_margin at phase 3 (byte 80, f7 for fd), qam16_margin_c at phase 2 and qam16_margin_b at phases 1 and 3, so test=qpsk_row, test=dlmap_row_late and test=backpressure would fail. The bench of main plays each case once, at the phase that the run's earlier stalls and resets leave it, and passes. The phase runs are not in it, because sign-off's mutant and coverage checks stop on a bench that fails with no mutant on, and the window change that decodes qpsk_margin at every phase fails qpsk_margin_b and qam16_margin_b at every phase. A third change (branch fft-window-est, runs/fft-window-est.rst) keeps that window and fits the cluster estimate as a straight line through its four pilots, with 1.8 dB less estimate noise. qpsk_margin_b then decodes at every phase and test=qpsk_row passes from seeds 2 and 6, but qam16_margin fails at phases 0 and 3 and qam16_margin_b in its place and at phases 2 and 3, so the bench fails 2 of 18 runs and the change is not merged either. The phase check now plays every margin case at the four phases on main (runs/margin-phases.rst), where 4 of its 20 plays fail, and is itself a listed miss. The edges of runs/margin-edges.rst put qam16_margin_b at phase 0 1.0 dB under its edge, and the bit-exact chain of runs/margin-losses.rst puts most of the design's loss in the cluster estimate. A fourth change, the line estimate alone with the window of main (runs/margin-estimate-line.rst), passed sign-off's bench and test=qpsk_row from seeds 2 and 6, but failed qam16_margin at phases 0 and 2 of the phase check, which decode on main, and was not merged either. Four different changes have missed, and test=qpsk_row stays a listed miss on the RTL and the netlists.
 * The reset check failed on synth.v of the synthesis that keeps every register, from commit 2c39faf to the make signoff of d6bef93: dl_tvalid, dl_tlast, dl_tuser, stat_acquired, stat_cell_valid, stat_error and ul_strobe stayed unknown after reset. The unknown value started at u_rx_decimator.warmup[0]. abc folded its synchronous reset into the counter's next state, so that during reset its D pin was nor2(Q, a21oi(..., Q)), which is 0 for either value of the flop in silicon and unknown in a four-state simulation. Sixteen counter bits had this structure (among them warmup[0], blocks_pushed[0], frame_count[0], queue_head[0], step_address[0] and the soft FIFO's pointers), and the RTL resets every one of them. A probe outside the bench drove every value of the unknown inputs of each of their D pins during reset and found D constant, so they reset in silicon. Synthesis now keeps the synchronous reset of each register whose next state reads its own output (810 of the 2,195 registers with a synchronous reset, listed by flow/feedback_flops.py) as a gate of its own ahead of abc, and the check passes on synth.v, with 14 control outputs known in all 1,761 core cycles. This costs 1.8% of the synthesized cell area (449,108 um2 against 441,212) and moves the starting utilization from 46.11% to 46.23% of the core. Mapping every synchronous reset in this way had cost 2.4%. A layout of it (make final of commit 83556a9, runs/routed-83556a9.rst) met setup and hold at every corner in sign-off's slack check, and the make signoff of 11b4638 (runs/make-signoff-11b4638.rst) passed every sign-off check but gatesim on its layout, with the reset check passing on synth.v. On the final netlist the check also finds scan_out unknown, because after stitching scan_out carries the last flop of each chain, which holds unreset data outside shift mode. make checks runs the netlist form on synth.v only.
 * The rtl check of sign-off (commit 7bfca13) found cfg_wready, dl_tkeep[0] and 976 registers different from the RTL in random simulation, while equiv proved the final netlist equal to synth.v and the bench passed on both netlists. That synthesis merged equal registers, such as cfg_awready and cfg_wready, which leaves registers without a partner, and that this was the whole cause was not shown. The synthesis that keeps every register passes the check (6 of 6 in the make signoff of 11b4638, runs/make-signoff-11b4638.rst).

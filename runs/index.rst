@@ -418,3 +418,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      -
      -
+   * - margin-estimate-line.rst
+     - c27d9be of the branch rtl-line (not merged), and bfc9c95 with the phase check
+     - bench and phase check on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -429,7 +429,7 @@ Known misses
 * stat_cell_valid stays high after a frame ends until the next frame's stat_acquired. The interface manual does not say whether CELL_VALID belongs to a frame that has ended, so the bench only checks that it is low two cycles after the next stat_acquired rises.
 * A THRESHOLD value other than the reset value is in force only while the pulse pairs of test=low_snr play. At the reset value they would fire the detector, so the new value shows at its re-arm only as a detection that does not happen. No preamble is detected at any threshold but the reset value.
 * The one-cycle core reset of test=reset_core catches the deinterleaver's read tag without reset only because it lands two cycles after the read of a block's first soft pair. Only then is the stale pair that the tag hands the Viterbi decoder marked as a block's last, and the decoder traces it back into the next frame's FCH packet. The delay of 1,156 cycles was found on the RTL with a probe outside the bench. A change of the decoder's timing moves that cycle, and the run then still passes on the RTL but no longer catches the mutant.
-* pulse_pairs was laid out with the decimator's half-band taps in floating point, where the detector's ratio |C|^2 / max(P)^2 stays at or below 0.21 at every decimator phase and the mutant's reaches 0.63 or more. The RTL's fixed point was not modelled, and the margins to the threshold of 0.4 carry it.
+* pulse_pairs was laid out with the decimator's half-band taps in floating point, where the detector's ratio ``|C|^2 / max(P)^2`` stays at or below 0.21 at every decimator phase and the mutant's reaches 0.63 or more. The RTL's fixed point was not modelled, and the margins to the threshold of 0.4 carry it.
 * Scan shift is not driven. scan_mode and scan_en are held low, and the scan shift simulation covers the chains.
 * In the first core_clk edges of a power-up reset, before core_rst_n has passed its synchronizer, the outputs are not yet defined. The bench checks the outputs only from four cycles after the first release of the resets.
 * The FFT window starts at the first useful sample, while the reference model (model/receiver.py) starts it four samples inside the cyclic prefix. Both decode every case except qpsk_margin_b, which only the RTL decodes, so ``python3 model/receiver.py`` reports that case as failed. It also reports tone_preamble as failed (preamble 25 at offset +1), because its cell search works in floating point without the level shift, so that its winner on that spectrum comes from rounding noise.

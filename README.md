@@ -70,7 +70,7 @@ Every figure comes from the make signoff of 7cc8978, from sign-off's check named
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs `signoff run signoff/jaipur_rx.toml --early` on it, and then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`. .ci/run sets the tool paths and calls it. A run of commit e1cee88 on a clean clone, with an empty HOME, took 5 minutes and ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches).
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit e1cee88 on a clean clone, with an empty HOME, took 5 minutes and ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches).
 
 ## Other targets
 
@@ -84,9 +84,12 @@ It takes the design through synthesis, global placement and scan stitching, hold
 | make capture-doc | the per-lane capture report of the final database as a document (runs/capture-report.rst) |
 | make handoff | the hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC, SDF) in the build folder's handoff/, described in doc/integration.rst |
 | make checks | the project's own checks alone (mk/checks.mk) |
+| make check-margin-phases | every margin case at the four decimator phases on the RTL (scripts/margin_phases.sh, runs/margin-phases.rst) |
+| model/margin_edges.sh FOLDER | the decoding edge of each margin case at each phase, in steps of 0.2 dB (runs/margin-edges.rst) |
+| python3 model/margin_chain.py | the bit-exact chain of the unit models, its losses and candidate changes over noise draws (runs/margin-losses.rst) |
 | signoff run signoff/jaipur_rx.toml -D build=FOLDER | sign-off of a database built in another build folder |
 
-The project's own checks cover what the sign-off command does not measure: scripts/clock_report.tcl (core_clk skew and insertion, cfg_clk against core_clk), scripts/capture_report.tcl (per-lane capture at ss and ff), scripts/strobe_latency.sh (frame strobe latency, RTL and netlists), scripts/reset_check.sh (four-state reset check in Icarus), scripts/scan_flush.py (scan shift through every chain of the final netlist), scripts/check_views.py (the hand-off views against each other), scripts/utilization.py and scripts/check_floorplan.py. Each has a bad input that it must fail on, and `make check-fails` runs them all on their bad inputs.
+The project's own checks cover what the sign-off command does not measure: scripts/clock_report.tcl (core_clk skew and insertion, cfg_clk against core_clk), scripts/capture_report.tcl (per-lane capture at ss and ff), scripts/strobe_latency.sh (frame strobe latency, RTL and netlists), scripts/margin_phases.sh (the margin cases at each decimator phase, RTL), scripts/reset_check.sh (four-state reset check in Icarus), scripts/scan_flush.py (scan shift through every chain of the final netlist), scripts/check_views.py (the hand-off views against each other), scripts/utilization.py and scripts/check_floorplan.py. Each has a bad input that it must fail on, and `make check-fails` runs them all on their bad inputs.
 
 ## Tools
 

@@ -4,15 +4,15 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 ![Routed jaipur_rx: nine SRAM macros in two rows, the datapath in the middle band](runs/jaipur_rx_final.png)
 
-The routed design of commit 7cc8978, from its make signoff on a clean checkout, with the sample port on the west edge and the stream port on the east edge.
+The routed design of commit 7cc8978, from its make signoff on a clean checkout (the picture was not made again from the run of 450386b), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 7cc8978 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and every project check passes, the core_clk skew and insertion among them. The gate-level miss comes from the FFT window, and three different changes at its cause were built and not merged, because each of them fails other margin cases of the bench. Its two rows stay in signoff/pending. The sample port's lanes are balanced, with 0.449 ns of worst setup and 0.449 ns of worst hold over ss and ff. The core_clk insertion delay passes by 14 ps at ss, as the Open table says. The run is recorded in runs/make-signoff-7cc8978.rst, and the run of 11b4638 before it in runs/make-signoff-11b4638.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it, with the misses that main has since fixed.
+jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 450386b ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode. The phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL, four different changes at the FFT window and the cluster estimate were built and not merged, and both misses stay in signoff/pending. The clock gate groups are now split by their estimated load, which took the core_clk insertion at ss from 3.486 to 3.142 ns with the clock pin slew still at 130 ps. The run is recorded in runs/make-signoff-450386b.rst and the run of 7cc8978 before it in runs/make-signoff-7cc8978.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before them, with the misses that main has since fixed. No release 1.1 was made, because the design is not signed off.
 
 ## Status
 
-Every figure comes from the make signoff of 7cc8978, from sign-off's check named in the last column or from the project's check that make signoff runs after it, except the strobe runs with SDF delays, which make check-strobe-sdf ran on the build folder of 11b4638 afterwards, and which this run did not repeat. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
+Every figure in the 450386b column comes from the make signoff of 450386b, from sign-off's check named in the last column, or from the project's check run on that run's build folder (make check-clocks, check-capture, check-utilization and check-margin-phases were run beside make signoff's own checks, which had reached the netlist strobe runs when this table was written). Rows marked 7cc8978 were not measured again on 450386b; the RTL of both commits is the same. The strobe runs with SDF delays come from make check-strobe-sdf on the build folder of 11b4638. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
 
-| Target | Specification | 7cc8978 | Check |
+| Target | Specification | 450386b | Check |
 |---|---|---|---|
 | Cell count | about 40,000 (estimate), at most 80,000 | 47,700 at synthesis; 46,530 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
@@ -24,35 +24,37 @@ Every figure comes from the make signoff of 7cc8978, from sign-off's check named
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist of 11b4638 (runs/strobe-latency.rst) | check-strobe |
+| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL; 7cc8978: in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist of 11b4638 (runs/strobe-latency.rst) | check-strobe |
+| Margin cases at the four decimator phases | every case decodes at every phase | 16 of 20 plays decode; qpsk_margin fails at phase 0, qam16_margin_b at 0 and 2, qam16_margin_c at 3 (open, runs/margin-phases.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
 | Starting utilization | 46% within 0.5 points | 46.23% of the core | check-utilization |
-| Routing | no router violation | 0 violations, no open or short, 2.81 m of wire | routing |
-| Setup, func, with 5% OCV | positive | +0.549 ns at ss (rx_data[2] into its capture flop), +0.503 ns at tt, +0.449 ns at ff | slack |
-| Hold, func | positive at ss, tt and ff | +0.433, +0.147, +0.060 ns (sign-off's slack items); +0.204, +0.089, +0.047 ns with the timed paths from the sample FIFO's read_open_reg into its write pointer synchronizers, which sign-off's figures count | slack |
-| Setup and hold, shift | positive | setup +0.160 ns at ss (rx_data[2] into its falling-edge capture flop); hold +0.433, +0.147, +0.053 ns | slack |
-| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.585 ns at ss | electrical |
-| Clock pin slew at tt | 150 ps | 0 of 9,668 pins over, worst 130.52 ps | clocks |
-| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.128 ns, cfg_clk 0.153 ns, rx_fclk 0.100 ns, scan_clk 0.555 ns at ss | clocks |
+| Routing | no router violation | 0 violations, no open or short, 2.80 m of wire | routing |
+| Setup, func, with 5% OCV | positive | +0.552 ns at ss (rx_data[2] into its capture flop), +0.504 ns at tt, +0.449 ns at ff | slack |
+| Hold, func | positive at ss, tt and ff | +0.383, +0.162, +0.073 ns (sign-off's slack items); removal at ss +0.132 ns, from the sample FIFO's write release into its write pointer | slack |
+| Setup and hold, shift | positive | setup +0.291 ns at ss (rx_data[2] into its falling-edge capture flop); hold +0.248, +0.112, +0.034 ns (at ff the sample FIFO's entry[180] into fifo_sample[12]) | slack |
+| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.660 ns at ss (u_chan_mem addr1[3]) | electrical |
+| Clock pin slew at tt | 150 ps | 0 of 9,668 pins over, worst 130.12 ps | clocks |
+| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.079 ns, cfg_clk 0.128 ns, rx_fclk 0.110 ns, scan_clk 0.452 ns at ss | clocks |
 | Antennas | none | none | antenna |
-| Power, workload run at tt | for the IR budget | 137.5 mW (estimate) | power |
-| Static IR drop | 3% per rail | 0.54% on VPWR and on VGND (estimate) | ir |
-| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.465 ns and 3.486 ns at ss; 0.222 ns and 1.364 ns at ff | check-clocks |
-| cfg_clk against core_clk | within 0.3 ns | -0.032 ns at ss, -0.053 ns at ff | check-clocks |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.549 ns, hold 0.449 ns, spread 0.045 ns, insertion 2.242 ns; ff: 0.449, 1.357, 0.024, 0.828 ns (runs/capture-report.rst) | check-capture |
+| Power, workload run at tt | for the IR budget | 133.6 mW (estimate) | power |
+| Static IR drop | 3% per rail | 0.53% on VPWR and on VGND (estimate) | ir |
+| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.369 ns and 3.142 ns at ss; 0.179 ns and 1.241 ns at ff | check-clocks |
+| cfg_clk against core_clk | within 0.3 ns | +0.041 ns at ss, -0.053 ns at ff | check-clocks |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.552 ns, hold 0.449 ns, spread 0.045 ns, insertion 2.244 ns; ff: 0.449, 1.358, 0.024, 0.827 ns (runs/capture-report.rst holds the table of 7cc8978) | check-capture |
 | LVS | clean | 11 of 11 (SRAMs as the kit's black boxes) | lvs |
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
-| Scan shift through every chain | every chain flushes | 8 chains of 1,216 bits each flush on the final netlist | check-scan-flush |
+| Scan shift through every chain | every chain flushes | 7cc8978: 8 chains of 1,216 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
-| Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs | check-views |
-| Checks fail on bad inputs | every project check | each check fails on its bad input, and on a missing file, an empty report and an unparsed row | check-fails |
+| Hand-off views | agree with each other | 7cc8978: 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs | check-views |
+| Checks fail on bad inputs | every project check | 7cc8978: each check fails on its bad input, and on a missing file, an empty report and an unparsed row; the phase check's bad input failed 4 of 4 plays on 84e179b | check-fails |
 
 ## Closed
 
 - Timing in both modes at ss, tt and ff. The ECO repairs hold in both modes to margins measured against sign-off's extraction (runs/eco-margin.rst, runs/eco-repair.rst), and puts a delay cell ahead of a shift hold endpoint that func does not time (runs/eco-shift-hold.rst).
 - Data slew: the ECO loads the nets that it creates by the extracted capacitance of routed nets of their size before it repairs again (runs/eco-shift-hold.rst), splits far SRAM inputs at the macro's edge (runs/eco-new-buffers.rst), and puts a buffer on the route of a net that detours round a macro and stays over its slew target (runs/scan-trunk.rst). The scan_clk trunk into the clock muxes is routed as a clock on met3 and met4 (runs/scan-trunk.rst).
-- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), 0.465 ns of skew and 3.486 ns of insertion at ss, against 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
-- Clock pin slew, with clock gates cloned to at most 8 registers (runs/clock-gate-limit.rst) within 90 um (runs/scan-trunk.rst).
+- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), and clock gate groups split by their estimated load (runs/clock-gate-load.rst), 0.369 ns of skew and 3.142 ns of insertion at ss in the run of 450386b, against 0.465 ns and 3.486 ns with groups of at most 8 registers within 90 um, and 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
+- Clock pin slew, with clock gate groups split until their estimated load keeps sdlclkp_4 within 132 ps at tt (runs/clock-gate-load.rst), 130.12 ps at worst in the run of 450386b.
+- Shift-mode setup of the sample port, +0.291 ns at ss in the run of 450386b, where the 90 um gate groups had left +0.160 ns.
 - The sample port's lanes, whose delay pairs are kept from repair and take their supplies before they are held (runs/lane-supply.rst), balanced between setup and hold at 0.449 ns each (runs/lane-balance.rst, runs/make-signoff-7cc8978.rst).
 - The reset check on synth.v: the 810 registers whose next state reads their own output keep their synchronous reset as a gate of their own.
 - Antennas, routing, DRC, LVS, the power grid and IR drop, the rtl check on a layout of the synthesis that keeps every register, and equivalence of the final netlist.
@@ -62,9 +64,8 @@ Every figure comes from the make signoff of 7cc8978, from sign-off's check named
 
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
-| test=qpsk_row on the netlists and on the RTL from seed2 | 22 of 24 gate-level runs | at 7.7 dB one decimator phase of four decodes one byte of qpsk_margin wrong, because the FFT window starts at the first useful sample and the timing estimate lies up to 3 samples late in the test channel | three changes, none merged. A window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst) and the same window without its phase slope (runs/fft-window-slope.rst) decode qpsk_margin at every phase but lose qpsk_margin_b and qam16_margin_b. The same window with the cluster estimate fitted as a line through its four pilots (runs/fft-window-est.rst) also decodes qpsk_margin_b, but loses qam16_margin and qam16_margin_b, so its bench fails 2 of 18 runs. Playing every margin case at the four decimator phases by construction fails three runs on the present RTL, and cannot land while sign-off's mutant and coverage checks need a passing bench (doc/verification.rst, known misses) |
-| core_clk insertion delay at ss, a margin rather than a miss | 3.486 ns against 3.5 ns | the clock gate groups held within 90 um, which cleared the clock pin slew, made 133 more clones, and the register tree took 243 gates and buffers one stage deeper (runs/scan-trunk.rst) | a split of each gate group by its estimated load, cloning only the groups near the slew limit, has not been built |
-| Shift-mode setup of the sample port, a margin rather than a miss | +0.160 ns at ss, rx_data[2] into its falling-edge capture flop under scan_clk | the port budget follows the mean scan_clk arrival, which at the port registers the more numerous gate clones moved from 4.12 to 4.38 ns, while the capture flops stay at 3.82 ns | none yet |
+| test=qpsk_row on the netlists and on the RTL from seed2 | 22 of 24 gate-level runs | the seed's stalls decide the decimator phase at which qpsk_margin starts, and at 7.7 dB it lies 0.2 dB under its decoding edge at one phase of four (runs/margin-edges.rst); on the bit-exact chain the cluster estimate costs about 1.8 dB at this case and the window under 0.1 dB (runs/margin-losses.rst) | four changes built, none merged, which ends the attempts at this target: a window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst), the same window without its phase slope (runs/fft-window-slope.rst), that window with the cluster estimate fitted as a line (runs/fft-window-est.rst), and the line estimate alone (runs/margin-estimate-line.rst). The last passes sign-off's bench and test=qpsk_row from seeds 2 and 6, but fails qam16_margin at two phases that decode on main |
+| margin-phases: every margin case at the four decimator phases, on the RTL | 16 of 20 plays decode | qpsk_margin fails at phase 0, qam16_margin_b at phases 0 and 2 and qam16_margin_c at phase 3 (runs/margin-phases.rst); qam16_margin_b at phase 0 decodes only from 1.0 dB above its SNR, close to the whole loss of its cluster estimate on the chain (1.1 dB), of which the line estimate gains back 0.41 dB | the line estimate fails 2 of 20 plays, both decoding on main, so it was not merged (runs/margin-estimate-line.rst) |
 
 ## Test command
 

@@ -428,3 +428,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      -
      -
+   * - make-signoff-450386b.rst
+     - 450386b, make signoff of a clean clone
+     - sign-off on the final database; the project's checks in part
+     - +0.291 (shift), +0.552 (func)
+     - 0
+     - +0.073 (func, ff), +0.034 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 47,700 at synthesis
+     - 655,760 with the tree and repairs

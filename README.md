@@ -94,7 +94,7 @@ The project's own checks cover what the sign-off command does not measure: scrip
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoff of 11b4638 and release 1.0 were built with these versions:
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoff of 450386b, like those of 11b4638 and release 1.0, was built with these versions:
 
 | Tool | Version |
 |---|---|

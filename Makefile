@@ -171,8 +171,12 @@ ci: check-floorplan check-floorplan-fails early
 	$(MAKE) check-margin-phases
 
 # every sign-off check, then the project's own checks, which run whatever sign-off found
+# the checks run four at a time: the two netlist strobe runs take about an hour each in Icarus and
+# three simulations each, and the other checks fit beside them
+CHECK_JOBS ?= 4
 signoff: final
-	signoff run signoff/jaipur_rx.toml -j $(THREADS) --record; status=$$?; $(MAKE) -k checks || status=1; exit $$status
+	signoff run signoff/jaipur_rx.toml -j $(THREADS) --record; status=$$?; \
+		$(MAKE) -k -j $(CHECK_JOBS) --output-sync=target checks || status=1; exit $$status
 
 # hand-off views
 # every view comes from the final database, and RUN names the run that built it in each file's note

@@ -182,12 +182,13 @@ run_case() {
   echo $? > "$build/runs/$1.status"
 }
 
-# two at a time, longest first
+# three at a time, longest first: a netlist's workload run takes about as long as its five offset
+# runs on the other two
 rm -rf "$build/runs"
 mkdir -p "$build/runs"
 while read -r label folder phase seed; do
   run_case "$label" "$folder" "$phase" "$seed" &
-  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
     wait -n
   done
 done <<< "$(echo "$runs" | sort -r -k2,2)"

@@ -1,7 +1,7 @@
 Sample port capture
 ===================
 
-Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit 7cc8978, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
+Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit 0c67a15, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
 
 Corner ss
 ---------
@@ -20,102 +20,102 @@ Parasitics final_ss.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.589
-     - 0.682
-     - -1.032
-     - -1.470
-     - 2.180
+     - 0.594
+     - 0.676
+     - -1.037
+     - -1.476
+     - 2.186
    * - rx_data[0]
      - fall
-     - 1.713
-     - 0.451
-     - -1.084
-     - -1.526
-     - 2.236
-   * - rx_data[1]
-     - rise
-     - 0.611
-     - 0.660
-     - -1.051
-     - -1.490
-     - 2.205
-   * - rx_data[1]
-     - fall
-     - 1.714
+     - 1.715
      - 0.449
-     - -1.087
+     - -1.086
+     - -1.527
+     - 2.238
+   * - rx_data[1]
+     - rise
+     - 0.613
+     - 0.656
+     - -1.054
+     - -1.495
+     - 2.211
+   * - rx_data[1]
+     - fall
+     - 1.713
+     - 0.450
+     - -1.086
      - -1.528
-     - 2.242
+     - 2.244
    * - rx_data[2]
      - rise
-     - 0.549
-     - 0.719
-     - -1.009
-     - -1.445
-     - 2.179
+     - 0.552
+     - 0.714
+     - -1.012
+     - -1.450
+     - 2.183
    * - rx_data[2]
      - fall
-     - 1.669
-     - 0.496
-     - -1.052
+     - 1.670
+     - 0.495
+     - -1.053
      - -1.492
-     - 2.225
+     - 2.226
    * - rx_data[3]
      - rise
-     - 0.580
-     - 0.688
-     - -1.031
-     - -1.469
-     - 2.187
+     - 0.588
+     - 0.678
+     - -1.038
+     - -1.478
+     - 2.194
    * - rx_data[3]
      - fall
-     - 1.697
-     - 0.468
-     - -1.073
-     - -1.513
-     - 2.232
+     - 1.701
+     - 0.464
+     - -1.076
+     - -1.517
+     - 2.233
    * - rx_data[4]
-     - rise
-     - 0.570
-     - 0.697
-     - -1.025
-     - -1.463
-     - 2.188
-   * - rx_data[4]
-     - fall
-     - 1.687
-     - 0.478
-     - -1.066
-     - -1.507
-     - 2.232
-   * - rx_data[5]
      - rise
      - 0.573
-     - 0.694
-     - -1.027
-     - -1.465
-     - 2.188
+     - 0.693
+     - -1.028
+     - -1.467
+     - 2.193
+   * - rx_data[4]
+     - fall
+     - 1.689
+     - 0.476
+     - -1.068
+     - -1.508
+     - 2.234
+   * - rx_data[5]
+     - rise
+     - 0.576
+     - 0.689
+     - -1.031
+     - -1.470
+     - 2.193
    * - rx_data[5]
      - fall
-     - 1.691
-     - 0.474
-     - -1.070
-     - -1.510
-     - 2.234
+     - 1.693
+     - 0.472
+     - -1.072
+     - -1.512
+     - 2.235
    * - rx_frame
      - rise
-     - 0.565
-     - 0.703
-     - -1.019
-     - -1.456
-     - 2.182
+     - 0.568
+     - 0.698
+     - -1.023
+     - -1.461
+     - 2.186
    * - rx_frame
      - fall
-     - 1.682
-     - 0.484
-     - -1.061
-     - -1.500
-     - 2.226
+     - 1.683
+     - 0.482
+     - -1.062
+     - -1.502
+     - 2.227
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ Parasitics final_ss.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.549 ns
+     - 0.552 ns
      - pass
    * - Worst hold slack
      - positive
@@ -138,7 +138,7 @@ Parasitics final_ss.spef, database final.odb.
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 2.242 ns
+     - 2.244 ns
      - pass
 
 Corner ff
@@ -158,11 +158,11 @@ Parasitics final_ff.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.464
-     - 1.441
-     - -0.424
-     - -0.561
-     - 0.807
+     - 0.465
+     - 1.439
+     - -0.425
+     - -0.563
+     - 0.809
    * - rx_data[0]
      - fall
      - 1.603
@@ -172,67 +172,67 @@ Parasitics final_ff.spef, database final.odb.
      - 0.824
    * - rx_data[1]
      - rise
-     - 0.472
-     - 1.432
+     - 0.473
+     - 1.431
      - -0.433
-     - -0.570
-     - 0.818
+     - -0.571
+     - 0.820
    * - rx_data[1]
      - fall
-     - 1.605
-     - 1.357
-     - -0.441
-     - -0.580
-     - 0.828
+     - 1.604
+     - 1.358
+     - -0.440
+     - -0.579
+     - 0.827
    * - rx_data[2]
      - rise
      - 0.449
-     - 1.456
+     - 1.455
      - -0.412
      - -0.547
      - 0.802
    * - rx_data[2]
      - fall
      - 1.588
-     - 1.374
+     - 1.375
      - -0.428
-     - -0.566
+     - -0.565
      - 0.820
    * - rx_data[3]
      - rise
-     - 0.460
-     - 1.444
-     - -0.421
-     - -0.557
-     - 0.806
+     - 0.462
+     - 1.442
+     - -0.423
+     - -0.560
+     - 0.808
    * - rx_data[3]
      - fall
      - 1.599
-     - 1.364
-     - -0.436
-     - -0.575
+     - 1.363
+     - -0.437
+     - -0.576
      - 0.824
    * - rx_data[4]
      - rise
      - 0.457
-     - 1.447
+     - 1.446
      - -0.419
-     - -0.555
-     - 0.807
+     - -0.556
+     - 0.808
    * - rx_data[4]
      - fall
      - 1.596
      - 1.366
-     - -0.435
+     - -0.434
      - -0.573
      - 0.825
    * - rx_data[5]
      - rise
      - 0.458
-     - 1.446
+     - 1.445
      - -0.420
-     - -0.556
-     - 0.807
+     - -0.557
+     - 0.808
    * - rx_data[5]
      - fall
      - 1.598
@@ -246,13 +246,13 @@ Parasitics final_ff.spef, database final.odb.
      - 1.451
      - -0.415
      - -0.551
-     - 0.802
+     - 0.803
    * - rx_frame
      - fall
-     - 1.593
+     - 1.592
      - 1.370
      - -0.431
-     - -0.570
+     - -0.569
      - 0.821
 
 .. list-table::
@@ -268,7 +268,7 @@ Parasitics final_ff.spef, database final.odb.
      - pass
    * - Worst hold slack
      - positive
-     - 1.357 ns
+     - 1.358 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
@@ -276,6 +276,6 @@ Parasitics final_ff.spef, database final.odb.
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 0.828 ns
+     - 0.827 ns
      - pass
 

@@ -189,11 +189,11 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 46,788 at synthesis
      - 626,326 with the tree and repairs
    * - capture-report.rst
-     - 11b4638
+     - 0c67a15, make signoff of a clean clone
      - per-lane capture on the final database, ss and ff
-     - +0.296 (worst lane, ss)
+     - +0.552 (worst lane, ss)
      -
-     - +0.651 (worst lane, ss)
+     - +0.449 (worst lane, ss)
      -
      -
      -
@@ -431,6 +431,16 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
    * - make-signoff-450386b.rst
      - 450386b, make signoff of a clean clone
      - sign-off on the final database; the project's checks in part
+     - +0.291 (shift), +0.552 (func)
+     - 0
+     - +0.073 (func, ff), +0.034 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 47,700 at synthesis
+     - 655,760 with the tree and repairs
+   * - make-signoff-0c67a15.rst
+     - 0c67a15, make signoff of a clean clone
+     - the final netlist and DEF of 450386b again, byte for byte; sign-off and the project checks
      - +0.291 (shift), +0.552 (func)
      - 0
      - +0.073 (func, ff), +0.034 (shift, ff)

@@ -31,7 +31,7 @@ Stages
      - 2 min
      -
 
-The tree stage took 29 min against 7 min on 7cc8978, most of it in the load estimate, which looks up each register's clock pin capacitance in the Liberty views one pin at a time. Detailed routing and the ECO took twice as long as on 7cc8978, and the cause was not looked into.
+The tree stage took 29 min against 7 min on 7cc8978. This record first put that down to the load estimate's lookup of each register's clock pin capacitance, which is wrong: timed on this run's place.odb, the lookup took 65 ms for all 5,860 register pins behind the clock gates. The make signoff of 0c67a15, which built the same tree, logged where the time goes (runs/make-signoff-0c67a15.rst). Detailed routing and the ECO took twice as long as on 7cc8978, and the cause was not looked into.
 
 core_clk by stage
 -----------------

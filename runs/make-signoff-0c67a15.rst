@@ -1,0 +1,88 @@
+make signoff of 0c67a15
+=======================
+
+Commit 0c67a15 is main with the RTL, constraints and flow of 450386b. Its one change from 450386b that a run reads is in make signoff itself: the project checks run four at a time (CHECK_JOBS), and each netlist strobe check runs three simulations at a time, so that the two netlist strobe checks run beside each other. ``make signoff THREADS=12`` ran on a clean clone into an empty build folder, started at 23:46. Nothing else ran on the machine but a loop that read the tree stage's log every 20 seconds and, during sign-off's DRC, the short runs named under Other files.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to placement
+     - 10 min
+     - synth.v and the placement logs byte for byte those of 450386b
+   * - clock trees
+     - 33 min
+     - 926 clock gate clones; core_clk leaf delay cells toward 3.150 ns, cfg_clk toward 2.347 ns
+   * - hold repair in shift, global routing with repair
+     - 10 min
+     - as in 450386b
+   * - detailed routing
+     - 114 min
+     - 36,843 violations after the first pass, 0 at the end, in the same 33 passes as 450386b
+   * - ECO
+     - 38 min
+     - 0 router violations and 0 antenna violations at the end
+   * - final database and GDS
+     - 2 min
+     - final.v and final.def byte for byte those of 450386b
+
+At a pinned 12 threads the flow repeated the run of 450386b exactly: synth.v, final.v and final.def are identical, and so is every figure below that both runs measured. Only the run times differ. Detailed routing took 114 minutes against 92, with the machine otherwise idle; its first pass took 8 min 40 s against 7 min 34 s.
+
+The record of 450386b put its 29-minute tree stage down to the lookup of the clock pin capacitances. That lookup takes 65 ms for all 5,860 register pins behind the clock gates, timed on place.odb. The log of this run, read every 20 seconds, shows where the 33 minutes go: 3 minutes to clone the gates and repair, 19 minutes to size the tree's stages (core_clk leaves 10 minutes, branches 4, ribs 4, the rest of core_clk and cfg_clk 1), 8 minutes in two rounds of leaf delay cells, and 3 minutes for the pads and the last repair.
+
+core_clk by stage
+-----------------
+
+scripts/clock_levels.tcl on final.odb with final_ss.spef and with final_ff.spef, run at one thread each beside sign-off's DRC:
+
+.. code-block:: text
+
+   clock levels of core_clk, corner ss, database final.odb, parasitics final_ss.spef
+   
+   depth  cells   in min   in max  in sprd  out min  out max out sprd cell dly  cells used
+       1      1    0.042    0.042    0.000    0.492    0.492    0.000 0.45-0.45  mux2_8 1
+       2      2    0.495    0.496    0.001    0.890    0.901    0.012 0.39-0.41  clkinv_16 2
+       3      4    1.005    1.050    0.045    1.582    1.669    0.087 0.55-0.64  clkinv_16 4
+       4     35    1.593    1.696    0.103    1.897    2.241    0.344 0.30-0.62  clkinv_16 26, clkinv_8 9
+       5    180    1.906    2.356    0.450    2.012    2.679    0.667 0.11-0.37  clkinv_16 64, clkinv_8 73, clkinv_4 37, clkinv_2 6
+       6   1300    2.353    2.901    0.548    2.773    3.124    0.351 0.20-0.47  sdlclkp_2 118, sdlclkp_4 774, clkdlybuf4s15_1 2, clkbuf_4 267, clkbuf_8 133, clkdlybuf4s18_1 4, clkbuf_2 2
+   sinks   8687    2.773    3.142    0.369
+   delay cells ahead of leaf drivers: 1115
+   
+   clock pins over 150 ps at ss: 4162 of 9686, worst 0.213 ns
+   
+   clock levels of core_clk, corner ff, database final.odb, parasitics final_ff.spef
+   
+   depth  cells   in min   in max  in sprd  out min  out max out sprd cell dly  cells used
+       1      1    0.017    0.017    0.000    0.190    0.190    0.000 0.17-0.17  mux2_8 1
+       2      2    0.192    0.193    0.001    0.328    0.333    0.004 0.14-0.14  clkinv_16 2
+       3      4    0.388    0.409    0.022    0.630    0.672    0.042 0.23-0.27  clkinv_16 4
+       4     35    0.639    0.691    0.051    0.734    0.876    0.142 0.09-0.22  clkinv_16 26, clkinv_8 9
+       5    180    0.739    0.941    0.202    0.782    1.064    0.283 0.04-0.15  clkinv_16 64, clkinv_8 73, clkinv_4 37, clkinv_2 6
+       6   1300    0.908    1.129    0.221    1.062    1.239    0.177 0.07-0.16  sdlclkp_2 118, sdlclkp_4 774, clkdlybuf4s15_1 2, clkbuf_4 267, clkbuf_8 133, clkdlybuf4s18_1 4, clkbuf_2 2
+   sinks   8687    1.062    1.241    0.179
+   delay cells ahead of leaf drivers: 1115
+   
+   clock pins over 150 ps at ff: 0 of 9686, worst 0.096 ns
+
+The tables are those of 450386b, line for line. The register sinks of core_clk lie from 2.773 to 3.142 ns at ss and from 1.062 to 1.241 ns at ff.
+
+Sign-off
+--------
+
+At 04:35, 80 minutes into sign-off, every check had passed but drc, which was still running, and gatesim, which was open on its two pending qpsk_row rows alone (byte 80 of qpsk_margin, f7 for fd, from seed2 on synth.v and on the final netlist). This section is completed when the run ends.
+
+Project checks
+--------------
+
+The project checks start when sign-off ends, and had not started when this section was written.
+
+Other files from this run
+-------------------------
+
+The layout picture (runs/jaipur_rx_final.png, ``make picture STAGE=final``) and the capture report document (runs/capture-report.rst, ``make capture-doc RUN="commit 0c67a15, make signoff THREADS=12"``) were made from this build folder while sign-off's DRC ran, at one and two threads. The integration tables under doc/integration/ are copied from the hand-off that check-views built in make signoff.

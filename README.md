@@ -4,7 +4,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 ![Routed jaipur_rx: nine SRAM macros in two rows, the datapath in the middle band](runs/jaipur_rx_final.png)
 
-The routed design of commit 7cc8978, from its make signoff on a clean checkout (the picture was not made again from the run of 450386b), with the sample port on the west edge and the stream port on the east edge.
+The routed design of commit 0c67a15, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
 jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 450386b ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode. The phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL, four different changes at the FFT window and the cluster estimate were built and not merged, and both misses stay in signoff/pending. The clock gate groups are now split by their estimated load, which took the core_clk insertion at ss from 3.486 to 3.142 ns with the clock pin slew still at 130 ps. The run is recorded in runs/make-signoff-450386b.rst and the run of 7cc8978 before it in runs/make-signoff-7cc8978.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before them, with the misses that main has since fixed. No release 1.1 was made, because the design is not signed off.
 

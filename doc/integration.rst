@@ -3,7 +3,7 @@ Integration notes
 
 jaipur_rx is placed in the chip as one hard block with nine SRAM macros inside it. Samples from the transceiver's pad-ring segment enter at the west edge, the MAC subsystem connects at the east edge, and the chip interconnect reaches the AXI4-Lite slave, the clocks and the resets at the north edge. The scan ports are on the south edge. What is seen at the ports is specified in the interface manual, and the block itself in the specification.
 
-Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables in this revision come from the final database of the make signoff of a clean checkout of commit 7cc8978 (runs/make-signoff-7cc8978.rst). Release 1.0 (commit 81a7314, runs/release-1.0.rst) shipped with tables of its own, which that commit holds.
+Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables in this revision come from the final database of the make signoff of a clean checkout of commit 0c67a15 (runs/make-signoff-0c67a15.rst), whose final netlist and DEF are byte for byte those of 450386b. Release 1.0 (commit 81a7314, runs/release-1.0.rst) shipped with tables of its own, which that commit holds.
 
 Outline and placement
 ---------------------
@@ -33,7 +33,7 @@ VPWR and VGND are carried by vertical met4 straps and horizontal met5 straps ove
 
 .. include:: integration/straps.rst
 
-The static drop inside the block is 0.54% of the supply on VPWR (9.67 mV) and 0.54% on VGND (9.73 mV), with the supply applied at the strap ends, the workload's power of 137.5 mW at tt and 6 mW for each SRAM, on the database of 7cc8978. These are estimates, because the SRAMs have no power view. Against the 3% budget for each rail, the chip grid, the package and the pads may therefore drop 2.46% (44.3 mV of 1.80 V) on each rail up to the strap ends.
+The static drop inside the block is 0.53% of the supply on VPWR (9.51 mV) and 0.53% on VGND (9.57 mV), with the supply applied at the strap ends, the workload's power of 133.6 mW at tt and 6 mW for each SRAM, on the database of 0c67a15. These are estimates, because the SRAMs have no power view. Against the 3% budget for each rail, the chip grid, the package and the pads may therefore drop 2.47% (44.4 mV of 1.80 V) on each rail up to the strap ends.
 
 Clocks
 ------
@@ -47,7 +47,7 @@ Clocks
      - Requirement
    * - core_clk
      - 13.3333 ns
-     - From the chip clock generator. The block's own tree reaches the registers 2.9 ns after the pin on average at ss and 3.17 ns at the latest (table below), so the chip tree that clocks the block's neighbours on core_clk is balanced to the block's mean arrival, not to its pin.
+     - From the chip clock generator. The block's own tree reaches the registers 2.87 ns after the pin on average at ss (table below) and 3.14 ns at the latest (runs/make-signoff-0c67a15.rst), so the chip tree that clocks the block's neighbours on core_clk is balanced to the block's mean arrival, not to its pin.
    * - cfg_clk
      - 26.6666 ns
      - core_clk divided by two ahead of the block, from the same source, with its rising edges on rising edges of core_clk. Paths between the two clocks are timed in both directions, so the skew between the two pins must stay within the window below.
@@ -58,7 +58,7 @@ Clocks
      - 40 ns
      - From a test pad, used only in shift mode, where it drives all three trees. The tester drives and strobes every pin within 16 ns of the scan_clk edge as the block's registers see it.
 
-The window for cfg_clk against core_clk follows from the worst paths between the two clocks. If cfg_clk arrives at its pin later than core_clk, the paths from core_clk to cfg_clk lose hold and the paths from cfg_clk to core_clk lose setup, and the reverse holds if it arrives earlier. The uncertainties of the constraints (0.05 ns of hold, 0.40 and 0.80 ns of setup) are already inside these slacks. Hold at ff binds, so the chip must bring the two clocks to the pins within about 0.1 ns of each other (0.209 ns late or 0.125 ns early for cfg_clk on the database of 7cc8978), which is tighter than the 0.3 ns that the block allows between the two trees inside it.
+The window for cfg_clk against core_clk follows from the worst paths between the two clocks. If cfg_clk arrives at its pin later than core_clk, the paths from core_clk to cfg_clk lose hold and the paths from cfg_clk to core_clk lose setup, and the reverse holds if it arrives earlier. The uncertainties of the constraints (0.05 ns of hold, 0.40 and 0.80 ns of setup) are already inside these slacks. Hold at ff binds, so the chip must bring the two clocks to the pins within about 0.1 ns of each other (0.233 ns late or 0.114 ns early for cfg_clk on the database of 0c67a15), which is tighter than the 0.3 ns that the block allows between the two trees inside it.
 
 .. include:: integration/crossing.rst
 
@@ -206,7 +206,7 @@ Views
      - TT_1p8V_25C, with a 10% derate
      - minimum RC
 
-The SRAMs have only a typical timing view, so every figure that rests on them is an estimate: the SRAM paths inside the block, the clock tree latencies in the models (through the macros' clock pin load) and any port arc that starts or ends at a macro. On the database of 11b4638 no port arc did; that was not checked again on the database of 7cc8978. Each Liberty file says so in its comment.
+The SRAMs have only a typical timing view, so every figure that rests on them is an estimate: the SRAM paths inside the block, the clock tree latencies in the models (through the macros' clock pin load) and any port arc that starts or ends at a macro. On the database of 11b4638 no port arc did; that was not checked again on later databases. Each Liberty file says so in its comment.
 
 The constraints are those of the sign-off with two changes. The mean clock arrival that the sign-off measures on the database is written in as numbers, the register's late arrival into every maximum delay and its early arrival into every minimum delay, as the timer uses them, and every clock is propagated. Because the arrival differs between corners, each corner has a file of its own. Each file is checked against the sign-off constraints on the final database (flow/handoff_sdc_check.tcl), and every port's setup and hold slack must agree within 1 ps.
 
@@ -219,7 +219,7 @@ Rebuilding the views
 
 The views are built from a final database and checked with::
 
-    make check-views RUN="commit 7cc8978, make signoff THREADS=12" THREADS=2
+    make check-views RUN="commit 0c67a15, make final" THREADS=2
 
 RUN names the run that built the database in every file's note, and defaults to the current commit. check-views runs ``make handoff`` first, which takes about 12 minutes with one thread and depends on ``make final`` as the other targets do, so the flow runs first if its stamps have changed. The check holds the LEF pins, the Liberty pins and both netlists' ports to one set with the same directions, reads every Liberty file with OpenSTA, and holds the LEF size and the GDS outline to the die (scripts/check_views.py). The tables of this manual are refreshed with::
 
@@ -228,4 +228,4 @@ RUN names the run that built the database in every file's note, and defaults to 
 Known misses
 ------------
 
-The block is not signed off. Its one miss, test=qpsk_row on the netlists, is in the README's status table and in signoff/pending, and concerns the decoded bytes, not the views. Inside the block the core_clk skew is 0.465 ns and its insertion delay 3.486 ns at ss, every clock pin meets the 150 ps slew limit at tt, and the sample port's worst setup is 0.449 ns at ff (runs/make-signoff-7cc8978.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.
+The block is not signed off. Its misses, test=qpsk_row on the netlists and the margin cases at the four decimator phases on the RTL, are in the README's status table and in signoff/pending, and concern the decoded bytes, not the views. Inside the block the core_clk skew is 0.369 ns and its insertion delay 3.142 ns at ss, every clock pin meets the 150 ps slew limit at tt, and the sample port's worst setup is 0.449 ns at ff (runs/make-signoff-0c67a15.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.

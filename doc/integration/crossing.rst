@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 7cc8978, make final
+.. written by scripts/integration_tables.py from final.odb of commit 0c67a15, make final
 
 .. list-table:: Paths between core_clk and cfg_clk, worst slack (ns), and the skew at the pins that they absorb
    :header-rows: 1
@@ -10,17 +10,17 @@
      - cfg_clk late by at most
      - cfg_clk early by at most
    * - ss
-     - 4.523 / 0.603
-     - 4.853 / 0.683
-     - 0.603
-     - 0.683
+     - 4.386 / 0.656
+     - 4.873 / 0.651
+     - 0.656
+     - 0.651
    * - tt
-     - 5.699 / 0.324
-     - 8.851 / 0.292
-     - 0.324
-     - 0.292
+     - 5.577 / 0.367
+     - 8.894 / 0.264
+     - 0.367
+     - 0.264
    * - ff
-     - 6.193 / 0.209
-     - 10.398 / 0.125
-     - 0.209
-     - 0.125
+     - 6.128 / 0.233
+     - 10.428 / 0.114
+     - 0.233
+     - 0.114

@@ -12,7 +12,7 @@ jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 45
 
 Every figure in the 450386b column comes from the make signoff of 450386b, from sign-off's check named in the last column, or from the project's check run on that run's build folder (make check-clocks, check-capture, check-utilization and check-margin-phases were run beside make signoff's own checks, which had reached the netlist strobe runs when this table was written). Rows marked 7cc8978 were not measured again on 450386b; the RTL of both commits is the same. The strobe runs with SDF delays come from make check-strobe-sdf on the build folder of 11b4638. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
 
-| Target | Specification | 450386b | Check |
+| Target | Specification | 0c67a15 | Check |
 |---|---|---|---|
 | Cell count | about 40,000 (estimate), at most 80,000 | 47,700 at synthesis; 46,530 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
@@ -40,10 +40,10 @@ Every figure in the 450386b column comes from the make signoff of 450386b, from 
 | Static IR drop | 3% per rail | 0.53% on VPWR and on VGND (estimate) | ir |
 | core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.369 ns and 3.142 ns at ss; 0.179 ns and 1.241 ns at ff | check-clocks |
 | cfg_clk against core_clk | within 0.3 ns | +0.041 ns at ss, -0.053 ns at ff | check-clocks |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.552 ns, hold 0.449 ns, spread 0.045 ns, insertion 2.244 ns; ff: 0.449, 1.358, 0.024, 0.827 ns (runs/capture-report.rst holds the table of 7cc8978) | check-capture |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.552 ns, hold 0.449 ns, spread 0.045 ns, insertion 2.244 ns; ff: 0.449, 1.358, 0.024, 0.827 ns (table in runs/capture-report.rst) | check-capture |
 | LVS | clean | 11 of 11 (SRAMs as the kit's black boxes) | lvs |
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
-| Scan shift through every chain | every chain flushes | 7cc8978: 8 chains of 1,216 bits each flush on the final netlist | check-scan-flush |
+| Scan shift through every chain | every chain flushes | 8 chains of 1,216 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
 | Hand-off views | agree with each other | 7cc8978: 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs | check-views |
 | Checks fail on bad inputs | every project check | 7cc8978: each check fails on its bad input, and on a missing file, an empty report and an unparsed row; the phase check's bad input failed 4 of 4 plays on 84e179b | check-fails |
@@ -52,9 +52,9 @@ Every figure in the 450386b column comes from the make signoff of 450386b, from 
 
 - Timing in both modes at ss, tt and ff. The ECO repairs hold in both modes to margins measured against sign-off's extraction (runs/eco-margin.rst, runs/eco-repair.rst), and puts a delay cell ahead of a shift hold endpoint that func does not time (runs/eco-shift-hold.rst).
 - Data slew: the ECO loads the nets that it creates by the extracted capacitance of routed nets of their size before it repairs again (runs/eco-shift-hold.rst), splits far SRAM inputs at the macro's edge (runs/eco-new-buffers.rst), and puts a buffer on the route of a net that detours round a macro and stays over its slew target (runs/scan-trunk.rst). The scan_clk trunk into the clock muxes is routed as a clock on met3 and met4 (runs/scan-trunk.rst).
-- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), and clock gate groups split by their estimated load (runs/clock-gate-load.rst), 0.369 ns of skew and 3.142 ns of insertion at ss in the run of 450386b, against 0.465 ns and 3.486 ns with groups of at most 8 registers within 90 um, and 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
-- Clock pin slew, with clock gate groups split until their estimated load keeps sdlclkp_4 within 132 ps at tt (runs/clock-gate-load.rst), 130.12 ps at worst in the run of 450386b.
-- Shift-mode setup of the sample port, +0.291 ns at ss in the run of 450386b, where the 90 um gate groups had left +0.160 ns.
+- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), and clock gate groups split by their estimated load (runs/clock-gate-load.rst), 0.369 ns of skew and 3.142 ns of insertion at ss in the runs of 450386b and 0c67a15, against 0.465 ns and 3.486 ns with groups of at most 8 registers within 90 um, and 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
+- Clock pin slew, with clock gate groups split until their estimated load keeps sdlclkp_4 within 132 ps at tt (runs/clock-gate-load.rst), 130.12 ps at worst in the runs of 450386b and 0c67a15.
+- Shift-mode setup of the sample port, +0.291 ns at ss in the runs of 450386b and 0c67a15, where the 90 um gate groups had left +0.160 ns.
 - The sample port's lanes, whose delay pairs are kept from repair and take their supplies before they are held (runs/lane-supply.rst), balanced between setup and hold at 0.449 ns each (runs/lane-balance.rst, runs/make-signoff-7cc8978.rst).
 - The reset check on synth.v: the 810 registers whose next state reads their own output keep their synchronous reset as a gate of their own.
 - Antennas, routing, DRC, LVS, the power grid and IR drop, the rtl check on a layout of the synthesis that keeps every register, and equivalence of the final netlist.
@@ -71,7 +71,7 @@ Every figure in the 450386b column comes from the make signoff of 450386b, from 
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit e1cee88 on a clean clone, with an empty HOME, took 5 minutes and ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches).
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. The make ci target has not changed since that commit.
 
 ## Other targets
 
@@ -81,7 +81,7 @@ It takes the design through synthesis, global placement and scan stitching, hold
 | make cts, make hold, make grt, make route | the clock trees, hold repair on the shift constraints, global routing with antenna and timing repair, detailed routing with antenna repair on the routes |
 | make final | the ECO stage (every script in eco/, on the routed database), the final database with SPEF at ss and ff, and the GDS |
 | make picture STAGE=final | the layout picture above |
-| make signoff | `signoff run` on the final database, then the project's own checks |
+| make signoff | `signoff run` on the final database, then the project's own checks, four at a time (CHECK_JOBS) |
 | make capture-doc | the per-lane capture report of the final database as a document (runs/capture-report.rst) |
 | make handoff | the hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC, SDF) in the build folder's handoff/, described in doc/integration.rst |
 | make checks | the project's own checks alone (mk/checks.mk) |
@@ -94,7 +94,7 @@ The project's own checks cover what the sign-off command does not measure: scrip
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoff of 450386b, like those of 11b4638 and release 1.0, was built with these versions:
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoff of 0c67a15, like those of 450386b, 11b4638 and release 1.0, was built with these versions:
 
 | Tool | Version |
 |---|---|

@@ -6,11 +6,11 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit 0c67a15, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 450386b ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode. The phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL, four different changes at the FFT window and the cluster estimate were built and not merged, and both misses stay in signoff/pending. The clock gate groups are now split by their estimated load, which took the core_clk insertion at ss from 3.486 to 3.142 ns with the clock pin slew still at 130 ps. The run is recorded in runs/make-signoff-450386b.rst and the run of 7cc8978 before it in runs/make-signoff-7cc8978.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before them, with the misses that main has since fixed. No release 1.1 was made, because the design is not signed off.
+jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 0c67a15 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode. The phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL, four different changes at the FFT window and the cluster estimate were built and not merged, and both misses stay in signoff/pending. At its pinned thread count the flow built the final netlist and DEF of 450386b again byte for byte, so every sign-off figure repeats that run's. The clock gate groups are split by their estimated load, which took the core_clk insertion at ss from 3.486 ns (7cc8978) to 3.142 ns with the clock pin slew still at 130 ps. The run is recorded in runs/make-signoff-0c67a15.rst, and those of 450386b and 7cc8978 before it in runs/make-signoff-450386b.rst and runs/make-signoff-7cc8978.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before them, with the misses that main has since fixed. No release 1.1 was made, because the design is not signed off.
 
 ## Status
 
-Every figure in the 450386b column comes from the make signoff of 450386b, from sign-off's check named in the last column, or from the project's check run on that run's build folder (make check-clocks, check-capture, check-utilization and check-margin-phases were run beside make signoff's own checks, which had reached the netlist strobe runs when this table was written). Rows marked 7cc8978 were not measured again on 450386b; the RTL of both commits is the same. The strobe runs with SDF delays come from make check-strobe-sdf on the build folder of 11b4638. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
+Every figure in the 0c67a15 column comes from the make signoff of 0c67a15 on a clean checkout: from sign-off's check named in the last column, or from the project's check that make signoff ran after sign-off on the same build folder. The netlist strobe runs and check-fails were still running when this table was written, so those two rows keep the figures of 7cc8978, whose RTL is the same. The strobe runs with SDF delays come from make check-strobe-sdf on the build folder of 11b4638, and were not run again. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
 
 | Target | Specification | 0c67a15 | Check |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Every figure in the 450386b column comes from the make signoff of 450386b, from 
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
 | Scan shift through every chain | every chain flushes | 8 chains of 1,216 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
-| Hand-off views | agree with each other | 7cc8978: 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs | check-views |
+| Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs | check-views |
 | Checks fail on bad inputs | every project check | 7cc8978: each check fails on its bad input, and on a missing file, an empty report and an unparsed row; the phase check's bad input failed 4 of 4 plays on 84e179b | check-fails |
 
 ## Closed

@@ -75,7 +75,12 @@ The tables are those of 450386b, line for line. The register sinks of core_clk l
 Sign-off
 --------
 
-At 04:35, 80 minutes into sign-off, every check had passed but drc, which was still running, and gatesim, which was open on its two pending qpsk_row rows alone (byte 80 of qpsk_margin, f7 for fd, from seed2 on synth.v and on the final netlist). This section is completed when the run ends.
+::
+
+    figures: bench_search_cycles=5357 synth_cells=47700 die_area_um2=6.7668e+06 core_area_um2=6.648e+06 cell_area_um2=6.5576e+05 wire_length_um=2.8033e+06 power_mw=133.62 period_ns=13.333 setup_slack_ns=0.29132 hold_slack_ns=0.034368 timed_endpoints=42026 exceptions=11 excepted_endpoints=105 max_delays_ns=62.321
+    SIGNOFF OPEN jaipur_rx (not signed off): 28 passed; open: gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off took 82 minutes, and DRC ended last. Every check but gatesim passed, with the figures of 450386b: setup +0.552, +0.504 and +0.449 ns in func at ss, tt and ff, hold +0.383, +0.162 and +0.073 ns, shift setup +0.291 ns at ss and shift hold +0.034 ns at ff, the worst clock pin slew 130.12 ps at tt, 133.6 mW and 0.53% of static IR drop (both estimates), mutants 29 of 30 and 19 of 20, coverage 98.1% and 97.2%. gatesim is open on its two pending rows alone: test=qpsk_row from seed2 on synth.v and on the final netlist, byte 80 of a qpsk_margin burst f7 where fd is expected, at 1,535,103 ns. --record wrote runs/signoff.csv with the values that it already held.
 
 Project checks
 --------------

@@ -85,7 +85,46 @@ Sign-off took 82 minutes, and DRC ended last. Every check but gatesim passed, wi
 Project checks
 --------------
 
-The project checks start when sign-off ends, and had not started when this section was written.
+make signoff ran ``make -k -j 4 --output-sync=target checks`` from 04:37, when sign-off ended. Its verdict lines:
+
+.. code-block:: text
+
+   RESET CHECK PASS: 14 control outputs known in all 1761 core cycles after all resets and after each reset alone
+   RESET CHECK PASS: 14 control outputs known in all 1761 core cycles after all resets and after each reset alone
+   STROBE LATENCY PASS: 11 frames in 7 runs, each strobed 3 core cycles after its closing sample (limit 12)
+   MARGIN PHASES FAIL: 4 of 20 plays failed
+   margin-phases open, as signoff/pending lists it
+   PASS slack: worst setup 0.552 ns, worst hold 0.449 ns, limit 0
+   PASS data-clock spread: 0.045 ns (rise edge hold paths, from rx_data[1] to rx_data[2]), limit 0.4 ns
+   PASS rx_fclk insertion: 2.244 ns, limit 3.0 ns
+   CAPTURE REPORT ss PASS
+   PASS slack: worst setup 0.449 ns, worst hold 1.358 ns, limit 0
+   PASS data-clock spread: 0.024 ns (rise edge hold paths, from rx_data[1] to rx_data[2]), limit 0.4 ns
+   PASS rx_fclk insertion: 0.827 ns, limit 3.0 ns
+   CAPTURE REPORT ff PASS
+   FLUSH PASS 8 chains, 1216 bits each
+   PASS core_clk skew: 0.369 ns from u_deinterleaver.u_dint_mem.u_macro/clk0 rise to u_cell_search.u_pre1.u_macro/clk0 fall, limit 0.6 ns
+   PASS core_clk insertion: 3.142 ns, limit 3.5 ns
+   PASS cfg_clk insertion: 3.183 ns, +0.041 ns from core_clk (means +0.006 ns), limit 0.3 ns
+   CLOCK REPORT ss PASS
+   PASS core_clk skew: 0.179 ns from u_viterbi.u_surv1.u_macro/clk1 rise to u_sync_detect.u_correlator.correlation_sum_im[10]_reg/CLK rise, limit 0.6 ns
+   PASS core_clk insertion: 1.241 ns, limit 3.5 ns
+   PASS cfg_clk insertion: 1.188 ns, -0.053 ns from core_clk (means -0.023 ns), limit 0.3 ns
+   CLOCK REPORT ff PASS
+   UTILIZATION PASS: 46.23% of the core at the start, target 46% within 0.5 points
+   VIEWS PASS: 194 ports and 2 power pins agree in the LEF, 6 Liberty files and both netlists; the LEF is 3845.14 x 1759.84 um, as the die; sta reads every Liberty file; the GDS holds both srams
+   RESET CHECK NEGATIVE PASS: the patched RTL fails with stat_acquired unknown
+   STROBE LATENCY NEGATIVE PASS: the patched RTL fails with latencies 3 4 core cycles
+   MARGIN PHASES FAIL: 4 of 4 plays failed
+   FLUSH NEGATIVE PASS: chain 4 failed after the cut
+   TIMING REPORTS NEGATIVE PASS: the late lane rx_data[3] and the late clock of u_sbuf0 were caught at ss and ff
+   UTILIZATION FAIL: 44.96% of the core at the start, target 46% within 0.5 points
+   VIEWS FAIL: 7 problems in build/jaipur_rx/checks/views_faults
+   MISSING INPUTS PASS: every check failed on a missing file, an empty report and an unparsed row
+
+check-floorplan passed every line on scan.odb and failed its four faults. The first reset line is the RTL and the second synth.v. The phase check's table is that of runs/margin-phases.rst: qpsk_margin fails at phase 0 (byte 80 f7, fd expected), qam16_margin_b at phases 0 and 2, qam16_margin_c at phase 3. The last eight lines are check-fails, where each check must fail on its bad input: the bad phase check fails 4 of 4 plays, the utilization check 44.96% and the views check 7 problems, each with the line that the target greps for. check-views built the hand-off first (make handoff, 04:43 to 04:58).
+
+STROBES
 
 Other files from this run
 -------------------------

@@ -124,7 +124,13 @@ make signoff ran ``make -k -j 4 --output-sync=target checks`` from 04:37, when s
 
 check-floorplan passed every line on scan.odb and failed its four faults. The first reset line is the RTL and the second synth.v. The phase check's table is that of runs/margin-phases.rst: qpsk_margin fails at phase 0 (byte 80 f7, fd expected), qam16_margin_b at phases 0 and 2, qam16_margin_c at phase 3. The last eight lines are check-fails, where each check must fail on its bad input: the bad phase check fails 4 of 4 plays, the utilization check 44.96% and the views check 7 problems, each with the line that the target greps for. check-views built the hand-off first (make handoff, 04:43 to 04:58).
 
-STROBES
+The strobe check of synth.v passed at 05:47, its workload run having taken 70 minutes:
+
+.. code-block:: text
+
+   STROBE LATENCY PASS: 8 frames in 6 runs, each strobed 3 core cycles after its closing sample (limit 12)
+
+The strobe check of final.v was still running when this record was written. Its offset runs took 27 minutes each, against 12.6 minutes two at a time in runs/strobe-latency.rst.
 
 Other files from this run
 -------------------------

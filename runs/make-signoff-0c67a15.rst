@@ -130,7 +130,13 @@ The strobe check of synth.v passed at 05:47, its workload run having taken 70 mi
 
    STROBE LATENCY PASS: 8 frames in 6 runs, each strobed 3 core cycles after its closing sample (limit 12)
 
-The strobe check of final.v was still running when this record was written. Its offset runs took 27 minutes each, against 12.6 minutes two at a time in runs/strobe-latency.rst.
+The strobe check of final.v passed at 06:48. Its workload run took 129 minutes and its offset runs 27 minutes each, where runs/strobe-latency.rst gives 60 and 12.6 minutes for runs two at a time. Three at a time beside the other checks, the netlist runs took about twice as long, so CHECK_JOBS and the three runs at a time saved less than planned:
+
+.. code-block:: text
+
+   STROBE LATENCY PASS: 8 frames in 6 runs, each strobed 3 core cycles after its closing sample (limit 12)
+
+make signoff ended at 06:48 with status 0 after 7 h 01 min: the flow took 3 h 28 min, sign-off 82 min and the project checks 2 h 11 min. Every project check of make checks ran, and all passed except the phase check, which counts as open because signoff/pending lists it. check-strobe-sdf is not part of make checks and was not run on this build.
 
 Other files from this run
 -------------------------

@@ -10,7 +10,7 @@ jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 0c
 
 ## Status
 
-Every figure in the 0c67a15 column comes from the make signoff of 0c67a15 on a clean checkout: from sign-off's check named in the last column, or from the project's check that make signoff ran after sign-off on the same build folder. The strobe check of the final netlist was still running when this table was written, so that part of its row keeps the figure of 7cc8978, whose RTL is the same. The strobe runs with SDF delays come from make check-strobe-sdf on the build folder of 11b4638, and were not run again. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
+Every figure in the 0c67a15 column comes from the make signoff of 0c67a15 on a clean checkout: from sign-off's check named in the last column, or from the project's check that make signoff ran after sign-off on the same build folder. The strobe runs with SDF delays come from make check-strobe-sdf on the build folder of 11b4638, and were not run again. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
 
 | Target | Specification | 0c67a15 | Check |
 |---|---|---|---|
@@ -24,7 +24,7 @@ Every figure in the 0c67a15 column comes from the make signoff of 0c67a15 on a c
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL and in 8 frames on synth.v; 7cc8978: in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist of 11b4638 (runs/strobe-latency.rst) | check-strobe |
+| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist of 11b4638 (runs/strobe-latency.rst) | check-strobe |
 | Margin cases at the four decimator phases | every case decodes at every phase | 16 of 20 plays decode; qpsk_margin fails at phase 0, qam16_margin_b at 0 and 2, qam16_margin_c at 3 (open, runs/margin-phases.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
 | Starting utilization | 46% within 0.5 points | 46.23% of the core | check-utilization |

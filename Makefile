@@ -171,8 +171,8 @@ ci: check-floorplan check-floorplan-fails early
 	$(MAKE) check-margin-phases
 
 # every sign-off check, then the project's own checks, which run whatever sign-off found
-# the checks run four at a time: the two netlist strobe runs take about an hour each in Icarus and
-# three simulations each, and the other checks fit beside them
+# the checks run four at a time: the two netlist strobe checks took 70 and 129 minutes in Icarus with
+# three simulations each (runs/make-signoff-0c67a15.rst), and the other checks fit beside them
 CHECK_JOBS ?= 4
 signoff: final
 	signoff run signoff/jaipur_rx.toml -j $(THREADS) --record; status=$$?; \

@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit 0c67a15, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 0c67a15 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode. The phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL, four different changes at the FFT window and the cluster estimate were built and not merged, and both misses stay in signoff/pending. At its pinned thread count the flow built the final netlist and DEF of 450386b again byte for byte, so every sign-off figure repeats that run's. The clock gate groups are split by their estimated load, which took the core_clk insertion at ss from 3.486 ns (7cc8978) to 3.142 ns with the clock pin slew still at 130 ps. The run is recorded in runs/make-signoff-0c67a15.rst, and those of 450386b and 7cc8978 before it in runs/make-signoff-450386b.rst and runs/make-signoff-7cc8978.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before them, with the misses that main has since fixed. No release 1.1 was made, because the design is not signed off.
+jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 0c67a15 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode. The phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL, four different changes at the FFT window and the cluster estimate were built and not merged, and both misses stay in signoff/pending. At its pinned thread count the flow built the final netlist and DEF of 450386b again byte for byte, so every sign-off figure repeats that run's. The clock gate groups are split by their estimated load, which took the core_clk insertion at ss from 3.486 ns (7cc8978) to 3.142 ns with the clock pin slew still at 130 ps. Commits after 0c67a15 change records, documents and one Makefile comment only. The run is recorded in runs/make-signoff-0c67a15.rst, and those of 450386b and 7cc8978 before it in runs/make-signoff-450386b.rst and runs/make-signoff-7cc8978.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before them, with the misses that main has since fixed. No release 1.1 was made, because the design is not signed off.
 
 ## Status
 

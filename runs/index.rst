@@ -448,3 +448,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 47,700 at synthesis
      - 655,760 with the tree and repairs
+   * - release-1.1.rst
+     - 0c67a15 rebuilt by make final of a clean clone of b7a1a81 (release 1.1)
+     - the final netlist and DEF of 0c67a15 again, byte for byte; the release run, hand-off, strobe latency with SDF delays at ss and ff
+     - +0.291 (shift), +0.552 (func)
+     - 0
+     - +0.073 (func, ff), +0.034 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 47,700 at synthesis
+     - 655,760 with the tree and repairs

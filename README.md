@@ -6,25 +6,25 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit 0c67a15, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. `make signoff THREADS=12` on a clean checkout of 0c67a15 ended SIGNOFF OPEN with 28 checks passed and one open, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode. The phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL, four different changes at the FFT window and the cluster estimate were built and not merged, and both misses stay in signoff/pending. At its pinned thread count the flow built the final netlist and DEF of 450386b again byte for byte, so every sign-off figure repeats that run's. The clock gate groups are split by their estimated load, which took the core_clk insertion at ss from 3.486 ns (7cc8978) to 3.142 ns with the clock pin slew still at 130 ps. Commits after 0c67a15 change records, documents and one Makefile comment only. The run is recorded in runs/make-signoff-0c67a15.rst, and those of 450386b and 7cc8978 before it in runs/make-signoff-450386b.rst and runs/make-signoff-7cc8978.rst. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before them, with the misses that main has since fixed. No release 1.1 was made, because the design is not signed off.
+jaipur_rx is not signed off. Release 1.1 (tag v1.1, runs/release-1.1.rst) is the layout of commit 0c67a15, rebuilt byte for byte by `make final THREADS=12` on a clean checkout. Its release run, `signoff run signoff/jaipur_rx.toml --release`, ended SIGNOFF FAIL with 29 checks passed and one failed, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and the frame strobe latency is 3 cycles with the hand-off SDF delays at ss and at ff. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode, and the phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL of the release. The make signoff of 0c67a15 (runs/make-signoff-0c67a15.rst) gave the same sign-off figures and ran every project check on the same database. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it.
 
 ## Status
 
-Every figure in the 0c67a15 column comes from the make signoff of 0c67a15 on a clean checkout: from sign-off's check named in the last column, or from the project's check that make signoff ran after sign-off on the same build folder. The strobe runs with SDF delays come from make check-strobe-sdf on the build folder of 11b4638, and were not run again. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
+Every figure in the release 1.1 column comes from the release run of release 1.1 (sign-off's check named in the last column) or from the make signoff of 0c67a15 on a clean checkout (the project's checks, which make signoff ran after sign-off on the same database). The two runs gave the same sign-off figures. The strobe runs with SDF delays come from make check-strobe-sdf on the release 1.1 build. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
 
-| Target | Specification | 0c67a15 | Check |
+| Target | Specification | Release 1.1 (0c67a15) | Check |
 |---|---|---|---|
 | Cell count | about 40,000 (estimate), at most 80,000 | 47,700 at synthesis; 46,530 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
 | Bench runs | every run passes | 18 of 18 on the RTL | bench |
-| Bench on the netlists | every run passes from every start | 22 of 24; test=qpsk_row fails from seed2 on synth.v and on the final netlist | gatesim |
+| Bench on the netlists | every run passes from every start | 22 of 24; test=qpsk_row fails from seed2 on synth.v and on the final netlist (failed in the release run, open in make signoff) | gatesim |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | mutants |
 | Coverage | 90% of lines and branches | 98.1% of lines, 97.2% of branches | coverage |
 | Equivalence, final netlist to synthesis | proved | proved, 6 of 6 | equiv |
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist of 11b4638 (runs/strobe-latency.rst) | check-strobe |
+| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist (runs/release-1.1.rst) | check-strobe |
 | Margin cases at the four decimator phases | every case decodes at every phase | 16 of 20 plays decode; qpsk_margin fails at phase 0, qam16_margin_b at 0 and 2, qam16_margin_c at 3 (open, runs/margin-phases.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
 | Starting utilization | 46% within 0.5 points | 46.23% of the core | check-utilization |
@@ -94,7 +94,7 @@ The project's own checks cover what the sign-off command does not measure: scrip
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoff of 0c67a15, like those of 450386b, 11b4638 and release 1.0, was built with these versions:
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. Release 1.1 and the make signoff of 0c67a15, like those of 450386b, 11b4638 and release 1.0, were built with these versions:
 
 | Tool | Version |
 |---|---|

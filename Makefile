@@ -166,9 +166,24 @@ check-floorplan-fails: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/jaipur_rx.toml --early $(PLACED)
 
-ci: check-floorplan check-floorplan-fails early
+ci: check-floorplan check-floorplan-fails early check-chan-est
 	signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) check-margin-phases
+
+# the channel estimation unit bit for bit against its model, with the estimate driven to both limits
+CHAN_EST_SOURCES := tests/unit/chan_est_tb.sv rtl/chan_est.sv rtl/equalizer.sv rtl/equalizer_product.sv \
+	rtl/equalizer_square.sv rtl/soft_scale.sv rtl/tone_rotate.sv rtl/channel_estimate.sv rtl/pilot_prbs.sv rtl/soft_fifo.sv
+.PHONY: check-chan-est
+check-chan-est:
+	@mkdir -p $(BUILD)/chan_est
+	iverilog -g2012 -o $(BUILD)/chan_est/tb.vvp $(CHAN_EST_SOURCES) 2> $(BUILD)/chan_est/compile.log
+	@for run in "1 16" "2 24"; do \
+		set -- $$run; \
+		python3 tests/unit/chan_est_ref.py --out $(BUILD)/chan_est/vectors_$$1 --seed $$1 --pairs $$2 || exit 1; \
+		vvp -n $(BUILD)/chan_est/tb.vvp +vectors=$(BUILD)/chan_est/vectors_$$1 > $(BUILD)/chan_est/seed_$$1.log 2>&1; \
+		grep -E "^(words|PASS|FAIL)" $(BUILD)/chan_est/seed_$$1.log; \
+		grep -q "^PASS chan_est" $(BUILD)/chan_est/seed_$$1.log || { echo "chan_est seed $$1 failed"; exit 1; }; \
+	done
 
 # every sign-off check, then the project's own checks, which run whatever sign-off found
 # the checks run four at a time: the two netlist strobe checks took 70 and 129 minutes in Icarus with

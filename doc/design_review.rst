@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading concrete cases through it. A second reading of the plan found the cases S1 to S5. Case V1 came from the gate-level runs after the RTL freeze and has no fix merged. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed against the requirements before design work, by reading concrete cases through it. A second reading of the plan found the cases S1 to S5. Case V1 came from the gate-level runs after the RTL freeze and has no fix merged. The cluster estimate's change from the interpolation between neighbouring pilots to a line through the cluster's four pilots was reviewed apart from its design work, by working the cases L1 to L9 through the changed section from the requirements, by hand and on the bit-exact chain of the unit models, without running the RTL. L10 and L11 came from the same review, lie outside the change and were seen only in the review's own runs of the chain, which were not repeated. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -85,5 +85,60 @@ The plan was reviewed against the requirements before design work, by reading co
    * - V1
      - Multipath places the timing search's estimate of the first useful sample late, for qpsk_margin by 1.25 to 3 samples depending on the decimator's phase. The FFT window starts at that estimate, takes in samples of the next symbol, and at 7.7 dB one phase of four decodes byte 80 of a qpsk_margin burst wrong.
      - medium
-     - None merged. Three changes were built and run against the margin cases at the four decimator phases: a window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst), the same window without its phase slope (runs/fft-window-slope.rst), and that window with the cluster estimate fitted as a line through its four pilots (runs/fft-window-est.rst). Each decodes qpsk_margin at every phase and loses other margin cases at their decoding edge, so the bench fails with each.
+     - None merged for the window. The line estimate of L1 to L9 was merged after release 1.1 for its gain over noise draws, and the bench then passes from seed2. Three changes were built and run against the margin cases at the four decimator phases: a window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst), the same window without its phase slope (runs/fft-window-slope.rst), and that window with the cluster estimate fitted as a line through its four pilots (runs/fft-window-est.rst). Each decodes qpsk_margin at every phase and loses other margin cases at their decoding edge, so the bench fails with each.
      - test=qpsk_row from seed2 on the RTL, on synth.v and on the final netlist
+   * - L1
+     - Two paths 3.6 us or more apart, the echo 3 dB down, inside the 11.4 us cyclic prefix. The line cannot follow a notch within a cluster, so its fit error sets a floor: on 96 frames each, 16-QAM at 30 dB fails 14, 11 and 45 frames at echoes of 3.57, 4.29 and 5.71 us, where the interpolation fails 0, 0 and 6 and the true channel none, and QPSK at 20 dB fails 4, 20 and 25 at 5.71, 7.14 and 8.57 us, against none. On the margin cases' profile (1.34 us at most) the line is no worse than the interpolation.
+     - high
+     - None in the design. The channel estimation section states that the estimate is built for delay spreads up to about 3 us and gives the floor beyond. A choice per cluster by the pilots' curvature removed the floor on the review's copy of the chain, but changes what the margin cases decode, and was not built.
+     - model/echo_floor.py on the chain (runs/line-estimate-review.rst)
+   * - L2
+     - With the line the committed margin cases sit up to 1.0 dB above and 0.8 dB below their own SNRs. The edge table, the phase check's pending row and the reason for qam16_margin_c still described the interpolation, and the arithmetic mutants that the margin cases caught can survive.
+     - high
+     - The phase check's result with the line stands in signoff/pending and runs/margin-phases.rst. Sign-off's mutant check was run on the line, and each arithmetic survivor got a case in an existing run, chosen from generated variants (qam16_margin_d, qpsk_margin_peak).
+     - scripts/margin_phases.sh, sign-off's mutant check
+   * - L3
+     - The reference model's margins in the frame section's results table were those of the interpolation, and it now fails qam16_margin in place of qpsk_margin_b.
+     - medium
+     - The table and the known misses were written again from ``python3 model/receiver.py --margin``.
+     - python3 model/receiver.py --margin
+   * - L4
+     - Nothing had run on the RTL of the line, and the deeper adders of the estimate stage were not timed.
+     - medium
+     - The unit testbench, the phase check, sign-off's bench, mutants and coverage ran on it. Placed, the first version left the estimate's register 0.727 ns of setup at ss against 1.838 ns for main's worst path, so the line is now summed in carry-save form with one carry-propagate add, which gives 2.025 ns (runs/line-estimate-review.rst).
+     - tests/unit/chan_est_tb.sv, the phase check, sign-off's bench, placement
+   * - L5
+     - The documents called the interpolation that of releases 1.0 and 1.1 before release 1.1 existed, and several texts still described it.
+     - medium
+     - Release 1.1 was made before the change, and the texts were brought in line.
+     - runs/release-1.1.rst
+   * - L6
+     - The loss table comes from commit 77d0769, where the interpolation was the design, so its commands no longer give it on this tree.
+     - low
+     - The table names that commit. The loss left with the line against the true channel was not measured.
+     - runs/margin-losses.rst
+   * - L7
+     - The text called the line without a time term the reference's low-mobility case, where section 4.3 interpolates between neighbouring pilots under that hypothesis.
+     - low
+     - The text states the line as a departure from the reference's interpolation, with its reason and its channel range.
+     - none needed
+   * - L8
+     - The rule for no worse read as two-sided.
+     - low
+     - The text gives the one-sided rule of the run record.
+     - none needed
+   * - L9
+     - Only the unit testbench checks the estimate bit for bit and at its limits, and it ran by hand.
+     - low
+     - make check-chan-est runs it with both seeds, and make ci calls it.
+     - make ci
+   * - L10
+     - On a flat channel, the qam16_margin frame with another seed and noise at 24 dB has its timing search close 127 samples early at every phase, and the FCH is lost. At 22 and 26 dB it acquires.
+     - medium
+     - None. It lies in the timing search, not in the estimate, and was found on the chain only.
+     - none
+   * - L11
+     - 16-QAM at 30 dB in dense Rayleigh profiles fails about 9% of frames with either estimate, and with the true channel in some of them.
+     - low
+     - None. The cause was not found.
+     - none

@@ -66,6 +66,16 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - +1.27
      - 16
      - As qam16_margin.
+   * - qam16_margin_d
+     - 11.4
+     - +0.33
+     - 88
+     - As qam16_margin, with its own seed.
+   * - qpsk_margin_peak
+     - 20
+     - +1.12
+     - 92
+     - As qpsk_row, in a channel of a direct path and 24 echoes one sample apart, Hann-weighted and in phase near bin 60, so that the response rises to about 13 times its median over a few clusters. There the cluster estimate's line runs past +255 in its I part, and the estimate must be limited.
    * - tone_preamble
      - 30
      - -1.88
@@ -77,7 +87,7 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - none
      - No frame and no channel or noise. Two pairs of real pulses, interpolated as the frames are, at 5.6 MS/s samples 800 and 970 and samples 1,801 and 1,971, of 1,800 and 900 units. Within each pair the pulses are 170 samples apart, so the detector's correlation over any window reaches at most a quarter of the larger window power, ``|C|^2 <= (ab)^2 <= max(P)^2 / 4`` for heights a = 2b, about 0.21 max(P)^2 after the decimator at any of its phases. A detector whose lagged power loses its oldest sample one step early sees ``|C|^2 / max(P)^2`` of 0.63 or more at the sample that reaches back to the first pulse, at every decimator phase. The second pair lies an odd number of samples after the first, so one of them meets the measured parity.
 
-The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
+The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. With the line estimate qam16_margin_c decodes at every phase and no longer catches the FFT multiplier's quarter unit. qam16_margin_d and qpsk_margin_peak were therefore chosen for the arithmetic mutants that survived the line. 6,972 variants of the five margin cases (seeds 140 to 399, SNR from 1.5 dB under to 1.0 dB over the case's own in steps of 0.25 dB) that the line decodes at all four phases were played on the bit-exact chain of runs/margin-losses.rst with three mutants of sign-off's draw built into a copy of it: the quarter unit added to every product of the FFT multiplier (bit 1 of its rounding addend), bit 5 of one carry-save row of the equalizer's product lost in its majority term, and the estimate's upper limit removed. A probe copy of the bench showed that a case added at the end of test=dlmap_row_late starts at decimator phase 2 and one added at the end of test=qpsk_row also at phase 2. qam16_margin_d is a variant of qam16_margin (seed 191, 11.4 dB) that fails both the FFT and the equalizer mutant at that phase, on the chain and in test=dlmap_row_late on sign-off's mutated netlist. No margin case reaches the estimate's limit (the line's largest part in them was 73 on the chain), so qpsk_margin_peak was chosen from peaked channels of the same kind (seeds 138 to 149, 16 and 20 dB, eight channel shapes) as one that the line decodes at every phase and the mutant without the upper limit fails at every phase. Both new cases decode at all four phases in the phase check. The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
 
 Checks in every run
 -------------------
@@ -131,16 +141,16 @@ Runs
      - A full-width 16-QAM row of five blocks, with beat 0 on the rising edge. Then the FCH whose DL-MAP does not fit: the FCH packet is sent, no DL-MAP packet follows, stat_error FCH and stat_irq are high 100 cycles after the frame's last packet, ERROR reads 8 and clears, and ARMED is back.
      - R1
    * - test=qpsk_row
-     - qpsk_row, qpsk_margin
-     - A full-width QPSK row of blocks of 6, 5 and 4 slots, with dl_tready low one cycle in ten and in random stalls of 50 to 400 cycles, then the QPSK margin case.
+     - qpsk_row, qpsk_margin, qpsk_margin_peak
+     - A full-width QPSK row of blocks of 6, 5 and 4 slots, with dl_tready low one cycle in ten and in random stalls of 50 to 400 cycles, then the QPSK margin case and the peaked channel.
      - R1
    * - test=dlmap_row_deadline
      - dlmap_row, dlmap_kept
      - The burst in the DL-MAP's last row (K = 6, D = 696) has its descriptor taken 4 or 5 cycles before the deadline. STATUS before the deadline is exactly ACQUIRED, CELL_VALID, FCH_VALID, DLMAP_DONE and KEPT_WAIT with the pair count, and KEPT_WAIT is clear 40 cycles after it. The second descriptor and COMMIT follow. Every packet is expected. Then dlmap_kept, whose descriptors and COMMIT the firmware writes after its DL-MAP packet. That packet must leave at least 3 cycles before the deadline of the 14 kept slots, and every burst, the kept 16-QAM one and the QPSK one of the next pair, must decode exactly.
      - R2, S3, S4
    * - test=dlmap_row_late
-     - dlmap_row, qam16_margin_c
-     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c, which must decode exactly.
+     - dlmap_row, qam16_margin_c, qam16_margin_d
+     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c and qam16_margin_d, which must decode exactly.
      - R2, S4
    * - test=reset_core
      - offset_p2, qpsk_margin_b, qam16_row, tone_preamble
@@ -195,7 +205,7 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 510 cycles before its deadline
      - 2.9
    * - test=dlmap_row_late
-     - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c decoded
+     - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c and qam16_margin_d decoded
      - 2.1
    * - test=reset_core
      - pass, one-cycle core reset at cycle 190,014, tone_preamble found as preamble 38 at offset -2
@@ -216,7 +226,7 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      -
      - 43.9
 
-Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 29 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 19 of the 20 drawn in control logic (bar 14). test=dlmap_row_late catches the quarter unit in the FFT multiplier's imaginary products and the truncated channel-estimate interpolation with qam16_margin_c, and test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check on the same runs gives 98.1% of lines and 97.2% of branches.
+Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 29 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 19 of the 20 drawn in control logic (bar 14). With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check on the same runs gives 98.1% of lines and 97.2% of branches (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`` on the RTL with the line, 29 of 30 and 19 of 20 mutants).
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -432,7 +442,10 @@ Known misses
 * pulse_pairs was laid out with the decimator's half-band taps in floating point, where the detector's ratio ``|C|^2 / max(P)^2`` stays at or below 0.21 at every decimator phase and the mutant's reaches 0.63 or more. The RTL's fixed point was not modelled, and the margins to the threshold of 0.4 carry it.
 * Scan shift is not driven. scan_mode and scan_en are held low, and the scan shift simulation covers the chains.
 * In the first core_clk edges of a power-up reset, before core_rst_n has passed its synchronizer, the outputs are not yet defined. The bench checks the outputs only from four cycles after the first release of the resets.
-* The FFT window starts at the first useful sample, while the reference model (model/receiver.py) starts it four samples inside the cyclic prefix. Both decode every case except qpsk_margin_b, which only the RTL decodes, so ``python3 model/receiver.py`` reports that case as failed. It also reports tone_preamble as failed (preamble 25 at offset +1), because its cell search works in floating point without the level shift, so that its winner on that spectrum comes from rounding noise.
+* The FFT window starts at the first useful sample, while the reference model (model/receiver.py) starts it four samples inside the cyclic prefix. With the line estimate in both, the model decodes every case but qam16_margin at 11.9 dB, whose first burst packet it gets wrong, and the two cases added for mutants, qam16_margin_d and qpsk_margin_peak, so ``python3 model/receiver.py`` reports these as failed. With the interpolation it had failed qpsk_margin_b in their place. The model's window and floating-point datapath differ from the RTL's, and the bench, not the model, decides these cases. It also reports tone_preamble as failed (preamble 25 at offset +1), because its cell search works in floating point without the level shift, so that its winner on that spectrum comes from rounding noise.
+* The cluster estimate is a line through the cluster's four pilots since release 1.1. It gains 0.36 to 0.58 dB at the margin cases over 200 new noise draws a case and phase and is no worse at any of them (runs/margin-losses.rst), but the phase check, which plays one draw a case and phase, fails qam16_margin at phases 0 and 2, which the interpolation of release 1.1 decoded, while it decodes the four plays that failed before (runs/margin-phases.rst). Any change of the datapath's arithmetic moves some single draws across the edge in both directions, so those two plays stay listed misses. On new draws the line still fails 65% (qpsk_margin), 14% (qpsk_margin_b), 44% (qam16_margin), 20% (qam16_margin_b) and 61% (qam16_margin_c) of frames at the cases' own SNRs, so the cases sit at their edges and not above them. qpsk_margin_b, qam16_margin and qam16_margin_b lie on the decoding side of a 50% failure rate, qpsk_margin and qam16_margin_c on the other. Their edges with the line were not measured on the RTL. The bench from the random starts that sign-off's gatesim uses (seeds 1 to 3 and all ones) passed all 48 runs on this RTL, so signoff/pending lists no gatesim row, but no netlist of it has been simulated.
+* The line has a floor with long echoes: with two paths 3 dB apart, 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain). The estimate is built for delay spreads up to about 3 us, and no bench case has a longer echo.
+* The review of the line found two cases outside it on the chain, which were not repeated (doc/design_review.rst, L10 and L11): a timing search that closes 127 samples early in one flat-channel scene at 24 dB, and 16-QAM at 30 dB failing about 9% of frames in dense Rayleigh profiles with either estimate.
 * Gate-level runs (signoff gatesim, commit 7bfca13): 22 of 24 pass. test=qpsk_row fails from the random start seed2 on both synth.v and the final netlist, with one wrong byte in a burst of qpsk_margin (byte 80 is f7, expected fd). The seed also drives the bench's dl_tready stalls, which decide the decimator phase at which qpsk_margin starts. With full-rate ready and the start delayed by one input word at a time, one of the four phases fails with the same byte. The RTL fails the same way with seeds 2 and 6 of 40, with zero, one or random start values, so neither synthesis nor the power-up state is the cause. The failing run stays in.
 * qpsk_margin fails at 7.6 dB on the RTL, above the 7 dB that the specification gives as the lowest supported SNR, and its edge depends on the decimator phase. A probe copy of the bench, started at each phase with full-rate ready, found edges of 7.9, 7.7, 7.5 and 7.7 dB. TIMING.INDEX, PHASE_STEP and CELL are correct at every phase, and the soft values of the failing block differ between phases by at most one LSB. The phase moves the FFT window's late edge by a quarter sample per input word, and the specification starts the window at the first useful sample, so the window takes in 1.25 to 3 samples of the next symbol in this channel. The float model fails the same block at 7.7 dB at two phases when given the RTL's samples and window, and decodes all four with its own window four samples inside the cyclic prefix. A scratch copy of the RTL with that four-sample backoff decoded qpsk_row at every phase (edges 7.0 to 7.7 dB). The window start is a choice of the specification, which a backoff would change, and qpsk_margin at 7.7 dB cannot show the 7 dB figure either way. These probe runs are not part of the bench. A window 8 samples inside the cyclic prefix was built and run on a copy of commit 30c1a58 (runs/fft-window-backoff.rst): qpsk_margin then decoded at every phase (edges 7.0 to 7.3 dB), but test=backpressure failed on qam16_margin_b and the cell search deadline fell to 5,301 cycles, under the 5,357 that the search takes, so the change was not merged. Its review (runs/fft-window-review.rst) found that 3 samples is the only backoff that keeps the present search deadline, that it still fails qam16_margin_b in test=backpressure, and that the deadline can instead be read from the close, which leaves room for a larger backoff.
 * Played at the four decimator phases by construction (commit 7145c47 of the branch fft-window-slope, runs/fft-window-slope.rst), the margin cases fail on the present RTL at some phases: qpsk_margin at phase 3 (byte 80, f7 for fd), qam16_margin_c at phase 2 and qam16_margin_b at phases 1 and 3, so test=qpsk_row, test=dlmap_row_late and test=backpressure would fail. The bench of main plays each case once, at the phase that the run's earlier stalls and resets leave it, and passes. The phase runs are not in it, because sign-off's mutant and coverage checks stop on a bench that fails with no mutant on, and the window change that decodes qpsk_margin at every phase fails qpsk_margin_b and qam16_margin_b at every phase. A third change (branch fft-window-est, runs/fft-window-est.rst) keeps that window and fits the cluster estimate as a straight line through its four pilots, with 1.8 dB less estimate noise. qpsk_margin_b then decodes at every phase and test=qpsk_row passes from seeds 2 and 6, but qam16_margin fails at phases 0 and 3 and qam16_margin_b in its place and at phases 2 and 3, so the bench fails 2 of 18 runs and the change is not merged either. The phase check now plays every margin case at the four phases on main (runs/margin-phases.rst), where 4 of its 20 plays fail, and is itself a listed miss. The edges of runs/margin-edges.rst put qam16_margin_b at phase 0 1.0 dB under its edge, and the bit-exact chain of runs/margin-losses.rst puts most of the design's loss in the cluster estimate. A fourth change, the line estimate alone with the window of main (runs/margin-estimate-line.rst), passed sign-off's bench and test=qpsk_row from seeds 2 and 6, but failed qam16_margin at phases 0 and 2 of the phase check, which decode on main, and was not merged either. Four different changes have missed, and test=qpsk_row stays a listed miss on the RTL and the netlists.

@@ -45,6 +45,17 @@ def channel_taps(spec, rng):
     return taps / np.sqrt(np.sum(np.abs(taps) ** 2))
 
 
+def peaked_taps(echoes, peak_bin, phase, gain):
+    # a direct path and a Hann-weighted group of echoes one sample apart, in phase at one bin, so that
+    # the response rises to several times its floor over a few clusters
+    taps = np.zeros(RATE_FACTOR * echoes + 1, dtype=complex)
+    taps[0] = 1.0
+    window = np.hanning(echoes + 2)[1:-1]
+    for echo in range(1, echoes + 1):
+        taps[RATE_FACTOR * echo] += gain * window[echo - 1] * np.exp(1j * (phase + 2.0 * np.pi * peak_bin * echo / FFT_SIZE))
+    return taps / np.sqrt(np.sum(np.abs(taps) ** 2))
+
+
 def rotate(samples, offset):
     # received bin k holds transmitted tone k + offset
     step = -2.0 * np.pi * offset / (FFT_SIZE * RATE_FACTOR)

@@ -25,6 +25,9 @@ PULSE_PAIRS = (0, 1001)
 PULSE_LAG = 170
 PULSE_HEIGHTS = (1800.0, 900.0)
 PULSE_TAIL = 900
+# 24 echoes one sample apart that add near bin 60, where the response rises to 13 times its median
+PEAK_CHANNEL = (24, 60, 4.71, 1.0)
+PEAK_DELAYS = [channel.RATE_FACTOR * echo for echo in range(PEAK_CHANNEL[0] + 1)]
 
 
 @dataclass
@@ -38,6 +41,7 @@ class Case:
     tap_powers_db: list = field(default_factory=lambda: list(MULTIPATH_POWERS))
     leakage_words: int = 0
     preamble_tone: int = None
+    channel_peak: tuple = None
 
 
 def mixed_frame(preamble):
@@ -104,6 +108,12 @@ CASES = [
     ])]),
     Case("tone_preamble", 137, 30.0, -2.0 + 0.125, [mixed_frame(38)], tap_delays=[0], tap_powers_db=[0.0],
          preamble_tone=99),
+    Case("qam16_margin_d", 191, 11.4, 0.33, [FrameSpec(88, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])]),
+    Case("qpsk_margin_peak", 140, 20.0, 1.0 + 0.12, [FrameSpec(92, 2, 2, 1, [Burst(1, 0, 15, 2, 1)])],
+         tap_delays=PEAK_DELAYS, tap_powers_db=[0.0] * len(PEAK_DELAYS), channel_peak=PEAK_CHANNEL),
 ]
 
 
@@ -127,7 +137,10 @@ class Scene:
 def build_scene(case):
     rng = np.random.default_rng(case.seed)
     spec = channel.ChannelSpec(case.snr_db, case.offset, case.tap_delays, case.tap_powers_db)
-    taps = channel.channel_taps(spec, rng)
+    if case.channel_peak is None:
+        taps = channel.channel_taps(spec, rng)
+    else:
+        taps = channel.peaked_taps(*case.channel_peak)
 
     pieces = []
     frame_starts = []

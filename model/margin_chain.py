@@ -43,17 +43,15 @@ VARIANTS = {
     "float soft": {"float_soft": True},
     "unrounded equalizer": {"exact_equalizer": True},
     "W": {"window": "slope"},
-    "E": {"estimate": "line"},
+    "interpolation": {"estimate": "interpolation"},
     "S1": {"inner_fine": True},
     "S2": {"half_steps": True},
-    "W+E": {"window": "slope", "estimate": "line"},
-    "W+E+S1": {"window": "slope", "estimate": "line", "inner_fine": True},
-    "W+E+S2": {"window": "slope", "estimate": "line", "half_steps": True},
-    "E+S1": {"estimate": "line", "inner_fine": True},
-    "E+S2": {"estimate": "line", "half_steps": True},
+    "W+S1": {"window": "slope", "inner_fine": True},
+    "W+S2": {"window": "slope", "half_steps": True},
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
-CANDIDATES = ["W", "E", "S1", "S2", "W+E", "W+E+S1", "W+E+S2", "E+S1", "E+S2"]
+# main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1
+CANDIDATES = ["interpolation", "W", "S1", "S2", "W+S1", "W+S2"]
 
 
 # scenes
@@ -380,7 +378,7 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
                        words_im[data_symbol[None, :], data_address], shifts[data_symbol][None, :])
     yr, yi = turn(yr, yi, np.broadcast_to(steps[data_symbol][None, :], yr.shape))
 
-    estimate = options.get("estimate", "interpolation")
+    estimate = options.get("estimate", "line")
     if estimate == "interpolation":
         segment = np.minimum(data_tone >> 2, 3)
         fraction = np.where(segment < 3, data_tone & 3, 0)
@@ -698,40 +696,45 @@ def selftest(name, prepend):
                                                       for k in range(fft512_ref.POINTS))
         report(exact, f"fft512 over {len(firsts)} transforms at backoff {backoff}")
 
-    # every slot request of the frame through PairModel, kept row included
+    # every slot request of the frame through PairModel, kept row included, with main's line estimate
+    # and with the interpolation of releases 1.0 and 1.1
     re, im, exponents = chain.spectra(zi, zq, found["useful"], found["step"], "main")
     dlmap = chain.packets[1]
     dlmap_end = dlmap.first_slot + dlmap.slots
     kept_row = (dlmap_end - 1) // frame.SUBCHANNELS if dlmap_end % frame.SUBCHANNELS else None
-    mismatches = 0
-    compared = 0
-    for pair in range(chain.pairs):
-        a, b = 2 * pair + 1, 2 * pair + 2
-        params = dict(chain.params[pair], exponent_a=int(exponents[a]), exponent_b=int(exponents[b]))
-        model = chan_est_ref.PairModel(params, [chan_est_ref.join_word(int(r), int(i)) for r, i in zip(re[a], im[a])],
-                                       [chan_est_ref.join_word(int(r), int(i)) for r, i in zip(re[b], im[b])])
-        values = pair_soft(((re[a], im[a]), (re[b], im[b])), (int(exponents[a]), int(exponents[b])),
-                           chain.params[pair], {})
-        kept = []
-        for subchannel in range(frame.SUBCHANNELS):
-            slot = frame.SUBCHANNELS * pair + subchannel
-            allocation = next((p for p in chain.packets if p.first_slot <= slot < p.first_slot + p.slots), None)
-            if allocation is None:
-                continue
-            qam16 = allocation.bits_per_tone == 4
-            if pair == kept_row and slot >= dlmap_end:
-                model.slot(subchannel, qam16, 1, 0)
-                kept.append((subchannel, qam16))
-                continue
-            words = model.slot(subchannel, qam16, 0, 0)
-            mismatches += compare_slot(words, values, subchannel, qam16)
-            compared += 1
-        for subchannel, qam16 in kept:
-            words = model.slot(subchannel, qam16, 0, 1)
-            mismatches += compare_slot(words, values, subchannel, qam16)
-            compared += 1
-    report(mismatches == 0 and compared > 0,
-           f"equalizer soft words of {compared} slot requests, kept row {kept_row} ({mismatches} differ)")
+    for estimate in ("line", "interpolation"):
+        mismatches = 0
+        compared = 0
+        for pair in range(chain.pairs):
+            a, b = 2 * pair + 1, 2 * pair + 2
+            params = dict(chain.params[pair], exponent_a=int(exponents[a]), exponent_b=int(exponents[b]))
+            model = chan_est_ref.PairModel(params,
+                                           [chan_est_ref.join_word(int(r), int(i)) for r, i in zip(re[a], im[a])],
+                                           [chan_est_ref.join_word(int(r), int(i)) for r, i in zip(re[b], im[b])],
+                                           estimate)
+            values = pair_soft(((re[a], im[a]), (re[b], im[b])), (int(exponents[a]), int(exponents[b])),
+                               chain.params[pair], {"estimate": estimate})
+            kept = []
+            for subchannel in range(frame.SUBCHANNELS):
+                slot = frame.SUBCHANNELS * pair + subchannel
+                allocation = next((p for p in chain.packets if p.first_slot <= slot < p.first_slot + p.slots), None)
+                if allocation is None:
+                    continue
+                qam16 = allocation.bits_per_tone == 4
+                if pair == kept_row and slot >= dlmap_end:
+                    model.slot(subchannel, qam16, 1, 0)
+                    kept.append((subchannel, qam16))
+                    continue
+                words = model.slot(subchannel, qam16, 0, 0)
+                mismatches += compare_slot(words, values, subchannel, qam16)
+                compared += 1
+            for subchannel, qam16 in kept:
+                words = model.slot(subchannel, qam16, 0, 1)
+                mismatches += compare_slot(words, values, subchannel, qam16)
+                compared += 1
+        report(mismatches == 0 and compared > 0,
+               f"equalizer soft words of {compared} slot requests with the {estimate} estimate, "
+               f"kept row {kept_row} ({mismatches} differ)")
 
     jobs = []
     for pair in range(chain.pairs):

@@ -125,11 +125,12 @@ def cluster_estimates(first, second, pilots):
             symbol = second if position in (1, 2) else first
             bin_index = frame.cluster_bin(cluster, 4 * position) % FFT_SIZE
             anchors.append(symbol[bin_index] / pilots[cluster, position])
-        for tone in range(13):
-            segment_index = min(tone // 4, 2)
-            slope = (anchors[segment_index + 1] - anchors[segment_index]) / 4.0
-            estimates[cluster, tone] = anchors[segment_index] + (tone - 4 * segment_index) * slope
-        estimates[cluster, 13] = estimates[cluster, 12]
+        # a line through the four pilots, one level for both symbols, with the slope weights 5 and 1
+        # of the design in place of least squares' 3 and 1 (both exact for a linear channel)
+        level = sum(anchors) / 4.0
+        slope = (5.0 * (anchors[3] - anchors[0]) + (anchors[2] - anchors[1])) / 64.0
+        for tone in range(14):
+            estimates[cluster, tone] = level + (tone - 6) * slope
     return estimates
 
 

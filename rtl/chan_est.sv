@@ -541,7 +541,7 @@ module chan_est (
     .active   (rotate_active)
   );
 
-  // cluster estimate and interpolation
+  // cluster estimate
   logic              estimate_valid;
   logic              estimate_second;
   logic [6:0]        estimate_tag;

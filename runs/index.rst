@@ -458,3 +458,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 47,700 at synthesis
      - 655,760 with the tree and repairs
+   * - line-estimate-review.rst
+     - the line estimate after release 1.1
+     - review cases on the chain, bench, mutants, coverage, phase check and placement of the merged RTL
+     - +0.744 (core_clk, placement, ideal clocks); the estimate's register +2.025
+     -
+     -
+     -
+     -
+     - 48,564 at synthesis
+     -

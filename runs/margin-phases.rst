@@ -56,6 +56,63 @@ These are the failures and bytes of runs/fft-window-slope.rst, one phase on. The
 
 ``scripts/margin_phases.sh --bad --only qam16_margin`` on the same commit built a copy of the RTL with tests/cases/margin_phases_bad.patch, which negates every soft value, and failed all four plays on the first byte of the FCH packet (03 for fc).
 
+With the line estimate
+----------------------
+
+The cluster estimate is now the line through the cluster's four pilots (the specification's "Pilots and cluster estimate"), and the margin cases are seven, with qam16_margin_d and qpsk_margin_peak. ``JOBS=3 scripts/margin_phases.sh`` on that RTL, built by the script (28 plays):
+
+.. code-block:: text
+
+   PHASE qam16_margin 0 FAIL qam16_margin frame 0 burst packet 0 byte 72 is bb, expected cc
+   PHASE qam16_margin 2 FAIL qam16_margin frame 0 burst packet 0 byte 99 is 06, expected 29
+   MARGIN PHASES FAIL: 2 of 28 plays failed
+
+.. list-table:: Plays of the margin cases on the RTL with the line estimate
+   :header-rows: 1
+
+   * - Case (SNR)
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - qpsk_margin (7.7 dB)
+     - decodes
+     - decodes
+     - decodes
+     - decodes
+   * - qpsk_margin_b (6.25 dB)
+     - decodes
+     - decodes
+     - decodes
+     - decodes
+   * - qam16_margin (11.9 dB)
+     - fails, byte 72 of burst packet 0 (bb for cc)
+     - decodes
+     - fails, byte 99 of burst packet 0 (06 for 29)
+     - decodes
+   * - qam16_margin_b (10.6 dB)
+     - decodes
+     - decodes
+     - decodes
+     - decodes
+   * - qam16_margin_c (11.25 dB)
+     - decodes
+     - decodes
+     - decodes
+     - decodes
+   * - qam16_margin_d (11.4 dB)
+     - decodes
+     - decodes
+     - decodes
+     - decodes
+   * - qpsk_margin_peak (20 dB)
+     - decodes
+     - decodes
+     - decodes
+     - decodes
+
+This is the table of runs/margin-estimate-line.rst, where the line was measured on another branch, with the same two bytes, so the merged RTL is the line that was measured. The line decodes the four plays that fail with the interpolation and loses two that the interpolation decodes. Each play is one noise draw at an SNR where the line still fails 14% (qpsk_margin_b) to 65% (qpsk_margin) of new draws (runs/margin-losses.rst, section Candidates), so a change of the datapath's arithmetic moves some plays across the edge in both directions. The check stays open under the key margin-phases of signoff/pending.
+
 Not run
 -------
 

@@ -1020,6 +1020,8 @@ module jaipur_rx_tb;
     run_single("qpsk_row", 90, 1'b0);
     start_case("qpsk_margin", 1'b0);
     finish_case(1);
+    start_case("qpsk_margin_peak", 1'b0);
+    finish_case(2);
   endtask
 
   // one margin case from a chosen decimator phase, with dl_tready high
@@ -1192,6 +1194,8 @@ module jaipur_rx_tb;
       firmware_mode = 0;
       start_case("qam16_margin_c", 1'b0);
       finish_case(1);
+      start_case("qam16_margin_d", 1'b0);
+      finish_case(2);
       return;
     end
 

@@ -6,14 +6,15 @@ Channel estimation and equalizer
 ``u_fft_mem`` and is read through the FFT's tone port. When a pair starts, the
 unit measures the pair's level from all 120 pilots. It then serves slot
 requests from ``frame_ctrl``. For each slot it forms the estimates of the
-slot's two clusters from their pilots, interpolates them across the cluster
-and hands the 48 data tones to its ``equalizer``, which multiplies every tone
-by the conjugate channel estimate and turns it into 4-bit soft values for the
-deinterleaver. The estimate follows the reference chapter "Realization of
-AeroMACS demodulator functions", section 4.3, with pilots on tones 0 and 12 of
-one symbol and 4 and 8 of the other, linear interpolation between them, H(13)
-equal to H(12) and one estimate for both symbols. Tone map, pilot sequence and
-slot order are those of the frame definition.
+slot's two clusters from their pilots, fits a line through them across the
+cluster and hands the 48 data tones to its ``equalizer``, which multiplies every
+tone by the conjugate channel estimate and turns it into 4-bit soft values for
+the deinterleaver. The estimate follows the fitted estimate of the reference
+chapter "Realization of AeroMACS demodulator functions", section 4.3 (OFDM
+demodulation, channel estimation), with pilots on tones 0 and 12 of one symbol
+and 4 and 8 of the other, without its time term, so that both symbols take one
+estimate, and with a slope formed by shifts and adds. Tone map, pilot sequence
+and slot order are those of the frame definition.
 
 Both units run on ``core_clk`` with the synchronous core reset. The datapath
 is a fixed pipeline without stalls. Data tones enter it at most every second
@@ -148,8 +149,8 @@ alignment, a weak pair is amplified by at most 16. The level is found by
 shifting L up until its leading one reaches bit 15, so the prepass takes about
 150 cycles from ``pair_start`` to ``slot_req_ready``.
 
-Pilots and interpolation
-~~~~~~~~~~~~~~~~~~~~~~~~
+Pilots and cluster estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The transmitted tone t of cluster q sits at used index u = 14 q + t, and is read
 at bin (u - 210 - mu) mod 512 for q below 15 and (u - 209 - mu) mod 512 above.
@@ -163,14 +164,57 @@ changes the soft values by less than their rounding. The turned tone is limited
 to +-255.
 
 The four pilots of a cluster, P0 to P3 on tones 0, 4, 8 and 12, are kept
-without dividing by their boost of 4/3. A data tone t takes
-s = min(floor(t / 4), 3), f = t mod 4 (0 for s = 3) and
+without dividing by their boost of 4/3. They reach the estimate in that order,
+before the cluster's data tones, and each part (I and Q alike) is summed as it
+arrives into the level sum S and the slope sum D:
 
 .. math::
 
-   H(t) = \left\lfloor \frac{(4 - f) P_s + f P_{s+1} + 2}{4} \right\rfloor
+   S = P_0 + P_1 + P_2 + P_3, \qquad D = 5 (P_3 - P_0) + (P_2 - P_1)
 
-for both its parts.
+Every tone t of the cluster, 0 to 13, takes the value of the line through the
+pilots at t, rounded and limited to the 9-bit word:
+
+.. math::
+
+   H(t) = \mathrm{clamp}\left(\left\lfloor \frac{16 S + (t - 6) D + 32}{64} \right\rfloor, -255, 255\right)
+
+for both its parts. All tones from 0 to 13 carry data in one of the two
+symbols, and tone 13 lies on the line like the others. With the pilots limited
+to +-255, S needs 11 bits and D 13 bits (at most 3,060 in magnitude).
+16 S + (t - 6) D + 32 stays within +-26,042 and is formed in 17 bits, of which
+the top eleven are kept and limited. (t - 6) D is formed as the sum of two
+shifted copies of D (for example 7 D = 8 D - D and -6 D = -8 D + 2 D). A copy
+that is subtracted is inverted, and its +1 joins the rounding constant, so that
+16 S, the two copies and the constant are reduced in carry-save form to two
+words and added once. The estimate therefore has no multiplier and keeps the
+one-cycle latency of the unit's estimate stage. The estimate reaches the limit where the line of a strong
+cluster rises or falls steeply past its outer pilots. With P = (0, 255, 255,
+255) H(13) is 331 before the limit, and with P0 = P1 = -255 and P2 = P3 = +255
+H(0) is -287 and H(13) is +335.
+
+The line departs from the reference chapter's estimate, which interpolates
+between neighbouring pilots under its low-mobility hypothesis and holds H(13) at
+H(12), and follows instead the section's fitted estimate with two differences.
+It has no time term, so both symbols of the cluster take one level, the mean of
+the four pilots at tone 6, which the low-mobility hypothesis allows. Its slope
+takes the pilots with the weights -5, -1, 1 and 5 over 64 in place of the
+least-squares -3, -1, 1 and 3 over 40, which are not shifts and adds. For a
+linear channel both slopes are exact: with P_k = c + 4 k b, D = 64 b. The slope
+of the weights 5 and 1 has 1.6% more noise variance than the least-squares one
+(52/4,096 against 20/1,600 of a pilot's variance). Against the interpolation
+between neighbouring pilots of releases 1.0 and 1.1, each tone's estimate rests
+on all four pilots in place of two, and the estimate gains 0.36 to 0.58 dB at
+the margin cases (table below).
+
+A line cannot follow a notch inside a cluster, so a long echo sets a floor that
+noise does not explain. The gain above was measured on the margin cases'
+channel profile, whose four paths reach 1.34 us. With two paths 3 dB apart
+(``python3 model/echo_floor.py``, run record "Cluster estimate as a line:
+review cases"), 16-QAM at 30 dB loses 14 of 96 frames at an echo of 3.57 us and
+45 of 96 at 5.71 us, where the interpolation loses 0 and 6. At 2.86 us and less
+neither loses a frame. The estimate is therefore built for delay spreads of up
+to about 3 us, well inside the 11.4 us cyclic prefix.
 
 Equalizer and soft values
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +352,7 @@ Each margin case of the bench sits at the decoding edge of its own channel and n
    qam16_margin_c  11.25   11.65    10.85    11.25    11.45
    ==============  ======  =======  =======  =======  =======
 
-The largest gap between a case's worst edge and its own SNR is 1.0 dB (qam16_margin_b at phase 0).
+These edges were measured with the interpolation of releases 1.0 and 1.1, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line the phase check decodes 18 of its 20 plays of these cases and fails qam16_margin at phases 0 and 2 (byte 72 of its first burst packet bb for cc, and byte 99 06 for 29, runs/margin-phases.rst). The edges with the line were not measured on the RTL.
 
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~
@@ -316,32 +360,39 @@ Implementation loss
 The margin that each part of the receiver costs was measured on a chain of the
 unit models that is bit-exact with the RTL, on 200 noise draws of each margin
 case at each of the four decimator phases (run record "Where the decoding
-margin goes", section Losses). A loss is the rise in SNR that the design needs
-to reach the frame error rate of a receiver without that loss, at the case's
-SNR and over the four phases together.
+margin goes", sections Losses and Candidates). A loss is the rise in SNR that
+the design needs to reach the frame error rate of a receiver without that loss,
+at the case's SNR and over the four phases together. The losses were measured
+with the interpolation between neighbouring pilots of releases 1.0 and 1.1, and
+the line column gives the gain of the line estimate above on the same draws.
 
-.. table:: Losses at the margin cases (dB)
+.. table:: Losses at the margin cases, and the gain of the line (dB)
 
-   ==============  ======  ======  ========  ===========  ==========
-   Case            SNR     Window  Estimate  Soft values  Equalizer
-   ==============  ======  ======  ========  ===========  ==========
-   qpsk_margin     7.7     0.04    1.81      0.28         0.14
-   qpsk_margin_b   6.25    0.04    1.70      0.19         0.03
-   qam16_margin    11.9    0.04    1.59      0.43         0.27
-   qam16_margin_b  10.6    0.08    1.10      0.32         0.15
-   qam16_margin_c  11.25   0.08    1.53      0.38         0.22
-   ==============  ======  ======  ========  ===========  ==========
+   ==============  ======  ======  ========  ===========  ==========  ==========
+   Case            SNR     Window  Estimate  Soft values  Equalizer   Line gain
+   ==============  ======  ======  ========  ===========  ==========  ==========
+   qpsk_margin     7.7     0.04    1.81      0.28         0.14        0.42
+   qpsk_margin_b   6.25    0.04    1.70      0.19         0.03        0.47
+   qam16_margin    11.9    0.04    1.59      0.43         0.27        0.36
+   qam16_margin_b  10.6    0.08    1.10      0.32         0.15        0.41
+   qam16_margin_c  11.25   0.08    1.53      0.38         0.22        0.58
+   ==============  ======  ======  ========  ===========  ==========  ==========
 
 The window column compares with windows at the true first useful sample, the
 estimate column with the true channel in the estimate's 9-bit format, the soft
 values with unrounded and unlimited values in a floating-point Viterbi metric,
-and the equalizer with e_r, e_i and T formed without rounding. The cluster
-estimate takes most of the margin, because each tone's estimate rests on two
-noisy pilots. A line through the cluster's four pilots, floor((16 L + (t - 6) S
-+ 32) / 64) with L = P0 + P1 + P2 + P3 and S = 5 (P3 - P0) + (P2 - P1), gains
-0.36 to 0.58 dB on the same draws and is no worse at any case and phase.
-Rounding the 16-QAM inner bits b1 and b3 by 2^r alone loses 0.43 to 0.56 dB,
-because they then weigh twice as much as b0 and b2 in the Viterbi metric.
+and the equalizer with e_r, e_i and T formed without rounding. The estimate by
+interpolation took most of the margin, because each tone's estimate rested on
+two noisy pilots. The line is no worse than the interpolation at any case and
+phase, that is, the frames that it loses less those that it gains are at most
+twice the square root of their sum. These figures come from commit 77d0769,
+where the interpolation was the design and the line a candidate, and the
+record's commands give other tables on the present tree. The loss that remains
+with the line against the true channel was not measured. At the cases' own SNRs the line still fails 14% (qpsk_margin_b) to
+65% (qpsk_margin) of new noise draws, against 33% to 84% with the
+interpolation, so each case stays at its decoding edge. Rounding the 16-QAM inner bits b1 and b3 by 2^r alone
+loses 0.43 to 0.56 dB, because they then weigh twice as much as b0 and b2 in the
+Viterbi metric.
 
 Verification
 ~~~~~~~~~~~~
@@ -368,7 +419,17 @@ followed by a ``pair_start`` in the first cycle after the reset.
        rtl/pilot_prbs.sv rtl/soft_fifo.sv
    vvp -n build/eq/tb.vvp +vectors=build/eq/vectors
 
-The test prints ``PASS chan_est`` and the cycle figures above. The first pairs
+``make check-chan-est`` runs both seeds (16 and 24 pairs), and ``make ci``
+calls it. The test prints ``PASS chan_est`` and the cycle figures above. Main's
+cycle figures and latency are unchanged by the line: the RTL with the
+interpolation prints the same FIGURE lines on the same vectors. The first pairs
 are fixed: a full-width 16-QAM row, a full-width QPSK row, a DL-MAP row with
 six kept slots sent back in another order, and a timing row. The rest are
-random mixes of subchannels, modulations, kept slots and gaps.
+random mixes of subchannels, modulations, kept slots and gaps. The QPSK row's
+pair has no multipath and a weak flat channel but for one cluster, 200 times
+stronger, that steps from -(1 + j) on tones 0 to 5 to +(1 + j) on tones 6 to
+13, at a fixed level (tone words of about 2^18 times the channel). Its pilots
+hold the pair's level and reach the +-255 limit, and its line
+runs past -255 at tone 0 and past +255 at tone 13 in both parts. The model
+prints the limits that each run reaches and stops with an error when the QPSK
+row does not reach all four.

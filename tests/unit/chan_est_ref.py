@@ -68,6 +68,8 @@ def rotate(real, imag, step):
 
 
 def interpolate(pilots, tone):
+    # the estimate of releases 1.0 and 1.1, linear between neighbouring pilots and H(13) = H(12);
+    # model/margin_chain.py compares the line with it
     segment = min(tone >> 2, 3)
     fraction = tone & 3 if segment < 3 else 0
     low = pilots[segment]
@@ -75,6 +77,22 @@ def interpolate(pilots, tone):
     real = ((4 - fraction) * low[0] + fraction * high[0] + 2) >> 2
     imag = ((4 - fraction) * low[1] + fraction * high[1] + 2) >> 2
     return real, imag
+
+
+def line_estimate(pilots, tone, limits=None):
+    # the cluster's four pilots, on tones 0, 4, 8 and 12, fitted as a line: level sum S, slope sum D
+    # with the weights -5, -1, 1 and 5, and tone t at floor((16 S + (t - 6) D + 32) / 64), limited;
+    # limits collects the ends reached, as "+i", "-i", "+q" and "-q"
+    parts = []
+    for part in (0, 1):
+        level = sum(pilot[part] for pilot in pilots)
+        slope = 5 * (pilots[3][part] - pilots[0][part]) + (pilots[2][part] - pilots[1][part])
+        value = (16 * level + (tone - 6) * slope + 32) >> 6
+        limited = saturate(value, WIDTH)
+        if limits is not None and limited != value:
+            limits.add(("+" if value > 0 else "-") + "iq"[part])
+        parts.append(limited)
+    return tuple(parts)
 
 
 def soft_value(value, round_shift):
@@ -123,8 +141,9 @@ def data_order(keep):
 
 
 class PairModel:
-    def __init__(self, params, memory, tones):
+    def __init__(self, params, memory, tones, estimate="line"):
         self.params = params
+        self.estimate = estimate
         self.memory = memory
         self.tones = tones
         exponent_max = max(params["exponent_a"], params["exponent_b"])
@@ -134,6 +153,7 @@ class PairModel:
         self.pilot_bits = frame.pilot_bits(cell_of(params["cell_id"]), params["segment"])
         first_step = (offset * params["symbol_index"]) & 7
         self.steps = (first_step, (first_step + offset) & 7)
+        self.limits = set()
         self.prepass()
 
     def read(self, symbol, address):
@@ -190,7 +210,11 @@ class PairModel:
             for symbol, tone in data_order(keep):
                 address = (base + tone) % frame.FFT_SIZE
                 received = self.tone(symbol, address, self.steps[symbol])
-                soft = demap(received, interpolate(pilots, tone), qam16 or keep, self.round_shift)
+                if self.estimate == "line":
+                    channel = line_estimate(pilots, tone, self.limits)
+                else:
+                    channel = interpolate(pilots, tone)
+                soft = demap(received, channel, qam16 or keep, self.round_shift)
                 if keep:
                     halves.setdefault(tone, [0, 0])[symbol] = soft
                 else:
@@ -212,7 +236,19 @@ def channel_response(rng, taps):
     return np.exp(-2j * np.pi * np.outer(bins, delays) / frame.FFT_SIZE) @ gains
 
 
-def pair_spectra(rng, cell_id, segment, offset, symbol_index, snr_db, taps):
+def limit_response(cluster):
+    # a weak flat channel, with one cluster 200 times stronger that steps from -(1 + j) on tones 0 to 5
+    # to +(1 + j) on tones 6 to 13: its pilots then hold the pair's level and reach the +-255 limit, the
+    # line through them has the steepest slope that limited pilots give, 5 (255 + 255) + (255 + 255),
+    # and the estimate runs past -255 at tone 0 and past +255 at tone 13 in both parts
+    response = np.full(frame.FFT_SIZE, 0.005 + 0.0j)
+    for tone in range(frame.CLUSTER_TONES):
+        sign = -1.0 if tone < 6 else 1.0
+        response[frame.cluster_bin(cluster, tone) % frame.FFT_SIZE] = sign * (1.0 + 1.0j) / np.sqrt(2.0)
+    return response
+
+
+def pair_spectra(rng, cell_id, segment, offset, symbol_index, snr_db, taps, response=None):
     # transmitted tones of one pair with pilots and random qpsk or 16-qam data
     pilots = frame.pilot_values(cell_of(cell_id), segment)
     sent = np.zeros((2, frame.FFT_SIZE), dtype=complex)
@@ -225,7 +261,8 @@ def pair_spectra(rng, cell_id, segment, offset, symbol_index, snr_db, taps):
             points = frame.map_bits(rng.integers(0, 2, 12 * bits_per_tone), bits_per_tone)
             for point, tone in zip(points, frame.data_tones(symbol)):
                 sent[symbol, frame.cluster_bin(cluster, tone) % frame.FFT_SIZE] = point
-    response = channel_response(rng, taps)
+    if response is None:
+        response = channel_response(rng, taps)
     noise_scale = 10.0 ** (-snr_db / 20.0) / np.sqrt(2.0)
     received = np.zeros_like(sent)
     for symbol in (0, 1):
@@ -248,14 +285,17 @@ def block_float(spectrum, level, extra):
     return [join_word(int(r), int(i)) for r, i in zip(real, imag)], exponent
 
 
-def random_pair(rng, symbol_index, snr_db=None, taps=None):
+def random_pair(rng, symbol_index, snr_db=None, taps=None, response=None, level=None):
     preamble = int(rng.integers(0, frame.PREAMBLES))
     segment = preamble // frame.PREAMBLES_PER_SEGMENT
     offset = int(rng.integers(-2, 3))
     snr_db = float(rng.uniform(8.0, 30.0)) if snr_db is None else snr_db
     taps = int(rng.integers(1, 12)) if taps is None else taps
-    spectra = pair_spectra(rng, preamble, segment, offset, symbol_index, snr_db, taps)
-    level = 2.0 ** rng.uniform(10.0, 22.0)
+    if response is not None:
+        # no turn between the symbols, so that both parts of the estimate reach the limits
+        offset = 0
+    spectra = pair_spectra(rng, preamble, segment, offset, symbol_index, snr_db, taps, response)
+    level = 2.0 ** rng.uniform(10.0, 22.0) if level is None else level
     words_a, exponent_a = block_float(spectra[0], level, int(rng.integers(0, 3)))
     words_b, exponent_b = block_float(spectra[1], level, int(rng.integers(0, 3)))
     params = {
@@ -309,6 +349,7 @@ def build_vectors(seed, pairs):
     expected = []
     expected_memory = []
     memory_check = []
+    limits = []
     plans = []
     for index in range(pairs):
         if index == 0:
@@ -336,7 +377,12 @@ def build_vectors(seed, pairs):
     reset_pair = pairs - 2 if pairs > 4 else None
     for index, (plan, ready_modes) in enumerate(plans):
         symbol_index = 2 * int(rng.integers(0, 15)) + 1
-        params, words_a, words_b, _ = random_pair(rng, symbol_index)
+        if index == 1:
+            # at low random levels the weak pilots' rounding holds part of the pair's level, and the
+            # strong cluster then stays under the limiter
+            params, words_a, words_b, _ = random_pair(rng, symbol_index, 60.0, 1, limit_response(5), 2.0 ** 18)
+        else:
+            params, words_a, words_b, _ = random_pair(rng, symbol_index)
         model = PairModel(params, list(words_a), list(words_b))
         commands.append(command_word(KIND_PAIR, pair_fields(params)))
         memory_a.extend(words_a)
@@ -357,8 +403,9 @@ def build_vectors(seed, pairs):
             commands.append(command_word(KIND_IDLE, 0))
         expected_memory.extend(model.memory)
         memory_check.append(0 if reset_after is not None else 1)
+        limits.append(model.limits)
     commands.append(0)
-    return commands, memory_a, memory_b, expected, expected_memory, memory_check
+    return commands, memory_a, memory_b, expected, expected_memory, memory_check, limits
 
 
 def write_hex(path, values, digits):
@@ -374,7 +421,7 @@ def main():
     parser.add_argument("--pairs", type=int, default=12)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    commands, memory_a, memory_b, expected, expected_memory, memory_check = build_vectors(
+    commands, memory_a, memory_b, expected, expected_memory, memory_check, limits = build_vectors(
         arguments.seed, arguments.pairs)
     write_hex(os.path.join(arguments.out, "commands.hex"), commands, 12)
     write_hex(os.path.join(arguments.out, "memory_a.hex"), memory_a, 8)
@@ -385,6 +432,13 @@ def main():
     write_hex(os.path.join(arguments.out, "sizes.hex"),
               [len(commands), len(memory_a), len(expected), len(memory_check)], 8)
     print("pairs %d commands %d soft words %d" % (arguments.pairs, len(commands), len(expected)))
+    reached = sorted(set().union(*limits))
+    print("estimate limits reached: %s; in the second pair: %s" % (
+        " ".join(reached) or "none", " ".join(sorted(limits[1])) if len(limits) > 1 else "no second pair"))
+    # the second pair must take the estimate past both ends in both parts
+    if len(limits) < 2 or limits[1] != {"+i", "-i", "+q", "-q"}:
+        print("FAIL the second pair does not reach the estimate's limits at both ends")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

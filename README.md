@@ -8,6 +8,8 @@ The routed design of commit 0c67a15, from its make signoff on a clean checkout (
 
 jaipur_rx is not signed off. Release 1.1 (tag v1.1, runs/release-1.1.rst) is the layout of commit 0c67a15, rebuilt byte for byte by `make final THREADS=12` on a clean checkout. Its release run, `signoff run signoff/jaipur_rx.toml --release`, ended SIGNOFF FAIL with 29 checks passed and one failed, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and the frame strobe latency is 3 cycles with the hand-off SDF delays at ss and at ff. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode, and the phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL of the release. The make signoff of 0c67a15 (runs/make-signoff-0c67a15.rst) gave the same sign-off figures and ran every project check on the same database. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it.
 
+Main after release 1.1 carries one RTL change: the cluster estimate is a line through the cluster's four pilots in place of the interpolation between neighbouring pilots, which gains 0.36 to 0.58 dB at the margin cases on new noise draws (runs/margin-losses.rst). On that RTL sign-off's bench passes 18 of 18, mutants hold 29 of 30 and 19 of 20, coverage 98.1% of lines and 97.2% of branches, the bench passes all 48 runs from gatesim's random starts, and the phase check fails 2 of 28 plays (runs/line-estimate-review.rst, runs/margin-phases.rst). Two margin cases, qam16_margin_d and qpsk_margin_peak, were added to existing runs for the arithmetic mutants that the line let through. No layout of this RTL has been built past placement, so the status table below is still that of release 1.1.
+
 ## Status
 
 Every figure in the release 1.1 column comes from the release run of release 1.1 (sign-off's check named in the last column) or from the make signoff of 0c67a15 on a clean checkout (the project's checks, which make signoff ran after sign-off on the same database). The two runs gave the same sign-off figures. The strobe runs with SDF delays come from make check-strobe-sdf on the release 1.1 build. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
@@ -64,14 +66,15 @@ Every figure in the release 1.1 column comes from the release run of release 1.1
 
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
-| test=qpsk_row on the netlists and on the RTL from seed2 | 22 of 24 gate-level runs | the seed's stalls decide the decimator phase at which qpsk_margin starts, and at 7.7 dB it lies 0.2 dB under its decoding edge at one phase of four (runs/margin-edges.rst); on the bit-exact chain the cluster estimate costs about 1.8 dB at this case and the window under 0.1 dB (runs/margin-losses.rst) | four changes built, none merged, which ends the attempts at this target: a window 8 samples inside the cyclic prefix (runs/fft-window-backoff.rst), the same window without its phase slope (runs/fft-window-slope.rst), that window with the cluster estimate fitted as a line (runs/fft-window-est.rst), and the line estimate alone (runs/margin-estimate-line.rst). The last passes sign-off's bench and test=qpsk_row from seeds 2 and 6, but fails qam16_margin at two phases that decode on main |
-| margin-phases: every margin case at the four decimator phases, on the RTL | 16 of 20 plays decode | qpsk_margin fails at phase 0, qam16_margin_b at phases 0 and 2 and qam16_margin_c at phase 3 (runs/margin-phases.rst); qam16_margin_b at phase 0 decodes only from 1.0 dB above its SNR, close to the whole loss of its cluster estimate on the chain (1.1 dB), of which the line estimate gains back 0.41 dB | the line estimate fails 2 of 20 plays, both decoding on main, so it was not merged (runs/margin-estimate-line.rst) |
+| test=qpsk_row on the netlists of release 1.1 and on its RTL from seed2 | 22 of 24 gate-level runs | the seed's stalls decide the decimator phase at which qpsk_margin starts, and at 7.7 dB it lies 0.2 dB under its decoding edge at one phase of four (runs/margin-edges.rst); on the bit-exact chain the cluster estimate by interpolation costs about 1.8 dB at this case (runs/margin-losses.rst) | main's line estimate passes all 48 bench runs from gatesim's starts on the RTL, test=qpsk_row from seed2 among them, so signoff/pending lists no gatesim row; its netlists have not been built |
+| margin-phases: every margin case at the four decimator phases, on the RTL | 26 of 28 plays decode on main (16 of 20 in release 1.1) | with the line, qam16_margin fails at phases 0 and 2 (bytes 72 and 99 of its first burst packet), plays that the interpolation decoded; each play is one noise draw at an SNR where the line still fails 14% to 65% of new draws, so an arithmetic change moves single plays across the edge both ways (runs/margin-phases.rst) | none planned for the plays; the line was merged on its gain over 200 draws a case and phase |
+| Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 
 ## Test command
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. The make ci target has not changed since that commit.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. make ci has since gained make check-chan-est, and the phase check plays 28 plays in place of 20. A CI run of that form has not been timed here.
 
 ## Other targets
 

@@ -74,7 +74,7 @@ Every figure in the release 1.1 column comes from the release run of release 1.1
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. make ci has since gained make check-chan-est, and the phase check plays 28 plays in place of 20. A CI run of that form has not been timed here.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. make ci has since gained make check-chan-est, and the phase check plays 28 plays in place of 20. `.ci/run` on a clean clone of fa3e5a3 with an empty HOME returned 0 after 581 s: check-chan-est passed both seeds, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (mutants 29 of 30 and 19 of 20, coverage 98.1% and 97.2%), and the phase check failed 2 of 28 plays, open as signoff/pending lists it.
 
 ## Other targets
 

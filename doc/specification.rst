@@ -142,7 +142,7 @@ Test
 
 Every flop is a scan flop, in eight chains balanced by placement. The falling-edge flops of rx_capture sit at the head of their chain or behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates take scan_en as their test enable.
 
-In shift mode one scan clock drives all three trees. The rx_fclk tree must then reach the capture cluster near the mean of the core_clk registers, or the tester's 16 ns budget to the falling-edge chain heads and the hold of the sample FIFO's synchronizers are lost. The tree stage therefore times the trees under scan_clk and puts delay buffers (sky130_fd_sc_hd__clkdlybuf4s50_2, about 0.75 ns at ss each) on the scan input of the rx_fclk root mux while the rx_fclk tree is more than 0.4 ns ahead. Hold in shift mode is repaired on the shift constraints in a stage of its own after the clock tree.
+In shift mode one scan clock drives all three trees. The rx_fclk tree must then reach the capture cluster near the mean of the core_clk registers, or the tester's 16 ns budget to the falling-edge chain heads and the hold of the sample FIFO's synchronizers are lost. The tree stage therefore times the trees under scan_clk on placement estimates and, while the rx_fclk tree is more than 0.1 ns ahead, puts a delay cell on the scan input of the rx_fclk root mux, choosing from sky130_fd_sc_hd__clkbuf_2, clkdlybuf4s15_2, clkdlybuf4s18_2, clkdlybuf4s25_2 and clkdlybuf4s50_2 (about 0.19 to 0.89 ns at ss) the one that leaves the gap nearest to zero. Routing widens the gap at ss by 0.07 to 0.22 ns over the estimate (runs/make-signoff-78a7726.rst). Hold in shift mode is repaired on the shift constraints in a stage of its own after the clock tree.
 
 .. include:: units/frame.rst
 .. include:: units/front_end.rst

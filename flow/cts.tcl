@@ -300,10 +300,16 @@ detailed_placement
 estimate_parasitics -placement
 
 # scan clock into the rx_fclk root
-# under scan_clk the rx_fclk tree must reach its flops near the mean of the other registers, or
-# scan_in misses setup at the falling-edge chain heads and the sample FIFO's synchronizers miss
-# hold in shift; delay buffers on the mux's scan input close the gap in shift mode alone, one at
-# a time while it exceeds 0.4 ns
+# under scan_clk the rx_fclk tree must reach its flops near the mean of the core_clk registers:
+# ahead of them, the sample port misses shift setup at its falling-edge capture flops (the port
+# budgets count from the mean scan_clk arrival) and the sample FIFO's words miss shift hold into the
+# core registers; behind them, the sample port and the read pointer's synchronizers lose shift hold
+# at ff. Delay cells on the mux's scan input close the gap in shift mode alone. The gap is measured
+# on placement estimates, and routing widened it at ss by 0.07 ns in the make signoff of 0c67a15
+# (0.161 to 0.232 ns) and by 0.22 ns in that of 78a7726 (0.322 to 0.542 ns), where a threshold of
+# 0.4 ns let it stand and the sample port missed shift setup by 0.060 ns at ss and the FIFO's words
+# shift hold by 0.032 ns at ff (runs/make-signoff-78a7726.rst); so while the estimated gap exceeds
+# 0.1 ns, a delay cell goes in, of the size in the list that leaves the gap nearest to zero
 proc pin_mean {pins} {
     sta::find_timing 1
     set total 0.0
@@ -327,15 +333,31 @@ lassign [$mux getLocation] x y
 create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 set_case_analysis 1 [get_ports scan_mode]
+set rx_scan_delays {clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
 for {set step 0} {$step < 4} {incr step} {
     set gap [expr {[pin_mean $core_pins] - [pin_mean $rx_pins]}]
     puts [format "rx_fclk tree %.3f ns ahead of core_clk under scan_clk" $gap]
-    if {$gap < 0.4} break
+    if {$gap <= 0.1} break
     set pin [$mux findITerm A1]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net [get_nets [[$pin getNet] getName]] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $rx_scan_delays 0] -net [get_nets [[$pin getNet] getName]] \
         -load_pins [get_pins [$pin getName /]] \
         -buffer_name rx_scan_clock_delay_$step -net_name rx_scan_clock_delay_net_$step \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set delay_inst [get_cells -of_objects [get_pins -of_objects [get_nets [[[$mux findITerm A1] getNet] getName]] -filter "direction == output"]]
+    set best ""
+    set best_gap 0
+    foreach cell $rx_scan_delays {
+        replace_cell $delay_inst [lindex [get_lib_cells */sky130_fd_sc_hd__$cell] 0]
+        estimate_parasitics -placement
+        set trial [expr {[pin_mean $core_pins] - [pin_mean $rx_pins]}]
+        puts [format "rx_fclk scan delay %s: gap %.3f ns" $cell $trial]
+        if {$best eq "" || abs($trial) < abs($best_gap)} {
+            set best $cell
+            set best_gap $trial
+        }
+    }
+    replace_cell $delay_inst [lindex [get_lib_cells */sky130_fd_sc_hd__$best] 0]
+    puts "rx_fclk scan delay [get_full_name $delay_inst]: $best"
     detailed_placement
     estimate_parasitics -placement
 }

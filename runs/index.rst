@@ -468,3 +468,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      - 48,564 at synthesis
      -
+   * - make-signoff-78a7726.rst
+     - 78a7726 (fa3e5a3, the line estimate), make signoff of a clean clone
+     - sign-off failed on shift slack (the rx_fclk tree early under scan_clk); project checks stopped after 18 minutes
+     - -0.060 (shift), +0.450 (func)
+     -
+     - +0.056 (func, ff), -0.032 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 48,555 at synthesis
+     - 659,830 with the tree and repairs

@@ -1,7 +1,7 @@
 Sample port capture
 ===================
 
-Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit 0c67a15, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
+Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit f31fbcd, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
 
 Corner ss
 ---------
@@ -20,102 +20,102 @@ Parasitics final_ss.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.594
-     - 0.676
-     - -1.037
-     - -1.476
-     - 2.186
+     - 0.511
+     - 0.769
+     - -0.955
+     - -1.385
+     - 2.111
    * - rx_data[0]
      - fall
-     - 1.715
-     - 0.449
-     - -1.086
-     - -1.527
-     - 2.238
+     - 1.612
+     - 0.561
+     - -0.992
+     - -1.424
+     - 2.150
    * - rx_data[1]
      - rise
-     - 0.613
-     - 0.656
-     - -1.054
-     - -1.495
-     - 2.211
+     - 0.527
+     - 0.754
+     - -0.967
+     - -1.397
+     - 2.115
    * - rx_data[1]
      - fall
-     - 1.713
-     - 0.450
-     - -1.086
-     - -1.528
-     - 2.244
-   * - rx_data[2]
-     - rise
-     - 0.552
-     - 0.714
-     - -1.012
-     - -1.450
-     - 2.183
-   * - rx_data[2]
-     - fall
-     - 1.670
-     - 0.495
-     - -1.053
-     - -1.492
-     - 2.226
-   * - rx_data[3]
-     - rise
-     - 0.588
-     - 0.678
-     - -1.038
-     - -1.478
-     - 2.194
-   * - rx_data[3]
-     - fall
-     - 1.701
-     - 0.464
-     - -1.076
-     - -1.517
-     - 2.233
-   * - rx_data[4]
-     - rise
-     - 0.573
-     - 0.693
-     - -1.028
-     - -1.467
-     - 2.193
-   * - rx_data[4]
-     - fall
-     - 1.689
+     - 1.688
      - 0.476
-     - -1.068
-     - -1.508
-     - 2.234
+     - -1.058
+     - -1.497
+     - 2.215
+   * - rx_data[2]
+     - rise
+     - 0.471
+     - 0.807
+     - -0.928
+     - -1.355
+     - 2.084
+   * - rx_data[2]
+     - fall
+     - 1.615
+     - 0.556
+     - -0.996
+     - -1.429
+     - 2.159
+   * - rx_data[3]
+     - rise
+     - 0.508
+     - 0.772
+     - -0.954
+     - -1.384
+     - 2.115
+   * - rx_data[3]
+     - fall
+     - 1.665
+     - 0.497
+     - -1.042
+     - -1.481
+     - 2.212
+   * - rx_data[4]
+     - rise
+     - 0.478
+     - 0.799
+     - -0.933
+     - -1.361
+     - 2.089
+   * - rx_data[4]
+     - fall
+     - 1.618
+     - 0.554
+     - -0.998
+     - -1.431
+     - 2.159
    * - rx_data[5]
      - rise
-     - 0.576
-     - 0.689
-     - -1.031
-     - -1.470
-     - 2.193
+     - 0.453
+     - 0.824
+     - -0.915
+     - -1.342
+     - 2.080
    * - rx_data[5]
      - fall
-     - 1.693
-     - 0.472
-     - -1.072
-     - -1.512
-     - 2.235
+     - 1.600
+     - 0.572
+     - -0.986
+     - -1.418
+     - 2.156
    * - rx_frame
      - rise
-     - 0.568
-     - 0.698
-     - -1.023
-     - -1.461
-     - 2.186
+     - 0.473
+     - 0.805
+     - -0.927
+     - -1.354
+     - 2.077
    * - rx_frame
      - fall
-     - 1.683
-     - 0.482
-     - -1.062
-     - -1.502
-     - 2.227
+     - 1.619
+     - 0.554
+     - -0.997
+     - -1.430
+     - 2.153
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,19 @@ Parasitics final_ss.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.552 ns
+     - 0.453 ns
      - pass
    * - Worst hold slack
      - positive
-     - 0.449 ns
+     - 0.476 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.045 ns (rise edge hold paths, from rx_data[1] to rx_data[2])
+     - 0.079 ns (fall edge hold paths, from rx_data[1] to rx_data[5])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 2.244 ns
+     - 2.215 ns
      - pass
 
 Corner ff
@@ -158,102 +158,102 @@ Parasitics final_ff.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.465
-     - 1.439
-     - -0.425
-     - -0.563
-     - 0.809
+     - 0.437
+     - 1.471
+     - -0.398
+     - -0.532
+     - 0.784
    * - rx_data[0]
      - fall
-     - 1.603
-     - 1.359
-     - -0.439
-     - -0.578
-     - 0.824
+     - 1.566
+     - 1.400
+     - -0.404
+     - -0.540
+     - 0.791
    * - rx_data[1]
      - rise
-     - 0.473
-     - 1.431
-     - -0.433
-     - -0.571
-     - 0.820
+     - 0.442
+     - 1.465
+     - -0.403
+     - -0.537
+     - 0.786
    * - rx_data[1]
      - fall
-     - 1.604
-     - 1.358
-     - -0.440
-     - -0.579
-     - 0.827
-   * - rx_data[2]
-     - rise
-     - 0.449
-     - 1.455
-     - -0.412
-     - -0.547
-     - 0.802
-   * - rx_data[2]
-     - fall
-     - 1.588
-     - 1.375
-     - -0.428
-     - -0.565
-     - 0.820
-   * - rx_data[3]
-     - rise
-     - 0.462
-     - 1.442
-     - -0.423
-     - -0.560
-     - 0.808
-   * - rx_data[3]
-     - fall
-     - 1.599
-     - 1.363
-     - -0.437
-     - -0.576
-     - 0.824
-   * - rx_data[4]
-     - rise
-     - 0.457
-     - 1.446
-     - -0.419
-     - -0.556
-     - 0.808
-   * - rx_data[4]
-     - fall
-     - 1.596
-     - 1.366
+     - 1.601
+     - 1.361
      - -0.434
      - -0.573
-     - 0.825
+     - 0.822
+   * - rx_data[2]
+     - rise
+     - 0.419
+     - 1.489
+     - -0.382
+     - -0.513
+     - 0.766
+   * - rx_data[2]
+     - fall
+     - 1.568
+     - 1.397
+     - -0.407
+     - -0.543
+     - 0.796
+   * - rx_data[3]
+     - rise
+     - 0.437
+     - 1.471
+     - -0.399
+     - -0.532
+     - 0.786
+   * - rx_data[3]
+     - fall
+     - 1.593
+     - 1.369
+     - -0.428
+     - -0.566
+     - 0.820
+   * - rx_data[4]
+     - rise
+     - 0.422
+     - 1.486
+     - -0.384
+     - -0.516
+     - 0.769
+   * - rx_data[4]
+     - fall
+     - 1.569
+     - 1.396
+     - -0.408
+     - -0.543
+     - 0.796
    * - rx_data[5]
      - rise
-     - 0.458
-     - 1.445
-     - -0.420
-     - -0.557
-     - 0.808
+     - 0.415
+     - 1.493
+     - -0.378
+     - -0.509
+     - 0.766
    * - rx_data[5]
      - fall
-     - 1.598
-     - 1.364
-     - -0.436
-     - -0.575
-     - 0.826
+     - 1.564
+     - 1.401
+     - -0.405
+     - -0.540
+     - 0.796
    * - rx_frame
      - rise
-     - 0.453
-     - 1.451
-     - -0.415
-     - -0.551
-     - 0.803
+     - 0.419
+     - 1.490
+     - -0.380
+     - -0.512
+     - 0.763
    * - rx_frame
      - fall
-     - 1.592
-     - 1.370
-     - -0.431
-     - -0.569
-     - 0.821
+     - 1.568
+     - 1.397
+     - -0.406
+     - -0.542
+     - 0.793
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +264,18 @@ Parasitics final_ff.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.449 ns
+     - 0.415 ns
      - pass
    * - Worst hold slack
      - positive
-     - 1.358 ns
+     - 1.361 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.024 ns (rise edge hold paths, from rx_data[1] to rx_data[2])
+     - 0.033 ns (fall edge hold paths, from rx_data[1] to rx_data[0])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 0.827 ns
+     - 0.822 ns
      - pass
 

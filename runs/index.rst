@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of 7cc8978, as sign-off wrote them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of f31fbcd (runs/make-signoff-f31fbcd.rst), as sign-off wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +478,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 48,555 at synthesis
      - 659,830 with the tree and repairs
+   * - make-signoff-f31fbcd.rst
+     - f31fbcd (the rx_fclk scan delay sized to the gap), make signoff of a clean clone
+     - SIGNOFF PASS, 28 passed; every project check, the phase check open (2 of 28)
+     - +0.661 (shift), +0.453 (func)
+     - 0
+     - +0.051 (func removal, ff), +0.050 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 48,555 at synthesis
+     - 658,970 with the tree and repairs

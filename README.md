@@ -4,11 +4,13 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 ![Routed jaipur_rx: nine SRAM macros in two rows, the datapath in the middle band](runs/jaipur_rx_final.png)
 
-The routed design of commit 0c67a15, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
+The routed design of commit f31fbcd, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
 jaipur_rx is not signed off. Release 1.1 (tag v1.1, runs/release-1.1.rst) is the layout of commit 0c67a15, rebuilt byte for byte by `make final THREADS=12` on a clean checkout. Its release run, `signoff run signoff/jaipur_rx.toml --release`, ended SIGNOFF FAIL with 29 checks passed and one failed, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and the frame strobe latency is 3 cycles with the hand-off SDF delays at ss and at ff. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode, and the phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL of the release. The make signoff of 0c67a15 (runs/make-signoff-0c67a15.rst) gave the same sign-off figures and ran every project check on the same database. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it.
 
-Main after release 1.1 carries one RTL change: the cluster estimate is a line through the cluster's four pilots in place of the interpolation between neighbouring pilots, which gains 0.36 to 0.58 dB at the margin cases on new noise draws (runs/margin-losses.rst). On that RTL sign-off's bench passes 18 of 18, mutants hold 29 of 30 and 19 of 20, coverage 98.1% of lines and 97.2% of branches, the bench passes all 48 runs from gatesim's random starts, and the phase check fails 2 of 28 plays (runs/line-estimate-review.rst, runs/margin-phases.rst). Two margin cases, qam16_margin_d and qpsk_margin_peak, were added to existing runs for the arithmetic mutants that the line let through. No layout of this RTL has been built past placement, so the status table below is still that of release 1.1.
+Main after release 1.1 carries one RTL change and one flow change. The cluster estimate is a line through the cluster's four pilots in place of the interpolation between neighbouring pilots, which gains 0.36 to 0.58 dB at the margin cases on new noise draws (runs/margin-losses.rst); two margin cases, qam16_margin_d and qpsk_margin_peak, were added to existing runs for the arithmetic mutants that the line let through (runs/line-estimate-review.rst). Its first make signoff on a clean checkout (commit 78a7726, runs/make-signoff-78a7726.rst) passed gatesim 24 of 24 but failed shift-mode slack by 0.060 ns of setup and 0.032 ns of hold, because under scan_clk the rx_fclk tree reached its registers 0.54 ns ahead of the core_clk registers at ss; the tree stage now sizes the delay cell on the rx_fclk mux's scan input to that gap. The make signoff of that commit (f31fbcd, runs/make-signoff-f31fbcd.rst) ended SIGNOFF PASS with 28 checks passed, and the phase check fails 2 of its 28 plays, as signoff/pending lists it.
+
+Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL gave these starts (doc/verification.rst, Known misses); the two qam16_margin plays that fail in the phase check are at phases that sign-off's runs never play.
 
 ## Status
 
@@ -66,8 +68,8 @@ Every figure in the release 1.1 column comes from the release run of release 1.1
 
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
-| test=qpsk_row on the netlists of release 1.1 and on its RTL from seed2 | 22 of 24 gate-level runs | the seed's stalls decide the decimator phase at which qpsk_margin starts, and at 7.7 dB it lies 0.2 dB under its decoding edge at one phase of four (runs/margin-edges.rst); on the bit-exact chain the cluster estimate by interpolation costs about 1.8 dB at this case (runs/margin-losses.rst) | main's line estimate passes all 48 bench runs from gatesim's starts on the RTL, test=qpsk_row from seed2 among them, so signoff/pending lists no gatesim row; its netlists have not been built |
 | margin-phases: every margin case at the four decimator phases, on the RTL | 26 of 28 plays decode on main (16 of 20 in release 1.1) | with the line, qam16_margin fails at phases 0 and 2 (bytes 72 and 99 of its first burst packet), plays that the interpolation decoded; each play is one noise draw at an SNR where the line still fails 14% to 65% of new draws, so an arithmetic change moves single plays across the edge both ways (runs/margin-phases.rst) | none planned for the plays; the line was merged on its gain over 200 draws a case and phase |
+| The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 
 ## Test command

@@ -488,3 +488,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 48,555 at synthesis
      - 658,970 with the tree and repairs
+   * - release-1.2.rst
+     - f31fbcd, the build of its make signoff (release 1.2)
+     - the release run (SIGNOFF PASS, 30 passed), hand-off, strobe latency with SDF delays at ss and ff
+     - +0.661 (shift), +0.453 (func)
+     - 0
+     - +0.051 (func removal, ff), +0.050 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 48,555 at synthesis
+     - 658,970 with the tree and repairs

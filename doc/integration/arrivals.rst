@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 0c67a15, make final
+.. written by scripts/integration_tables.py from final.odb of commit f31fbcd, make final
 
 .. list-table:: Mean clock arrival at the registers (ns), and the register nearest it, whose arrival the hand-off constraints carry as numbers
    :header-rows: 1
@@ -13,54 +13,54 @@
    * - cfg_clk
      - func
      - ss
-     - 2.875
-     - 2.728 / 3.022
-     - u_cfg_regs.desc_slots[10][2]_reg/CLK
+     - 3.129
+     - 2.970 / 3.288
+     - u_cfg_regs.desc_pair[7][0]_reg/CLK
    * - core_clk
      - func
      - ss
-     - 2.871
-     - 2.726 / 3.016
-     - u_rx_decimator.odd_i[59]_reg/CLK
+     - 3.045
+     - 2.891 / 3.198
+     - u_viterbi.u_traceback.decoded[35][1]_reg/CLK
    * - cfg_clk
      - func
      - tt
-     - 1.603
-     - 1.522 / 1.685
-     - u_cfg_regs.desc_tag[0][6]_reg/CLK
+     - 1.735
+     - 1.647 / 1.823
+     - u_cfg_regs.desc_slots[2][8]_reg/CLK
    * - core_clk
      - func
      - tt
-     - 1.628
-     - 1.546 / 1.710
-     - u_rx_decimator.odd_q[38]_reg/CLK
+     - 1.714
+     - 1.628 / 1.800
+     - u_sync_timing.u_correlator.c_i[11]_reg/CLK
    * - cfg_clk
      - func
      - ff
-     - 1.085
-     - 1.030 / 1.140
-     - u_cfg_regs.desc_tag[15][6]_reg/CLK
+     - 1.170
+     - 1.111 / 1.229
+     - u_cfg_regs.desc_slots[14][3]_reg/CLK
    * - core_clk
      - func
      - ff
-     - 1.107
-     - 1.051 / 1.163
-     - u_viterbi.metric[32][5]_reg/CLK
+     - 1.165
+     - 1.107 / 1.224
+     - u_cell_search.elapsed[7]_reg/CLK
    * - scan_clk
      - shift
      - ss
-     - 4.037
-     - 3.834 / 4.241
-     - u_chan_est.u_equalizer.level_tag[5]_reg/CLK
+     - 4.311
+     - 4.094 / 4.528
+     - raw_load_sample[10]_reg/CLK
    * - scan_clk
      - shift
      - tt
-     - 2.293
-     - 2.177 / 2.408
-     - u_sync_derotator.u_rotate.g_stage[1].x_shifted[4]_reg/CLK
+     - 2.438
+     - 2.316 / 2.561
+     - u_chan_est.u_tone_rotate.cross_q[5]_reg/CLK
    * - scan_clk
      - shift
      - ff
-     - 1.541
-     - 1.464 / 1.619
-     - u_rx_decimator.u_second_multiplier.partial_high[16]_reg/CLK
+     - 1.637
+     - 1.555 / 1.719
+     - u_cfg_regs.desc_channel[5][3]_reg/CLK

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 0c67a15, make final
+.. written by scripts/integration_tables.py from final.odb of commit f31fbcd, make final
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -12,49 +12,49 @@
      - Domains
    * - scan_in[0]
      - scan_out[0]
-     - 1208
-     - 1208
+     - 1205
+     - 1205
      - 0
      - core
    * - scan_in[1]
      - scan_out[1]
-     - 1208
-     - 1207
+     - 1205
+     - 1204
      - 1
      - rx,core
    * - scan_in[2]
      - scan_out[2]
-     - 1207
-     - 1207
-     - 0
-     - core
+     - 1204
+     - 1204
+     - 1
+     - cfg,core
    * - scan_in[3]
      - scan_out[3]
-     - 1208
-     - 1208
-     - 1
-     - rx,core
+     - 1205
+     - 1205
+     - 0
+     - core
    * - scan_in[4]
      - scan_out[4]
-     - 1208
-     - 1208
+     - 1205
+     - 1205
      - 1
      - cfg,core
    * - scan_in[5]
      - scan_out[5]
-     - 1208
-     - 1208
+     - 1205
+     - 1205
      - 1
      - cfg,core
    * - scan_in[6]
      - scan_out[6]
-     - 1208
-     - 1208
+     - 1205
+     - 1205
      - 0
      - core
    * - scan_in[7]
      - scan_out[7]
-     - 1208
-     - 1208
+     - 1205
+     - 1205
      - 1
      - cfg,core

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 0c67a15, make final
+.. written by scripts/integration_tables.py from final.odb of commit f31fbcd, make final
 
 .. list-table:: Paths between core_clk and cfg_clk, worst slack (ns), and the skew at the pins that they absorb
    :header-rows: 1
@@ -10,17 +10,17 @@
      - cfg_clk late by at most
      - cfg_clk early by at most
    * - ss
-     - 4.386 / 0.656
-     - 4.873 / 0.651
-     - 0.656
-     - 0.651
+     - 4.350 / 0.631
+     - 6.394 / 0.705
+     - 0.631
+     - 0.705
    * - tt
-     - 5.577 / 0.367
-     - 8.894 / 0.264
-     - 0.367
-     - 0.264
+     - 5.553 / 0.348
+     - 9.624 / 0.296
+     - 0.348
+     - 0.296
    * - ff
-     - 6.128 / 0.233
-     - 10.428 / 0.114
-     - 0.233
-     - 0.114
+     - 6.107 / 0.222
+     - 10.875 / 0.138
+     - 0.222
+     - 0.138

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit 0c67a15, make final
+.. written by scripts/integration_tables.py from final.odb of commit f31fbcd, make final
 
 .. list-table:: Hand-off constraints and Liberty models against sign-off timing of the block (ns)
    :header-rows: 1
@@ -14,42 +14,42 @@
    * - func
      - ss
      - 0 of 194, 0.0004
-     - 2.806 (core_rst_n)
-     - 0.234 (scan_in[4])
-     - -0.004 (scan_out[3])
-     - 0.019 (cfg_bresp[1])
+     - 3.023 (core_rst_n)
+     - 0.250 (cfg_arvalid)
+     - -0.003 (scan_out[2])
+     - 0.017 (cfg_bresp[1])
    * - func
      - tt
-     - 0 of 194, 0.0003
-     - 1.611 (core_rst_n)
-     - 0.135 (scan_in[4])
+     - 0 of 194, 0.0004
+     - 1.722 (core_rst_n)
+     - 0.142 (scan_in[4])
      - -0.001 (scan_out[2])
-     - 0.013 (cfg_rdata[10])
+     - 0.008 (cfg_rdata[10])
    * - func
      - ff
      - 0 of 194, 0.0005
-     - 1.105 (core_rst_n)
-     - 0.090 (scan_in[4])
+     - 1.177 (core_rst_n)
+     - 0.095 (scan_in[4])
      - -0.001 (ul_strobe)
-     - 0.008 (cfg_rdata[10])
+     - 0.005 (cfg_rdata[12])
    * - shift
      - ss
-     - 0 of 194, 0.0002
-     - 0.359 (dl_tready)
-     - 0.292 (scan_in[4])
-     - -0.004 (scan_out[3])
-     - 0.019 (cfg_bresp[1])
+     - 0 of 194, 0.0004
+     - 0.365 (cfg_awaddr[13])
+     - 0.312 (cfg_arvalid)
+     - -0.003 (scan_out[2])
+     - 0.017 (cfg_bresp[1])
    * - shift
      - tt
      - 0 of 194, 0.0004
-     - 0.195 (dl_tready)
-     - 0.169 (scan_in[4])
+     - 0.199 (dl_tready)
+     - 0.178 (scan_in[4])
      - -0.001 (scan_out[2])
-     - 0.013 (cfg_rdata[10])
+     - 0.008 (cfg_rdata[10])
    * - shift
      - ff
-     - 0 of 194, 0.0003
-     - 0.129 (dl_tready)
-     - 0.112 (scan_in[4])
+     - 0 of 194, 0.0004
+     - 0.132 (cfg_awaddr[13])
+     - 0.118 (scan_in[4])
      - -0.001 (ul_strobe)
-     - 0.008 (cfg_rdata[10])
+     - 0.005 (cfg_rdata[12])

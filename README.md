@@ -6,48 +6,48 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit f31fbcd, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. Release 1.1 (tag v1.1, runs/release-1.1.rst) is the layout of commit 0c67a15, rebuilt byte for byte by `make final THREADS=12` on a clean checkout. Its release run, `signoff run signoff/jaipur_rx.toml --release`, ended SIGNOFF FAIL with 29 checks passed and one failed, gatesim, in which test=qpsk_row fails from seed2 on synth.v and on the final netlist, as on the RTL. Slack in both modes at ss, tt and ff, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence and the rtl check all pass, and the frame strobe latency is 3 cycles with the hand-off SDF delays at ss and at ff. The gate-level miss comes from the margin cases, which sit at their decoding edges so that the decimator phase decides whether they decode, and the phase check (make check-margin-phases) fails 4 of its 20 plays on the RTL of the release. The make signoff of 0c67a15 (runs/make-signoff-0c67a15.rst) gave the same sign-off figures and ran every project check on the same database. Release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) was the hand-off before it.
+jaipur_rx is not signed off. Release 1.2 (runs/release-1.2.rst, not yet tagged: its SDF strobe runs had not ended) is the layout of commit f31fbcd from its make signoff on a clean checkout (runs/make-signoff-f31fbcd.rst). Its release run, `signoff run signoff/jaipur_rx.toml --release`, ended SIGNOFF PASS with 30 checks passed: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 2 of its 28 plays on the RTL, qam16_margin at decimator phases 0 and 2, which sign-off's runs never play (see below and the Open table). Release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) were the hand-offs before it.
 
-Main after release 1.1 carries one RTL change and one flow change. The cluster estimate is a line through the cluster's four pilots in place of the interpolation between neighbouring pilots, which gains 0.36 to 0.58 dB at the margin cases on new noise draws (runs/margin-losses.rst); two margin cases, qam16_margin_d and qpsk_margin_peak, were added to existing runs for the arithmetic mutants that the line let through (runs/line-estimate-review.rst). Its first make signoff on a clean checkout (commit 78a7726, runs/make-signoff-78a7726.rst) passed gatesim 24 of 24 but failed shift-mode slack by 0.060 ns of setup and 0.032 ns of hold, because under scan_clk the rx_fclk tree reached its registers 0.54 ns ahead of the core_clk registers at ss; the tree stage now sizes the delay cell on the rx_fclk mux's scan input to that gap. The make signoff of that commit (f31fbcd, runs/make-signoff-f31fbcd.rst) ended SIGNOFF PASS with 28 checks passed, and the phase check fails 2 of its 28 plays, as signoff/pending lists it.
+Against release 1.1, release 1.2 carries one RTL change and one flow change. The cluster estimate is a line through the cluster's four pilots in place of the interpolation between neighbouring pilots, which gains 0.36 to 0.58 dB at the margin cases on new noise draws (runs/margin-losses.rst); two margin cases, qam16_margin_d and qpsk_margin_peak, were added to existing runs for the arithmetic mutants that the line let through (runs/line-estimate-review.rst). Its first make signoff on a clean checkout (commit 78a7726, runs/make-signoff-78a7726.rst) passed gatesim 24 of 24 but failed shift-mode slack by 0.060 ns of setup and 0.032 ns of hold, because under scan_clk the rx_fclk tree reached its registers 0.54 ns ahead of the core_clk registers at ss; the tree stage now sizes the delay cell on the rx_fclk mux's scan input to that gap. The make signoff of that commit (f31fbcd, runs/make-signoff-f31fbcd.rst) ended SIGNOFF PASS with 28 checks passed, and the phase check fails 2 of its 28 plays, as signoff/pending lists it.
 
 Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL gave these starts (doc/verification.rst, Known misses); the two qam16_margin plays that fail in the phase check are at phases that sign-off's runs never play.
 
 ## Status
 
-Every figure in the release 1.1 column comes from the release run of release 1.1 (sign-off's check named in the last column) or from the make signoff of 0c67a15 on a clean checkout (the project's checks, which make signoff ran after sign-off on the same database). The two runs gave the same sign-off figures. The strobe runs with SDF delays come from make check-strobe-sdf on the release 1.1 build. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of release 1.0 are in runs/release-1.0.rst.
+Every figure in the release 1.2 column comes from the release run of release 1.2 (sign-off's check named in the last column) or from the make signoff of f31fbcd on a clean checkout (the project's checks, which make signoff ran after sign-off on the same database, runs/make-signoff-f31fbcd.rst). The two runs gave the same sign-off figures. The strobe runs with SDF delays come from make check-strobe-sdf on the same build. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of releases 1.1 and 1.0 are in runs/release-1.1.rst and runs/release-1.0.rst.
 
-| Target | Specification | Release 1.1 (0c67a15) | Check |
+| Target | Specification | Release 1.2 (f31fbcd) | Check |
 |---|---|---|---|
-| Cell count | about 40,000 (estimate), at most 80,000 | 47,700 at synthesis; 46,530 in the final netlist, buffers and ties aside | size |
+| Cell count | about 40,000 (estimate), at most 80,000 | 48,555 at synthesis; 47,382 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
 | Bench runs | every run passes | 18 of 18 on the RTL | bench |
-| Bench on the netlists | every run passes from every start | 22 of 24; test=qpsk_row fails from seed2 on synth.v and on the final netlist (failed in the release run, open in make signoff) | gatesim |
+| Bench on the netlists | every run passes from every start | 24 of 24, every run from seeds 1 to 3 and all ones on synth.v and on the final netlist | gatesim |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | mutants |
 | Coverage | 90% of lines and branches | 98.1% of lines, 97.2% of branches | coverage |
 | Equivalence, final netlist to synthesis | proved | proved, 6 of 6 | equiv |
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, 3 cycles in offset_0 on the final netlist (runs/release-1.1.rst) | check-strobe |
-| Margin cases at the four decimator phases | every case decodes at every phase | 16 of 20 plays decode; qpsk_margin fails at phase 0, qam16_margin_b at 0 and 2, qam16_margin_c at 3 (open, runs/margin-phases.rst) | check-margin-phases |
+| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, not yet measured for release 1.2 (runs/release-1.2.rst) | check-strobe |
+| Margin cases at the four decimator phases | every case decodes at every phase | 26 of 28 plays decode; qam16_margin fails at phases 0 and 2 (open, runs/margin-phases.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
-| Starting utilization | 46% within 0.5 points | 46.23% of the core | check-utilization |
+| Starting utilization | 46% within 0.5 points | 46.24% of the core | check-utilization |
 | Routing | no router violation | 0 violations, no open or short, 2.80 m of wire | routing |
-| Setup, func, with 5% OCV | positive | +0.552 ns at ss (rx_data[2] into its capture flop), +0.504 ns at tt, +0.449 ns at ff | slack |
-| Hold, func | positive at ss, tt and ff | +0.383, +0.162, +0.073 ns (sign-off's slack items); removal at ss +0.132 ns, from the sample FIFO's write release into its write pointer | slack |
-| Setup and hold, shift | positive | setup +0.291 ns at ss (rx_data[2] into its falling-edge capture flop); hold +0.248, +0.112, +0.034 ns (at ff the sample FIFO's entry[180] into fifo_sample[12]) | slack |
-| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.660 ns at ss (u_chan_mem addr1[3]) | electrical |
-| Clock pin slew at tt | 150 ps | 0 of 9,668 pins over, worst 130.12 ps | clocks |
-| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.079 ns, cfg_clk 0.128 ns, rx_fclk 0.110 ns, scan_clk 0.452 ns at ss | clocks |
+| Setup, func, with 5% OCV | positive | +0.453 ns at ss (rx_data[5] into its rising-edge capture flop), +0.453 ns at tt, +0.415 ns at ff | slack |
+| Hold, func | positive at ss, tt and ff | +0.457, +0.175, +0.072 ns (sign-off's slack items); removal +0.114, +0.076, +0.051 ns, from the sample FIFO's write release into its write pointer | slack |
+| Setup and hold, shift | positive | setup +0.661 ns at ss (rx_data[5] into its falling-edge capture flop); hold +0.164, +0.059, +0.050 ns (at ff rx_data[1] into its rising-edge capture flop) | slack |
+| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.561 ns at ss (u_fft_mem addr1[1]) | electrical |
+| Clock pin slew at tt | 150 ps | 0 of 9,644 pins over, worst 131.56 ps | clocks |
+| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.129 ns, cfg_clk 0.163 ns, rx_fclk 0.121 ns, scan_clk 0.258 ns at ss | clocks |
 | Antennas | none | none | antenna |
-| Power, workload run at tt | for the IR budget | 133.6 mW (estimate) | power |
-| Static IR drop | 3% per rail | 0.53% on VPWR and on VGND (estimate) | ir |
-| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.369 ns and 3.142 ns at ss; 0.179 ns and 1.241 ns at ff | check-clocks |
-| cfg_clk against core_clk | within 0.3 ns | +0.041 ns at ss, -0.053 ns at ff | check-clocks |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.552 ns, hold 0.449 ns, spread 0.045 ns, insertion 2.244 ns; ff: 0.449, 1.358, 0.024, 0.827 ns (table in runs/capture-report.rst) | check-capture |
+| Power, workload run at tt | for the IR budget | 135.1 mW (estimate) | power |
+| Static IR drop | 3% per rail | 0.53% on VPWR, 0.54% on VGND (estimate) | ir |
+| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.431 ns and 3.343 ns at ss; 0.173 ns and 1.290 ns at ff | check-clocks |
+| cfg_clk against core_clk | within 0.3 ns | +0.049 ns at ss, -0.004 ns at ff | check-clocks |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.453 ns, hold 0.476 ns, spread 0.079 ns, insertion 2.215 ns; ff: 0.415, 1.361, 0.033, 0.822 ns (table in runs/capture-report.rst) | check-capture |
 | LVS | clean | 11 of 11 (SRAMs as the kit's black boxes) | lvs |
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
-| Scan shift through every chain | every chain flushes | 8 chains of 1,216 bits each flush on the final netlist | check-scan-flush |
+| Scan shift through every chain | every chain flushes | 8 chains of 1,213 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
 | Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs | check-views |
 | Checks fail on bad inputs | every project check | each check fails on its bad input (the phase check's in 4 of 4 plays), and on a missing file, an empty report and an unparsed row | check-fails |
@@ -56,8 +56,9 @@ Every figure in the release 1.1 column comes from the release run of release 1.1
 
 - Timing in both modes at ss, tt and ff. The ECO repairs hold in both modes to margins measured against sign-off's extraction (runs/eco-margin.rst, runs/eco-repair.rst), and puts a delay cell ahead of a shift hold endpoint that func does not time (runs/eco-shift-hold.rst).
 - Data slew: the ECO loads the nets that it creates by the extracted capacitance of routed nets of their size before it repairs again (runs/eco-shift-hold.rst), splits far SRAM inputs at the macro's edge (runs/eco-new-buffers.rst), and puts a buffer on the route of a net that detours round a macro and stays over its slew target (runs/scan-trunk.rst). The scan_clk trunk into the clock muxes is routed as a clock on met3 and met4 (runs/scan-trunk.rst).
-- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), and clock gate groups split by their estimated load (runs/clock-gate-load.rst), 0.369 ns of skew and 3.142 ns of insertion at ss in the runs of 450386b and 0c67a15, against 0.465 ns and 3.486 ns with groups of at most 8 registers within 90 um, and 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
-- Clock pin slew, with clock gate groups split until their estimated load keeps sdlclkp_4 within 132 ps at tt (runs/clock-gate-load.rst), 130.12 ps at worst in the runs of 450386b and 0c67a15.
+- core_clk skew and insertion: the planned tree (runs/clock-structure.rst) with leaf delay cells chosen from a table of delays (runs/clock-skew-tree.rst), and clock gate groups split by their estimated load (runs/clock-gate-load.rst), 0.369 ns of skew and 3.142 ns of insertion at ss in the runs of 450386b and 0c67a15 and 0.431 ns and 3.343 ns with the larger netlist of the line estimate in that of f31fbcd, against 0.465 ns and 3.486 ns with groups of at most 8 registers within 90 um, and 2.771 ns and 5.720 ns with the stock tree (runs/clock-tree.rst).
+- Clock pin slew, with clock gate groups split until their estimated load keeps sdlclkp_4 within 132 ps at tt (runs/clock-gate-load.rst), 130.12 ps at worst in the runs of 450386b and 0c67a15 and 131.56 ps in that of f31fbcd.
+- Shift-mode slack with the netlist of the line estimate: under scan_clk the rx_fclk tree reached its registers 0.54 ns ahead of the core_clk registers at ss, and shift setup at the sample port (-0.060 ns) and shift hold on the sample FIFO's words (-0.032 ns) failed in the make signoff of 78a7726; the tree stage now sizes the delay cell on the rx_fclk mux's scan input to that gap, and the make signoff of f31fbcd gave +0.661 ns of shift setup at ss and +0.050 ns of shift hold at ff (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 - Shift-mode setup of the sample port, +0.291 ns at ss in the runs of 450386b and 0c67a15, where the 90 um gate groups had left +0.160 ns.
 - The sample port's lanes, whose delay pairs are kept from repair and take their supplies before they are held (runs/lane-supply.rst), balanced between setup and hold at 0.449 ns each (runs/lane-balance.rst, runs/make-signoff-7cc8978.rst).
 - The reset check on synth.v: the 810 registers whose next state reads their own output keep their synchronous reset as a gate of their own.
@@ -76,7 +77,7 @@ Every figure in the release 1.1 column comes from the release run of release 1.1
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. make ci has since gained make check-chan-est, and the phase check plays 28 plays in place of 20. `.ci/run` on a clean clone of fa3e5a3 with an empty HOME returned 0 after 581 s: check-chan-est passed both seeds, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (mutants 29 of 30 and 19 of 20, coverage 98.1% and 97.2%), and the phase check failed 2 of 28 plays, open as signoff/pending lists it.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. make ci has since gained make check-chan-est, and the phase check plays 28 plays in place of 20. `.ci/run` on a clean clone of fa3e5a3 with an empty HOME returned 0 after 581 s: check-chan-est passed both seeds, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (mutants 29 of 30 and 19 of 20, coverage 98.1% and 97.2%), and the phase check failed 2 of 28 plays, open as signoff/pending lists it. `.ci/run` on a clean clone of 7436de8 with an empty HOME returned 0 after 805 s, beside the SDF strobe runs of release 1.2, with the same results.
 
 ## Other targets
 
@@ -99,7 +100,7 @@ The project's own checks cover what the sign-off command does not measure: scrip
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. Release 1.1 and the make signoff of 0c67a15, like those of 450386b, 11b4638 and release 1.0, were built with these versions:
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. Release 1.2 and the make signoffs of f31fbcd and 78a7726, like releases 1.1 and 1.0 and the make signoffs before them, were built with these versions:
 
 | Tool | Version |
 |---|---|

@@ -129,7 +129,7 @@ Each of the three resets is active low and enters its own domain through a two-f
    * - core_rst_n
      - Assert and release with core_clk running. Core-side registers answer from the second core_clk cycle after the release, when the core's in-reset flag falls.
    * - cfg_rst_n
-     - Assert and release with cfg_clk running, together with a reset of the AXI4-Lite master, since a transfer in progress is dropped. An access may start in the first cfg_clk cycle after the release.
+     - Assert and release with cfg_clk running, together with a reset of the AXI4-Lite master, since a transfer in progress is dropped. An access may start in the first cfg_clk cycle after the release, and it is then accepted one cycle later than at other times.
 
 At power-up the three resets may be released in any order. The bench of the project releases rx_rst_n first, then core_rst_n and cfg_rst_n together on a falling edge of core_clk, after 24 cfg_clk cycles with all clocks running. A reset of one domain never resets another, as the interface manual tables.
 

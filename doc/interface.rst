@@ -83,14 +83,14 @@ Each reset is synchronized in its own domain. The core and cfg domains pass regi
                 sets of the FIFO are cleared.                     acquisition starts again when samples return.
    ===========  ================================================  ================================================================
 
-An access may start in the first cfg_clk cycle after cfg_rst_n is released, and an access to a core-side address in the first cycle after the core's in-reset flag falls, which is two core_clk cycles after core_rst_n is released through its synchronizer. The flag is held for that extra cycle so that even a one-cycle core reset is seen at a cfg_clk edge.
+An access may start in the first cfg_clk cycle after cfg_rst_n is released, that is, after the first rising edge at which cfg_rst_n is high. cfg_rst_n reaches the slave through a two-flop synchronizer, so such an access is accepted one cycle later than the slave's acceptance rule gives, and cfg_arready (or cfg_awready and cfg_wready) rises two cycles after the valid signals. An access to a core-side address may start in the first cycle after the core's in-reset flag falls, which is two core_clk cycles after core_rst_n is released through its synchronizer. The flag is held for that extra cycle so that even a one-cycle core reset is seen at a cfg_clk edge.
 
 AXI4-Lite slave
 ---------------
 
 The slave runs on cfg_clk, with 16-bit byte addresses and 32-bit data. Address bits 1:0 are ignored. It has no protection signals and keeps one read and one write in progress at a time, independently of each other.
 
-A read is accepted one cycle after cfg_arvalid is first seen: cfg_arready is high for exactly one cycle, and that cycle is the handshake. cfg_rvalid rises in the next cycle with the data and stays high until cfg_rready. The next read address is not accepted before the response has been taken. A write needs cfg_awvalid and cfg_wvalid together. One cycle after both are seen, cfg_awready and cfg_wready are high together for exactly one cycle. cfg_bvalid follows in the next cycle, or, for a preamble table write, once the table has taken the word. The master must hold its valid signals and the address and data until the handshake.
+A read is accepted one cycle after cfg_arvalid is first seen: cfg_arready is high for exactly one cycle, and that cycle is the handshake. cfg_rvalid rises in the next cycle with the data and stays high until cfg_rready. The next read address is not accepted before the response has been taken. A write needs cfg_awvalid and cfg_wvalid together. One cycle after both are seen, cfg_awready and cfg_wready are high together for exactly one cycle. cfg_bvalid follows in the next cycle, or, for a preamble table write, once the table has taken the word. The master must hold its valid signals and the address and data until the handshake. An access offered in the first cycle after a cfg reset is accepted one cycle later, as stated under Resets.
 
 .. table:: Responses
 

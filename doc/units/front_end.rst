@@ -46,12 +46,12 @@ Every lane (rx_data[5:0] and rx_frame) is sampled by one rising-edge flop
 (rise_data) and one falling-edge flop (fall_data). These fourteen flops are the
 whole capture cluster, and only the seven fall_data flops use the falling
 edge. At each rising edge the rise beat and the fall beat that followed it move
-into a five-beat window, oldest first. rx_frame marks beat 0, which carries
-I[11:6]. A beat 0 taken on a rising edge is recognised in window slot 1 and a
-beat 0 taken on a falling edge in slot 0, so either alignment produces
-sample = {I[11:0], Q[11:0]} with sample_valid one cycle in two. The
-falling-edge flops feed window flops directly, so the half-cycle paths hold no
-logic.
+into a five-beat window, oldest first. rx_frame marks beat 0, and beats 0 to 3
+carry I[11:6], I[5:0], Q[11:6] and Q[5:0]. A beat 0 taken on a rising edge is
+recognised in window slot 1 and a beat 0 taken on a falling edge in slot 0, so
+either alignment produces sample = {I[11:0], Q[11:0]} with sample_valid one
+cycle in two. The falling-edge flops feed window flops directly, so the
+half-cycle paths hold no logic.
 
 Crossing FIFO
 ~~~~~~~~~~~~~

@@ -84,7 +84,7 @@ The FCH is slots 0 to 3: one block of 96 coded bits with R = 4. frame_ctrl reads
 
 When the DL-MAP ends inside a row, the rest of that row is kept: frame_ctrl requests each remaining subchannel with slot_req_keep, and chan_est equalizes it into u_chan_mem. The row's hold on u_fft_mem ends there, but the row is finished only after its release, which comes at the first of these: COMMIT for this frame, a ready descriptor at the head of the queue whose first slot lies beyond the row, or the row's deadline. At the release the ready descriptors are sampled, and bursts in the kept part are demapped with slot_req_from_kept.
 
-Bursts are taken in descriptor order. At the start of each later row, and after each allocation ends, frame_ctrl samples which descriptors are ready and reads the next one. A burst that starts in the current row is demapped, one that starts later ends the row's walk, and one whose first slot has passed or whose fields are out of range is skipped and counted. The frame ends after the row of the last pair, or earlier when COMMIT is set and no ready descriptor is left. The remaining ready descriptors are then counted as skipped, the decoder is drained and, with ENABLE still set, detection starts again.
+Bursts are taken in descriptor order. At the start of each later row frame_ctrl samples which descriptors are ready, and its walk then reads them one by one from the next one to be taken. A descriptor that was not ready in the row's sample ends the row's walk unread and is tried again in the next row. A burst that starts in the current row is demapped, one that starts later ends the row's walk, and one whose first slot has passed or whose fields are out of range is skipped and counted. The frame ends after the row of the last pair, or earlier when COMMIT is set and the next descriptor is not ready at the end of a row's walk. The remaining ready descriptors are then counted as skipped, the decoder is drained and, with ENABLE still set, detection starts again.
 
 Descriptor deadlines
 ~~~~~~~~~~~~~~~~~~~~

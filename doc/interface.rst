@@ -138,7 +138,7 @@ Core-side registers are registers of the core domain read across to cfg_clk. A r
    ====  ======  ======  ==================================================================
    0     ENABLE  RW      1 lets the receiver acquire frames one after the other. Cleared,
                          a detection in progress stops at once and a frame in progress is
-                         finished.
+                         finished. A timing search already running is part of the frame.
    1     REARM   W, 0    Writing 1 drops the frame in progress without an error flag (its
                          open packet ends with dl_tuser) and restarts detection. Reads 0.
    ====  ======  ======  ==================================================================
@@ -296,7 +296,7 @@ Requests that meet
    REARM while a frame is received                     The frame is dropped without an error flag, its open packet ends
                                                        with dl_tuser, and detection restarts.
    THRESHOLD write during detection                    Takes effect at the next re-arm.
-   ENABLE cleared during a frame                       The frame finishes, then the receiver stays idle.
+   ENABLE cleared during a frame or its timing search  The frame finishes, then the receiver stays idle.
    ==================================================  ==================================================================
 
 AXI4-Stream master

@@ -267,7 +267,7 @@ A ready descriptor is checked when frame_ctrl reaches it. It is skipped and coun
 
 A commit for the current frame releases the DL-MAP's last row at once instead of at its deadline. It also ends the frame ahead of its pair count at the end of the first row, from the DL-MAP's last row on, after which the next descriptor to be taken is not ready, and any ready descriptors after that one are skipped.
 
-A burst is demapped only if its descriptor is ready at the moment frame_ctrl takes its decision for the burst's first row. For every row after the DL-MAP's last row that moment is the start of the row's demapping. For the DL-MAP's last row it is the row's release: the commit, a ready descriptor whose first slot lies beyond the row, or the row's deadline. At each decision frame_ctrl notes which descriptors are ready. The row's walk takes them in index order and stops at the first one that was not ready then, which is tried again at the next row's decision. The deadlines are derived in cycles in the control section (descriptor deadlines). A write completes in time when its handshake is at least three core_clk cycles before the decision, and is late when its handshake follows the decision. In between the outcome is free.
+A burst is demapped only if its descriptor is ready at the moment frame_ctrl takes its decision for the burst's first row. For every row after the DL-MAP's last row that moment is the start of the row's demapping. For the DL-MAP's last row it is the row's release, which comes at the first of three events: the commit, the row's deadline, or the moment at which every descriptor from DESC(0) up to one whose first slot lies beyond the row is ready. Whether a ready descriptor with a field out of range, or with a first slot already passed, releases the row is free. At each decision frame_ctrl notes which descriptors are ready. The row's walk takes them in index order and stops at the first one that was not ready then, which is tried again at the next row's decision. The deadlines are derived in cycles in the control section (descriptor deadlines). A write completes in time when its handshake is at least three core_clk cycles before the decision, and is late when its handshake follows the decision. In between the outcome is free.
 
 Preamble table
 ~~~~~~~~~~~~~~

@@ -82,7 +82,7 @@ After the second transform of pair n, frame_ctrl gives chan_est pair_start with 
 
 The FCH is slots 0 to 3: one block of 96 coded bits with R = 4. frame_ctrl reads the FCH's six bytes as they leave the decoder (they are not randomized), checks that the two copies agree, that the coding field is 0, that the DL-MAP length and the pair count are not zero, that the length is a multiple of R and that the DL-MAP fits the pair count, and otherwise drops the frame with ERROR.FCH. The walk waits for this check. The DL-MAP then starts at slot 4, QPSK with the FCH's repetition, and it is cut into blocks like any allocation.
 
-When the DL-MAP ends inside a row, the rest of that row is kept: frame_ctrl requests each remaining subchannel with slot_req_keep, and chan_est equalizes it into u_chan_mem. The row's hold on u_fft_mem ends there, but the row is finished only after its release, which comes at the first of these: COMMIT for this frame, a ready descriptor at the head of the queue whose first slot lies beyond the row, or the row's deadline. At the release the ready descriptors are sampled, and bursts in the kept part are demapped with slot_req_from_kept.
+When the DL-MAP ends inside a row, the rest of that row is kept: frame_ctrl requests each remaining subchannel with slot_req_keep, and chan_est equalizes it into u_chan_mem. The row's hold on u_fft_mem ends there, but the row is finished only after its release, whose rule is given in the interface manual (descriptors and COMMIT) and whose deadline is derived under descriptor deadlines. While the row waits, frame_ctrl reads the ready descriptors in index order from DESC(0) and waits at the first one that is not ready. At the release the ready descriptors are sampled, and bursts in the kept part are demapped with slot_req_from_kept.
 
 Bursts are taken in descriptor order. At the start of each later row frame_ctrl samples which descriptors are ready, and its walk then reads them one by one from the next one to be taken. A descriptor that was not ready in the row's sample ends the row's walk unread and is tried again in the next row. A burst that starts in the current row is demapped, one that starts later ends the row's walk, and one whose first slot has passed or whose fields are out of range is skipped and counted. The frame ends after the row of the last pair, or earlier when COMMIT is set and the next descriptor is not ready at the end of a row's walk. The remaining ready descriptors are then counted as skipped, the decoder is drained and, with ENABLE still set, detection starts again.
 

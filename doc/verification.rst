@@ -269,9 +269,9 @@ These checks cover the limits that the sign-off command does not measure. mk/che
      - final.v in Icarus with the delays of the hand-off SDF at ss and at ff, offset_0
      - as check-strobe
    * - check-margin-phases
-     - scripts/margin_phases.sh
-     - the RTL in Verilator, run margin_phase of the bench
-     - every margin case of tests/cases decodes from each of the four decimator phases, with dl_tready high
+     - scripts/margin_phases.sh, scripts/margin_phases_pending.py
+     - the RTL in Verilator, run margin_phase of the bench, signoff/pending
+     - every margin case of tests/cases decodes from each of the four decimator phases, with dl_tready high, or the failing plays are exactly those that signoff/pending names
    * - check-reset
      - scripts/reset_check.sh
      - the RTL and synth.v in Icarus
@@ -329,7 +329,9 @@ check-fails runs each script on its bad input and passes only if each fails and 
 Margin cases at every phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decimator takes every input word that the sample FIFO hands it from the core reset on, and its phase is that count modulo 4. Which input word of a case becomes its first decimated sample therefore depends on when the case starts, and in the bench's runs that depends on the stalls and resets before it. The run margin_phase of the bench (``+test=margin_phase +case=NAME +phase=K``) plays one case alone after the resets, with dl_tready high, and starts it on the input word that the decimator counts at K modulo 4. In this run's reset sequence the decimator's count is one word behind the words that the bench has driven since the resets ended, as a probe copy of the bench that read the decimator's count showed at two phases. scripts/margin_phases.sh builds the bench in Verilator, unoptimized (-O0), and plays every folder of tests/cases whose name holds _margin at the four phases. It prints one line per case and phase with the first wrong byte of a failing play, and fails if any play fails, or has no verdict. The run is not one of sign-off's bench runs, because sign-off allows twelve and its mutant and coverage checks need every run to pass. The earlier phase runs of runs/fft-window-slope.rst counted their phases one word later, so their phase k is phase k + 1 modulo 4 here.
+The decimator takes every input word that the sample FIFO hands it from the core reset on, and its phase is that count modulo 4. Which input word of a case becomes its first decimated sample therefore depends on when the case starts, and in the bench's runs that depends on the stalls and resets before it. The run margin_phase of the bench (``+test=margin_phase +case=NAME +phase=K``) plays one case alone after the resets, with dl_tready high, and starts it on the input word that the decimator counts at K modulo 4. In this run's reset sequence the decimator's count is one word behind the words that the bench has driven since the resets ended, as a probe copy of the bench that read the decimator's count showed at two phases. scripts/margin_phases.sh builds the bench in Verilator, unoptimized (-O0), and plays every folder of tests/cases whose name holds _margin at the four phases. It prints one line per case and phase with the first wrong byte of a failing play, and fails if any play fails, or has no verdict. A play whose log holds no BENCH line, as after a crash or a time-out, is reported without a verdict even if it printed errors first. The run is not one of sign-off's bench runs, because sign-off allows twelve and its mutant and coverage checks need every run to pass. The earlier phase runs of runs/fft-window-slope.rst counted their phases one word later, so their phase k is phase k + 1 modulo 4 here.
+
+make check-margin-phases judges the script's lines with scripts/margin_phases_pending.py. While plays fail, the text of the margin-phases row of signoff/pending starts with them, one word each in the form CASE:PHASE (qam16_margin:0), ahead of the figure and the cause. The check passes when every play decodes and there is no such row, and counts as open when the failing plays are exactly the row's words. It fails when the two differ, when the row stays after every play decodes, when the script stops before its count (a failed build, or a missing tool, case file or case folder), when a play ends without a verdict, when a play has no verdict line or several, and when the script's count disagrees with its lines.
 
 Clock and capture reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~

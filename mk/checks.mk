@@ -49,20 +49,16 @@ check-strobe-sdf-ss check-strobe-sdf-ff: check-strobe-sdf-%: handoff
 		--runs offset_0)
 
 # every margin case at each of the four decimator phases, on the rtl
-# a failure stays open while signoff/pending holds its row, and the row must go once it passes
+# failing plays are open only while they are exactly the CASE:PHASE words that start the text of the
+# margin-phases row of signoff/pending, and the row must go once every play passes
+MARGIN_PHASES_FLAGS ?=
+MARGIN_PHASES_PENDING ?= signoff/pending
 check-margin-phases:
 	@mkdir -p $(CHECKS)
-	@echo "scripts/margin_phases.sh > $(CHECKS)/margin_phases.log"
-	@scripts/margin_phases.sh > $(CHECKS)/margin_phases.log 2>&1; status=$$?; \
+	@echo "$(strip scripts/margin_phases.sh $(MARGIN_PHASES_FLAGS)) > $(CHECKS)/margin_phases.log"
+	@scripts/margin_phases.sh $(MARGIN_PHASES_FLAGS) > $(CHECKS)/margin_phases.log 2>&1; status=$$?; \
 		grep -E "^PHASE|^MARGIN PHASES" $(CHECKS)/margin_phases.log; \
-		row=$$(grep -c "^margin-phases " signoff/pending); \
-		if [ $$status -ne 0 ] && [ $$row -eq 1 ]; then \
-			echo "margin-phases open, as signoff/pending lists it"; \
-		elif [ $$status -ne 0 ]; then \
-			echo "margin_phases failed (exit $$status, $(CHECKS)/margin_phases.log)"; exit 1; \
-		elif [ $$row -ne 0 ]; then \
-			echo "margin-phases passes, so its row in signoff/pending must go"; exit 1; \
-		fi
+		python3 scripts/margin_phases_pending.py $(CHECKS)/margin_phases.log $$status --pending $(MARGIN_PHASES_PENDING)
 
 # per-lane capture and clock trees on the routed database, with the extracted parasitics of each corner
 check-capture: check-capture-ss check-capture-ff

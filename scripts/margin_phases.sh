@@ -159,6 +159,9 @@ for name in $cases; do
     fi
     failed=$((failed + 1))
     first=$(grep -m 1 "^ERROR" "$log" | sed 's/^ERROR [0-9]* ns [^:]*: //')
+    if [ -z "$verdict" ]; then
+      first="no verdict, exit status $status${first:+, after $first}"
+    fi
     [ -n "$first" ] || first=$(grep -m 1 "BENCH FAIL" "$log")
     [ -n "$first" ] || first="no verdict, exit status $status"
     echo "PHASE $name $phase FAIL $first"

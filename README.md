@@ -77,7 +77,7 @@ Every figure in the release 1.2 column comes from the release run of release 1.2
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL and counts as open while signoff/pending lists it. .ci/run sets the tool paths and calls it. A run of commit 9c7c144 on a clean clone, with an empty HOME, took 1,392 s (23 minutes, 8.5 of them in mutants and about 4 in the phase check) and returned 0: sign-off's part ended SIGNOFF PARTIAL with every check that it runs passed (bench 18 of 18, mutants 29 of 30 and 19 of 20 in control logic, coverage 98.1% of lines and 97.2% of branches), and the phase check failed 4 of its 20 plays, which counts as open because signoff/pending lists it. make ci has since gained make check-chan-est, and the phase check plays 28 plays in place of 20. `.ci/run` on a clean clone of fa3e5a3 with an empty HOME returned 0 after 581 s: check-chan-est passed both seeds, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (mutants 29 of 30 and 19 of 20, coverage 98.1% and 97.2%), and the phase check failed 2 of 28 plays, open as signoff/pending lists it. `.ci/run` on a clean clone of 7436de8 with an empty HOME returned 0 after 805 s, beside the SDF strobe runs of release 1.2, with the same results.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, and last `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of 7436de8 with an empty HOME returned 0 after 805 s: check-chan-est passed both seeds, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (mutants 29 of 30 and 19 of 20, coverage 98.1% and 97.2%), and the phase check failed 2 of 28 plays, which the rule of that commit excused because the row stood. The present rule, run alone on the same RTL, finds qam16_margin failing at phases 0 and 2, the two plays that the row names, and passes in about 3 minutes.
 
 ## Other targets
 
@@ -96,7 +96,7 @@ It takes the design through synthesis, global placement and scan stitching, hold
 | python3 model/margin_chain.py | the bit-exact chain of the unit models, its losses and candidate changes over noise draws (runs/margin-losses.rst) |
 | signoff run signoff/jaipur_rx.toml -D build=FOLDER | sign-off of a database built in another build folder |
 
-The project's own checks cover what the sign-off command does not measure: scripts/clock_report.tcl (core_clk skew and insertion, cfg_clk against core_clk), scripts/capture_report.tcl (per-lane capture at ss and ff), scripts/strobe_latency.sh (frame strobe latency, RTL and netlists), scripts/margin_phases.sh (the margin cases at each decimator phase, RTL), scripts/reset_check.sh (four-state reset check in Icarus), scripts/scan_flush.py (scan shift through every chain of the final netlist), scripts/check_views.py (the hand-off views against each other), scripts/utilization.py and scripts/check_floorplan.py. Each has a bad input that it must fail on, and `make check-fails` runs them all on their bad inputs.
+The project's own checks cover what the sign-off command does not measure: scripts/clock_report.tcl (core_clk skew and insertion, cfg_clk against core_clk), scripts/capture_report.tcl (per-lane capture at ss and ff), scripts/strobe_latency.sh (frame strobe latency, RTL and netlists), scripts/margin_phases.sh (the margin cases at each decimator phase, RTL, judged against signoff/pending by scripts/margin_phases_pending.py), scripts/reset_check.sh (four-state reset check in Icarus), scripts/scan_flush.py (scan shift through every chain of the final netlist), scripts/check_views.py (the hand-off views against each other), scripts/utilization.py and scripts/check_floorplan.py. Each has a bad input that it must fail on, and `make check-fails` runs them all on their bad inputs.
 
 ## Tools
 

@@ -293,7 +293,7 @@ These checks cover the limits that the sign-off command does not measure. mk/che
      - the hand-off views and final.def
      - LEF pins, the pins of the six Liberty files and the ports of both netlists one set with the same directions, every Liberty file read by OpenSTA without a warning, LEF size and GDS outline equal to the die, both SRAM layouts in the GDS
 
-check-fails runs each script on its bad input and passes only if each fails and names the fault. It also runs them on a missing database, SPEF and netlist, on an empty chain report and on a chain report with one unparsable row, and each must fail.
+check-fails runs each script on its bad input and passes only if each fails and names the fault. The phase check's bad inputs go through its make rule, in the target check-margin-phases-fails, which needs no layout and runs alone as well. check-fails also runs them on a missing database, SPEF and netlist, on an empty chain report and on a chain report with one unparsable row, and each must fail.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +307,18 @@ check-fails runs each script on its bad input and passes only if each fails and 
    * - scripts/strobe_latency.sh --bad
      - tests/cases/strobe_latency_bad.patch
      - latencies of 3 and 4 cycles
-   * - scripts/margin_phases.sh --bad
+   * - make check-margin-phases, script option --bad
      - tests/cases/margin_phases_bad.patch
-     - qam16_margin fails at all four phases, with the soft values negated
+     - every margin case fails at all four phases, with the soft values negated, against the plays that signoff/pending names
+   * - make check-margin-phases
+     - a stand-in verilator that exits with an error
+     - the script stops at a failed build
+   * - make check-margin-phases, script option --cases
+     - a case folder that does not exist
+     - the script stops on the missing folder
+   * - make check-margin-phases, script option --bench
+     - tests/cases/margin_phases_no_verdict.sh, with a row that names qam16_margin:0 and qam16_margin:2
+     - qam16_margin at phase 2 ends without a verdict, although the failing plays match the row
    * - scripts/scan_flush.py --cut 4
      - the scan input of the middle flop of chain 4 tied low
      - chain 4 fails

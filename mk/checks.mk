@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 MISSING := $(CHECKS)/missing
 CHECK_TIMEOUT := timeout 3600
 
-.PHONY: checks check-scan-flush check-reset check-strobe check-margin-phases check-strobe-rtl check-strobe-netlist check-strobe-final check-capture \
+.PHONY: checks check-scan-flush check-reset check-strobe check-margin-phases check-margin-phases-fails check-strobe-rtl check-strobe-netlist check-strobe-final check-capture \
 	check-clocks check-capture-ss check-capture-ff check-clocks-ss check-clocks-ff check-utilization check-views check-fails \
 	check-strobe-sdf check-strobe-sdf-ss check-strobe-sdf-ff capture-doc
 
@@ -60,6 +60,36 @@ check-margin-phases:
 		grep -E "^PHASE|^MARGIN PHASES" $(CHECKS)/margin_phases.log; \
 		python3 scripts/margin_phases_pending.py $(CHECKS)/margin_phases.log $$status --pending $(MARGIN_PHASES_PENDING)
 
+# a run of the rule that must fail, with its log and build folder named $(1) and its settings $(2)
+# the exit status goes into the log, so that a dry run (make -n) never fails on this line
+define margin_rule_fails
+	mkdir -p $(MARGIN_FAILS) && { $(MAKE) --no-print-directory check-margin-phases BUILD=$(MARGIN_FAILS)/$(1) $(2) \
+		> $(MARGIN_FAILS)/$(1).log 2>&1; echo "exit $$?" >> $(MARGIN_FAILS)/$(1).log; }
+	grep -q "^exit [1-9]" $(MARGIN_FAILS)/$(1).log
+endef
+
+# the rule on the patched rtl, on a bench that cannot build, on a missing case folder, and on a play
+# without a verdict while the failing plays match the row
+MARGIN_FAILS := $(CHECKS)/margin_phases_fails
+check-margin-phases-fails:
+	@rm -rf $(MARGIN_FAILS) && mkdir -p $(MARGIN_FAILS)/tools
+	$(call margin_rule_fails,patched,MARGIN_PHASES_FLAGS=--bad)
+	grep -q "^PHASE qam16_margin 0 FAIL qam16_margin frame 0 " $(MARGIN_FAILS)/patched.log
+	grep -q "^MARGIN PHASES FAIL: \([0-9]*\) of \1 plays failed" $(MARGIN_FAILS)/patched.log
+	grep -q "^margin-phases failed: .*, and signoff/pending names" $(MARGIN_FAILS)/patched.log
+	printf '#!/bin/sh\necho "%%Error: verilator stand-in"\nexit 1\n' > $(MARGIN_FAILS)/tools/verilator
+	chmod +x $(MARGIN_FAILS)/tools/verilator
+	$(call margin_rule_fails,build,PATH=$(abspath $(MARGIN_FAILS)/tools):$(PATH))
+	grep -q "^margin-phases failed: the script stopped: MARGIN PHASES FAIL: build failed" $(MARGIN_FAILS)/build.log
+	$(call margin_rule_fails,cases,MARGIN_PHASES_FLAGS="--cases $(MARGIN_FAILS)/none")
+	grep -q "^margin-phases failed: the script stopped: MARGIN PHASES FAIL: case folder .* not found" $(MARGIN_FAILS)/cases.log
+	printf 'margin-phases  qam16_margin:0 qam16_margin:2 fail in the stand-in bench\n' > $(MARGIN_FAILS)/pending
+	$(call margin_rule_fails,verdict,MARGIN_PHASES_PENDING=$(MARGIN_FAILS)/pending \
+		MARGIN_PHASES_FLAGS="--bench tests/cases/margin_phases_no_verdict.sh")
+	grep -q "^margin-phases failed: qam16_margin:2 ended without a verdict" $(MARGIN_FAILS)/verdict.log
+	! grep -q "^margin-phases failed: .* names" $(MARGIN_FAILS)/verdict.log
+	@echo "MARGIN PHASES RULE PASS: the rule failed on the patched rtl, a failed build, a missing case folder and a play without a verdict"
+
 # per-lane capture and clock trees on the routed database, with the extracted parasitics of each corner
 check-capture: check-capture-ss check-capture-ff
 
@@ -96,12 +126,9 @@ check-utilization: final
 	$(call check,utilization,$(CHECK_TIMEOUT) $(OPENROAD) -python scripts/utilization.py $(BUILD)/global.odb $(BUILD)/final.odb)
 
 # each check on its bad input must fail and name the fault
-check-fails: final check-floorplan-fails handoff
+check-fails: final check-floorplan-fails check-margin-phases-fails handoff
 	$(call check,reset_check_bad,scripts/reset_check.sh --bad)
 	$(call check,strobe_bad,scripts/strobe_latency.sh --bad)
-	$(call check,margin_phases_bad,! scripts/margin_phases.sh --bad --only qam16_margin)
-	grep -q "^PHASE qam16_margin 0 FAIL qam16_margin frame 0 " $(CHECKS)/margin_phases_bad.log
-	grep -q "^MARGIN PHASES FAIL: 4 of 4 plays failed" $(CHECKS)/margin_phases_bad.log
 	$(call check,scan_flush_cut,$(CHECK_TIMEOUT) python3 scripts/scan_flush.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.rpt --build $(CHECKS)/scan_flush_cut --cut 4)
 	$(call check,timing_faults,$(CHECK_TIMEOUT) scripts/timing_reports.sh --faults $(BUILD)/final.odb $(CHECKS)/timing_faults)
 	$(call check,utilization_faults,! $(CHECK_TIMEOUT) $(OPENROAD) -python scripts/utilization.py $(BUILD)/global.odb $(BUILD)/final.odb tests/cases/utilization_faults.py)

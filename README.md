@@ -50,7 +50,7 @@ Every figure in the release 1.2 column comes from the release run of release 1.2
 | Scan shift through every chain | every chain flushes | 8 chains of 1,213 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
 | Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs | check-views |
-| Checks fail on bad inputs | every project check | each check fails on its bad input (the phase check's in 4 of 4 plays), and on a missing file, an empty report and an unparsed row | check-fails |
+| Checks fail on bad inputs | every project check | each check's script fails on its bad input (the phase check's in 4 of 4 plays), and on a missing file, an empty report and an unparsed row; the phase check's make rule then excused any failure while signoff/pending held its row, and check-fails now runs that rule on its bad inputs (make check-margin-phases-fails, not yet in a make signoff) | check-fails |
 
 ## Closed
 
@@ -92,6 +92,7 @@ It takes the design through synthesis, global placement and scan stitching, hold
 | make handoff | the hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC, SDF) in the build folder's handoff/, described in doc/integration.rst |
 | make checks | the project's own checks alone (mk/checks.mk) |
 | make check-margin-phases | every margin case at the four decimator phases on the RTL (scripts/margin_phases.sh, runs/margin-phases.rst) |
+| make check-margin-phases-fails | the phase check's make rule on the patched RTL, a bench that cannot build, a missing case folder and a play without a verdict, each of which must fail; it needs no layout, and make check-fails runs it |
 | model/margin_edges.sh FOLDER | the decoding edge of each margin case at each phase, in steps of 0.2 dB (runs/margin-edges.rst) |
 | python3 model/margin_chain.py | the bit-exact chain of the unit models, its losses and candidate changes over noise draws (runs/margin-losses.rst) |
 | signoff run signoff/jaipur_rx.toml -D build=FOLDER | sign-off of a database built in another build folder |

@@ -269,9 +269,9 @@ These checks cover the limits that the sign-off command does not measure. mk/che
      - final.v in Icarus with the delays of the hand-off SDF at ss and at ff, offset_0
      - as check-strobe
    * - check-margin-phases
-     - scripts/margin_phases.sh
-     - the RTL in Verilator, run margin_phase of the bench
-     - every margin case of tests/cases decodes from each of the four decimator phases, with dl_tready high
+     - scripts/margin_phases.sh, scripts/margin_phases_pending.py
+     - the RTL in Verilator, run margin_phase of the bench, signoff/pending
+     - every margin case of tests/cases decodes from each of the four decimator phases, with dl_tready high, or the failing plays are exactly those that signoff/pending names
    * - check-reset
      - scripts/reset_check.sh
      - the RTL and synth.v in Icarus
@@ -293,7 +293,7 @@ These checks cover the limits that the sign-off command does not measure. mk/che
      - the hand-off views and final.def
      - LEF pins, the pins of the six Liberty files and the ports of both netlists one set with the same directions, every Liberty file read by OpenSTA without a warning, LEF size and GDS outline equal to the die, both SRAM layouts in the GDS
 
-check-fails runs each script on its bad input and passes only if each fails and names the fault. It also runs them on a missing database, SPEF and netlist, on an empty chain report and on a chain report with one unparsable row, and each must fail.
+check-fails runs each script on its bad input and passes only if each fails and names the fault. The phase check's bad inputs go through its make rule, in the target check-margin-phases-fails, which needs no layout and runs alone as well. check-fails also runs them on a missing database, SPEF and netlist, on an empty chain report and on a chain report with one unparsable row, and each must fail.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +307,18 @@ check-fails runs each script on its bad input and passes only if each fails and 
    * - scripts/strobe_latency.sh --bad
      - tests/cases/strobe_latency_bad.patch
      - latencies of 3 and 4 cycles
-   * - scripts/margin_phases.sh --bad
+   * - make check-margin-phases, script option --bad
      - tests/cases/margin_phases_bad.patch
-     - qam16_margin fails at all four phases, with the soft values negated
+     - every margin case fails at all four phases, with the soft values negated, against the plays that signoff/pending names
+   * - make check-margin-phases
+     - a stand-in verilator that exits with an error
+     - the script stops at a failed build
+   * - make check-margin-phases, script option --cases
+     - a case folder that does not exist
+     - the script stops on the missing folder
+   * - make check-margin-phases, script option --bench
+     - tests/cases/margin_phases_no_verdict.sh, with a row that names qam16_margin:0 and qam16_margin:2
+     - qam16_margin at phase 2 ends without a verdict, although the failing plays match the row
    * - scripts/scan_flush.py --cut 4
      - the scan input of the middle flop of chain 4 tied low
      - chain 4 fails
@@ -329,7 +338,9 @@ check-fails runs each script on its bad input and passes only if each fails and 
 Margin cases at every phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decimator takes every input word that the sample FIFO hands it from the core reset on, and its phase is that count modulo 4. Which input word of a case becomes its first decimated sample therefore depends on when the case starts, and in the bench's runs that depends on the stalls and resets before it. The run margin_phase of the bench (``+test=margin_phase +case=NAME +phase=K``) plays one case alone after the resets, with dl_tready high, and starts it on the input word that the decimator counts at K modulo 4. In this run's reset sequence the decimator's count is one word behind the words that the bench has driven since the resets ended, as a probe copy of the bench that read the decimator's count showed at two phases. scripts/margin_phases.sh builds the bench in Verilator, unoptimized (-O0), and plays every folder of tests/cases whose name holds _margin at the four phases. It prints one line per case and phase with the first wrong byte of a failing play, and fails if any play fails, or has no verdict. The run is not one of sign-off's bench runs, because sign-off allows twelve and its mutant and coverage checks need every run to pass. The earlier phase runs of runs/fft-window-slope.rst counted their phases one word later, so their phase k is phase k + 1 modulo 4 here.
+The decimator takes every input word that the sample FIFO hands it from the core reset on, and its phase is that count modulo 4. Which input word of a case becomes its first decimated sample therefore depends on when the case starts, and in the bench's runs that depends on the stalls and resets before it. The run margin_phase of the bench (``+test=margin_phase +case=NAME +phase=K``) plays one case alone after the resets, with dl_tready high, and starts it on the input word that the decimator counts at K modulo 4. In this run's reset sequence the decimator's count is one word behind the words that the bench has driven since the resets ended, as a probe copy of the bench that read the decimator's count showed at two phases. scripts/margin_phases.sh builds the bench in Verilator, unoptimized (-O0), and plays every folder of tests/cases whose name holds _margin at the four phases. It prints one line per case and phase with the first wrong byte of a failing play, and fails if any play fails, or has no verdict. A play whose log holds no BENCH line, as after a crash or a time-out, is reported without a verdict even if it printed errors first. The run is not one of sign-off's bench runs, because sign-off allows twelve and its mutant and coverage checks need every run to pass. The earlier phase runs of runs/fft-window-slope.rst counted their phases one word later, so their phase k is phase k + 1 modulo 4 here.
+
+make check-margin-phases judges the script's lines with scripts/margin_phases_pending.py. While plays fail, the text of the margin-phases row of signoff/pending starts with them, one word each in the form CASE:PHASE (qam16_margin:0), ahead of the figure and the cause. The check passes when every play decodes and there is no such row, and counts as open when the failing plays are exactly the row's words. It fails when the two differ, when the row stays after every play decodes, when the script stops before its count (a failed build, or a missing tool, case file or case folder), when a play ends without a verdict, when a play has no verdict line or several, and when the script's count disagrees with its lines.
 
 Clock and capture reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,6 +13,7 @@ export CORE_PERIOD := 13.3333
 export SDC := constraints/func.sdc
 export STAGE
 export TMPDIR ?= /tmp
+export PYTHON_EXE ?= /opt/eda/bin/python
 
 OPENROAD := openroad -no_init -exit
 ORFS_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
@@ -169,6 +170,7 @@ early: $(PLACED)
 ci: check-floorplan check-floorplan-fails early check-chan-est
 	signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) check-margin-phases
+	$(MAKE) check-margin-phases-fails
 
 # the channel estimation unit bit for bit against its model, with the estimate driven to both limits
 CHAN_EST_SOURCES := tests/unit/chan_est_tb.sv rtl/chan_est.sv rtl/equalizer.sv rtl/equalizer_product.sv \

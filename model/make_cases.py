@@ -114,6 +114,12 @@ CASES = [
     ])]),
     Case("qpsk_margin_peak", 140, 20.0, 1.0 + 0.12, [FrameSpec(92, 2, 2, 1, [Burst(1, 0, 15, 2, 1)])],
          tap_delays=PEAK_DELAYS, tap_powers_db=[0.0] * len(PEAK_DELAYS), channel_peak=PEAK_CHANNEL),
+    Case("kept_slots", 141, 30.0, -0.21, [FrameSpec(57, 3, 12, 1, [
+        Burst(1, subchannel, 1, 4, 1) for subchannel in range(1, 15)
+    ])]),
+    Case("row_slots", 142, 30.0, 1.0 + 0.36, [FrameSpec(95, 3, 11, 1, [
+        Burst(1, subchannel, 1, 4, 1) for subchannel in range(15)
+    ] + [Burst(2, 0, 15, 4, 1)])]),
 ]
 
 

@@ -801,6 +801,16 @@ module jaipur_rx_tb;
     cfg_write(COMMIT, {23'b0, 1'b1, 8'(frame_number_seen[frame])});
   endtask
 
+  // every descriptor of the next frame, written in the noise ahead of its preamble
+  task automatic write_ahead(input int frame);
+    step = "descriptors ahead of the frame";
+    firmware_mode = 1;
+    for (int slot = 0; slot < frames[frame].descriptor_count; slot++)
+      cfg_write(DESC + 16'(4 * slot), {8'(last_frame_number + 1), 4'b0001, descriptor_words[frames[frame].descriptor_first + slot]});
+    if (sample_next >= frames[frame].cp_start)
+      fail("descriptors written after the preamble began");
+  endtask
+
   task automatic firmware();
     int frame;
 
@@ -1112,6 +1122,11 @@ module jaipur_rx_tb;
     if (!value[7] || value[0])
       fail($sformatf("STATUS %08h after the failed FCH, ARMED expected", value));
     stop_playing();
+
+    // a row of fifteen one-slot 16-QAM bursts, the decoder's slowest row
+    start_case("row_slots", 1'b0);
+    write_ahead(2);
+    finish_case(2);
   endtask
 
   // cycle at which a symbol's lead reaches a count
@@ -1210,6 +1225,17 @@ module jaipur_rx_tb;
     if (dlmap_cycle >= deadline_cycle - 3)
       fail("DL-MAP packet left too late for the kept row's descriptors");
     finish_case(1);
+
+    // fourteen kept one-slot 16-QAM bursts released by the deadline alone
+    start_case("kept_slots", 1'b0);
+    write_ahead(2);
+    wait (headers_seen == 3);
+    find_deadline(2);
+    step = "kept bursts";
+    wait (open_kind == 3);
+    if (core_cycle < deadline_cycle)
+      fail($sformatf("kept burst packet began at cycle %0d, before the deadline at %0d", core_cycle, deadline_cycle));
+    finish_case(2);
   endtask
 
   // first burst packet open

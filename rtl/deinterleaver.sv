@@ -22,6 +22,7 @@ module deinterleaver #(
 );
 
   localparam int SLOT_TONES = 48;
+  localparam int PAGES      = 8;
 
   typedef enum logic [2:0] {
     FILL_IDLE,
@@ -45,12 +46,28 @@ module deinterleaver #(
     return sum[3:0];
   endfunction
 
-  // bank bookkeeping
-  logic        fill_bank;
-  logic        read_bank;
-  logic [1:0]  bank_full;
-  logic [11:0] bank_coded_bits [2];
-  logic [1:0]  bank_qam16;
+  // pages a block of coded bits takes, 128 bytes a page
+  function automatic logic [1:0] block_pages(input logic [11:0] bits);
+    return bits[9:8] + {1'b0, bits[7:0] != 8'd0};
+  endfunction
+
+  // byte address of a block's byte, modulo the memory
+  function automatic logic [9:0] ring_address(input logic [2:0] page, input logic [8:0] offset);
+    return {page + {1'b0, offset[8:7]}, offset[6:0]};
+  endfunction
+
+  // ring of pages and its blocks in fill order
+  logic [2:0]  fill_page;
+  logic [2:0]  fill_base;
+  logic [2:0]  read_page;
+  logic [3:0]  pages_used;
+  logic [1:0]  pages_needed;
+  logic [2:0]  fill_entry;
+  logic [2:0]  read_entry;
+  logic [7:0]  entry_full;
+  logic [5:0]  entry_sixteenths [PAGES];
+  logic [7:0]  entry_qam16;
+  logic [1:0]  read_pages;
 
   // fill side
   fill_state_t fill_state;
@@ -97,18 +114,23 @@ module deinterleaver #(
                          || (fill_state == FILL_LOW && beat_last && !beat_wide)
                          || (fill_state == FILL_HIGH && beat_last);
 
+  // room for the offered block, or for the largest while none is offered
+  assign pages_needed = block_start ? block_pages(coded_bits) : 2'd3;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_state   <= FILL_IDLE;
       soft_ready   <= 1'b0;
       block_ready  <= 1'b0;
-      fill_bank    <= 1'b0;
+      fill_page    <= 3'd0;
+      fill_entry   <= 3'd0;
       write_enable <= 1'b0;
       write_write  <= 1'b0;
     end else begin
       write_enable <= 1'b0;
       write_write  <= 1'b0;
-      block_ready  <= !block_accept && (fill_state == FILL_IDLE) && !bank_full[fill_bank];
+      block_ready  <= !block_accept && (fill_state == FILL_IDLE)
+                      && ({2'd0, pages_needed} + pages_used <= 4'(PAGES));
 
       case (fill_state)
         FILL_IDLE: begin
@@ -121,8 +143,10 @@ module deinterleaver #(
             fill_copy       <= '0;
             fill_slot_base  <= '0;
             fill_pointer    <= '0;
-            bank_coded_bits[fill_bank] <= coded_bits;
-            bank_qam16[fill_bank]      <= qam16;
+            fill_base       <= fill_page;
+            fill_page       <= fill_page + {1'b0, block_pages(coded_bits)};
+            entry_sixteenths[fill_entry] <= coded_bits[9:4];
+            entry_qam16[fill_entry]      <= qam16;
           end
         end
 
@@ -153,7 +177,7 @@ module deinterleaver #(
             // first copy is written, later copies read first
             write_enable  <= 1'b1;
             write_write   <= (fill_copy == 3'd0);
-            write_address <= {fill_bank, fill_pointer};
+            write_address <= ring_address(fill_base, fill_pointer);
             write_data    <= soft_data[7:0];
             if (fill_copy != 3'd0) begin
               fill_state <= FILL_SECOND;
@@ -171,7 +195,7 @@ module deinterleaver #(
         FILL_SECOND: begin
           if (beat_wide) begin
             write_enable  <= 1'b1;
-            write_address <= {fill_bank, beat_address[8:1], 1'b1};
+            write_address <= ring_address(fill_base, {beat_address[8:1], 1'b1});
           end
           fill_state <= FILL_WAIT;
         end
@@ -183,7 +207,7 @@ module deinterleaver #(
         FILL_LOW: begin
           write_enable  <= 1'b1;
           write_write   <= 1'b1;
-          write_address <= {fill_bank, beat_address};
+          write_address <= ring_address(fill_base, beat_address);
           write_data    <= {combine(write_rdata[7:4], beat_data[7:4]), combine(write_rdata[3:0], beat_data[3:0])};
           if (beat_wide) begin
             fill_state <= FILL_HIGH;
@@ -198,7 +222,7 @@ module deinterleaver #(
         FILL_HIGH: begin
           write_enable  <= 1'b1;
           write_write   <= 1'b1;
-          write_address <= {fill_bank, beat_address[8:1], 1'b1};
+          write_address <= ring_address(fill_base, {beat_address[8:1], 1'b1});
           if (beat_combine) begin
             write_data <= {combine(write_rdata[7:4], beat_data[15:12]), combine(write_rdata[3:0], beat_data[11:8])};
           end else begin
@@ -218,9 +242,9 @@ module deinterleaver #(
         end
       endcase
 
-      // the bank turns over with its last write request
+      // the block is handed to the read side with its last write request
       if (fill_turnover) begin
-        fill_bank <= !fill_bank;
+        fill_entry <= fill_entry + 3'd1;
       end
     end
   end
@@ -278,8 +302,10 @@ module deinterleaver #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_full      <= 2'b00;
-      read_bank      <= 1'b0;
+      entry_full     <= 8'd0;
+      pages_used     <= 4'd0;
+      read_page      <= 3'd0;
+      read_entry     <= 3'd0;
       read_active    <= 1'b0;
       read_second    <= 1'b0;
       read_enable    <= 1'b0;
@@ -293,32 +319,35 @@ module deinterleaver #(
       read_enable   <= 1'b0;
       request_valid <= 1'b0;
 
-      // bank flags
+      // pages are taken at block_start and given back with the last read
       if (fill_turnover) begin
-        bank_full[fill_bank] <= 1'b1;
+        entry_full[fill_entry] <= 1'b1;
       end
       if (read_turnover) begin
-        bank_full[read_bank] <= 1'b0;
+        entry_full[read_entry] <= 1'b0;
       end
+      pages_used <= pages_used + (block_accept ? {2'd0, block_pages(coded_bits)} : 4'd0)
+                    - (read_turnover ? {2'd0, read_pages} : 4'd0);
 
       // block setup
-      if (!read_active && bank_full[read_bank]) begin
+      if (!read_active && entry_full[read_entry]) begin
         read_active    <= 1'b1;
-        read_qam16     <= bank_qam16[read_bank];
-        read_quarter   <= bank_coded_bits[read_bank][9:4];
-        read_last_step <= bank_coded_bits[read_bank][9:1] - 9'd1;
+        read_qam16     <= entry_qam16[read_entry];
+        read_quarter   <= entry_sixteenths[read_entry];
+        read_pages     <= block_pages({2'd0, entry_sixteenths[read_entry], 4'd0});
+        read_last_step <= {entry_sixteenths[read_entry], 3'd0} - 9'd1;
         read_lap       <= 2'd0;
-        read_step      <= bank_coded_bits[read_bank][9:1] - 9'(WRAP_STEPS);
-        read_row       <= bank_coded_bits[read_bank][9:4] - 6'(WRAP_STEPS / 8);
-        read_position  <= {4'd0, bank_coded_bits[read_bank][9:4] - 6'(WRAP_STEPS / 8)};
+        read_step      <= {entry_sixteenths[read_entry], 3'd0} - 9'(WRAP_STEPS);
+        read_row       <= entry_sixteenths[read_entry] - 6'(WRAP_STEPS / 8);
+        read_position  <= {4'd0, entry_sixteenths[read_entry] - 6'(WRAP_STEPS / 8)};
         read_first     <= 1'b1;
-        out_coded_bits <= bank_coded_bits[read_bank];
+        out_coded_bits <= {2'd0, entry_sixteenths[read_entry], 4'd0};
       end
 
       // x soft of a step
       if (read_active && !read_second && (pairs_reserved != 2'd2 || pair_pop)) begin
         read_enable    <= 1'b1;
-        read_address   <= {read_bank, read_position[9:1]};
+        read_address   <= ring_address(read_page, read_position[9:1]);
         request_valid  <= 1'b1;
         request_second <= 1'b0;
         request_nibble <= read_position[0];
@@ -328,7 +357,7 @@ module deinterleaver #(
       // y soft and the step advance
       if (read_active && read_second) begin
         read_enable    <= 1'b1;
-        read_address   <= {read_bank, second_position[9:1]};
+        read_address   <= ring_address(read_page, second_position[9:1]);
         request_valid  <= 1'b1;
         request_second <= 1'b1;
         request_nibble <= second_position[0];
@@ -343,7 +372,8 @@ module deinterleaver #(
           read_position <= '0;
           if (read_lap == 2'd2) begin
             read_active <= 1'b0;
-            read_bank   <= !read_bank;
+            read_entry  <= read_entry + 3'd1;
+            read_page   <= read_page + {1'b0, read_pages};
           end
         end else if (read_step[2:0] == 3'd7) begin
           read_step     <= read_step + 9'd1;
@@ -412,7 +442,7 @@ module deinterleaver #(
     end
   end
 
-  // two blocks of soft values, two values a byte
+  // ring of eight pages of soft values, two values a byte
   sram_1024x8 u_dint_mem (
     .clk      (clk),
     .scan_mode(scan_mode),

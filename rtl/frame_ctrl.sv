@@ -1,6 +1,7 @@
 module frame_ctrl #(
   parameter int AGE_LIMIT     = 984,
   parameter int SLOT_ALLOWANCE = 48,
+  parameter int BLOCKS_AHEAD   = 8,
   parameter int PARK_GUARD     = 2560
 ) (
   input  logic        clk,
@@ -749,7 +750,7 @@ module frame_ctrl #(
           end
 
           WALK_BLOCK: begin
-            if (!block_start && (blocks_pushed - blocks_completed) < 8'd4
+            if (!block_start && (blocks_pushed - blocks_completed) < 8'(BLOCKS_AHEAD)
                 && (header_sent || alloc_kind != KIND_FCH)) begin
               block_start      <= 1'b1;
               block_coded_bits <= block_bits;

@@ -47,14 +47,14 @@ module stream_out (
   } state_t;
 
   // block queue
-  logic       queue_opens   [4];
-  logic       queue_closes  [4];
-  logic [1:0] queue_kind    [4];
-  logic [3:0] queue_index   [4];
-  logic [3:0] queue_discard;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  logic       queue_opens   [8];
+  logic       queue_closes  [8];
+  logic [1:0] queue_kind    [8];
+  logic [3:0] queue_index   [8];
+  logic [7:0] queue_discard;
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [3:0] queue_count;
   logic       queue_pop;
 
   always_ff @(posedge clk) begin
@@ -159,23 +159,23 @@ module stream_out (
       byte_ready    <= 1'b0;
       fill          <= 3'd0;
       prbs          <= SEED;
-      queue_head    <= 2'd0;
-      queue_tail    <= 2'd0;
-      queue_count   <= 3'd0;
-      queue_discard <= 4'd0;
+      queue_head    <= 3'd0;
+      queue_tail    <= 3'd0;
+      queue_count   <= 4'd0;
+      queue_discard <= 8'd0;
       idle          <= 1'b1;
     end else begin
       header_ready <= 1'b0;
 
       // queue pointers
       if (block_push) begin
-        queue_tail                <= queue_tail + 2'd1;
+        queue_tail                <= queue_tail + 3'd1;
         queue_discard[queue_tail] <= 1'b0;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
       end
-      queue_count <= queue_count + {2'd0, block_push} - {2'd0, queue_pop};
+      queue_count <= queue_count + {3'd0, block_push} - {3'd0, queue_pop};
 
       if (packet_drop) begin
         drop_pending <= 1'b1;
@@ -187,21 +187,21 @@ module stream_out (
         STATE_IDLE: begin
           if (drop_pending) begin
             drop_pending  <= 1'b0;
-            queue_discard <= 4'hf;
+            queue_discard <= 8'hff;
             if (packet_open) begin
               packet_error  <= 1'b1;
               close_pending <= 1'b1;
             end
-          end else if (queue_count != 3'd0 && head_discard) begin
+          end else if (queue_count != 4'd0 && head_discard) begin
             byte_ready <= 1'b1;
             state      <= STATE_BYTE;
           end else if (close_pending) begin
             close_pending <= 1'b0;
             state         <= STATE_CLOSE;
-          end else if (queue_count != 3'd0 && packet_open) begin
+          end else if (queue_count != 4'd0 && packet_open) begin
             byte_ready <= 1'b1;
             state      <= STATE_BYTE;
-          end else if (queue_count != 3'd0 && queue_opens[queue_head]) begin
+          end else if (queue_count != 4'd0 && queue_opens[queue_head]) begin
             held_word   <= {frame_number, 8'd0, queue_index[queue_head], 2'd0, queue_kind[queue_head]};
             fill        <= 3'd0;
             packet_open <= 1'b1;
@@ -295,7 +295,7 @@ module stream_out (
         end
       endcase
 
-      idle <= !drop_pending && !packet_drop && (queue_count == 3'd0) && !block_push && !queue_pop;
+      idle <= !drop_pending && !packet_drop && (queue_count == 4'd0) && !block_push && !queue_pop;
     end
   end
 

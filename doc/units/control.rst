@@ -33,6 +33,17 @@ fft_park is set for the preamble and for the first symbol of every pair. No symb
 
 The second symbol of a pair stays in u_fft_mem while the pair's row is demapped, so the next pair's first symbol waits for that hold. A full-width 16-QAM row holds u_fft_mem for about 5,900 cycles after its second transform, and the next symbol then waits about 1,330 cycles (99 samples) beyond its completion. The following second symbol is loaded on time again, because the first one's load and transform take only about 3,140 cycles of the pair's 7,714.
 
+Slot requests wait for block_ready, so once the deinterleaver's ring is full the decoder paces the row. The slowest row is 15 one-slot 16-QAM bursts, 15 x 835 = 12,525 decoder cycles (decoder section, cycles per FEC block). Its first eight blocks take one page of the ring each and are demapped at once, and every later block starts when the block eight before it has left the decoder, so the row is finished about seven block intervals after pair_start. A row starts about 3,150 cycles after symbol 2n + 2 ends and symbol 2n + 3 may wait until 7,714 + 6,335 = 14,049 cycles after that end, which leaves the row about 10,900 cycles. The blocks still in the decoder when the row ends, at most eight (6,680 cycles), are decoded while the next pair is loaded and transformed, which takes at least two transforms of about 3,140 cycles each and the full wait of the second symbol for its samples.
+
+.. table:: Slowest rows in the testbench (cases row_slots and kept_slots)
+
+   ====================================  ============================  ===========================
+   Row                                   Cycles to the next load       Age of the next symbol
+   ====================================  ============================  ===========================
+   15 one-slot 16-QAM bursts             6,423 from pair_start         650 at its load
+   14 kept one-slot 16-QAM bursts        5,423 from the release        719 at its load
+   ====================================  ============================  ===========================
+
 .. list-table:: Memory schedule of pair n, cycles from the load_start of symbol 2n + 1 (L1) and of symbol 2n + 2 (L2)
    :header-rows: 1
 
@@ -68,17 +79,17 @@ The second symbol of a pair stays in u_fft_mem while the pair's row is demapped,
      - unused, so no park meets a chan_est write
    * - u_dint_mem
      - from each block_start
-     - the fill bank takes the block's slots
+     - the block's pages take its slots
    * - u_dint_mem
      - after the block's last slot
-     - the decoder reads it while the other bank fills
+     - the decoder reads it while later blocks fill other pages
 
 During acquisition u_chan_mem holds the preamble's spectrum from its pass 5 to the end of the cell search. The fft never writes u_chan_mem while chan_est does, because a pair's first symbol is loaded only after the previous row, kept part included, is finished.
 
 Slot walk
 ~~~~~~~~~
 
-After the second transform of pair n, frame_ctrl gives chan_est pair_start with the cell ID, segment and integer offset of the search, the two block exponents and the index 2n + 1 of the pair's first symbol, and then walks the row's subchannels 0 to 14 in order. An allocation (FCH, DL-MAP or burst) is a run of consecutive slots, g = 15 n + j, that can continue into the next row, and its FEC blocks are cut by the frame definition's concatenation rule: with d distinct slots left and j_max the largest block (6 for QPSK, 3 for 16-QAM), the next block has d slots if d <= j_max, j_max slots if d >= 2 j_max, and otherwise ceil(d / 2). Before the first slot of each block, block_start gives the deinterleaver the block's coded bits (96 or 192 a slot), its modulation and R, and stream_out receives the block's packet kind, descriptor index and whether it opens or closes its packet. Each slot copy is then one slot request (subchannel and modulation). frame_ctrl keeps at most four blocks between block_start and their last decoded byte.
+After the second transform of pair n, frame_ctrl gives chan_est pair_start with the cell ID, segment and integer offset of the search, the two block exponents and the index 2n + 1 of the pair's first symbol, and then walks the row's subchannels 0 to 14 in order. An allocation (FCH, DL-MAP or burst) is a run of consecutive slots, g = 15 n + j, that can continue into the next row, and its FEC blocks are cut by the frame definition's concatenation rule: with d distinct slots left and j_max the largest block (6 for QPSK, 3 for 16-QAM), the next block has d slots if d <= j_max, j_max slots if d >= 2 j_max, and otherwise ceil(d / 2). Before the first slot of each block, block_start gives the deinterleaver the block's coded bits (96 or 192 a slot), its modulation and R, and stream_out receives the block's packet kind, descriptor index and whether it opens or closes its packet. Each slot copy is then one slot request (subchannel and modulation). frame_ctrl keeps at most eight blocks between block_start and their last decoded byte (parameter BLOCKS_AHEAD), as many as the deinterleaver's ring holds one-slot blocks.
 
 The FCH is slots 0 to 3: one block of 96 coded bits with R = 4. frame_ctrl reads the FCH's six bytes as they leave the decoder (they are not randomized), checks that the two copies agree, that the coding field is 0, that the DL-MAP length and the pair count are not zero, that the length is a multiple of R and that the DL-MAP fits the pair count, and otherwise drops the frame with ERROR.FCH. The walk waits for this check. The DL-MAP then starts at slot 4, QPSK with the FCH's repetition, and it is cut into blocks like any allocation.
 
@@ -97,18 +108,18 @@ For the DL-MAP's last row r with K kept slots (K = 15 minus the first kept subch
 
    D(K) = 984 - 48 K
 
-samples. 48 samples (643 cycles) is the decoder's interval for a one-slot QPSK block, the slowest slot there is, so the kept bursts are demapped and the next load starts before the age passes 984, even when every kept slot is its own block. Counted from the last sample of symbol 2r + 2, whose FFT window ends 65 samples before the next one starts, the deadline falls (65 + D(K)) x 13.39 cycles later.
+samples, which leaves the kept bursts 48 K samples (643 K cycles) before the next load is due. The slowest kept row has a one-slot 16-QAM burst in every kept slot, 835 decoder cycles a slot. A slot from kept words is taken by the deinterleaver in about 110 cycles, so the first eight kept blocks enter the decoder's ring at that rate, and each later one waits one block interval for the block eight before it. The kept row therefore ends about 110 min(K, 8) + 835 max(0, K - 8) cycles after the release, well within the 643 K cycles allowed, even when every kept slot is its own block. The DL-MAP's blocks that end in row r are decoded first. With the pair on time the deadline falls about 10,900 - 643 K cycles after pair_start, and those blocks have their last slot within 256 + 106 (14 - K) cycles of pair_start, so they have left the decoder by the deadline unless K is 12 or more. Then one block of at most 1,603 cycles can remain and adds its interval, which for K = 14 gives 1,603 + 880 + 5,010 = 7,493 cycles against 9,002. The case kept_slots, whose DL-MAP ends with a six-slot block, measured 5,423. Counted from the last sample of symbol 2r + 2, whose FFT window ends 65 samples before the next one starts, the deadline falls (65 + D(K)) x 13.39 cycles later.
 
 .. table:: Deadline of the DL-MAP's last row
 
-   ==================================  ==  ======  =====================================
-   Case                                K   D(K)    Cycles after symbol 2r + 2 ends
-   ==================================  ==  ======  =====================================
-   DL-MAP of 1 slot in pair 0          10  504     7,621
-   DL-MAP of 5 slots in pair 0         6   696     10,192
-   DL-MAP of 3 slots in pair 0         8   600     8,906
-   DL-MAP ending at subchannel 0       14  312     5,049
-   ==================================  ==  ======  =====================================
+   ==================================  ==  ======  ===============================  ===================  =================
+   Case                                K   D(K)    Cycles after symbol 2r + 2 ends  Slowest kept row     Allowed, 643 K
+   ==================================  ==  ======  ===============================  ===================  =================
+   DL-MAP of 1 slot in pair 0          10  504     7,621                            2,550                6,430
+   DL-MAP of 5 slots in pair 0         6   696     10,192                           660                  3,858
+   DL-MAP of 3 slots in pair 0         8   600     8,906                            880                  5,144
+   DL-MAP ending at subchannel 0       14  312     5,049                            7,493                9,002
+   ==================================  ==  ======  ===============================  ===================  =================
 
 With a DL-MAP of 5 slots in pair 0 the DL-MAP's last byte leaves the decoder about 6,000 cycles after symbol 2 ends (the second transform, the FCH block's 750 cycles and the DL-MAP block's 1,730 in the decoder), which leaves the firmware about 4,000 cycles (53 us) to write the row's descriptors. This figure is an estimate from the unit timings. When the DL-MAP is not decoded by the deadline, the kept bursts are skipped.
 
@@ -125,7 +136,7 @@ The interface manual tables what each reset alone does at the ports. Inside, the
 Stream assembly
 ~~~~~~~~~~~~~~~
 
-stream_out keeps a queue of four block entries from frame_ctrl (packet kind, descriptor index, opens, closes). At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low.
+stream_out keeps a queue of eight block entries from frame_ctrl (packet kind, descriptor index, opens, closes). At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~

@@ -12,9 +12,9 @@ Both units run on ``core_clk`` and use the synchronous core reset. The two
 units are joined by a pair stream that carries the X and Y soft values of one
 trellis step at a time.
 
-Two blocks are held in ``u_dint_mem``, so one block can be filled while the
-previous one is decoded. The decoder paces the demapping of a slot pair
-through ``block_ready``.
+``u_dint_mem`` is a ring of eight pages, in which up to eight one-slot blocks
+wait for the decoder while the next is filled. The decoder paces the
+demapping of a slot pair through ``block_ready`` once the ring is full.
 
 Ports
 ~~~~~
@@ -33,11 +33,12 @@ Ports
    * - ``block_ready``
      - out
      - 1
-     - no block is being filled and a bank is free
+     - no block is being filled and the ring has room for the offered block
    * - ``coded_bits``
      - in
      - 12
-     - Ncbps of the block: 96 per QPSK slot, 192 per 16-QAM slot, at most 576
+     - Ncbps of the block: 96 per QPSK slot, 192 per 16-QAM slot, at most 576,
+       held with ``block_start``
    * - ``qam16``
      - in
      - 1
@@ -112,17 +113,27 @@ prescribes. The first copy of a slot is stored as received. Every later copy is
 added to the stored value with saturation to the range -7 to +7, one copy at a
 time.
 
-A bank is handed to the read side with the block's last write request, and
-``block_ready`` rises one cycle later when the other bank is free.
+A block is handed to the read side with its last write request, and
+``block_ready`` rises one cycle later when the ring has room.
 
 Memory layout
 ~~~~~~~~~~~~~
 
-``u_dint_mem`` holds two banks, selected by address bit 9. A block of Ncbps
-soft values uses bytes 0 to Ncbps/2 - 1 of its bank (at most 288). Byte i holds
-received positions 2i in bits [3:0] and 2i + 1 in bits [7:4]. Fill and read
-alternate between the banks in the same order, so blocks leave in the order in
-which they were opened.
+``u_dint_mem`` is divided into eight pages of 128 bytes, used as a ring. A
+block of Ncbps soft values uses Ncbps/2 bytes (at most 288) in ceil(Ncbps/256)
+consecutive pages: one page for a one-slot block of either modulation or a
+two-slot QPSK block, two for 288 to 480 coded bits and three for 576. Page 0
+follows page 7, so byte i of a block that starts in page p is at address
+(128 p + i) mod 1,024. Byte i holds received positions 2i in bits [3:0] and
+2i + 1 in bits [7:4].
+
+A block takes its pages when ``block_start`` is accepted and gives them back
+with the read request of its last value. Blocks are read in the order in which
+they were opened. ``block_ready`` is high when no block is being filled and
+the free pages hold the offered block, or three pages while ``block_start`` is
+low, so ``coded_bits`` must be held with ``block_start`` until it is taken.
+Eight one-slot blocks fit in the ring, so the fill of a one-slot block k + 8
+waits only for block k to leave.
 
 The values are stored in received order, and the permutation is applied to
 the read address. The two soft values of one trellis step are received
@@ -143,8 +154,8 @@ of a byte arrive in the same beat.
      - 2
      - 5
 
-Port 1 is only used by the read side, on the bank that is not being filled,
-so the two ports never meet on one address.
+Port 1 is only used by the read side, on complete blocks, whose pages port 0
+does not write, so the two ports never meet on one address.
 
 Deinterleaving
 ~~~~~~~~~~~~~~
@@ -176,9 +187,9 @@ on a row boundary, because N is a multiple of 48. A step takes two reads on
 port 1 (X, then Y). Each read takes the nibble given by bit 0 of j, two cycles
 after its request. A two-entry queue holds the finished pairs, and a new
 step is requested only while fewer than two pairs are queued or in flight, so
-the read side delivers up to one pair every two cycles. The bank is released
-with the request of the last Y value, and the next full bank is opened in the
-following cycle.
+the read side delivers up to one pair every two cycles. The block's pages are
+released with the request of the last Y value, and the next complete block is
+opened in the following cycle.
 
 Trellis and branch metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,13 +373,18 @@ N/8 more, overlapped with the next forward pass.
 A full-width 16-QAM 1/2 row (five blocks of three slots) takes 8,687 cycles
 from the first ``block_start`` to the last byte when the soft values arrive at
 full rate, against the 15,428 cycles of a slot pair. The longest row in
-cycles is 15 one-slot QPSK blocks, at 15 x 643 = 9,645 cycles plus the last
-traceback.
+decoder cycles is 15 one-slot 16-QAM blocks, at 15 x 835 = 12,525 cycles plus
+the last traceback (12,789 cycles from the first ``block_start`` to the last
+byte at full rate), because a one-slot 16-QAM block has the longest interval
+for a slot. A one-slot QPSK block takes 643 cycles, and a two-slot 16-QAM
+block 610 a slot. Each of these blocks takes one page of the ring, so the first
+eight are taken at the rate of the soft values and the fifteenth 5,870 cycles
+after the first, about seven block intervals.
 
 Reset
 ~~~~~
 
-The core reset empties both banks, the pair queue, the forward engine, the
+The core reset empties the ring, the pair queue, the forward engine, the
 traceback and its byte buffer, and leaves every ready and valid low. A block
 in flight is lost. Memory contents and the path
 metrics are not cleared, because a block never reads what it has not written.
@@ -405,11 +421,17 @@ reset start from random values.
    * - row
      - 5
      - full-width 16-QAM row at full input rate
-     - exact, cycles from first setup to last byte
+     - exact, block interval at most 1,603 and first setup to last byte at
+       most 8,687 cycles
+   * - slots
+     - 15
+     - row of one-slot 16-QAM blocks at full input rate
+     - exact, block interval at most 835 and first setup to last setup at
+       most 7 x 835 + 100 cycles
 
 ``python3 tests/unit/decoder_ref.py`` builds the bench with Verilator
 (``--binary --timing``) and the SRAM models of the PDK, whose access messages
-are switched off in a copy in the build folder, and runs the three sets. It
+are switched off in a copy in the build folder, and runs the four sets. It
 ends with a line of passed and failed checks. Icarus Verilog 13 cannot
 elaborate the SRAM models, because they index a memory that is declared later
 in the module.

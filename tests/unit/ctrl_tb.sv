@@ -575,6 +575,18 @@ module ctrl_tb;
     slot_credit = (filling.size() != 0) ? filling[0].slots : 0;
   end
 
+  // the deinterleaver's ring of eight 128-byte pages, held here until the block's last byte
+  function automatic int block_pages(input int coded_bits);
+    return (coded_bits + 255) / 256;
+  endfunction
+
+  function automatic int pages_used();
+    int pages = 0;
+    foreach (filling[i]) pages += block_pages(filling[i].coded_bits);
+    foreach (decoding[i]) pages += block_pages(decoding[i].coded_bits);
+    return pages;
+  endfunction
+
   always_ff @(posedge core_clk) begin
     logic [14:0] state;
     if (!core_rst_n) begin
@@ -586,7 +598,8 @@ module ctrl_tb;
       decode_count    <= -1;
       blocks_started  <= 0;
     end else begin
-      block_ready <= (filling.size() + decoding.size() < 2) && !(block_start && block_ready);
+      block_ready <= (pages_used() + (block_start ? block_pages(int'(block_coded_bits)) : 3) <= 8)
+                     && !(block_start && block_ready);
       if (block_start && block_ready) begin
         filling.push_back('{int'(block_coded_bits), block_qam16, int'(block_repetition),
                            int'(block_repetition) * int'(block_coded_bits) / (block_qam16 ? 192 : 96), blocks_started,
@@ -626,6 +639,16 @@ module ctrl_tb;
         end
       end
       decoder_busy <= (filling.size() + decoding.size()) != 0;
+    end
+  end
+
+  // frame_ctrl keeps at most eight blocks in the decoder
+  int blocks_most = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && filling.size() + decoding.size() > blocks_most) begin
+      blocks_most = filling.size() + decoding.size();
+      if (blocks_most > 8) fail($sformatf("%0d blocks between block_start and their last byte", blocks_most));
     end
   end
 

@@ -24,6 +24,11 @@ SOURCES = [
     "rtl/sram_1024x8.sv",
     "rtl/sram_512x32.sv",
 ]
+# cycle figures of the full-rate sets, at most
+CYCLE_LIMITS = {
+    "row": {"longest_block_interval": 1603, "first_setup_to_last_byte": 8687},
+    "slots": {"longest_block_interval": 835, "first_setup_to_last_setup": 7 * 835 + 100},
+}
 MACROS = [
     "sky130_sram_1kbyte_1rw1r_8x1024_8.v",
     "sky130_sram_2kbyte_1rw1r_32x512_8.v",
@@ -186,6 +191,8 @@ def plan(name, rng):
         return [(False, 6, 1), (True, 3, 1), (False, 2, 1), (True, 1, 1), (False, 1, 2)] * 2, 3.0, 2.7
     if name == "row":
         return [(True, 3, 1)] * 5, 4.0, 1.2
+    if name == "slots":
+        return [(True, 1, 1)] * 15, 4.0, 1.2
     raise ValueError(name)
 
 
@@ -249,7 +256,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(REPOSITORY / "build/fec"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--sets", default="mixed,noisy,row")
+    parser.add_argument("--sets", default="mixed,noisy,row,slots")
     parser.add_argument("--vectors-only", action="store_true")
     args = parser.parse_args()
     build = pathlib.Path(args.build)
@@ -281,13 +288,18 @@ def main():
             continue
 
         extra = ["+reset_test"] if name == "mixed" else []
-        extra += ["+full_rate"] if name == "row" else []
+        extra += ["+full_rate"] if name in ("row", "slots") else []
         code, log = simulate(folder, build, extra, args.seed + index)
         (build / f"decoder_{name}.log").write_text(log)
         lines = [line for line in log.splitlines() if line.startswith(("RESULT", "FIGURE", "ERROR")) or "WARNING" in line]
         for line in lines[:40]:
             print(f"  {line}")
-        if code == 0 and any(line.startswith("RESULT pass") for line in lines) \
+        figures = {line.split()[1]: int(line.split()[2]) for line in lines if line.startswith("FIGURE")}
+        slow = [f"{key} {figures.get(key)} above {limit}" for key, limit in CYCLE_LIMITS.get(name, {}).items()
+                if figures.get(key, limit + 1) > limit]
+        for text in slow:
+            print(f"  cycles: {text}")
+        if code == 0 and any(line.startswith("RESULT pass") for line in lines) and not slow \
                 and not any("WARNING" in line or line.startswith("ERROR") for line in lines):
             passed += 1
         else:

@@ -100,6 +100,7 @@ module decoder_tb;
   bit  full_rate;
   bit  reset_test;
   int  first_accept_cycle;
+  int  last_accept_cycle;
   int  block_first_pair [MAX_SETUPS];
   int  block_last_byte [MAX_SETUPS];
   int  pair_block;
@@ -120,6 +121,7 @@ module decoder_tb;
         if (setup_index == 0) begin
           first_accept_cycle <= cycle;
         end
+        last_accept_cycle <= cycle;
         next = setup_index + 1;
         setup_index <= next;
       end
@@ -311,6 +313,7 @@ module decoder_tb;
     $display("FIGURE blocks %0d", block_index);
     $display("FIGURE longest_first_pair_to_last_byte %0d", longest);
     $display("FIGURE first_setup_to_last_byte %0d", block_last_byte[block_index - 1] - first_accept_cycle);
+    $display("FIGURE first_setup_to_last_setup %0d", last_accept_cycle - first_accept_cycle);
     repeat (20) @(posedge clk);
     if (decoder_busy || block_ready !== 1'b1) begin
       errors = errors + 1;

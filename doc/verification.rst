@@ -10,7 +10,7 @@ core_clk and cfg_clk come from one process, so that cfg_clk rises with every sec
 
 Bench inputs change at core_clk falling edges and outputs are sampled at rising edges, so that no flop of either domain sees an input change on its own edge. core_rst_n and cfg_rst_n are asserted and released in this way. rx_rst_n is asserted between rx_fclk edges and released 1 ns after a rising edge.
 
-The firmware part of the bench works as the interface manual describes. It writes the 852 words of the preamble table (PRE) from tests/cases/preamble_table.hex in the layout of the cell search section, reads THRESHOLD and CONTROL for their reset values, enables every error interrupt and sets ENABLE. After the DL-MAP packet of a frame has left the stream port it writes the frame's descriptors from descriptors.hex into DESC(0) onward, with VALID and the frame number from the packet's tag word, and then COMMIT. Apart from the workload run, the table is written while the case's leading noise plays, and the bench fails if the load has not ended by the first ul_strobe.
+The firmware part of the bench works as the interface manual describes. It writes the 852 words of the preamble table (PRE) from tests/cases/preamble_table.hex in the layout of the cell search section, reads THRESHOLD and CONTROL for their reset values, enables every error interrupt and sets ENABLE. After the DL-MAP packet of a frame has left the stream port it writes the frame's descriptors from descriptors.hex into DESC(0) onward, with VALID and the frame number from the packet's tag word, and then COMMIT. For kept_slots and row_slots it writes them instead while the case's leading noise plays, with the number that the next header will carry, and writes no COMMIT. Apart from the workload run, the table is written while the case's leading noise plays, and the bench fails if the load has not ended by the first ul_strobe.
 
 Bench cases
 -----------
@@ -81,6 +81,16 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - -1.88
      - 38
      - As offset_m2, in a single-path channel, with the preamble's energy on transmitted tone 99 alone. That tone lands in received bin 101, which lies on the cell search's scan, so the level shift is set by it and every other bin, holding only noise and leakage far below a sixteenth of it, becomes a sample of magnitude zero. Every tone product D(k) is then exactly zero and every metric is 0, and the tie rule gives class 0, u = 0 and slot 0, that is preamble 38 (segment 1, cell ID 0) at offset -2, which the frame carries. The rest of the frame is decoded as usual.
+   * - kept_slots
+     - 30
+     - -0.21
+     - 57
+     - Three pairs. DL-MAP of 12 slots (slots 4 to 15), so 14 slots of row 1 are kept (K = 14, D = 312), and one 16-QAM burst of one slot in each of them, slots 16 to 29. Every kept slot is its own block, the slowest kept row there is.
+   * - row_slots
+     - 30
+     - +1.36
+     - 95
+     - Three pairs. DL-MAP of 11 slots filling row 0, one 16-QAM burst of one slot in each subchannel of row 1, the slowest row in decoder cycles, and 16-QAM on all of pair 2. Sixteen descriptors, the most a frame has.
    * - pulse_pairs
      - none
      - 0
@@ -137,8 +147,8 @@ Runs
      - The lowest supported SNR, 7 dB, with the DL-MAP repeated twice. Then REARM is written while the leakage plays (at input word 1,200), so that the detector's sums restart in a signal 6 dB above the preamble. The frame after the leakage must be detected and decoded exactly. THRESHOLD is then set to 0x6666 (lambda^2 of 0.4) and taken with REARM before the pulse pairs play. When they have played, STATUS must still show ARMED without ACQUIRED and no ul_strobe may have come. THRESHOLD is set back to its reset value with another REARM.
      - S1, S2
    * - test=qam16_row
-     - qam16_row, fch_fit
-     - A full-width 16-QAM row of five blocks, with beat 0 on the rising edge. Then the FCH whose DL-MAP does not fit: the FCH packet is sent, no DL-MAP packet follows, stat_error FCH and stat_irq are high 100 cycles after the frame's last packet, ERROR reads 8 and clears, and ARMED is back.
+     - qam16_row, fch_fit, row_slots
+     - A full-width 16-QAM row of five blocks, with beat 0 on the rising edge. Then the FCH whose DL-MAP does not fit: the FCH packet is sent, no DL-MAP packet follows, stat_error FCH and stat_irq are high 100 cycles after the frame's last packet, ERROR reads 8 and clears, and ARMED is back. Then row_slots with its descriptors written ahead, whose 16 bursts must all decode exactly with ERROR 0.
      - R1
    * - test=qpsk_row
      - qpsk_row, qpsk_margin, qpsk_margin_peak
@@ -146,7 +156,7 @@ Runs
      - R1
    * - test=dlmap_row_deadline
      - dlmap_row, dlmap_kept
-     - The burst in the DL-MAP's last row (K = 6, D = 696) has its descriptor taken 4 or 5 cycles before the deadline. STATUS before the deadline is exactly ACQUIRED, CELL_VALID, FCH_VALID, DLMAP_DONE and KEPT_WAIT with the pair count, and KEPT_WAIT is clear 40 cycles after it. The second descriptor and COMMIT follow. Every packet is expected. Then dlmap_kept, whose descriptors and COMMIT the firmware writes after its DL-MAP packet. That packet must leave at least 3 cycles before the deadline of the 14 kept slots, and every burst, the kept 16-QAM one and the QPSK one of the next pair, must decode exactly.
+     - The burst in the DL-MAP's last row (K = 6, D = 696) has its descriptor taken 4 or 5 cycles before the deadline. STATUS before the deadline is exactly ACQUIRED, CELL_VALID, FCH_VALID, DLMAP_DONE and KEPT_WAIT with the pair count, and KEPT_WAIT is clear 40 cycles after it. The second descriptor and COMMIT follow. Every packet is expected. Then dlmap_kept, whose descriptors and COMMIT the firmware writes after its DL-MAP packet. That packet must leave at least 3 cycles before the deadline of the 14 kept slots, and every burst, the kept 16-QAM one and the QPSK one of the next pair, must decode exactly. Then kept_slots with its descriptors written ahead and no COMMIT, so that only the deadline releases the kept row: no burst packet may begin before the deadline, and all 14 bursts must decode exactly with ERROR 0.
      - R2, S3, S4
    * - test=dlmap_row_late
      - dlmap_row, qam16_margin_c, qam16_margin_d
@@ -178,7 +188,7 @@ The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_s
 Results
 -------
 
-The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, at a load average of about 16 on 15 processors. They depend on the machine's load. In the same conditions the bench without pulse_pairs and without the one-cycle core reset and its two cases took 40.0 s in all, of which 3.1 s in test=low_snr and 3.0 s in test=reset_core.
+The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, at a load average of about 16 on 15 processors. They depend on the machine's load. The rows of test=qam16_row and test=dlmap_row_deadline add the 0.9 s that row_slots and kept_slots each added in a pair of sign-off runs before and after them under equal load. In the same conditions the bench without pulse_pairs and without the one-cycle core reset and its two cases took 40.0 s in all, of which 3.1 s in test=low_snr and 3.0 s in test=reset_core.
 
 .. list-table::
    :header-rows: 1
@@ -196,14 +206,14 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - pass, no detection on the pulse pairs
      - 4.3
    * - test=qam16_row
-     - pass
-     - 2.1
+     - pass, row_slots decoded with ERROR 0
+     - 3.0
    * - test=qpsk_row
      - pass
      - 1.9
    * - test=dlmap_row_deadline
-     - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 510 cycles before its deadline
-     - 2.9
+     - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 510 cycles before its deadline, kept_slots released at its deadline and decoded with ERROR 0
+     - 3.8
    * - test=dlmap_row_late
      - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c and qam16_margin_d decoded
      - 2.1
@@ -224,9 +234,9 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - 4.3
    * - all runs
      -
-     - 43.9
+     - 45.6
 
-Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 29 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 19 of the 20 drawn in control logic (bar 14). With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check on the same runs gives 98.1% of lines and 97.2% of branches (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`` on the RTL with the line, 29 of 30 and 19 of 20 mutants).
+Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 29 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 19 of the 20 drawn in control logic (bar 14). With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check on the same runs gives 98.5% of lines and 97.7% of branches (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`` on the RTL with the deinterleaver's page ring, 29 of 30 and 19 of 20 mutants).
 
 .. list-table:: Surviving mutants
    :header-rows: 1

@@ -152,8 +152,8 @@ Size and verification
    Unit        Cells  Main content
    ==========  =====  ==============================================
    cfg_regs    1,915  16 descriptors in flops, read multiplexers
-   frame_ctrl  1,998  sequencers, counters, descriptor checks
-   stream_out  829    block queue, word assembly, skid buffer
+   frame_ctrl  1,981  sequencers, counters, descriptor checks
+   stream_out  845    block queue, word assembly, skid buffer
    ==========  =====  ==============================================
 
 The unit test (tests/unit/ctrl_tb.sv) runs the three units with behavioural stand-ins for the datapath units. It checks the AXI4-Lite slave in the first cycle after reset, with a read and a write of one register in the same cycle, with held-back responses and with SLVERR cases, and a table write that waits for a search. It runs frames with the DL-MAP's last row kept, checking every slot request, block and packet byte, the strobe's latency and the age at which the kept row is released, then a kept-row descriptor written after its deadline, a long dl_tready stall that overruns the ring, core_rst_n and cfg_rst_n each alone in mid-frame with accesses right after, a frame ended early by COMMIT, a failed FCH and a late cell search. It runs under Verilator (``--binary --timing``). The stand-ins follow the other units' port behaviour but not their timing, so this test does not check the cycle figures above.

@@ -1250,6 +1250,51 @@ module ctrl_tb;
     search_length = 5200;
     $display("%0t late search done", $time);
 
+    // a row of one-slot blocks keeps eight blocks in the decoder
+    write_ok(16'h000c, 32'h2);
+    requests.delete();
+    block_log.delete();
+    set_fch(0, 11, 2);
+    blocks_most    = 0;
+    serial_base    = blocks_started;
+    packets_before = packet_log_tag.size();
+    write_ok(16'h0000, 32'h0000_0001);
+    expect_block(96, 1'b0, 4);
+    expect_slots(0, 0, 4, 1'b0, 1'b0, 1'b0);
+    expect_block(576, 1'b0, 1);
+    expect_slots(0, 4, 6, 1'b0, 1'b0, 1'b0);
+    expect_block(480, 1'b0, 1);
+    expect_slots(0, 10, 5, 1'b0, 1'b0, 1'b0);
+    for (int b = 0; b < 15; b++) begin
+      expect_block(192, 1'b1, 1);
+      expect_slots(1, b, 1, 1'b1, 1'b0, 1'b0);
+    end
+    wait_packets(packets_before + 3, 80000);
+    for (int d = 0; d < 15; d++) begin
+      write_ok(16'h0100 + 16'(4 * d), descriptor(1, d, 1, 1'b1, 0, packet_log_tag[packets_before][23:16]));
+    end
+    wait_packets(packets_before + 18, 200000);
+    write_ok(16'h0000, 32'h0);
+    wait_status(7, 1'b0, 80000);
+    check_schedule("one-slot row");
+    begin
+      int sizes [];
+      sizes = new[1];
+      sizes[0] = 6;
+      check_packet(packets_before + 1, 2'd1, 0, -1, 1, sizes, 1'b0);
+      sizes = new[2];
+      sizes[0] = 36;
+      sizes[1] = 30;
+      check_packet(packets_before + 2, 2'd2, 0, serial_base + 1, 2, sizes, 1'b0);
+      sizes = new[1];
+      sizes[0] = 12;
+      for (int d = 0; d < 15; d++) begin
+        check_packet(packets_before + 3 + d, 2'd3, d, serial_base + 3 + d, 1, sizes, 1'b0);
+      end
+    end
+    if (blocks_most != 8) fail($sformatf("at most %0d blocks in the decoder in a row of one-slot blocks, 8 expected", blocks_most));
+    $display("%0t one-slot row done, %0d blocks in the decoder", $time, blocks_most);
+
     repeat (100) @(posedge core_clk);
     if (errors == 0) begin
       $display("PASS ctrl_tb");

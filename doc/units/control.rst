@@ -33,7 +33,7 @@ fft_park is set for the preamble and for the first symbol of every pair. No symb
 
 The second symbol of a pair stays in u_fft_mem while the pair's row is demapped, so the next pair's first symbol waits for that hold. A full-width 16-QAM row holds u_fft_mem for about 5,900 cycles after its second transform, and the next symbol then waits about 1,330 cycles (99 samples) beyond its completion. The following second symbol is loaded on time again, because the first one's load and transform take only about 3,140 cycles of the pair's 7,714.
 
-Slot requests wait for block_ready, so once the deinterleaver's ring is full the decoder paces the row. The slowest row is 15 one-slot 16-QAM bursts, 15 x 835 = 12,525 decoder cycles (decoder section, cycles per FEC block). Its first eight blocks take one page of the ring each and are demapped at once, and every later block starts when the block eight before it has left the decoder, so the row is finished about seven block intervals after pair_start. A row starts about 3,150 cycles after symbol 2n + 2 ends and symbol 2n + 3 may wait until 7,714 + 6,335 = 14,049 cycles after that end, which leaves the row about 10,900 cycles. The blocks still in the decoder when the row ends, at most eight (6,680 cycles), are decoded while the next pair is loaded and transformed, which takes at least two transforms of about 3,140 cycles each and the full wait of the second symbol for its samples.
+Slot requests wait for block_ready, so once the deinterleaver's ring is full the decoder paces the row. The slowest row is 15 one-slot 16-QAM bursts, 15 x 835 = 12,525 decoder cycles (decoder section, cycles per FEC block). Its first eight blocks take one page of the ring each and are demapped at once, and every later block starts when the block eight before it has left the decoder, so the row is finished about seven block intervals after pair_start. A row starts about 3,150 cycles after symbol 2n + 2 ends and symbol 2n + 3 may wait until 7,714 + 6,335 = 14,049 cycles after that end, which leaves the row about 10,900 cycles. Up to eight blocks (6,680 cycles) are still in the decoder when the row ends. The next pair_start follows the row's end by at least two transforms (about 6,280 cycles), and by 9,006 cycles in row_slots, whose row ends early enough that the next pair waits for its second symbol's samples, so those blocks are decoded before the next row.
 
 .. table:: Slowest rows in the testbench (cases row_slots and kept_slots)
 

@@ -890,6 +890,7 @@ module frame_ctrl #(
             if (!slot_req_valid) begin
               slot_req_valid      <= 1'b1;
               slot_req_subchannel <= 4'd0;
+              slot_req_qam16      <= block_qam16;
               slot_req_keep       <= 1'b0;
               slot_req_from_kept  <= 1'b0;
             end

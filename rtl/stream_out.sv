@@ -256,7 +256,7 @@ module stream_out (
           end
         end
 
-        // a full word waits in assembly while the held word leaves
+        // a full word waits in assembly while the held word leaves, and a drop discards it
         STATE_PUSH: begin
           if (beat_fire) begin
             held_word <= assembly;
@@ -266,6 +266,9 @@ module stream_out (
             end else begin
               state <= STATE_IDLE;
             end
+          end else if (drop_pending) begin
+            fill  <= 3'd0;
+            state <= STATE_IDLE;
           end
         end
 
@@ -294,6 +297,19 @@ module stream_out (
           state <= STATE_IDLE;
         end
       endcase
+
+      // a close waiting at the port does not hold up the discards of a drop, because the packet it
+      // ends is already whole
+      if (state == STATE_CLOSE || state == STATE_TAIL) begin
+        if (drop_pending) begin
+          drop_pending  <= 1'b0;
+          queue_discard <= 4'hf;
+        end
+        byte_ready <= (queue_count != 3'd0) && head_discard && !byte_accept && !beat_fire;
+        if (byte_accept) begin
+          prbs <= byte_block_last ? SEED : prbs_next;
+        end
+      end
 
       idle <= !drop_pending && !packet_drop && (queue_count == 3'd0) && !block_push && !queue_pop;
     end

@@ -486,6 +486,7 @@ module jaipur_rx_tb;
   int open_kind = -1;
   int open_index = 0;
   int dlmap_frames [$];
+  int packets_cut = 0;
   longint dlmap_cycle = 0;
 
   function automatic int signed_field(input logic [31:0] value, input int width);
@@ -645,6 +646,8 @@ module jaipur_rx_tb;
       check_header(number, error_mark);
     else
       check_packet(kind, index, number, error_mark);
+    if (error_mark)
+      packets_cut++;
     open_kind = -1;
   endfunction
 
@@ -799,6 +802,30 @@ module jaipur_rx_tb;
 
   task automatic write_commit(input int frame);
     cfg_write(COMMIT, {23'b0, 1'b1, 8'(frame_number_seen[frame])});
+  endtask
+
+  // descriptors and COMMIT for the frame whose header comes next
+  task automatic write_ahead(input int frame);
+    logic [7:0] number;
+
+    number = 8'(last_frame_number + 1);
+    for (int slot = 0; slot < frames[frame].descriptor_count; slot++)
+      cfg_write(DESC + 16'(4 * slot), {number, 3'b000, 1'b1, descriptor_words[frames[frame].descriptor_first + slot]});
+    cfg_write(COMMIT, {23'b0, 1'b1, number});
+  endtask
+
+  // STATUS shows ARMED without DRAINING by the given cycle
+  task automatic wait_armed(input longint limit, input string event_name, input longint event_cycle);
+    logic [31:0] value;
+
+    do
+      cfg_read(STATUS, value);
+    while ((!value[7] || value[6]) && core_cycle < limit);
+    if (!value[7] || value[6])
+      fail($sformatf("STATUS %08h %0d cycles after %s, ARMED without DRAINING expected", value, core_cycle - event_cycle,
+                     event_name));
+    else
+      $display("ARMED %0d cycles after %s", core_cycle - event_cycle, event_name);
   endtask
 
   task automatic firmware();
@@ -1030,6 +1057,13 @@ module jaipur_rx_tb;
   // run's reset sequence that count is one word behind words_driven
   localparam int DECIMATOR_LAG = 1;
 
+  task automatic play_at_phase(input int phase);
+    do
+      @(word_started);
+    while ((words_driven - DECIMATOR_LAG) % 4 != phase);
+    play_from(0);
+  endtask
+
   task automatic run_margin_phase();
     string name;
     int phase;
@@ -1044,10 +1078,7 @@ module jaipur_rx_tb;
     setup_receiver();
 
     step = "decimator phase";
-    do
-      @(word_started);
-    while ((words_driven - DECIMATOR_LAG) % 4 != phase);
-    play_from(0);
+    play_at_phase(phase);
     $display("case %s from decimator input %0d, phase %0d", name, words_driven - DECIMATOR_LAG, phase);
     load_table();
 
@@ -1500,7 +1531,9 @@ module jaipur_rx_tb;
     logic [1:0] response;
     longint issued;
     longint answered;
+    longint rearmed;
     int frame;
+    int cut;
 
     start_case("pair_boundary", 1'b1);
     frame = 0;
@@ -1623,8 +1656,31 @@ module jaipur_rx_tb;
       fail($sformatf("ERROR reads %08h after REARM", value));
     wait_played();
 
-    start_case("qam16_margin", 1'b0);
-    finish_case(1);
+    // REARM just after the tag of DESC(1)'s packet, while the next block waits for the deinterleaver
+    firmware_mode = 1;
+    start_case("drop_block", 1'b0);
+    write_ahead(1);
+    step = "REARM with a block waiting";
+    wait (frame_active == 1 && open_kind == 3 && open_index == 1);
+    frame_truncate[1] = 1'b1;
+    cut = packets_cut;
+    cfg_write(CONTROL, 32'h3);
+    rearmed = core_cycle;
+    while (packets_cut == cut && core_cycle < rearmed + 6000)
+      @(posedge core_clk);
+    if (packets_cut == cut)
+      fail("DESC(1)'s packet not ended with dl_tuser 6,000 cycles after REARM");
+    else
+      $display("DESC(1)'s packet ended %0d cycles after REARM", core_cycle - rearmed);
+    wait_armed(rearmed + 6000, "REARM", rearmed);
+    firmware_mode = 0;
+    wait_played();
+
+    // the margin case at decimator phase 3, counted as the phase check counts it
+    load_case("qam16_margin");
+    extend_watchdog(300000.0);
+    play_at_phase(3);
+    finish_case(2);
   endtask
 
   // ring overrun under a long stall
@@ -1633,6 +1689,7 @@ module jaipur_rx_tb;
     longint stalled;
     longint expected;
     longint overrun;
+    int cut;
 
     start_case("workload", 1'b1);
     step = "long stall";
@@ -1678,6 +1735,39 @@ module jaipur_rx_tb;
     wait (open_kind == 3 && packet_beats >= 2);
     stall_left = 3000;
     finish_case(3);
+
+    // dl_tready low from the FCH packet on, so that the dropped frame drains while it stays low
+    step = "stall from the FCH";
+    ready_percent = 100;
+    stall_left = 0;
+    firmware_mode = 1;
+    start_case("drop_stall", 1'b0);
+    write_ahead(4);
+    wait (frame_active == 4 && packet_next > frames[4].packet_first);
+    @(negedge core_clk);
+    ready_hold_low = 1'b1;
+    stalled = core_cycle;
+    frame_truncate[4] = 1'b1;
+    error_allowed = 4'b0001;
+    while (!stat_error[ERROR_OVERRUN] && core_cycle < stalled + 30000)
+      @(posedge core_clk);
+    overrun = core_cycle;
+    if (!stat_error[ERROR_OVERRUN])
+      fail("no OVERRUN after 30,000 cycles of stall");
+    wait_armed(overrun + 6000, "OVERRUN", overrun);
+    if (!dl_tvalid || frame_closed[4])
+      fail("the dropped frame's packet did not wait at the port for its close");
+    cut = packets_cut;
+    ready_hold_low = 1'b0;
+    wait_frame(4);
+    if (packets_cut != cut + 1)
+      fail("the DL-MAP packet did not end with dl_tuser");
+    cfg_read(ERROR, value);
+    if (value != 32'h1)
+      fail($sformatf("ERROR reads %08h after the overrun", value));
+    cfg_write(ERROR, 32'h1);
+    error_allowed = '0;
+    stop_playing();
   endtask
 
   initial begin

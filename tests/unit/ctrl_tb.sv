@@ -340,6 +340,8 @@ module ctrl_tb;
   int  search_length = 5200;
   int  detect_delay  = 3000;
   bit  fch_broken    = 1'b0;
+  bit  block_hold    = 1'b0;
+  bit  stall_after_header = 1'b0;
   int  core_cycle    = 0;
 
   always_ff @(posedge core_clk) begin
@@ -586,7 +588,7 @@ module ctrl_tb;
       decode_count    <= -1;
       blocks_started  <= 0;
     end else begin
-      block_ready <= (filling.size() + decoding.size() < 2) && !(block_start && block_ready);
+      block_ready <= (filling.size() + decoding.size() < 2) && !(block_start && block_ready) && !block_hold;
       if (block_start && block_ready) begin
         filling.push_back('{int'(block_coded_bits), block_qam16, int'(block_repetition),
                            int'(block_repetition) * int'(block_coded_bits) / (block_qam16 ? 192 : 96), blocks_started,
@@ -598,6 +600,9 @@ module ctrl_tb;
         if (filling.size() == 0) begin
           fail("slot request without an open block");
         end else begin
+          if (slot_req_qam16 != filling[0].qam16) begin
+            fail($sformatf("slot request of the other modulation for block %0d", filling[0].serial));
+          end
           filling[0].slots = filling[0].slots - 1;
           if (filling[0].slots == 0) begin
             decoding.push_back(filling.pop_front());
@@ -662,6 +667,9 @@ module ctrl_tb;
         fail("error mark on a beat that is not last");
       end
       if (dl_tlast) begin
+        if (stall_after_header && packet_first[1:0] == 2'd0) begin
+          dl_tready <= 1'b0;
+        end
         if ($test$plusargs("trace")) begin
           $display("%0t packet %0d tag %h bytes %0d error %0b", $time, packet_log_tag.size(), packet_first,
                    packet_bytes.size(), dl_tuser);
@@ -994,6 +1002,24 @@ module ctrl_tb;
     check_packet(packet, 2'd3, 2, serial, 1, sizes, 1'b0);
   endtask
 
+  // after an overrun with dl_tready low the decoder drains and detection starts again, and the
+  // packet at the port closes once dl_tready returns
+  task automatic drained_while_stalled(input string name, input bit error_mark);
+    int packets_stalled;
+    packets_stalled = packet_log_tag.size();
+    wait_status(7, 1'b1, 20000);
+    if (status_word[6]) fail($sformatf("%s: DRAINING with ARMED", name));
+    if (dl_tready || packet_log_tag.size() != packets_stalled) begin
+      fail($sformatf("%s: packet ended while dl_tready was low", name));
+    end
+    repeat (200) @(posedge core_clk);
+    dl_tready <= 1'b1;
+    wait_packets(packets_stalled + 1, 1000);
+    if (packet_log_error[packets_stalled] != error_mark) begin
+      fail($sformatf("%s: packet after the stall has error mark %0b", name, packet_log_error[packets_stalled]));
+    end
+  endtask
+
   // main sequence
   logic [31:0] data;
   logic [1:0]  response;
@@ -1121,18 +1147,49 @@ module ctrl_tb;
     dl_tready <= 1'b0;
     while (stat_error[0] == 1'b0 && core_cycle < 3_000_000) @(posedge core_clk);
     if (!stat_irq) fail("no interrupt on overrun");
-    repeat (200) @(posedge core_clk);
-    dl_tready <= 1'b1;
-    wait_status(7, 1'b1, 40000);
-    if (packet_log_error.size() <= packets_before + 3 || !packet_log_error[packet_log_error.size() - 1]) begin
-      fail("dropped frame's packet not marked");
-    end
+    drained_while_stalled("frame 3", 1'b1);
     read_expect(16'h000c, 32'hf, 32'h1);
     write_ok(16'h000c, 32'h1);
     read_expect(16'h000c, 32'hf, 32'h0);
     repeat (4) @(posedge core_clk);
     if (stat_irq || stat_error != 4'd0) fail("interrupt after clearing");
     $display("%0t frame 3 done", $time);
+    requests.delete();
+    expected_requests.delete();
+    block_log.delete();
+    expected_blocks.delete();
+
+    // frame 4, REARM while the first 16-QAM block waits for the deinterleaver after a QPSK burst
+    packets_before = packet_log_tag.size();
+    wait_packets(packets_before + 3, 80000);
+    frame_descriptors(packet_log_tag[packets_before][23:16], 1'b0);
+    while (!(block_start && block_ready && !block_qam16 && block_coded_bits == 12'd576)) @(posedge core_clk);
+    block_hold = 1'b1;
+    while (!block_start || !block_qam16) @(posedge core_clk);
+    write_ok(16'h0000, 32'h0000_0003);
+    wait_status(0, 1'b0, 2000);
+    repeat (100) @(posedge core_clk);
+    block_hold = 1'b0;
+    wait_status(7, 1'b1, 20000);
+    if (status_word[6]) fail("frame 4: DRAINING with ARMED");
+    if (!packet_log_error[packet_log_error.size() - 1]) fail("frame 4: open packet not marked");
+    read_expect(16'h000c, 32'hf, 32'h0);
+    $display("%0t frame 4 done", $time);
+
+    // frame 5, dl_tready low after the header, so that the whole fch packet waits at the port for its close
+    packets_before = packet_log_tag.size();
+    frame_descriptors(8'(frame_count + 1), 1'b0);
+    stall_after_header = 1'b1;
+    while (stat_error[0] == 1'b0 && core_cycle < 6_000_000) @(posedge core_clk);
+    if (!stat_error[0]) fail("frame 5: no overrun");
+    stall_after_header = 1'b0;
+    drained_while_stalled("frame 5", 1'b0);
+    if (packet_log_tag.size() != packets_before + 2 || packet_log_tag[packets_before + 1][1:0] != 2'd1
+        || packet_log_bytes[packets_before + 1].size() != 6) begin
+      fail("frame 5: the fch packet did not end whole after the stall");
+    end
+    write_ok(16'h000c, 32'h1);
+    $display("%0t frame 5 done", $time);
     requests.delete();
     expected_requests.delete();
     block_log.delete();

@@ -330,7 +330,7 @@ For each frame the port sends a header packet once the cell search has ended, th
 
 Each FEC block is derandomized with the PRBS 1 + x^14 + x^15 restarted from the seed 0x5476 at the block's first byte, as the frame definition specifies.
 
-The port holds no more than it must. When dl_tready stays low, decoded bytes back up into the decoder, the demapper stops, and the next symbol's load waits. If the ring would then overwrite a sample that is still needed, the frame is dropped with ERROR.OVERRUN, the bytes of the frame still in the decoder are discarded, and once dl_tready returns the open packet ends with dl_tlast and dl_tuser. A stall of about 6,300 core_clk cycles beyond the normal schedule is absorbed, and the exact limit is derived in the control section.
+The port holds no more than it must. When dl_tready stays low, decoded bytes back up into the decoder, the demapper stops, and the next symbol's load waits. If the ring would then overwrite a sample that is still needed, the frame is dropped with ERROR.OVERRUN, the bytes of the frame still in the decoder are discarded while dl_tready stays low, and once dl_tready returns the open packet ends with dl_tlast and dl_tuser. A stall of about 6,300 core_clk cycles beyond the normal schedule is absorbed, and the exact limit is derived in the control section.
 
 Status outputs
 --------------

@@ -41,6 +41,16 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - +0.21
      - 26
      - The FCH announces a DL-MAP of 30 slots in a subframe of 2 pairs, which does not fit. Every other FCH field is valid.
+   * - drop_block
+     - 30
+     - +0.19
+     - 21
+     - DL-MAP of 5 slots, QPSK with R = 6 on slots 11 to 16, 16-QAM on slots 19 to 25 (blocks of 3, 2 and 2 slots) and QPSK on slot 28, so that the modulation changes from each burst to the next.
+   * - drop_stall
+     - 30
+     - -0.33
+     - 77
+     - Three pairs. DL-MAP of 5 slots and one 16-QAM burst of 30 slots from pair 1, subchannel 0.
    * - qam16_margin
      - 11.9
      - +0.33
@@ -165,12 +175,12 @@ Runs
      - rx_fclk stops, rx_rst_n is asserted without a clock while the DL-MAP packet is open, and the clock returns with the next case and beat 0 moved to the rising edge. The DL-MAP packet must end with dl_tuser, and stat_error RESTART and stat_irq must rise within 60 cycles of the release. ERROR then reads 4 and is cleared at once by writing 4. Nothing later in the run can restart or overflow the sample FIFO, so no flag may be set again while the next case is decoded exactly. A FIFO whose write side kept a pointer across the reset would let the read side run ahead of it and overflow a few hundred samples later.
      - R5
    * - test=axi_collide
-     - pair_boundary, qam16_margin
-     - Status reads (STATUS, FRAMES, SEARCH_CYCLES, CELL) all through the frame, each value one the register can hold. A table write while STATUS shows SEARCHING is taken within 12 cycles and answered only after 50 cycles or more, while a THRESHOLD read beside it is answered at once and no header has left. A read and a write of IRQ_ENABLE taken in one cycle return the old value. SLVERR and zero data for addresses outside the map and reads of the table window, SLVERR and no effect for table and descriptor writes with partial strobes (on DESC(12), whose VALID must stay clear), OKAY and no effect for a write to CELL, byte strobes honoured on THRESHOLD, bits 1:0 of the address ignored. DESC(0) rewritten while its burst is demapped changes nothing. REARM in the last burst ends that packet with dl_tuser and no error flag, and ARMED is back 2,000 cycles later. Then the 16-QAM margin case.
+     - pair_boundary, drop_block, qam16_margin
+     - Status reads (STATUS, FRAMES, SEARCH_CYCLES, CELL) all through the frame, each value one the register can hold. A table write while STATUS shows SEARCHING is taken within 12 cycles and answered only after 50 cycles or more, while a THRESHOLD read beside it is answered at once and no header has left. A read and a write of IRQ_ENABLE taken in one cycle return the old value. SLVERR and zero data for addresses outside the map and reads of the table window, SLVERR and no effect for table and descriptor writes with partial strobes (on DESC(12), whose VALID must stay clear), OKAY and no effect for a write to CELL, byte strobes honoured on THRESHOLD, bits 1:0 of the address ignored. DESC(0) rewritten while its burst is demapped changes nothing. REARM in the last burst ends that packet with dl_tuser and no error flag, and ARMED is back 2,000 cycles later. Then drop_block, whose descriptors and COMMIT are written before its frame, with REARM written at the tag beat of DESC(1)'s packet, while the QPSK block of DESC(2) waits for the deinterleaver. That packet must end with dl_tuser, and STATUS must show ARMED without DRAINING within 6,000 cycles of the write. Then the 16-QAM margin case, started at decimator phase 3, which must decode exactly.
      - R4
    * - test=backpressure
-     - workload, qam16_margin_b
-     - dl_tready held low from the second beat of the first frame's 16-QAM burst. OVERRUN must rise within 4 cycles of the cycle at which the lead of symbol 5 passes 984, stat_irq with it. When dl_tready returns the open packet ends with dl_tuser, and ERROR reads 1 and clears. The workload is cut there, and the next case is decoded exactly with dl_tready low 30% of the time, random stalls and one stall of 3,000 cycles.
+     - workload, qam16_margin_b, drop_stall
+     - dl_tready held low from the second beat of the first frame's 16-QAM burst. OVERRUN must rise within 4 cycles of the cycle at which the lead of symbol 5 passes 984, stat_irq with it. When dl_tready returns the open packet ends with dl_tuser, and ERROR reads 1 and clears. The workload is cut there, and the next case is decoded exactly with dl_tready low 30% of the time, random stalls and one stall of 3,000 cycles. Then drop_stall, with its descriptors and COMMIT written before its frame and dl_tready held low from the cycle after the FCH packet's last beat. After OVERRUN, STATUS must show ARMED without DRAINING within 6,000 cycles while dl_tready is still low and the DL-MAP packet still waits at the port. When dl_tready returns, that packet ends with dl_tuser.
      - S5
 
 The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_strobe is asserted 3 cycles after the closing sample leaves the decimator, the closing sample is 68 samples after n_peak and 579 samples after the preamble's first useful sample, and the ring shows each sample 4 cycles after the decimator. The lead of symbol m therefore reaches c at about ul_strobe + 2 + (c + 576 m - 579) samples, at 4 x 2 x 22.3230 / 13.3333 = 13.394 cycles a sample. In the backpressure run the flag rises 3 cycles after this estimate, which places the estimate within about one cycle.
@@ -178,7 +188,7 @@ The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_s
 Results
 -------
 
-The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, at a load average of about 16 on 15 processors. They depend on the machine's load. In the same conditions the bench without pulse_pairs and without the one-cycle core reset and its two cases took 40.0 s in all, of which 3.1 s in test=low_snr and 3.0 s in test=reset_core.
+The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, at a load average between about 2 and 7 on 15 processors. They depend on the machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -188,45 +198,45 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - CPU s
    * - test=workload
      - pass, search_cycles 5,357
-     - 6.8
+     - 4.6
    * - test=offsets
      - pass, search abandoned 368 samples after the preamble's prefix began
-     - 3.6
+     - 3.1
    * - test=low_snr
      - pass, no detection on the pulse pairs
-     - 4.3
+     - 4.0
    * - test=qam16_row
      - pass
-     - 2.1
+     - 2.4
    * - test=qpsk_row
      - pass
-     - 1.9
+     - 4.1
    * - test=dlmap_row_deadline
      - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 510 cycles before its deadline
-     - 2.9
+     - 3.0
    * - test=dlmap_row_late
      - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c and qam16_margin_d decoded
-     - 2.1
+     - 3.2
    * - test=reset_core
      - pass, one-cycle core reset at cycle 190,014, tone_preamble found as preamble 38 at offset -2
-     - 6.7
+     - 4.6
    * - test=reset_cfg
      - pass
-     - 3.4
+     - 2.7
    * - test=reset_rx
      - pass, ERROR cleared 33 cycles after the release
-     - 2.9
+     - 2.3
    * - test=axi_collide
-     - pass, table write answered 5,295 cycles after it was offered
+     - pass, table write answered 5,295 cycles after it was offered, drop_block's DESC(1) packet ended 2,840 cycles and ARMED read 2,846 cycles after REARM
      - 2.8
    * - test=backpressure
-     - pass, OVERRUN 8,457 cycles into the stall, 3 cycles after the estimated cycle
-     - 4.3
+     - pass, OVERRUN 8,457 cycles into the stall, 3 cycles after the estimated cycle, drop_stall ARMED 3,667 cycles after its OVERRUN
+     - 3.9
    * - all runs
      -
-     - 43.9
+     - 40.7
 
-Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 29 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 19 of the 20 drawn in control logic (bar 14). With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check on the same runs gives 98.1% of lines and 97.2% of branches (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`` on the RTL with the line, 29 of 30 and 19 of 20 mutants).
+Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 29 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 19 of the 20 drawn in control logic (bar 14). With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check on the same runs gives 98.3% of lines and 97.5% of branches (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage``, 29 of 30 and 19 of 20 mutants). The discards beside a close that already waits at the port are reached only by the control unit test.
 
 .. list-table:: Surviving mutants
    :header-rows: 1

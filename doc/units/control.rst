@@ -115,7 +115,7 @@ With a DL-MAP of 5 slots in pair 0 the DL-MAP's last byte leaves the decoder abo
 Faults and drops
 ~~~~~~~~~~~~~~~~
 
-A frame is dropped on the first of: the age passing 984 or a refused load (OVERRUN), the search-late check (SEARCH_LATE), a sample FIFO restart or overflow (RESTART), a failed FCH (FCH), or a REARM write, which sets no flag. frame_ctrl then tells stream_out, which ends the open packet with dl_tlast and dl_tuser and discards the bytes of every block of the frame still in the decoder. A block that was started but not fully requested receives its remaining slot requests, whatever the memories hold, so that the deinterleaver and the decoder finish it and drain. When the decoder, chan_est, the fft, the load and the search are idle and every block has left, detection starts again.
+A frame is dropped on the first of: the age passing 984 or a refused load (OVERRUN), the search-late check (SEARCH_LATE), a sample FIFO restart or overflow (RESTART), a failed FCH (FCH), or a REARM write, which sets no flag. frame_ctrl then tells stream_out, which ends the open packet with dl_tlast and dl_tuser and discards the bytes of every block of the frame still in the decoder. A block that was started but not fully requested receives its remaining slot requests with its own modulation, whatever the memories hold, so that the deinterleaver and the decoder finish it and drain. When the decoder, chan_est, the fft, the load and the search are idle and every block has left, detection starts again.
 
 Resets
 ~~~~~~
@@ -125,7 +125,7 @@ The interface manual tables what each reset alone does at the ports. Inside, the
 Stream assembly
 ~~~~~~~~~~~~~~~
 
-stream_out keeps a queue of four block entries from frame_ctrl (packet kind, descriptor index, opens, closes). At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low.
+stream_out keeps a queue of four block entries from frame_ctrl (packet kind, descriptor index, opens, closes). At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low. A full word that still waits for the held word to leave is discarded, and the held word ends the packet with the error close. A packet whose closing beats already wait at the port is whole, or already marked, and ends as it stands while the discards go on beside it.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -145,4 +145,4 @@ Size and verification
    stream_out  829    block queue, word assembly, skid buffer
    ==========  =====  ==============================================
 
-The unit test (tests/unit/ctrl_tb.sv) runs the three units with behavioural stand-ins for the datapath units. It checks the AXI4-Lite slave in the first cycle after reset, with a read and a write of one register in the same cycle, with held-back responses and with SLVERR cases, and a table write that waits for a search. It runs frames with the DL-MAP's last row kept, checking every slot request, block and packet byte, the strobe's latency and the age at which the kept row is released, then a kept-row descriptor written after its deadline, a long dl_tready stall that overruns the ring, core_rst_n and cfg_rst_n each alone in mid-frame with accesses right after, a frame ended early by COMMIT, a failed FCH and a late cell search. It runs under Verilator (``--binary --timing``). The stand-ins follow the other units' port behaviour but not their timing, so this test does not check the cycle figures above.
+The unit test (tests/unit/ctrl_tb.sv) runs the three units with behavioural stand-ins for the datapath units. It checks the AXI4-Lite slave in the first cycle after reset, with a read and a write of one register in the same cycle, with held-back responses and with SLVERR cases, and a table write that waits for a search. It runs frames with the DL-MAP's last row kept, checking every slot request, block and packet byte, the strobe's latency and the age at which the kept row is released, then a kept-row descriptor written after its deadline, a long dl_tready stall that overruns the ring, a REARM while the first 16-QAM block after a QPSK burst waits for the deinterleaver, a stall from the end of the header so that the drop meets the FCH packet's close at the port, core_rst_n and cfg_rst_n each alone in mid-frame with accesses right after, a frame ended early by COMMIT, a failed FCH and a late cell search. The deinterleaver's stand-in fails any slot request whose modulation differs from its block's, and after each drop under a stall detection must start again while dl_tready is still low. It runs under Verilator (``--binary --timing``). The stand-ins follow the other units' port behaviour but not their timing, so this test does not check the cycle figures above.

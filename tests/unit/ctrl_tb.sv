@@ -424,7 +424,7 @@ module ctrl_tb;
       fft_done <= 1'b0;
       if (timing_close) begin
         symbols_loaded <= 0;
-        expected_first <= ring_wr_index - 10'd600;
+        expected_first <= timing_index;
       end
       if (load_start) begin
         if (load_busy || fft_count >= 0) begin

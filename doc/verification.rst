@@ -86,6 +86,11 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - 0
      - none
      - No frame and no channel or noise. Two pairs of real pulses, interpolated as the frames are, at 5.6 MS/s samples 800 and 970 and samples 1,801 and 1,971, of 1,800 and 900 units. Within each pair the pulses are 170 samples apart, so the detector's correlation over any window reaches at most a quarter of the larger window power, ``|C|^2 <= (ab)^2 <= max(P)^2 / 4`` for heights a = 2b, about 0.21 max(P)^2 after the decimator at any of its phases. A detector whose lagged power loses its oldest sample one step early sees ``|C|^2 / max(P)^2`` of 0.63 or more at the sample that reaches back to the first pulse, at every decimator phase. The second pair lies an odd number of samples after the first, so one of them meets the measured parity.
+   * - noise_floor
+     - none
+     - 0
+     - none
+     - No frame. 8,000 words of white complex Gaussian noise, band-limited as the cases' noise and scaled to 54 dB below the data symbols' RMS of 256, about 0.4 LSB RMS a rail at the pins. A detector that cuts its words to their top 12 bits instead of rounding them sees its metric pass lambda0 = 0.26 within a few hundred samples of its first full window, at every decimator phase.
 
 The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. With the line estimate qam16_margin_c decodes at every phase and no longer catches the FFT multiplier's quarter unit. qam16_margin_d and qpsk_margin_peak were therefore chosen for the arithmetic mutants that survived the line. 6,972 variants of the five margin cases (seeds 140 to 399, SNR from 1.5 dB under to 1.0 dB over the case's own in steps of 0.25 dB) that the line decodes at all four phases were played on the bit-exact chain of runs/margin-losses.rst with three mutants of sign-off's draw built into a copy of it: the quarter unit added to every product of the FFT multiplier (bit 1 of its rounding addend), bit 5 of one carry-save row of the equalizer's product lost in its majority term, and the estimate's upper limit removed. A probe copy of the bench showed that a case added at the end of test=dlmap_row_late starts at decimator phase 2 and one added at the end of test=qpsk_row also at phase 2. qam16_margin_d is a variant of qam16_margin (seed 191, 11.4 dB) that fails both the FFT and the equalizer mutant at that phase, on the chain and in test=dlmap_row_late on sign-off's mutated netlist. No margin case reaches the estimate's limit (the line's largest part in them was 73 on the chain), so qpsk_margin_peak was chosen from peaked channels of the same kind (seeds 138 to 149, 16 and 20 dB, eight channel shapes) as one that the line decodes at every phase and the mutant without the upper limit fails at every phase. Both new cases decode at all four phases in the phase check. The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
 
@@ -133,8 +138,8 @@ Runs
      - Integer offsets -2 and +1 with fractional offsets, decoded one after the other. Each decoded frame gets one more descriptor after its real ones (subchannel 15, and a 16-QAM burst with repetition whose pair lies beyond the pair count), which must be skipped and counted. In offset_m1, CONTROL is written with REARM and without ENABLE while ARMED and ACQUIRED are both low after the detector has fired, that is during the timing search. No ul_strobe or header may follow, and STATUS must then read as before the preamble apart from ARMED. ENABLE is set again for offset_p1, and cleared in its frame, which must still finish, and STATUS then shows neither ARMED nor ACQUIRED.
      - R7, S1
    * - test=low_snr
-     - low_snr, leakage, pulse_pairs
-     - The lowest supported SNR, 7 dB, with the DL-MAP repeated twice. Then REARM is written while the leakage plays (at input word 1,200), so that the detector's sums restart in a signal 6 dB above the preamble. The frame after the leakage must be detected and decoded exactly. THRESHOLD is then set to 0x6666 (lambda^2 of 0.4) and taken with REARM before the pulse pairs play. When they have played, STATUS must still show ARMED without ACQUIRED and no ul_strobe may have come. THRESHOLD is set back to its reset value with another REARM.
+     - low_snr, leakage, pulse_pairs, noise_floor
+     - The lowest supported SNR, 7 dB, with the DL-MAP repeated twice. Then REARM is written while the leakage plays (at input word 1,200), so that the detector's sums restart in a signal 6 dB above the preamble. The frame after the leakage must be detected and decoded exactly. THRESHOLD is then set to 0x6666 (lambda^2 of 0.4) and taken with REARM before the pulse pairs play. When they have played, STATUS must still show ARMED without ACQUIRED and no ul_strobe may have come. THRESHOLD is set back to its reset value with another REARM, and the noise floor plays. No ul_strobe, header or packet may come, and 9,400 cycles after its end, longer than a timing search, STATUS must show ARMED without ACQUIRED and ERROR must read 0.
      - S1, S2
    * - test=qam16_row
      - qam16_row, fch_fit
@@ -193,7 +198,7 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - pass, search abandoned 368 samples after the preamble's prefix began
      - 3.6
    * - test=low_snr
-     - pass, no detection on the pulse pairs
+     - pass, no detection on the pulse pairs or the noise floor
      - 4.3
    * - test=qam16_row
      - pass

@@ -25,6 +25,10 @@ PULSE_PAIRS = (0, 1001)
 PULSE_LAG = 170
 PULSE_HEIGHTS = (1800.0, 900.0)
 PULSE_TAIL = 900
+FLOOR_CASE = "noise_floor"
+FLOOR_SEED = 151
+FLOOR_DB = 54.0
+FLOOR_WORDS = 8000
 # 24 echoes one sample apart that add near bin 60, where the response rises to 13 times its median
 PEAK_CHANNEL = (24, 60, 4.71, 1.0)
 PEAK_DELAYS = [channel.RATE_FACTOR * echo for echo in range(PEAK_CHANNEL[0] + 1)]
@@ -316,6 +320,35 @@ def write_pulse_case(root, name):
     return summary
 
 
+# the receiver's own noise between frames, band-limited as the frames' noise and scaled to a given
+# level below the data symbols' RMS
+def floor_words():
+    rng = np.random.default_rng(FLOOR_SEED)
+    noise = channel.noise(-(-FLOOR_WORDS // channel.RATE_FACTOR), rng)[:FLOOR_WORDS]
+    level = channel.DATA_RMS * 10.0 ** (-FLOOR_DB / 20.0)
+    real, imag = channel.quantize(noise, level / np.sqrt(np.mean(np.abs(noise) ** 2)))
+    return channel.sample_words(real, imag)
+
+
+def write_floor_case(root, name):
+    words = floor_words()
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "input.hex", words, 6)
+    write_hex(folder / "expected.hex", [0], 8)
+    write_hex(folder / "descriptors.hex", [0], 8)
+    summary = {
+        "generated": GENERATED,
+        "name": name,
+        "seed": FLOOR_SEED,
+        "level_below_data_db": FLOOR_DB,
+        "input_words": len(words),
+        "frames": [],
+    }
+    (folder / "case.json").write_text(json.dumps(summary, indent=1) + "\n")
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(DEFAULT_OUT))
@@ -338,6 +371,9 @@ def main():
     if arguments.snr is None and (not arguments.cases or "pulse_pairs" in arguments.cases):
         summary = write_pulse_case(root, "pulse_pairs")
         print("%-14s %6d words" % ("pulse_pairs", summary["input_words"]))
+    if arguments.snr is None and (not arguments.cases or FLOOR_CASE in arguments.cases):
+        summary = write_floor_case(root, FLOOR_CASE)
+        print("%-14s %6d words" % (FLOOR_CASE, summary["input_words"]))
 
 
 if __name__ == "__main__":

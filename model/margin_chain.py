@@ -131,13 +131,14 @@ def decimate(real, imag):
     return zi, zq
 
 
-def top12(values):
-    return wrap(values >> 4, 12)
+def correlator_words(values):
+    top = values >> 4
+    return wrap(np.where(((values & 8) != 0) & (top != 0x7FF), top + 1, top), 12)
 
 
 def detect(zi, zq, scale=THRESHOLD_SCALE):
     n = zi.size
-    a_re, a_im = top12(zi), top12(zq)
+    a_re, a_im = correlator_words(zi), correlator_words(zq)
 
     def lagged(values, lag):
         out = np.zeros(n, dtype=np.int64)

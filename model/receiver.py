@@ -51,6 +51,12 @@ def decimate(samples):
     return filtered[RATE_FACTOR - 1::RATE_FACTOR]
 
 
+# the words that the detector and the timing search take, the decimator's output (eight times the
+# input scale) over 16 rounded to the nearest integer with halves rounded up
+def correlator_words(samples):
+    return np.floor(samples.real / 2.0 + 0.5) + 1j * np.floor(samples.imag / 2.0 + 0.5)
+
+
 def detect(samples, start):
     # running sums as the recursive hardware keeps them, evaluated in one sweep
     product = np.conj(samples[:-DETECT_LAG]) * samples[DETECT_LAG:]
@@ -305,11 +311,11 @@ def decode_allocation(store, allocation):
     return data
 
 
-def receive_frame(samples, start):
-    detect_index = detect(samples, start)
+def receive_frame(samples, start, words):
+    detect_index = detect(words, start)
     if detect_index is None:
         return None
-    timing_index, gamma = cp_timing(samples, detect_index)
+    timing_index, gamma = cp_timing(words, detect_index)
     fractional = -np.angle(gamma) / (2.0 * np.pi)
     window_origin = timing_index + CP_LENGTH - WINDOW_BACKOFF
     if window_origin + FFT_SIZE > samples.size:
@@ -351,10 +357,11 @@ def receive_frame(samples, start):
 
 def receive(words):
     samples = decimate(words_to_samples(words))
+    rounded = correlator_words(samples)
     results = []
     start = 0
     while True:
-        result = receive_frame(samples, start)
+        result = receive_frame(samples, start, rounded)
         if result is None:
             break
         results.append(result)
@@ -472,6 +479,13 @@ def main():
         for failure in failures:
             print("    " + failure)
         failed += bool(failures)
+
+    # the receiver's noise floor alone
+    if not arguments.names or make_cases.FLOOR_CASE in arguments.names:
+        results, _ = receive(read_hex(root / make_cases.FLOOR_CASE / "input.hex"))
+        print("%-14s %-4s %d frames found in noise alone" % (make_cases.FLOOR_CASE, "FAIL" if results else "ok",
+                                                           len(results)))
+        failed += bool(results)
     print("%d case(s) failed" % failed)
     return 1 if failed else 0
 

@@ -24,7 +24,12 @@ module lag_correlator #(
   output logic signed [11:0]   correlation_im
 );
 
-  // top 12 bits of the entering pair (a, b) and the leaving pair (c, d)
+  // entering pair (a, b) and leaving pair (c, d), rounded to 12 bits. a plain cut biases every
+  // rail by half a step, which correlates at every lag and fires the detector on a quiet floor.
+  function automatic logic signed [11:0] rounded(input logic [15:0] word);
+    rounded = word[15:4] + 12'(word[3] && word[15:4] != 12'h7ff);
+  endfunction
+
   logic signed [11:0] a_i;
   logic signed [11:0] a_q;
   logic signed [11:0] b_i;
@@ -36,14 +41,14 @@ module lag_correlator #(
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
-      a_i <= recent_in[31:20];
-      a_q <= recent_in[15:4];
-      b_i <= lagged_in[31:20];
-      b_q <= lagged_in[15:4];
-      c_i <= recent_out[31:20];
-      c_q <= recent_out[15:4];
-      d_i <= lagged_out[31:20];
-      d_q <= lagged_out[15:4];
+      a_i <= rounded(recent_in[31:16]);
+      a_q <= rounded(recent_in[15:0]);
+      b_i <= rounded(lagged_in[31:16]);
+      b_q <= rounded(lagged_in[15:0]);
+      c_i <= rounded(recent_out[31:16]);
+      c_q <= rounded(recent_out[15:0]);
+      d_i <= rounded(lagged_out[31:16]);
+      d_q <= rounded(lagged_out[15:0]);
     end
   end
 

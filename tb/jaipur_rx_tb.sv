@@ -1085,6 +1085,20 @@ module jaipur_rx_tb;
                      strobes - strobes_before));
     cfg_write(THRESHOLD, THRESHOLD_RESET);
     cfg_write(CONTROL, 32'h3);
+
+    // the receiver's own noise 54 dB below the data, with no frame on the air
+    step = "noise floor";
+    strobes_before = strobes;
+    start_case("noise_floor", 1'b0);
+    wait_played();
+    repeat (9400) @(posedge core_clk);
+    cfg_read(STATUS, value);
+    if (!value[7] || value[0] || strobes != strobes_before)
+      fail($sformatf("STATUS %08h and %0d strobes after the noise floor, ARMED and no strobe expected", value,
+                     strobes - strobes_before));
+    cfg_read(ERROR, value);
+    if (value != 0)
+      fail($sformatf("ERROR reads %08h after the noise floor", value));
   endtask
 
   // an FCH whose DL-MAP does not fit its pair count

@@ -180,13 +180,16 @@ Frame detector
 
 sync_detect keeps, for the newest sample n, the correlation
 C = sum of r(m) conj(r(m - 170)) and the powers P_recent = sum of \|r(m)\|^2 and
-P_lagged = sum of \|r(m - 170)\|^2, each over m = n - 339 to n. Samples enter the
-sums as their top 12 bits (I[15:4] and Q[15:4]). Each sample adds its own terms
-and removes the terms of sample n - 340 (lags 340 and 510). The complex
-products take three real products each (Gauss), and each power difference
-takes two (difference of squares), so one 13 x 13 multiplier does the ten
-products of a sample in ten cycles. The sums are 34 bits wide and are added in
-two 17-bit halves.
+P_lagged = sum of \|r(m - 170)\|^2, each over m = n - 339 to n. Each rail x
+enters the sums as x / 16 rounded to the nearest integer with halves rounded
+up, that is I[15:4] + I[3] (and the same for Q), held at 2,047 from 32,760 up so
+that no word wraps. The rounding matters on a quiet input. Truncation would add
+-1/2 to every rail, a constant that correlates at every lag, so noise of about
+one step would pass the threshold. Each sample adds its own terms and removes
+the terms of sample n - 340 (lags 340 and 510). The complex products take three
+real products each (Gauss), and each power difference takes two (difference of
+squares), so one 13 x 13 multiplier does the ten products of a sample in ten
+cycles. The sums are 34 bits wide and are added in two 17-bit halves.
 
 A sample is declared when \|C\|^2 > lambda^2 max(P_recent, P_lagged)^2, which is
 the metric of equation 4.13 of the reference chapter compared by
@@ -219,7 +222,8 @@ start it keeps gamma = sum of r(m) conj(r(m - 512)) and the window energies
 E_recent = sum of \|r(m)\|^2 and E_lagged = sum of \|r(m - 512)\|^2 over the last
 64 samples, with the samples that leave the window (lags 64 and 576) removed
 once 64 samples have been added. This is equation 4.21 of the reference chapter
-in running form. The datapath is a second lag_correlator instance. It measures
+in running form. The datapath is a second lag_correlator instance, with the
+samples rounded to 12 bits as in the detector. It measures
 every sample, position d = n - 575 for newest sample n, from the 64th sample
 after start on.
 

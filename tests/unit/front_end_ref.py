@@ -107,8 +107,13 @@ def decimate(i_in, q_in):
     return [(a, b) for a, b in list(zip(zi, zq))[15:]]
 
 
-def top12(word):
-    return signed(word >> 20, 12), signed((word >> 4) & 0xfff, 12)
+def rounded(rail):
+    top = (rail >> 4) & 0xfff
+    return signed(top + 1 if rail & 8 and top != 0x7ff else top, 12)
+
+
+def correlator_words(word):
+    return rounded(word >> 16), rounded(word & 0xffff)
 
 
 class Ring:
@@ -147,10 +152,10 @@ def measure(sums, width, steps, minimum_shift, every_sample, scale):
 
 
 def correlate(ring, n, lag, window, leaving=True):
-    a = top12(ring.words[n])
-    b = top12(ring.lag(n, lag))
-    c = top12(ring.lag(n, window)) if leaving else (0, 0)
-    d = top12(ring.lag(n, window + lag)) if leaving else (0, 0)
+    a = correlator_words(ring.words[n])
+    b = correlator_words(ring.lag(n, lag))
+    c = correlator_words(ring.lag(n, window)) if leaving else (0, 0)
+    d = correlator_words(ring.lag(n, window + lag)) if leaving else (0, 0)
     re = a[0] * b[0] + a[1] * b[1] - (c[0] * d[0] + c[1] * d[1])
     im = a[1] * b[0] - a[0] * b[1] - (c[1] * d[0] - c[0] * d[1])
     recent = a[0] ** 2 + a[1] ** 2 - c[0] ** 2 - c[1] ** 2

@@ -134,8 +134,8 @@ Runs
      - Three frames of four pairs back to back with dl_tready held high, after the table load and setup. Prints ``FIGURE search_cycles`` from SEARCH_CYCLES, and gives the activity for power.
      - R1, R6, S2
    * - test=offsets
-     - offset_m2, offset_m1, offset_p1
-     - Integer offsets -2 and +1 with fractional offsets, decoded one after the other. Each decoded frame gets one more descriptor after its real ones (subchannel 15, and a 16-QAM burst with repetition whose pair lies beyond the pair count), which must be skipped and counted. In offset_m1, CONTROL is written with REARM and without ENABLE while ARMED and ACQUIRED are both low after the detector has fired, that is during the timing search. No ul_strobe or header may follow, and STATUS must then read as before the preamble apart from ARMED. ENABLE is set again for offset_p1, and cleared in its frame, which must still finish, and STATUS then shows neither ARMED nor ACQUIRED.
+     - offset_m2, offset_m1, offset_p2, offset_p1
+     - Integer offsets -2 and +1 with fractional offsets, decoded one after the other. Each decoded frame gets one more descriptor after its real ones (subchannel 15, and a 16-QAM burst with repetition whose pair lies beyond the pair count), which must be skipped and counted. In offset_m1, CONTROL is written with REARM and without ENABLE while ARMED and ACQUIRED are both low after the detector has fired, that is during the timing search. No ul_strobe or header may follow, and STATUS must then read as before the preamble apart from ARMED. ENABLE is set again, and offset_p2 plays from decimator phase 0 with REARM written once 136 samples of its preamble, counted from the start of its prefix, have reached the pins. Its prefix then lies before the ring restart, and at that phase the metric of the preamble's tail crosses the threshold again a few samples after it has fallen below it. When the case has played, either nothing may have come from it or its frame must have been received whole. offset_p1, the next frame, must be decoded exactly. ENABLE is cleared in its frame, which must still finish, and STATUS then shows neither ARMED nor ACQUIRED.
      - R7, S1
    * - test=low_snr
      - low_snr, leakage, pulse_pairs, noise_floor
@@ -195,7 +195,7 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - pass, search_cycles 5,357
      - 6.8
    * - test=offsets
-     - pass, search abandoned 368 samples after the preamble's prefix began
+     - pass, search abandoned 368 samples after the preamble's prefix began, REARM 136 samples into offset_p2's preamble with nothing from that preamble
      - 3.6
    * - test=low_snr
      - pass, no detection on the pulse pairs or the noise floor

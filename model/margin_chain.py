@@ -165,8 +165,17 @@ def detect(zi, zq, scale=THRESHOLD_SCALE):
     larger = np.maximum(nrecent, nlagged)
     held = ((scale * larger) >> 11) & 0xFFF
     threshold = ((held * larger) >> 7) & 0x7FFF
-    hits = np.flatnonzero(measured & (magnitude > threshold))
-    return int(hits[0]) if hits.size else None
+    # crossing from below, after QUIET_SAMPLES below in a row once a full window has been above
+    above = (magnitude > threshold)[measured]
+    samples = np.flatnonzero(measured)
+    quiet = 0
+    tail = False
+    for position, value in zip(samples.tolist(), above.tolist()):
+        if value and quiet and (not tail or quiet == front_end_ref.QUIET_SAMPLES):
+            return position
+        tail |= value
+        quiet = 0 if value else min(quiet + 1, front_end_ref.QUIET_SAMPLES)
+    return None
 
 
 def acquire(zi, zq):

@@ -13,6 +13,7 @@ from frame import (CLUSTERS, CP_LENGTH, FFT_SIZE, PREAMBLES, PREAMBLES_PER_SEGME
 DETECT_LAG = 170
 DETECT_WINDOW = 340
 DETECT_THRESHOLD = 0.26
+DETECT_QUIET = 64
 TIMING_HOLD = 64
 TIMING_LIMIT = 2 * SYMBOL_LENGTH
 TIMING_QUALIFY = 0.5
@@ -64,12 +65,18 @@ def detect(samples, start):
     correlation = np.concatenate([[0], np.cumsum(product)])
     power = np.concatenate([[0], np.cumsum(energy)])
     last = samples.size - DETECT_WINDOW - 2 * DETECT_LAG
+    quiet = 0
+    tail = False
     for position in range(start, last):
         c = correlation[position + DETECT_WINDOW] - correlation[position]
         p0 = power[position + DETECT_WINDOW] - power[position]
         p1 = power[position + DETECT_WINDOW + DETECT_LAG] - power[position + DETECT_LAG]
-        if np.abs(c) ** 2 > DETECT_THRESHOLD ** 2 * max(p0, p1) ** 2:
+        above = np.abs(c) ** 2 > DETECT_THRESHOLD ** 2 * max(p0, p1) ** 2
+        # a crossing from below, after DETECT_QUIET positions below once the metric has been above
+        if above and quiet and (not tail or quiet >= DETECT_QUIET):
             return position
+        tail |= above
+        quiet = 0 if above else quiet + 1
     return None
 
 

@@ -64,17 +64,34 @@ module sync_detect (
     .correlation_im()
   );
 
-  // first crossing only
-  logic fired;
+  // crossing from below, with a full window at both samples. once a full window has been above
+  // without a hit, as after a restart inside a preamble, the crossing counts only after 32 measured
+  // samples below in a row, because the metric of the preamble's tail falls through the threshold
+  // and noise can lift it back across for a sample or two.
+  localparam logic [5:0] QUIET_SAMPLES = 6'd32;
+
+  logic [5:0] quiet;
+  logic       tail;
+  logic       fired;
 
   always_ff @(posedge clk) begin
     if (!rst_n || rearm) begin
+      quiet     <= '0;
+      tail      <= 1'b0;
       fired     <= 1'b0;
       hit       <= 1'b0;
       hit_index <= '0;
     end else begin
       hit <= 1'b0;
-      if (metric_valid && above && measured_tag[10] && enable && !fired) begin
+      if (metric_valid && measured_tag[10]) begin
+        if (above) begin
+          quiet <= '0;
+          tail  <= 1'b1;
+        end else if (quiet != QUIET_SAMPLES) begin
+          quiet <= quiet + 6'd1;
+        end
+      end
+      if (metric_valid && above && quiet != '0 && (!tail || quiet == QUIET_SAMPLES) && enable && !fired) begin
         fired     <= 1'b1;
         hit       <= 1'b1;
         hit_index <= measured_tag[9:0];

@@ -952,6 +952,7 @@ module jaipur_rx_tb;
   // skipped descriptors, an abandoned search, ENABLE cleared in the last frame
   task automatic run_offsets();
     logic [31:0] value;
+    int headers_before;
 
     extra_descriptor[0] = 20'h0010F;
     extra_descriptor[2] = 20'h60250;
@@ -962,10 +963,18 @@ module jaipur_rx_tb;
     abandon_search(1);
     stop_playing();
 
+    // at decimator phase 0 the preamble's tail crosses the threshold twice in a few samples
+    load_case("offset_p2");
+    extend_watchdog(300000.0);
+    wait_decimator_phase(0);
+    play_from(0);
+    restart_in_preamble(2, 136);
+
+    headers_before = headers_seen;
     start_case("offset_p1", 1'b0);
-    wait (headers_seen == 2);
+    wait (headers_seen == headers_before + 1);
     cfg_write(CONTROL, 32'h0);
-    finish_case(2);
+    finish_case(3);
     wait (!stat_acquired);
     repeat (200) @(posedge core_clk);
     cfg_read(STATUS, value);
@@ -1009,6 +1018,34 @@ module jaipur_rx_tb;
     cfg_write(CONTROL, 32'h1);
   endtask
 
+  // REARM after the preamble's prefix has passed and before the detector's crossing, so that the
+  // detector sees only the preamble's tail. Nothing may come from that preamble unless the whole
+  // frame does.
+  task automatic restart_in_preamble(input int frame, input int samples);
+    int strobes_before;
+    int headers_before;
+    int taken;
+
+    step = "restart in a preamble";
+    strobes_before = strobes;
+    headers_before = headers_seen;
+    wait (sample_next >= frames[frame].cp_start + 4 * samples);
+    cfg_write(CONTROL, 32'h3);
+    taken = (sample_next - frames[frame].cp_start) / 4;
+    $display("REARM %0d samples after the preamble's prefix began", taken);
+    if (taken > 171)
+      fail($sformatf("REARM taken %0d samples after the preamble's prefix began, not within 102 to 171", taken));
+    wait_played();
+    if (headers_seen == headers_before) begin
+      if (strobes != strobes_before)
+        fail("ul_strobe without a header after the REARM in the preamble");
+      forget_frames(frame, frame);
+    end
+    else begin
+      finish_case(frame);
+    end
+  endtask
+
   task automatic run_single(input string name, input int percent, input bit slip);
     sample_slip = slip;
     ready_percent = percent;
@@ -1030,6 +1067,13 @@ module jaipur_rx_tb;
   // run's reset sequence that count is one word behind words_driven
   localparam int DECIMATOR_LAG = 1;
 
+  task automatic wait_decimator_phase(input int phase);
+    step = "decimator phase";
+    do
+      @(word_started);
+    while ((words_driven - DECIMATOR_LAG) % 4 != phase);
+  endtask
+
   task automatic run_margin_phase();
     string name;
     int phase;
@@ -1043,10 +1087,7 @@ module jaipur_rx_tb;
     extend_watchdog(500000.0);
     setup_receiver();
 
-    step = "decimator phase";
-    do
-      @(word_started);
-    while ((words_driven - DECIMATOR_LAG) % 4 != phase);
+    wait_decimator_phase(phase);
     play_from(0);
     $display("case %s from decimator input %0d, phase %0d", name, words_driven - DECIMATOR_LAG, phase);
     load_table();

@@ -200,6 +200,18 @@ least 7 significant bits, and then \|C'\|^2 is compared with
 after rearm) is measured, and the hit for sample j comes 16 cycles after the
 lag_valid of sample j + 2.
 
+A frame is declared where the metric crosses the threshold from below, that is
+M(d0 - 1) < lambda0 and M(d0) > lambda0 in section 4.1.1 of the reference
+chapter, with d0 - 1 the previous measured sample. A rearm in noise therefore
+finds a preamble whose crossing comes at least 512 samples after it. A rearm
+inside a preamble (REARM, an rx reset or ENABLE set) leaves the prefix before
+the ring restart, so the timing search could only close on a data symbol. The
+first full window then lies on the preamble's tail and is above the threshold,
+so it is not a crossing. The tail's metric falls through the threshold, and
+noise can lift it back across for a sample or two. Once a full window has been
+above the threshold without a hit, a crossing therefore counts only after 32
+measured samples below the threshold in a row (64 samples, one prefix).
+
 .. list-table:: Detector interface rules
    :header-rows: 1
 
@@ -209,8 +221,11 @@ lag_valid of sample j + 2.
      - lambda^2 as unsigned Q0.16, so lambda0 = 0.26 is 0x114e. Bits 3:0 and
        31:16 are ignored, and values from 0x8000 up act as 0x7ff0.
    * - hit
-     - one cycle, for the first measured sample above the threshold with fill
-       at least 510 and enable high, then quiet until rearm
+     - one cycle, for the first measured sample above the threshold whose
+       previous measured sample was below it, both with fill at least 510,
+       with enable high. Once a measured sample with fill at least 510 has been
+       above the threshold, the 32 measured samples before the hit must all be
+       below it. hit is then quiet until rearm.
    * - hit_index
      - ring index of that sample, counted from the ring restart at reset or rearm
 
@@ -223,9 +238,8 @@ E_recent = sum of \|r(m)\|^2 and E_lagged = sum of \|r(m - 512)\|^2 over the las
 64 samples, with the samples that leave the window (lags 64 and 576) removed
 once 64 samples have been added. This is equation 4.21 of the reference chapter
 in running form. The datapath is a second lag_correlator instance, with the
-samples rounded to 12 bits as in the detector. It measures
-every sample, position d = n - 575 for newest sample n, from the 64th sample
-after start on.
+samples rounded to 12 bits as in the detector. It measures every sample,
+position d = n - 575 for newest sample n, from the 64th sample after start on.
 
 For each position \|gamma'\|^2 and E_recent' E_lagged' are formed at a common
 scale 2^-4k. The scale never decreases during a search, so the running maximum
@@ -255,7 +269,9 @@ prefix moves the maximum by at most 63 positions, which gives a worst-case
 qualified close t_close of 131 samples (1,754 cycles). The bound closes at sample
 s + 642 for a first timing sample s. With the detector's crossing about 316
 samples into the preamble, that is before the first data symbol's prefix peak,
-so a missed preamble peak never ends the search on a data symbol.
+so a missed preamble peak never ends the search on a data symbol. A preamble
+whose prefix came before a rearm gives no hit, as the frame detector rules
+above state.
 
 .. list-table:: Timing outputs
    :header-rows: 1

@@ -202,15 +202,17 @@ lag_valid of sample j + 2.
 
 A frame is declared where the metric crosses the threshold from below, that is
 M(d0 - 1) < lambda0 and M(d0) > lambda0 in section 4.1.1 of the reference
-chapter, with d0 - 1 the previous measured sample. A rearm in noise therefore
-finds a preamble whose crossing comes at least 512 samples after it. A rearm
-inside a preamble (REARM, an rx reset or ENABLE set) leaves the prefix before
-the ring restart, so the timing search could only close on a data symbol. The
-first full window then lies on the preamble's tail and is above the threshold,
-so it is not a crossing. The tail's metric falls through the threshold, and
-noise can lift it back across for a sample or two. Once a full window has been
-above the threshold without a hit, a crossing therefore counts only after 32
-measured samples below the threshold in a row (64 samples, one prefix).
+chapter, with d0 - 1 the previous measured sample. After a rearm in noise, a
+preamble is found if its crossing comes at least 512 samples after the rearm.
+A rearm inside a preamble (REARM, an rx reset or ENABLE set) leaves the prefix
+before the ring restart, so the timing search could only close on a data
+symbol. The first full window then lies on the preamble's tail and is above the
+threshold, so it is not a crossing. The tail's metric falls through the
+threshold, and noise can lift it back across for a sample or two. Once a full
+window has been above the threshold without a hit, a crossing therefore counts
+only after 32 measured samples below the threshold in a row (64 samples, one
+prefix). A rearm so late in the preamble that the first full window already
+lies just below the threshold on the falling tail is not covered by this rule.
 
 .. list-table:: Detector interface rules
    :header-rows: 1
@@ -270,8 +272,7 @@ qualified close t_close of 131 samples (1,754 cycles). The bound closes at sampl
 s + 642 for a first timing sample s. With the detector's crossing about 316
 samples into the preamble, that is before the first data symbol's prefix peak,
 so a missed preamble peak never ends the search on a data symbol. A preamble
-whose prefix came before a rearm gives no hit, as the frame detector rules
-above state.
+whose prefix came before a rearm is left to the frame detector's rules above.
 
 .. list-table:: Timing outputs
    :header-rows: 1

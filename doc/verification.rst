@@ -183,7 +183,7 @@ The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_s
 Results
 -------
 
-The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, at a load average of about 16 on 15 processors. They depend on the machine's load. In the same conditions the bench without pulse_pairs and without the one-cycle core reset and its two cases took 40.0 s in all, of which 3.1 s in test=low_snr and 3.0 s in test=reset_core.
+The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage -j 3``). Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, and depend on the machine's load. The noise floor adds 0.48 ms of simulated time to test=low_snr (2.26 to 2.74 ms) and the restart in offset_p2 adds 0.72 ms to test=offsets (2.00 to 2.72 ms).
 
 .. list-table::
    :header-rows: 1
@@ -193,43 +193,43 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - CPU s
    * - test=workload
      - pass, search_cycles 5,357
-     - 6.8
+     - 5.3
    * - test=offsets
      - pass, search abandoned 368 samples after the preamble's prefix began, REARM 136 samples into offset_p2's preamble with nothing from that preamble
-     - 3.6
+     - 2.9
    * - test=low_snr
      - pass, no detection on the pulse pairs or the noise floor
-     - 4.3
+     - 2.8
    * - test=qam16_row
      - pass
-     - 2.1
+     - 1.7
    * - test=qpsk_row
      - pass
-     - 1.9
+     - 2.8
    * - test=dlmap_row_deadline
      - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 510 cycles before its deadline
-     - 2.9
+     - 2.2
    * - test=dlmap_row_late
      - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c and qam16_margin_d decoded
-     - 2.1
+     - 3.0
    * - test=reset_core
      - pass, one-cycle core reset at cycle 190,014, tone_preamble found as preamble 38 at offset -2
-     - 6.7
+     - 3.6
    * - test=reset_cfg
      - pass
-     - 3.4
+     - 1.6
    * - test=reset_rx
      - pass, ERROR cleared 33 cycles after the release
-     - 2.9
+     - 1.4
    * - test=axi_collide
      - pass, table write answered 5,295 cycles after it was offered
-     - 2.8
+     - 1.7
    * - test=backpressure
      - pass, OVERRUN 8,457 cycles into the stall, 3 cycles after the estimated cycle
-     - 4.3
+     - 2.0
    * - all runs
      -
-     - 43.9
+     - 31.0
 
 Sign-off's mutant check on these runs (``signoff run signoff/jaipur_rx.toml --only mutants --out build/mutants -j 3``) caught 29 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 19 of the 20 drawn in control logic (bar 14). With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check on the same runs gives 98.1% of lines and 97.2% of branches (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`` on the RTL with the line, 29 of 30 and 19 of 20 mutants).
 

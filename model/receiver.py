@@ -13,6 +13,7 @@ from frame import (CLUSTERS, CP_LENGTH, FFT_SIZE, PREAMBLES, PREAMBLES_PER_SEGME
 DETECT_LAG = 170
 DETECT_WINDOW = 340
 DETECT_THRESHOLD = 0.26
+DETECT_QUIET = 64
 TIMING_HOLD = 64
 TIMING_LIMIT = 2 * SYMBOL_LENGTH
 TIMING_QUALIFY = 0.5
@@ -51,6 +52,12 @@ def decimate(samples):
     return filtered[RATE_FACTOR - 1::RATE_FACTOR]
 
 
+# the words that the detector and the timing search take, the decimator's output (eight times the
+# input scale) over 16 rounded to the nearest integer with halves rounded up
+def correlator_words(samples):
+    return np.floor(samples.real / 2.0 + 0.5) + 1j * np.floor(samples.imag / 2.0 + 0.5)
+
+
 def detect(samples, start):
     # running sums as the recursive hardware keeps them, evaluated in one sweep
     product = np.conj(samples[:-DETECT_LAG]) * samples[DETECT_LAG:]
@@ -58,12 +65,18 @@ def detect(samples, start):
     correlation = np.concatenate([[0], np.cumsum(product)])
     power = np.concatenate([[0], np.cumsum(energy)])
     last = samples.size - DETECT_WINDOW - 2 * DETECT_LAG
+    quiet = 0
+    tail = False
     for position in range(start, last):
         c = correlation[position + DETECT_WINDOW] - correlation[position]
         p0 = power[position + DETECT_WINDOW] - power[position]
         p1 = power[position + DETECT_WINDOW + DETECT_LAG] - power[position + DETECT_LAG]
-        if np.abs(c) ** 2 > DETECT_THRESHOLD ** 2 * max(p0, p1) ** 2:
+        above = np.abs(c) ** 2 > DETECT_THRESHOLD ** 2 * max(p0, p1) ** 2
+        # a crossing from below, after DETECT_QUIET positions below once the metric has been above
+        if above and quiet and (not tail or quiet >= DETECT_QUIET):
             return position
+        tail |= above
+        quiet = 0 if above else quiet + 1
     return None
 
 
@@ -305,11 +318,11 @@ def decode_allocation(store, allocation):
     return data
 
 
-def receive_frame(samples, start):
-    detect_index = detect(samples, start)
+def receive_frame(samples, start, words):
+    detect_index = detect(words, start)
     if detect_index is None:
         return None
-    timing_index, gamma = cp_timing(samples, detect_index)
+    timing_index, gamma = cp_timing(words, detect_index)
     fractional = -np.angle(gamma) / (2.0 * np.pi)
     window_origin = timing_index + CP_LENGTH - WINDOW_BACKOFF
     if window_origin + FFT_SIZE > samples.size:
@@ -351,10 +364,11 @@ def receive_frame(samples, start):
 
 def receive(words):
     samples = decimate(words_to_samples(words))
+    rounded = correlator_words(samples)
     results = []
     start = 0
     while True:
-        result = receive_frame(samples, start)
+        result = receive_frame(samples, start, rounded)
         if result is None:
             break
         results.append(result)
@@ -472,6 +486,13 @@ def main():
         for failure in failures:
             print("    " + failure)
         failed += bool(failures)
+
+    # the receiver's noise floor alone
+    if not arguments.names or make_cases.FLOOR_CASE in arguments.names:
+        results, _ = receive(read_hex(root / make_cases.FLOOR_CASE / "input.hex"))
+        print("%-14s %-4s %d frames found in noise alone" % (make_cases.FLOOR_CASE, "FAIL" if results else "ok",
+                                                           len(results)))
+        failed += bool(results)
     print("%d case(s) failed" % failed)
     return 1 if failed else 0
 

@@ -180,13 +180,16 @@ Frame detector
 
 sync_detect keeps, for the newest sample n, the correlation
 C = sum of r(m) conj(r(m - 170)) and the powers P_recent = sum of \|r(m)\|^2 and
-P_lagged = sum of \|r(m - 170)\|^2, each over m = n - 339 to n. Samples enter the
-sums as their top 12 bits (I[15:4] and Q[15:4]). Each sample adds its own terms
-and removes the terms of sample n - 340 (lags 340 and 510). The complex
-products take three real products each (Gauss), and each power difference
-takes two (difference of squares), so one 13 x 13 multiplier does the ten
-products of a sample in ten cycles. The sums are 34 bits wide and are added in
-two 17-bit halves.
+P_lagged = sum of \|r(m - 170)\|^2, each over m = n - 339 to n. Each rail x
+enters the sums as x / 16 rounded to the nearest integer with halves rounded
+up, that is I[15:4] + I[3] (and the same for Q), held at 2,047 from 32,760 up so
+that no word wraps. The rounding matters on a quiet input. Truncation would add
+-1/2 to every rail, a constant that correlates at every lag, so noise of about
+one step would pass the threshold. Each sample adds its own terms and removes
+the terms of sample n - 340 (lags 340 and 510). The complex products take three
+real products each (Gauss), and each power difference takes two (difference of
+squares), so one 13 x 13 multiplier does the ten products of a sample in ten
+cycles. The sums are 34 bits wide and are added in two 17-bit halves.
 
 A sample is declared when \|C\|^2 > lambda^2 max(P_recent, P_lagged)^2, which is
 the metric of equation 4.13 of the reference chapter compared by
@@ -197,6 +200,20 @@ least 7 significant bits, and then \|C'\|^2 is compared with
 after rearm) is measured, and the hit for sample j comes 16 cycles after the
 lag_valid of sample j + 2.
 
+A frame is declared where the metric crosses the threshold from below, that is
+M(d0 - 1) < lambda0 and M(d0) > lambda0 in section 4.1.1 of the reference
+chapter, with d0 - 1 the previous measured sample. After a rearm in noise, a
+preamble is found if its crossing comes at least 512 samples after the rearm.
+A rearm inside a preamble (REARM, an rx reset or ENABLE set) leaves the prefix
+before the ring restart, so the timing search could only close on a data
+symbol. The first full window then lies on the preamble's tail and is above the
+threshold, so it is not a crossing. The tail's metric falls through the
+threshold, and noise can lift it back across for a sample or two. Once a full
+window has been above the threshold without a hit, a crossing therefore counts
+only after 32 measured samples below the threshold in a row (64 samples, one
+prefix). A rearm so late in the preamble that the first full window already
+lies just below the threshold on the falling tail is not covered by this rule.
+
 .. list-table:: Detector interface rules
    :header-rows: 1
 
@@ -206,8 +223,11 @@ lag_valid of sample j + 2.
      - lambda^2 as unsigned Q0.16, so lambda0 = 0.26 is 0x114e. Bits 3:0 and
        31:16 are ignored, and values from 0x8000 up act as 0x7ff0.
    * - hit
-     - one cycle, for the first measured sample above the threshold with fill
-       at least 510 and enable high, then quiet until rearm
+     - one cycle, for the first measured sample above the threshold whose
+       previous measured sample was below it, both with fill at least 510,
+       with enable high. Once a measured sample with fill at least 510 has been
+       above the threshold, the 32 measured samples before the hit must all be
+       below it. hit is then quiet until rearm.
    * - hit_index
      - ring index of that sample, counted from the ring restart at reset or rearm
 
@@ -219,9 +239,9 @@ start it keeps gamma = sum of r(m) conj(r(m - 512)) and the window energies
 E_recent = sum of \|r(m)\|^2 and E_lagged = sum of \|r(m - 512)\|^2 over the last
 64 samples, with the samples that leave the window (lags 64 and 576) removed
 once 64 samples have been added. This is equation 4.21 of the reference chapter
-in running form. The datapath is a second lag_correlator instance. It measures
-every sample, position d = n - 575 for newest sample n, from the 64th sample
-after start on.
+in running form. The datapath is a second lag_correlator instance, with the
+samples rounded to 12 bits as in the detector. It measures every sample,
+position d = n - 575 for newest sample n, from the 64th sample after start on.
 
 For each position \|gamma'\|^2 and E_recent' E_lagged' are formed at a common
 scale 2^-4k. The scale never decreases during a search, so the running maximum
@@ -251,7 +271,8 @@ prefix moves the maximum by at most 63 positions, which gives a worst-case
 qualified close t_close of 131 samples (1,754 cycles). The bound closes at sample
 s + 642 for a first timing sample s. With the detector's crossing about 316
 samples into the preamble, that is before the first data symbol's prefix peak,
-so a missed preamble peak never ends the search on a data symbol.
+so a missed preamble peak never ends the search on a data symbol. A preamble
+whose prefix came before a rearm is left to the frame detector's rules above.
 
 .. list-table:: Timing outputs
    :header-rows: 1

@@ -27,6 +27,8 @@ PULSE_HEIGHTS = (1800.0, 900.0)
 PULSE_TAIL = 900
 # 24 echoes one sample apart that add near bin 60, where the response rises to 13 times its median
 PEAK_CHANNEL = (24, 60, 4.71, 1.0)
+# the margin profile's delays with fixed gains, whose deepest notch on a used tone is 9.2 dB
+FADE_TAPS = [0.0023 - 0.0266j, -0.8654 - 0.1712j, -0.0160 + 0.4597j, -0.0899 + 0.0374j]
 PEAK_DELAYS = [channel.RATE_FACTOR * echo for echo in range(PEAK_CHANNEL[0] + 1)]
 
 
@@ -42,6 +44,7 @@ class Case:
     leakage_words: int = 0
     preamble_tone: int = None
     channel_peak: tuple = None
+    taps: list = None
 
 
 def mixed_frame(preamble):
@@ -114,6 +117,13 @@ CASES = [
     ])]),
     Case("qpsk_margin_peak", 140, 20.0, 1.0 + 0.12, [FrameSpec(92, 2, 2, 1, [Burst(1, 0, 15, 2, 1)])],
          tap_delays=PEAK_DELAYS, tap_powers_db=[0.0] * len(PEAK_DELAYS), channel_peak=PEAK_CHANNEL),
+    Case("qam16_fade", 141, None, 0.424, [FrameSpec(30, 4, 5, 1, [
+        Burst(0, 11, 4, 2, 4),
+        Burst(1, 2, 5, 4, 1),
+        Burst(2, 0, 12, 2, 6),
+        Burst(2, 14, 14, 4, 1),
+        Burst(3, 14, 1, 2, 1),
+    ])], taps=FADE_TAPS),
 ]
 
 
@@ -137,7 +147,10 @@ class Scene:
 def build_scene(case):
     rng = np.random.default_rng(case.seed)
     spec = channel.ChannelSpec(case.snr_db, case.offset, case.tap_delays, case.tap_powers_db)
-    if case.channel_peak is None:
+    if case.taps is not None:
+        taps = np.zeros(max(case.tap_delays) + 1, dtype=complex)
+        taps[case.tap_delays] = case.taps
+    elif case.channel_peak is None:
         taps = channel.channel_taps(spec, rng)
     else:
         taps = channel.peaked_taps(*case.channel_peak)
@@ -177,7 +190,8 @@ def build_scene(case):
 
 
 def scene_words(scene, snr_db):
-    samples = scene.clean + scene.noise * 10.0 ** (-snr_db / 20.0)
+    # no noise when snr_db is None
+    samples = scene.clean if snr_db is None else scene.clean + scene.noise * 10.0 ** (-snr_db / 20.0)
     real, imag = channel.quantize(samples, scene.scale)
     clipped = int(np.sum(np.abs(real) > channel.FULL_SCALE) + np.sum(np.abs(imag) > channel.FULL_SCALE))
     return channel.sample_words(real, imag), clipped

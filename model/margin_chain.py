@@ -48,6 +48,29 @@ VARIANTS = {
     "S2": {"half_steps": True},
     "W+S1": {"window": "slope", "inner_fine": True},
     "W+S2": {"window": "slope", "half_steps": True},
+    "P": {"power_level": True},
+    "F": {"format": True},
+    "FP": {"format": True, "power_level": True},
+    "FPQ": {"format": True, "power_level": True, "qam16_gain": 1},
+    "FPQd": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True},
+    "FPQ2": {"format": True, "power_level": True, "qam16_gain": 2},
+    "FPQd-k4": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "knee": 4},
+    "FPQd-k6": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "knee": 6},
+    "FPQd-z": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "no_zero": True},
+    "FPQd-k6z": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "knee": 6,
+                 "no_zero": True},
+    "FQd": {"format": True, "qam16_gain": 1, "kept_double": True},
+    "FPo": {"format": True, "power_level": True, "offset": -1},
+    "FPo2": {"format": True, "power_level": True, "offset": -2},
+    "FPoQ2d": {"format": True, "power_level": True, "offset": -1, "qam16_gain": 2, "kept_double": True},
+    "FPoQ": {"format": True, "power_level": True, "offset": -1, "qam16_gain": 1},
+    "FPoQd": {"format": True, "power_level": True, "offset": -1, "qam16_gain": 1, "kept_double": True},
+    "M-1": {"power_level": True, "magnitude_weight": -1},
+    "M0": {"power_level": True, "magnitude_weight": 0},
+    "M1": {"power_level": True, "magnitude_weight": 1},
+    "M0h": {"power_level": True, "magnitude_weight": 0, "half_steps_tone": True},
+    "M1h": {"power_level": True, "magnitude_weight": 1, "half_steps_tone": True},
+    "M0 abs": {"magnitude_weight": 0},
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
 # main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1
@@ -364,6 +387,12 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
     level_shift = max(-4, leading + 13 - 2 * WIDTH)
     shifts = np.minimum(31, np.maximum(0, align + level_shift + 4))
     factor, round_shift = scale_choice(total, options.get("half_steps", False))
+    power_total = int(np.sum(pr * pr) + np.sum(pi * pi))
+    pair_power = power_total.bit_length() - 1 if power_total > 0 else 0
+    if options.get("power_level"):
+        shifts = np.minimum(31, np.maximum(0, align + (pair_power >> 1) + options.get("level_offset", 3)))
+        factor, round_shift = 1, 1 + (pair_power & 1)
+    pair_power = (pair_power, round_shift)
 
     first_step = (offset * params["symbol_index"]) & 7
     steps = np.array([first_step, (first_step + offset) & 7])
@@ -416,6 +445,9 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
         threshold = (chan_est_ref.THRESHOLD_GAIN * power + 256) >> 9
     lanes = [real, threshold - np.abs(real), imag, threshold - np.abs(imag)]
 
+    if options.get("format"):
+        return format_soft(options, product_real, product_imag, power, pair_power=pair_power)
+
     soft = []
     for lane, value in enumerate(lanes):
         weight = factor * (2 if options.get("inner_fine") and lane in (1, 3) else 1)
@@ -427,6 +459,38 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
             soft.append(soft_value(weight * value, round_shift))
     soft = np.stack(soft, axis=-1)
     return soft if options.get("float_soft") else soft.astype(np.int64)
+
+
+def format_soft(options, product_real, product_imag, power, pair_power):
+    """Candidate soft formats: values in eighths of a product, rounded by 2^n per tone."""
+    fine_real = (product_real + 4) >> 3
+    fine_imag = (product_imag + 4) >> 3
+    fine_threshold = (chan_est_ref.THRESHOLD_GAIN * power + 32) >> 6
+    lanes = [fine_real, fine_threshold - np.abs(fine_real), fine_imag, fine_threshold - np.abs(fine_imag)]
+    leading, round_shift = pair_power
+    if options.get("pair_rounding") == "power":
+        round_shift = 1 + (leading & 1)
+    tone_leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), -1)
+    shift = np.full(power.shape, 3 + round_shift + options.get("offset", 0), dtype=np.int64)
+    knee = options.get("knee")
+    if knee is not None:
+        # below the knee a tone is weighted by |H| times the knee's |H| in place of |H|^2
+        shift = shift - np.maximum(0, (knee - tone_leading + 1) >> 1)
+    shift = np.maximum(1, shift)
+    result = []
+    for gain in (0, options.get("qam16_gain", 0)):
+        soft = []
+        for value in lanes:
+            n = np.maximum(1, shift - gain)
+            if options.get("float_soft"):
+                soft.append(value / 2.0 ** n)
+                continue
+            rounded = np.clip((np.clip(value >> (n - 1), -16, 15) + 1) >> 1, -7, 7)
+            if options.get("no_zero"):
+                rounded = np.where((rounded == 0) & (value != 0), np.sign(value), rounded)
+            soft.append(rounded)
+        result.append(np.stack(soft, axis=-1))
+    return np.stack(result)
 
 
 def slot_values(pair_values, subchannel, qam16):
@@ -586,12 +650,23 @@ class Chain:
                                          self.params[pair], options,
                                          None if ideal is None else ideal[[a, b]]))
         jobs = []
+        dlmap = self.packets[1]
+        dlmap_end = dlmap.first_slot + dlmap.slots
+        kept_row = (dlmap_end - 1) // frame.SUBCHANNELS if dlmap_end % frame.SUBCHANNELS else None
         for block in self.blocks:
             # repetition copies are summed slot by slot in arrival order, then the slots are joined
             sums = []
             for number, slot in enumerate(block["slots"]):
                 pair, subchannel = divmod(slot, frame.SUBCHANNELS)
-                values = slot_values(pair_values[pair], subchannel, block["qam16"])
+                chosen = pair_values[pair]
+                if options.get("format"):
+                    kept = pair == kept_row and slot >= dlmap_end
+                    chosen = chosen[1 if block["qam16"] and not kept else 0]
+                    values = slot_values(chosen, subchannel, block["qam16"])
+                    if kept and block["qam16"] and options.get("kept_double"):
+                        values = np.clip(2 * values, -7, 7)
+                else:
+                    values = slot_values(chosen, subchannel, block["qam16"])
                 if number % block["repetition"] == 0:
                     sums.append(values)
                 elif float_soft:
@@ -948,11 +1023,24 @@ def committed_report(folder):
                 print(f"{row['case']} phase {row['phase']} {variant}: {error}")
 
 
+def probe_job(job):
+    gain, phase, variants = job
+    chain = chain_for("qam16_fade")
+    turned = chain.scene.clean * np.exp(2j * np.pi * phase)
+    real, imag = channel.quantize(turned, chain.scene.scale * gain)
+    results, found = chain.run(real, imag, 0, variants)
+    return gain, phase, results
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--committed", action="store_true")
     parser.add_argument("--report", action="store_true")
+    parser.add_argument("--probe", action="store_true")
+    parser.add_argument("--no-curve", dest="curve", action="store_false")
+    parser.add_argument("--gains", default="0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6")
+    parser.add_argument("--phases", type=int, default=8)
     parser.add_argument("--draws", type=int, default=0)
     parser.add_argument("--first-draw", type=int, default=0)
     parser.add_argument("--cases", default=",".join(MARGIN_CASES))
@@ -984,6 +1072,20 @@ def main():
     import multiprocessing
     pool = multiprocessing.Pool(arguments.processes)
 
+    if arguments.probe:
+        gains = [float(g) for g in arguments.gains.split(",")]
+        phases = np.arange(arguments.phases) / arguments.phases
+        jobs = [(gain, phase, variants) for gain in gains for phase in phases]
+        failures = {v: [] for v in variants}
+        for gain, phase, results in pool.imap(probe_job, jobs):
+            for variant, error in results.items():
+                if error is not None:
+                    failures[variant].append((gain, phase, error))
+        for variant in variants:
+            print(f"{variant}: {len(failures[variant])} of {len(jobs)} fail", flush=True)
+            for gain, phase, error in failures[variant][:6]:
+                print(f"   gain {gain:.2f} phase {phase:.3f}: {error}")
+
     if arguments.committed:
         jobs = [(name, phase, parity, variants) for name in cases for phase in range(PHASES) for parity in (0, 1)]
         rows = []
@@ -997,7 +1099,8 @@ def main():
         (out / "committed.json").write_text(json.dumps(rows, indent=1))
 
     if arguments.draws:
-        jobs = [(name, phase, draw, variants, SNR_STEPS) for name in cases for draw in
+        steps = SNR_STEPS if arguments.curve else (0.0,)
+        jobs = [(name, phase, draw, variants, steps) for name in cases for draw in
                 range(arguments.first_draw, arguments.first_draw + arguments.draws) for phase in range(PHASES)]
         started = time.time()
         path = out / f"draws_{arguments.first_draw}_{arguments.draws}.jsonl"

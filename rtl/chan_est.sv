@@ -87,30 +87,30 @@ module chan_est (
     end
   end
 
-  // level of the pair from the sum of pilot magnitudes
-  logic [15:0] pilot_sum;
+  // level of the pair from the sum of coarse pilot powers
+  logic [21:0] pilot_power;
   logic [4:0]  leading;
   logic        level_found;
   logic [3:0]  level_term;
-  logic        round_high;
+  logic        round_odd;
   logic [5:0]  shift_sum_a;
   logic [5:0]  shift_sum_b;
   logic [4:0]  shift_a;
   logic [4:0]  shift_b;
 
-  // the sum is shifted up until its leading one reaches bit 15
-  assign level_found = pilot_sum[15] || (leading == 5'd0);
+  // the sum is shifted up until its leading one reaches bit 21
+  assign level_found = pilot_power[21] || (leading == 5'd0);
   assign shift_sum_a = 6'(align_a) + 6'(level_term);
   assign shift_sum_b = 6'(align_b) + 6'(level_term);
 
-  // tone words are scaled by 2^-7 for the prepass and by 2^(5 - leading) for slots
+  // tone words are scaled by 2^-7 for the prepass and by 2^(-floor(leading / 2)) for slots
   always_ff @(posedge clk) begin
     if (pair_start) begin
       level_term <= 4'd11;
-      round_high <= 1'b0;
+      round_odd  <= 1'b0;
     end else if ((state == STATE_LEVEL) && level_found) begin
-      level_term <= (leading == 5'd0) ? 4'd0 : 4'(leading - 5'd1);
-      round_high <= pilot_sum[14] || (pilot_sum[13] && pilot_sum[12]);
+      level_term <= 4'(leading[4:1]) + 4'd4;
+      round_odd  <= leading[0];
     end
   end
 
@@ -482,8 +482,8 @@ module chan_est (
   logic [TAG_WIDTH-1:0] tone_tag;
   logic signed [8:0]    tone_i;
   logic signed [8:0]    tone_q;
-  logic [7:0]           magnitude_i;
-  logic [7:0]           magnitude_q;
+  logic [14:0]          square_i;
+  logic [14:0]          square_q;
   logic [2:0]           tone_step;
 
   always_ff @(posedge clk) begin
@@ -501,19 +501,26 @@ module chan_est (
     tone_step <= (raw_tag[TAG_SECOND] ? step_b : step_a) + {raw_tag[TAG_NEGATIVE], 2'b00};
   end
 
-  // prepass sum of pilot magnitudes
-  assign magnitude_i = tone_i[8] ? 8'(-tone_i) : tone_i[7:0];
-  assign magnitude_q = tone_q[8] ? 8'(-tone_q) : tone_q[7:0];
+  // prepass sum of coarse pilot powers, as the equalizer forms them
+  equalizer_square u_square_i (
+    .value (tone_i[8:1]),
+    .square(square_i)
+  );
+
+  equalizer_square u_square_q (
+    .value (tone_q[8:1]),
+    .square(square_q)
+  );
 
   always_ff @(posedge clk) begin
     if (pair_start) begin
-      pilot_sum <= '0;
-      leading   <= 5'd15;
+      pilot_power <= '0;
+      leading     <= 5'd21;
     end else if (tone_valid && prepass_phase) begin
-      pilot_sum <= pilot_sum + 16'(magnitude_i) + 16'(magnitude_q);
+      pilot_power <= pilot_power + 22'(square_i) + 22'(square_q);
     end else if ((state == STATE_LEVEL) && !level_found) begin
-      pilot_sum <= pilot_sum << 1;
-      leading   <= leading - 5'd1;
+      pilot_power <= pilot_power << 1;
+      leading     <= leading - 5'd1;
     end
   end
 
@@ -585,7 +592,8 @@ module chan_est (
   ) u_equalizer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .round_high(round_high),
+    .round_odd (round_odd),
+    .kept      (keep_active),
     .in_valid  (estimate_valid),
     .in_second (estimate_second),
     .in_qam16  (estimate_tag[TAG_QAM16]),
@@ -613,7 +621,8 @@ module chan_est (
   logic [15:0] kept_half;
   logic [15:0] kept_soft;
 
-  // a kept slot is always demapped as 16-qam, whose b0 and b2 are the two qpsk values
+  // a kept slot is always demapped as 16-qam on the qpsk scale, whose b0 and b2 are the two qpsk
+  // values
   assign kept_half = raw_tag[TAG_SECOND] ? raw_word[31:16] : raw_word[15:0];
   assign kept_soft = raw_tag[TAG_QAM16] ? kept_half : {8'h00, kept_half[11:8], kept_half[3:0]};
 

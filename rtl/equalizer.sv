@@ -3,7 +3,8 @@ module equalizer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 round_high,
+  input  logic                 round_odd,
+  input  logic                 kept,
   input  logic                 in_valid,
   input  logic                 in_second,
   input  logic                 in_qam16,
@@ -27,10 +28,7 @@ module equalizer #(
 
   assign coarse = in_second ? channel_q[8:1] : channel_i[8:1];
 
-  equalizer_product #(
-    .WIDTH   (9),
-    .ROUNDING(32)
-  ) u_product (
+  equalizer_product u_product (
     .multiplicand_0(received_i),
     .multiplier_0  (channel_i),
     .multiplicand_1(received_q),
@@ -71,14 +69,14 @@ module equalizer #(
     partial_square <= coarse_square;
   end
 
-  // first half kept while the second is added up
+  // first half kept while the second is added up, both in eighths of a product
   logic [18:0]        product_full;
-  logic signed [12:0] product_value;
-  logic signed [12:0] first_value;
+  logic signed [15:0] product_value;
+  logic signed [15:0] first_value;
   logic [14:0]        first_square;
 
   assign product_full  = partial_sum + partial_carry;
-  assign product_value = product_full[18:6];
+  assign product_value = product_full[18:3];
 
   always_ff @(posedge clk) begin
     first_value  <= product_value;
@@ -86,17 +84,17 @@ module equalizer #(
   end
 
   // equalized tone and 16-qam threshold
-  // 15 / 512 of the coarse power is 0.469 |H|^2 in product units, near the 0.474 that the level
-  // 2 / sqrt(10) gives for pilots sent at 4/3
+  // 15 / 64 of the coarse power is 0.469 |H|^2 in eighths of a product, near the 0.474 that the
+  // level 2 / sqrt(10) gives for pilots sent at 4/3
   logic [19:0]          threshold_full;
   logic                 level_valid;
   logic                 level_qam16;
   logic [TAG_WIDTH-1:0] level_tag;
-  logic signed [12:0]   level_real;
-  logic signed [12:0]   level_imag;
-  logic [9:0]           threshold;
+  logic signed [15:0]   level_real;
+  logic signed [15:0]   level_imag;
+  logic [13:0]          threshold;
 
-  assign threshold_full = (20'(first_square) << 4) - 20'(first_square) + (20'(partial_square) << 4) - 20'(partial_square) + 20'd256;
+  assign threshold_full = (20'(first_square) << 4) - 20'(first_square) + (20'(partial_square) << 4) - 20'(partial_square) + 20'd32;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,43 +109,46 @@ module equalizer #(
     level_tag   <= partial_tag;
     level_real  <= first_value;
     level_imag  <= product_value;
-    threshold   <= threshold_full[18:9];
+    threshold   <= threshold_full[19:6];
   end
 
   // soft values, scaled to four bits
-  logic signed [13:0] inner_i;
-  logic signed [13:0] inner_q;
-  logic signed [12:0] second_value;
+  // 16-qam values are rounded one step finer, except in a kept slot, whose values serve qpsk too
+  logic signed [16:0] inner_i;
+  logic signed [16:0] inner_q;
+  logic signed [15:0] second_value;
+  logic [1:0]         scale_shift;
   logic [3:0]         soft_0;
   logic [3:0]         soft_1;
   logic [3:0]         soft_2;
   logic [3:0]         soft_3;
 
-  assign inner_i      = level_real[12] ? 14'(threshold) + 14'(level_real) : 14'(threshold) - 14'(level_real);
-  assign inner_q      = level_imag[12] ? 14'(threshold) + 14'(level_imag) : 14'(threshold) - 14'(level_imag);
-  assign second_value = level_qam16 ? inner_i[12:0] : level_imag;
+  assign inner_i      = level_real[15] ? 17'(threshold) + 17'(level_real) : 17'(threshold) - 17'(level_real);
+  assign inner_q      = level_imag[15] ? 17'(threshold) + 17'(level_imag) : 17'(threshold) - 17'(level_imag);
+  assign second_value = level_qam16 ? inner_i[15:0] : level_imag;
+  assign scale_shift  = 2'd2 + 2'(round_odd) - 2'(level_qam16 && !kept);
 
   soft_scale u_soft_0 (
     .value     (level_real),
-    .round_high(round_high),
+    .shift     (scale_shift),
     .scaled    (soft_0)
   );
 
   soft_scale u_soft_1 (
     .value     (second_value),
-    .round_high(round_high),
+    .shift     (scale_shift),
     .scaled    (soft_1)
   );
 
   soft_scale u_soft_2 (
     .value     (level_imag),
-    .round_high(round_high),
+    .shift     (scale_shift),
     .scaled    (soft_2)
   );
 
   soft_scale u_soft_3 (
-    .value     (inner_q[12:0]),
-    .round_high(round_high),
+    .value     (inner_q[15:0]),
+    .shift     (scale_shift),
     .scaled    (soft_3)
   );
 

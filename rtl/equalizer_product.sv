@@ -1,6 +1,6 @@
 module equalizer_product #(
   parameter int WIDTH = 9,
-  parameter int ROUNDING = 32
+  parameter int ROUNDING = 4
 ) (
   input  logic signed [WIDTH-1:0] multiplicand_0,
   input  logic signed [WIDTH-1:0] multiplier_0,
@@ -40,10 +40,12 @@ module equalizer_product #(
   localparam int LEVELS = levels();
 
   // every row carries ~sign in place of its sign extension, and the constant takes back 2^WIDTH
-  // of each row and adds the rounding
+  // of each row and adds half the rounding
+  // the +1 bits of the negated rows sit at even positions, so each half of the rounding must have
+  // its bits at odd positions below 2 DIGITS
   function automatic logic [TOTAL-1:0] correction();
     logic [TOTAL-1:0] value;
-    value = TOTAL'(ROUNDING);
+    value = TOTAL'(ROUNDING / 2);
     for (int i = 0; i < DIGITS; i++) begin
       value = value - TOTAL'(2) * (TOTAL'(1) << (WIDTH + 2 * i));
     end
@@ -94,7 +96,7 @@ module equalizer_product #(
   end
 
   assign rows[2 * DIGITS]     = correction() | flips[0];
-  assign rows[2 * DIGITS + 1] = flips[1];
+  assign rows[2 * DIGITS + 1] = flips[1] | TOTAL'(ROUNDING / 2);
 
   // carry-save reduction to two rows
   for (genvar l = 0; l < LEVELS; l++) begin : g_level

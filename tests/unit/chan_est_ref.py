@@ -14,6 +14,7 @@ WIDTH = 9
 ROTATION_GAIN = 23
 PILOT_ORDER = ((0, 0), (1, 4), (1, 8), (0, 12))
 THRESHOLD_GAIN = 15
+LIMIT_LEVEL = 1.49 * 2.0 ** 18
 KIND_PAIR = 1
 KIND_SLOT = 2
 KIND_IDLE = 3
@@ -95,29 +96,32 @@ def line_estimate(pilots, tone, limits=None):
     return tuple(parts)
 
 
-def soft_value(value, round_shift):
-    coarse = max(-16, min(15, value >> (round_shift - 1)))
+def soft_value(value, shift):
+    # value over 2^(shift + 1), rounded with halves up, never -8
+    coarse = max(-16, min(15, value >> shift))
     return max(-7, min(7, (coarse + 1) >> 1))
 
 
-def demap(received, channel, qam16, round_shift):
+def coarse_power(real, imag):
+    return (real >> 1) ** 2 + (imag >> 1) ** 2
+
+
+def demap(received, channel, qam16, shift):
     y_real, y_imag = received
     h_real, h_imag = channel
     product_real = y_real * h_real + y_imag * h_imag
     product_imag = y_imag * h_real - y_real * h_imag
-    # products in units of 2^(2 WIDTH - 12), the channel power from the top eight bits
-    drop = 2 * WIDTH - 12
-    real = (product_real + (1 << (drop - 1))) >> drop
-    imag = (product_imag + (1 << (drop - 1))) >> drop
-    power = (h_real >> (WIDTH - 8)) ** 2 + (h_imag >> (WIDTH - 8)) ** 2
-    threshold = (THRESHOLD_GAIN * power + 256) >> 9
+    # products in eighths, the channel power from the top eight bits
+    real = (product_real + 4) >> 3
+    imag = (product_imag + 4) >> 3
+    threshold = (THRESHOLD_GAIN * coarse_power(h_real, h_imag) + 32) >> 6
     if qam16:
         values = (real, threshold - abs(real), imag, threshold - abs(imag))
     else:
         values = (real, imag)
     word = 0
     for index, value in enumerate(values):
-        word |= (soft_value(value, round_shift) & 15) << (4 * index)
+        word |= (soft_value(value, shift) & 15) << (4 * index)
     return word
 
 
@@ -167,17 +171,16 @@ class PairModel:
                 for symbol, tone in PILOT_ORDER:
                     real, imag = self.read(symbol, (base + tone) % frame.FFT_SIZE)
                     real, imag = normalize(real, imag, self.align[symbol] + 20 - WIDTH)
-                    total += abs(real) + abs(imag)
-        self.pilot_sum = total
+                    total += coarse_power(real, imag)
+        self.pilot_power = total
         leading = total.bit_length() - 1 if total > 0 else 0
+        self.level_shift = (leading >> 1) + 4
+        self.shifts = tuple(min(31, align + self.level_shift) for align in self.align)
+        self.round_odd = leading & 1
 
-        def bit(index):
-            return (total >> index) & 1 if index >= 0 else 0
-
-        self.mantissa_high = bit(leading - 1) | (bit(leading - 2) & bit(leading - 3))
-        self.level_shift = max(-4, leading + 13 - 2 * WIDTH)
-        self.shifts = tuple(min(31, max(0, align + self.level_shift + 4)) for align in self.align)
-        self.round_shift = 1 + self.mantissa_high
+    def soft_shift(self, qam16):
+        # 16-qam values are rounded one step finer than qpsk and kept values
+        return 2 + self.round_odd - int(qam16)
 
     def tone(self, symbol, address, step):
         real, imag = self.read(symbol, address)
@@ -202,7 +205,7 @@ class PairModel:
             if from_kept:
                 for symbol, tone in data_order(False):
                     word = (self.memory[(base + tone) % frame.FFT_SIZE] >> (16 * symbol)) & 0xFFFF
-                    # kept words hold 16-qam values, whose b0 and b2 are the qpsk ones
+                    # kept words hold 16-qam values on the qpsk scale, whose b0 and b2 are the qpsk ones
                     outputs.append(word if qam16 else ((word >> 4) & 0xF0) | (word & 0xF))
                 continue
             pilots = self.cluster_pilots(subchannel, upper)
@@ -214,7 +217,7 @@ class PairModel:
                     channel = line_estimate(pilots, tone, self.limits)
                 else:
                     channel = interpolate(pilots, tone)
-                soft = demap(received, channel, qam16 or keep, self.round_shift)
+                soft = demap(received, channel, qam16 or keep, self.soft_shift(qam16 and not keep))
                 if keep:
                     halves.setdefault(tone, [0, 0])[symbol] = soft
                 else:
@@ -236,15 +239,18 @@ def channel_response(rng, taps):
     return np.exp(-2j * np.pi * np.outer(bins, delays) / frame.FFT_SIZE) @ gains
 
 
-def limit_response(cluster):
-    # a weak flat channel, with one cluster 200 times stronger that steps from -(1 + j) on tones 0 to 5
-    # to +(1 + j) on tones 6 to 13: its pilots then hold the pair's level and reach the +-255 limit, the
-    # line through them has the steepest slope that limited pilots give, 5 (255 + 255) + (255 + 255),
-    # and the estimate runs past -255 at tone 0 and past +255 at tone 13 in both parts
+def limit_response(cluster, flip):
+    # a weak flat channel with one strong cluster, whose pilots take the line past -255 at tone 0 and
+    # past +255 at tone 13 in the real part and past one end in the imaginary part; the pair's level
+    # is the cluster's own, and its energy leaves no room for a fourth end in one pair
+    pilots_real = (-255.0, -70.0, 0.0, 255.0)
+    pilots_imag = tuple(flip * value for value in (0.0, 60.0, 150.0, 255.0))
+    tones = np.arange(frame.CLUSTER_TONES)
+    real = np.interp(tones, (0, 4, 8, 12), pilots_real)
+    imag = np.interp(tones, (0, 4, 8, 12), pilots_imag)
     response = np.full(frame.FFT_SIZE, 0.005 + 0.0j)
     for tone in range(frame.CLUSTER_TONES):
-        sign = -1.0 if tone < 6 else 1.0
-        response[frame.cluster_bin(cluster, tone) % frame.FFT_SIZE] = sign * (1.0 + 1.0j) / np.sqrt(2.0)
+        response[frame.cluster_bin(cluster, tone) % frame.FFT_SIZE] = (real[tone] + 1j * imag[tone]) / 256.0
     return response
 
 
@@ -364,7 +370,8 @@ def build_vectors(seed, pairs):
             plan += [(sub, sub & 1, 0, 1) for sub in (12, 9, 14, 10, 13, 11)]
             ready_modes = [2] * len(plan)
         elif index == 3:
-            # timing row of normal, kept and sent-from-kept slots back to back
+            # timing row of normal, kept and sent-from-kept slots back to back, its strong cluster in
+            # subchannel 2
             plan = [(sub, 1, 0, 0) for sub in range(4)]
             plan += [(sub, 1, 1, 0) for sub in range(4, 8)]
             plan += [(sub, 1, 0, 1) for sub in range(4, 8)]
@@ -377,10 +384,10 @@ def build_vectors(seed, pairs):
     reset_pair = pairs - 2 if pairs > 4 else None
     for index, (plan, ready_modes) in enumerate(plans):
         symbol_index = 2 * int(rng.integers(0, 15)) + 1
-        if index == 1:
-            # at low random levels the weak pilots' rounding holds part of the pair's level, and the
-            # strong cluster then stays under the limiter
-            params, words_a, words_b, _ = random_pair(rng, symbol_index, 60.0, 1, limit_response(5), 2.0 ** 18)
+        if index in (1, 3):
+            # the level puts the strong cluster's power near the top of its normalized range
+            response = limit_response(5, 1.0) if index == 1 else limit_response(2, -1.0)
+            params, words_a, words_b, _ = random_pair(rng, symbol_index, 60.0, 1, response, LIMIT_LEVEL)
         else:
             params, words_a, words_b, _ = random_pair(rng, symbol_index)
         model = PairModel(params, list(words_a), list(words_b))
@@ -433,11 +440,12 @@ def main():
               [len(commands), len(memory_a), len(expected), len(memory_check)], 8)
     print("pairs %d commands %d soft words %d" % (arguments.pairs, len(commands), len(expected)))
     reached = sorted(set().union(*limits))
-    print("estimate limits reached: %s; in the second pair: %s" % (
-        " ".join(reached) or "none", " ".join(sorted(limits[1])) if len(limits) > 1 else "no second pair"))
-    # the second pair must take the estimate past both ends in both parts
-    if len(limits) < 2 or limits[1] != {"+i", "-i", "+q", "-q"}:
-        print("FAIL the second pair does not reach the estimate's limits at both ends")
+    print("estimate limits reached: %s; in the second pair: %s; in the fourth: %s" % (
+        " ".join(reached) or "none", " ".join(sorted(limits[1])) if len(limits) > 1 else "none",
+        " ".join(sorted(limits[3])) if len(limits) > 3 else "none"))
+    # the second and fourth pairs together must take the estimate past both ends in both parts
+    if len(limits) < 4 or limits[1] | limits[3] != {"+i", "-i", "+q", "-q"}:
+        print("FAIL the second and fourth pairs do not reach the estimate's limits at both ends")
         sys.exit(1)
 
 

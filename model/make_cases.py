@@ -45,6 +45,8 @@ class Case:
     preamble_tone: int = None
     channel_peak: tuple = None
     taps: list = None
+    gain: float = 1.0
+    turn: float = 0.0
 
 
 def mixed_frame(preamble):
@@ -123,7 +125,7 @@ CASES = [
         Burst(2, 0, 12, 2, 6),
         Burst(2, 14, 14, 4, 1),
         Burst(3, 14, 1, 2, 1),
-    ])], taps=FADE_TAPS),
+    ])], taps=FADE_TAPS, gain=1.1, turn=0.125),
 ]
 
 
@@ -177,6 +179,7 @@ def build_scene(case):
 
     transmitted = np.concatenate(pieces)
     clean = channel.rotate(np.convolve(transmitted, taps)[:transmitted.size], case.offset)
+    clean *= case.gain * np.exp(2j * np.pi * case.turn)
     noise = channel.noise(-(-clean.size // channel.RATE_FACTOR), rng)[:clean.size]
 
     # leakage from the first word, a given level above the first preamble

@@ -44,37 +44,17 @@ VARIANTS = {
     "unrounded equalizer": {"exact_equalizer": True},
     "W": {"window": "slope"},
     "interpolation": {"estimate": "interpolation"},
-    "S1": {"inner_fine": True},
-    "S2": {"half_steps": True},
-    "W+S1": {"window": "slope", "inner_fine": True},
-    "W+S2": {"window": "slope", "half_steps": True},
-    "P": {"power_level": True},
-    "F": {"format": True},
-    "FP": {"format": True, "power_level": True},
-    "FPQ": {"format": True, "power_level": True, "qam16_gain": 1},
-    "FPQd": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True},
-    "FPQ2": {"format": True, "power_level": True, "qam16_gain": 2},
-    "FPQd-k4": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "knee": 4},
-    "FPQd-k6": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "knee": 6},
-    "FPQd-z": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "no_zero": True},
-    "FPQd-k6z": {"format": True, "power_level": True, "qam16_gain": 1, "kept_double": True, "knee": 6,
-                 "no_zero": True},
-    "FQd": {"format": True, "qam16_gain": 1, "kept_double": True},
-    "FPo": {"format": True, "power_level": True, "offset": -1},
-    "FPo2": {"format": True, "power_level": True, "offset": -2},
-    "FPoQ2d": {"format": True, "power_level": True, "offset": -1, "qam16_gain": 2, "kept_double": True},
-    "FPoQ": {"format": True, "power_level": True, "offset": -1, "qam16_gain": 1},
-    "FPoQd": {"format": True, "power_level": True, "offset": -1, "qam16_gain": 1, "kept_double": True},
-    "M-1": {"power_level": True, "magnitude_weight": -1},
-    "M0": {"power_level": True, "magnitude_weight": 0},
-    "M1": {"power_level": True, "magnitude_weight": 1},
-    "M0h": {"power_level": True, "magnitude_weight": 0, "half_steps_tone": True},
-    "M1h": {"power_level": True, "magnitude_weight": 1, "half_steps_tone": True},
-    "M0 abs": {"magnitude_weight": 0},
+    "release 1.2": {"release": True},
+    "S1": {"release": True, "inner_fine": True},
+    "S2": {"release": True, "half_steps": True},
+    "magnitude level": {"magnitude_level": True},
+    "no 16-QAM step": {"qam16_step": 0},
+    "16-QAM two steps": {"qam16_step": 2},
+    "QPSK one step finer": {"qpsk_step": 1},
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
 # main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1
-CANDIDATES = ["interpolation", "W", "S1", "S2", "W+S1", "W+S2"]
+CANDIDATES = ["release 1.2", "magnitude level", "no 16-QAM step", "16-QAM two steps", "QPSK one step finer"]
 
 
 # scenes
@@ -387,12 +367,16 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
     level_shift = max(-4, leading + 13 - 2 * WIDTH)
     shifts = np.minimum(31, np.maximum(0, align + level_shift + 4))
     factor, round_shift = scale_choice(total, options.get("half_steps", False))
-    power_total = int(np.sum(pr * pr) + np.sum(pi * pi))
-    pair_power = power_total.bit_length() - 1 if power_total > 0 else 0
-    if options.get("power_level"):
-        shifts = np.minimum(31, np.maximum(0, align + (pair_power >> 1) + options.get("level_offset", 3)))
-        factor, round_shift = 1, 1 + (pair_power & 1)
-    pair_power = (pair_power, round_shift)
+    if not options.get("release"):
+        # coarse pilot powers, s from half the leading one's position and the rounding from its parity
+        power_total = int(np.sum((pr >> 1) ** 2) + np.sum((pi >> 1) ** 2))
+        power_leading = power_total.bit_length() - 1 if power_total > 0 else 0
+        shifts = np.minimum(31, align + (power_leading >> 1) + 4)
+        round_odd = power_leading & 1
+        if options.get("magnitude_level"):
+            # release 1.2's level from |I| + |Q|, with its rounding bit as the parity
+            round_odd = scale_choice(total, False)[1] - 1
+            shifts = np.minimum(31, np.maximum(0, align + level_shift + 4))
 
     first_step = (offset * params["symbol_index"]) & 7
     steps = np.array([first_step, (first_step + offset) & 7])
@@ -445,8 +429,8 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
         threshold = (chan_est_ref.THRESHOLD_GAIN * power + 256) >> 9
     lanes = [real, threshold - np.abs(real), imag, threshold - np.abs(imag)]
 
-    if options.get("format"):
-        return format_soft(options, product_real, product_imag, power, pair_power=pair_power)
+    if not options.get("release"):
+        return format_soft(options, product_real, product_imag, hr, hi, round_odd)
 
     soft = []
     for lane, value in enumerate(lanes):
@@ -461,36 +445,31 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
     return soft if options.get("float_soft") else soft.astype(np.int64)
 
 
-def format_soft(options, product_real, product_imag, power, pair_power):
-    """Candidate soft formats: values in eighths of a product, rounded by 2^n per tone."""
-    fine_real = (product_real + 4) >> 3
-    fine_imag = (product_imag + 4) >> 3
-    fine_threshold = (chan_est_ref.THRESHOLD_GAIN * power + 32) >> 6
-    lanes = [fine_real, fine_threshold - np.abs(fine_real), fine_imag, fine_threshold - np.abs(fine_imag)]
-    leading, round_shift = pair_power
-    if options.get("pair_rounding") == "power":
-        round_shift = 1 + (leading & 1)
-    tone_leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), -1)
-    shift = np.full(power.shape, 3 + round_shift + options.get("offset", 0), dtype=np.int64)
-    knee = options.get("knee")
-    if knee is not None:
-        # below the knee a tone is weighted by |H| times the knee's |H| in place of |H|^2
-        shift = shift - np.maximum(0, (knee - tone_leading + 1) >> 1)
-    shift = np.maximum(1, shift)
+def format_soft(options, product_real, product_imag, hr, hi, round_odd):
+    """Soft values in eighths of a product, on the qpsk scale and on the 16-qam scale."""
+    if options.get("exact_equalizer"):
+        real = product_real / 8.0
+        imag = product_imag / 8.0
+        threshold = chan_est_ref.THRESHOLD_GAIN * ((hr / 2.0) ** 2 + (hi / 2.0) ** 2) / 64.0
+    else:
+        real = (product_real + 4) >> 3
+        imag = (product_imag + 4) >> 3
+        threshold = (chan_est_ref.THRESHOLD_GAIN * ((hr >> 1) ** 2 + (hi >> 1) ** 2) + 32) >> 6
+    lanes = [real, threshold - np.abs(real), imag, threshold - np.abs(imag)]
     result = []
-    for gain in (0, options.get("qam16_gain", 0)):
+    for step in (options.get("qpsk_step", 0), options.get("qam16_step", 1)):
+        shift = 2 + round_odd - step
         soft = []
         for value in lanes:
-            n = np.maximum(1, shift - gain)
             if options.get("float_soft"):
-                soft.append(value / 2.0 ** n)
-                continue
-            rounded = np.clip((np.clip(value >> (n - 1), -16, 15) + 1) >> 1, -7, 7)
-            if options.get("no_zero"):
-                rounded = np.where((rounded == 0) & (value != 0), np.sign(value), rounded)
-            soft.append(rounded)
+                soft.append(value / 2.0 ** (shift + 1))
+            elif options.get("exact_equalizer"):
+                soft.append(soft_value_float(value, shift + 1))
+            else:
+                soft.append(soft_value(value, shift + 1))
         result.append(np.stack(soft, axis=-1))
-    return np.stack(result)
+    result = np.stack(result)
+    return result if options.get("float_soft") else result.astype(np.int64)
 
 
 def slot_values(pair_values, subchannel, qam16):
@@ -659,14 +638,11 @@ class Chain:
             for number, slot in enumerate(block["slots"]):
                 pair, subchannel = divmod(slot, frame.SUBCHANNELS)
                 chosen = pair_values[pair]
-                if options.get("format"):
+                if not options.get("release"):
+                    # kept slots are demapped on the qpsk scale
                     kept = pair == kept_row and slot >= dlmap_end
                     chosen = chosen[1 if block["qam16"] and not kept else 0]
-                    values = slot_values(chosen, subchannel, block["qam16"])
-                    if kept and block["qam16"] and options.get("kept_double"):
-                        values = np.clip(2 * values, -7, 7)
-                else:
-                    values = slot_values(chosen, subchannel, block["qam16"])
+                values = slot_values(chosen, subchannel, block["qam16"])
                 if number % block["repetition"] == 0:
                     sums.append(values)
                 elif float_soft:
@@ -801,11 +777,11 @@ def selftest(name, prepend):
                     kept.append((subchannel, qam16))
                     continue
                 words = model.slot(subchannel, qam16, 0, 0)
-                mismatches += compare_slot(words, values, subchannel, qam16)
+                mismatches += compare_slot(words, values[int(qam16)], subchannel, qam16)
                 compared += 1
             for subchannel, qam16 in kept:
                 words = model.slot(subchannel, qam16, 0, 1)
-                mismatches += compare_slot(words, values, subchannel, qam16)
+                mismatches += compare_slot(words, values[0], subchannel, qam16)
                 compared += 1
         report(mismatches == 0 and compared > 0,
                f"equalizer soft words of {compared} slot requests with the {estimate} estimate, "
@@ -817,7 +793,7 @@ def selftest(name, prepend):
                            (int(exponents[2 * pair + 1]), int(exponents[2 * pair + 2])), chain.params[pair], {})
         for subchannel in range(frame.SUBCHANNELS):
             for qam16 in (False, True):
-                stored = slot_values(values, subchannel, qam16)
+                stored = slot_values(values[int(qam16)], subchannel, qam16)
                 jobs.append(block_pairs(stored, qam16))
     batch = viterbi_batch(jobs, False)
     single = [decoder_ref.viterbi_decode([tuple(int(v) for v in p) for p in pairs], steps) for pairs, steps in jobs]
@@ -1041,6 +1017,7 @@ def main():
     parser.add_argument("--no-curve", dest="curve", action="store_false")
     parser.add_argument("--gains", default="0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6")
     parser.add_argument("--phases", type=int, default=8)
+    parser.add_argument("--show", type=int, default=6)
     parser.add_argument("--draws", type=int, default=0)
     parser.add_argument("--first-draw", type=int, default=0)
     parser.add_argument("--cases", default=",".join(MARGIN_CASES))
@@ -1083,7 +1060,7 @@ def main():
                     failures[variant].append((gain, phase, error))
         for variant in variants:
             print(f"{variant}: {len(failures[variant])} of {len(jobs)} fail", flush=True)
-            for gain, phase, error in failures[variant][:6]:
+            for gain, phase, error in failures[variant][:arguments.show]:
                 print(f"   gain {gain:.2f} phase {phase:.3f}: {error}")
 
     if arguments.committed:

@@ -1112,6 +1112,11 @@ module jaipur_rx_tb;
     if (!value[7] || value[0])
       fail($sformatf("STATUS %08h after the failed FCH, ARMED expected", value));
     stop_playing();
+
+    // 16-qam clusters about 6 dB below the pair's mean, without noise
+    step = "faded 16-QAM";
+    start_case("qam16_fade", 1'b0);
+    finish_case(2);
   endtask
 
   // cycle at which a symbol's lead reaches a count

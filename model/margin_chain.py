@@ -51,6 +51,7 @@ VARIANTS = {
     "no 16-QAM step": {"qam16_step": 0},
     "16-QAM two steps": {"qam16_step": 2},
     "QPSK one step finer": {"qpsk_step": 1},
+    "16-QAM no finer": {"qam16_step": 0, "qpsk_step": 0},
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
 # main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1

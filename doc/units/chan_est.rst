@@ -133,21 +133,30 @@ Pair level
 ~~~~~~~~~~
 
 The prepass reads the four pilots of all 30 clusters, 120 tone reads, and sums
-their magnitudes. Each pilot word is aligned, scaled by 2^-7 and limited to
-+-255, and the sum L is taken over :math:`|I| + |Q|`. The position of L's
-leading one, lambda (0 for L = 0), and the round bit r = b(lambda - 1) OR
-(b(lambda - 2) AND b(lambda - 3)), with b(i) bit i of L and 0 for i < 0, fix
-the number formats of the pair:
+their power. Each pilot word is aligned, scaled by 2^-7 and limited to +-255,
+and the level is
+
+.. math::
+
+   L = \sum \left( \lfloor I / 2 \rfloor^2 + \lfloor Q / 2 \rfloor^2 \right),
+
+the coarse power that the equalizer also forms, through two squarers of the
+top eight bits. L is below 2^22 (at most 3,932,160). The position of L's
+leading one, lambda (0 for L = 0), fixes the number formats of the pair:
 
 * tone words of symbol X are taken as floor(w 16 / 2^s), limited to +-255, with
-  s = min(31, alignment of X + max(0, lambda - 1))
-* the soft values are rounded by 2^(1 + r)
+  s = min(31, alignment of X + floor(lambda / 2) + 4)
+* the round bit r is lambda mod 2
 
-This places the mean pilot magnitude between about 27 and 60 in 9-bit words,
-with room for peaks of about four times that. Since s is never below the
-alignment, a weak pair is amplified by at most 16. The level is found by
-shifting L up until its leading one reaches bit 15, so the prepass takes about
-150 cycles from ``pair_start`` to ``slot_req_ready``.
+Each step of lambda is half a power of two in amplitude. The sum of
+:math:`|P|^2` over the 120 pilots of the slot words then lies between 2^16 and
+2^17 for even lambda and between 2^17 and 2^18 for odd lambda, so the RMS pilot
+magnitude is between about 23 and 47 in 9-bit words, with room for peaks of
+about five times that, and r marks the upper half of that range. The level
+does not depend on the carrier phase, because a common turn of all tones
+changes :math:`I^2 + Q^2` only through the rounding of the words. The level is
+found by shifting L up until its leading one reaches bit 21, so the prepass
+takes 150 to 170 cycles from ``pair_start`` to ``slot_req_ready``.
 
 Pilots and cluster estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,42 +228,48 @@ to about 3 us, well inside the 11.4 us cyclic prefix.
 Equalizer and soft values
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The equalizer works in the units of the tone products, 2^-6 of Y H. For a data
-tone Y and its estimate H it forms
+The equalizer works in eighths of the tone products Y H. For a data tone Y and
+its estimate H it forms
 
 .. math::
 
-   e_r = \left\lfloor \frac{Y_i H_i + Y_q H_q + 32}{64} \right\rfloor, \qquad
-   e_i = \left\lfloor \frac{Y_q H_i - Y_i H_q + 32}{64} \right\rfloor,
+   e_r = \left\lfloor \frac{Y_i H_i + Y_q H_q + 4}{8} \right\rfloor, \qquad
+   e_i = \left\lfloor \frac{Y_q H_i - Y_i H_q + 4}{8} \right\rfloor,
 
 the real and the imaginary part of Y conj(H), and the 16-QAM threshold
 
 .. math::
 
-   T = \left\lfloor \frac{15 p + 256}{512} \right\rfloor, \qquad
+   T = \left\lfloor \frac{15 p + 32}{64} \right\rfloor, \qquad
    p = \lfloor H_i / 2 \rfloor^2 + \lfloor H_q / 2 \rfloor^2 .
 
-T is :math:`0.469 |H|^2` in product units. The boundary between the inner and
-outer 16-QAM levels lies at 2 / sqrt(10) of the equalized amplitude, and with
-pilots sent at 4/3 the estimate H is 4/3 of the channel, so the exact factor is
-(3/4)(2 / sqrt(10)) = 0.474. No division is needed, because every soft value is
-scaled by :math:`|H|^2` alike, which also weights each tone by its channel
-power as a log-likelihood ratio should be. The values before scaling are
-:math:`e_r` and :math:`e_i` for QPSK, and :math:`e_r`, :math:`T - |e_r|`,
+T is :math:`0.469 |H|^2` in eighths of a product. The boundary between the
+inner and outer 16-QAM levels lies at 2 / sqrt(10) of the equalized amplitude,
+and with pilots sent at 4/3 the estimate H is 4/3 of the channel, so the exact
+factor is (3/4)(2 / sqrt(10)) = 0.474. No division is needed, because every
+soft value is scaled by :math:`|H|^2` alike, which also weights each tone by its
+channel power as a log-likelihood ratio should be. The values before scaling
+are :math:`e_r` and :math:`e_i` for QPSK, and :math:`e_r`, :math:`T - |e_r|`,
 :math:`e_i` and :math:`T - |e_i|` for 16-QAM, in the order of the mapper's bits
-b0 to b3. Positive means that the bit is more likely 0.
+b0 to b3. Positive means that the bit is more likely 0. e_r and e_i lie within
++-16,257 and T within 0 to 7,680, so every value fits 16 bits.
 
 Each value v becomes the soft value
 
 .. math::
 
-   \mathrm{clamp}\left(\left\lfloor \frac{\mathrm{clamp}(\lfloor v / 2^r \rfloor, -16, 15) + 1}{2} \right\rfloor, -7, 7\right)
+   \mathrm{clamp}\left(\left\lfloor \frac{\mathrm{clamp}(\lfloor v / 2^k \rfloor, -16, 15) + 1}{2} \right\rfloor, -7, 7\right)
 
-which rounds v / 2^(1 + r) to the nearest integer, with halves rounded up, and
-never gives -8. A QPSK bit on a tone at the pair's mean channel power gives a soft
-value between about 3 and 7, depending on where the pair's level falls between
-two powers of two. The soft word holds b0 in [3:0] upward, with [15:8] zero for
-QPSK.
+which rounds v / 2^(k + 1) to the nearest integer, with halves rounded up, and
+never gives -8. The shift k is 2 + r for QPSK and for a kept slot, and 1 + r for
+16-QAM. 16-QAM takes the finer step because its distances are 1/sqrt(5) of
+those of QPSK at the same channel. On a tone whose :math:`|H|^2` equals the mean
+over the pair's pilots, a QPSK value lies between about 4.5 and 9 before the
+limit and a 16-QAM inner value (b1 or b3) between about 4 and 8, depending on
+where the level falls in its half power of two. A cluster 6 dB below that
+mean keeps 16-QAM inner values of 1 to 2 and one 10 dB below values of 0.4
+to 0.8 before rounding. The soft word holds b0 in [3:0] upward, with [15:8]
+zero for QPSK.
 
 Slot order and pacing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -280,8 +295,11 @@ Kept row
 A slot requested with ``slot_req_keep`` is estimated and demapped like any
 other, but its soft words go to ``u_chan_mem`` and none to ``soft_data``. It is
 always demapped as 16-QAM, because its modulation is only known from the burst
-descriptors that arrive later. The 16-QAM values b0 and b2 are exactly the
-QPSK values b0 and b1, so one kept word serves either modulation. The data
+descriptors that arrive later, and on the QPSK scale (k = 2 + r). The 16-QAM
+values b0 and b2 are then exactly the QPSK values b0 and b1, so one kept word
+serves either modulation. A kept 16-QAM slot has half the scale of the other
+16-QAM slots of its burst, which cost nothing measurable at the margin cases
+(run record "Soft values without erasures"). The data
 tones of a cluster are taken tone by tone, A before B where a tone carries data
 in both symbols, and every tone t of the cluster gets one word at the bin of t
 in A, which is the address its raw A tone came from.

@@ -51,11 +51,13 @@ VARIANTS = {
     "no 16-QAM step": {"qam16_step": 0},
     "16-QAM two steps": {"qam16_step": 2},
     "QPSK one step finer": {"qpsk_step": 1},
-    "16-QAM no finer": {"qam16_step": 0, "qpsk_step": 0},
+    "power level": {"power_level": True},
+    "values half a step larger": {"log_offset": -1},
+    "values half a step smaller": {"log_offset": 1},
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
 # main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1
-CANDIDATES = ["release 1.2", "magnitude level", "no 16-QAM step", "16-QAM two steps", "QPSK one step finer"]
+CANDIDATES = ["release 1.2", "power level", "magnitude level", "values half a step larger", "values half a step smaller", "no 16-QAM step", "16-QAM two steps", "QPSK one step finer"]
 
 
 # scenes
@@ -369,11 +371,20 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
     shifts = np.minimum(31, np.maximum(0, align + level_shift + 4))
     factor, round_shift = scale_choice(total, options.get("half_steps", False))
     if not options.get("release"):
-        # coarse pilot powers, s from half the leading one's position and the rounding from its parity
-        power_total = int(np.sum((pr >> 1) ** 2) + np.sum((pi >> 1) ** 2))
-        power_leading = power_total.bit_length() - 1 if power_total > 0 else 0
-        shifts = np.minimum(31, align + (power_leading >> 1) + 4)
-        round_odd = power_leading & 1
+        # mean of log2 p over the pilots, in halves, from each pilot's leading one and the bit below
+        power = (pr >> 1) ** 2 + (pi >> 1) ** 2
+        leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), 0)
+        below = np.where(leading > 0, (power >> np.maximum(leading - 1, 0)) & 1, 0)
+        halves = int(np.sum(2 * leading + below))
+        level = ((17 * halves) >> 12) + options.get("log_offset", 0)
+        shifts = np.minimum(31, align + (level >> 1) + 8)
+        round_odd = level & 1
+        if options.get("power_level"):
+            # the sum of the coarse pilot powers in place of the mean of their logarithms
+            power_total = int(np.sum(power))
+            power_leading = power_total.bit_length() - 1 if power_total > 0 else 0
+            shifts = np.minimum(31, align + (power_leading >> 1) + 4)
+            round_odd = power_leading & 1
         if options.get("magnitude_level"):
             # release 1.2's level from |I| + |Q|, with its rounding bit as the parity
             round_odd = scale_choice(total, False)[1] - 1

@@ -87,10 +87,10 @@ module chan_est (
     end
   end
 
-  // level of the pair from the sum of coarse pilot powers
-  logic [21:0] pilot_power;
-  logic [4:0]  leading;
-  logic        level_found;
+  // level of the pair from the mean of the pilots' log powers
+  logic [11:0] pilot_halves;
+  logic [15:0] level_product;
+  logic [3:0]  level;
   logic [3:0]  level_term;
   logic        round_odd;
   logic [5:0]  shift_sum_a;
@@ -98,19 +98,20 @@ module chan_est (
   logic [4:0]  shift_a;
   logic [4:0]  shift_b;
 
-  // the sum is shifted up until its leading one reaches bit 21
-  assign level_found = pilot_power[21] || (leading == 5'd0);
-  assign shift_sum_a = 6'(align_a) + 6'(level_term);
-  assign shift_sum_b = 6'(align_b) + 6'(level_term);
+  // 17 / 4096 of the sum over 120 pilots is the mean, as 1 / 241
+  assign level_product = (16'(pilot_halves) << 4) + 16'(pilot_halves);
+  assign level         = level_product[15:12];
+  assign shift_sum_a   = 6'(align_a) + 6'(level_term);
+  assign shift_sum_b   = 6'(align_b) + 6'(level_term);
 
-  // tone words are scaled by 2^-7 for the prepass and by 2^(-floor(leading / 2)) for slots
+  // tone words are scaled by 2^-7 for the prepass and by 2^(-4 - floor(level / 2)) for slots
   always_ff @(posedge clk) begin
     if (pair_start) begin
       level_term <= 4'd11;
       round_odd  <= 1'b0;
-    end else if ((state == STATE_LEVEL) && level_found) begin
-      level_term <= 4'(leading[4:1]) + 4'd4;
-      round_odd  <= leading[0];
+    end else if (state == STATE_LEVEL) begin
+      level_term <= 4'(level[3:1]) + 4'd8;
+      round_odd  <= level[0];
     end
   end
 
@@ -308,9 +309,7 @@ module chan_est (
         end
       end
       STATE_LEVEL: begin
-        if (level_found) begin
-          state_next = STATE_SCALE;
-        end
+        state_next = STATE_SCALE;
       end
       STATE_SCALE: begin
         state_next = STATE_IDLE;
@@ -501,7 +500,12 @@ module chan_est (
     tone_step <= (raw_tag[TAG_SECOND] ? step_b : step_a) + {raw_tag[TAG_NEGATIVE], 2'b00};
   end
 
-  // prepass sum of coarse pilot powers, as the equalizer forms them
+  // prepass sum of the pilots' log powers, in halves, from the coarse power that the equalizer
+  // also forms: its leading one and the bit below
+  logic        power_valid;
+  logic [15:0] pilot_power;
+  logic [4:0]  log_power;
+
   equalizer_square u_square_i (
     .value (tone_i[8:1]),
     .square(square_i)
@@ -513,14 +517,31 @@ module chan_est (
   );
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      power_valid <= 1'b0;
+    end else begin
+      power_valid <= tone_valid && prepass_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot_power <= 16'(square_i) + 16'(square_q);
+  end
+
+  always_comb begin
+    log_power = '0;
+    for (int i = 1; i < 16; i++) begin
+      if (pilot_power[i]) begin
+        log_power = {4'(i), pilot_power[i - 1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (pair_start) begin
-      pilot_power <= '0;
-      leading     <= 5'd21;
-    end else if (tone_valid && prepass_phase) begin
-      pilot_power <= pilot_power + 22'(square_i) + 22'(square_q);
-    end else if ((state == STATE_LEVEL) && !level_found) begin
-      pilot_power <= pilot_power << 1;
-      leading     <= leading - 5'd1;
+      pilot_halves <= '0;
+    end else if (power_valid) begin
+      pilot_halves <= pilot_halves + 12'(log_power);
     end
   end
 
@@ -701,7 +722,7 @@ module chan_est (
     end
   end
 
-  assign pipe_active = (read_valid != '0) || raw_valid || tone_valid || rotate_active
+  assign pipe_active = (read_valid != '0) || raw_valid || tone_valid || power_valid || rotate_active
                        || estimate_valid || equalizer_active || fifo_valid || soft_valid;
 
 endmodule

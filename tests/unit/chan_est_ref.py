@@ -14,7 +14,6 @@ WIDTH = 9
 ROTATION_GAIN = 23
 PILOT_ORDER = ((0, 0), (1, 4), (1, 8), (0, 12))
 THRESHOLD_GAIN = 15
-LIMIT_LEVEL = 1.49 * 2.0 ** 18
 KIND_PAIR = 1
 KIND_SLOT = 2
 KIND_IDLE = 3
@@ -106,6 +105,13 @@ def coarse_power(real, imag):
     return (real >> 1) ** 2 + (imag >> 1) ** 2
 
 
+def log_power(power):
+    # log2 of the power in halves, from the leading one and the bit below it, 0 for powers below 2
+    leading = power.bit_length() - 1 if power > 0 else 0
+    below = (power >> (leading - 1)) & 1 if leading > 0 else 0
+    return 2 * leading + below
+
+
 def demap(received, channel, qam16, shift):
     y_real, y_imag = received
     h_real, h_imag = channel
@@ -164,19 +170,20 @@ class PairModel:
         return split_word(self.memory[address] if symbol == 0 else self.tones[address])
 
     def prepass(self):
-        total = 0
+        halves = 0
         for subchannel in range(frame.SUBCHANNELS):
             for upper in (0, 1):
                 base = cluster_base(subchannel, upper, self.offset)
                 for symbol, tone in PILOT_ORDER:
                     real, imag = self.read(symbol, (base + tone) % frame.FFT_SIZE)
                     real, imag = normalize(real, imag, self.align[symbol] + 20 - WIDTH)
-                    total += coarse_power(real, imag)
-        self.pilot_power = total
-        leading = total.bit_length() - 1 if total > 0 else 0
-        self.level_shift = (leading >> 1) + 4
+                    halves += log_power(coarse_power(real, imag))
+        self.pilot_halves = halves
+        # the mean over the 120 pilots, 17 / 4096 being 1 / 241
+        level = (17 * halves) >> 12
+        self.level_shift = (level >> 1) + 8
         self.shifts = tuple(min(31, align + self.level_shift) for align in self.align)
-        self.round_odd = leading & 1
+        self.round_odd = level & 1
 
     def soft_shift(self, qam16):
         # 16-qam values are rounded one step finer than qpsk and kept values
@@ -239,18 +246,15 @@ def channel_response(rng, taps):
     return np.exp(-2j * np.pi * np.outer(bins, delays) / frame.FFT_SIZE) @ gains
 
 
-def limit_response(cluster, flip):
-    # a weak flat channel with one strong cluster, whose pilots take the line past -255 at tone 0 and
-    # past +255 at tone 13 in the real part and past one end in the imaginary part; the pair's level
-    # is the cluster's own, and its energy leaves no room for a fourth end in one pair
-    pilots_real = (-255.0, -70.0, 0.0, 255.0)
-    pilots_imag = tuple(flip * value for value in (0.0, 60.0, 150.0, 255.0))
-    tones = np.arange(frame.CLUSTER_TONES)
-    real = np.interp(tones, (0, 4, 8, 12), pilots_real)
-    imag = np.interp(tones, (0, 4, 8, 12), pilots_imag)
+def limit_response(cluster):
+    # a weak flat channel, with one cluster 200 times stronger that steps from -(1 + j) on tones 0 to 5
+    # to +(1 + j) on tones 6 to 13: its pilots then hold the pair's level and reach the +-255 limit, the
+    # line through them has the steepest slope that limited pilots give, 5 (255 + 255) + (255 + 255),
+    # and the estimate runs past -255 at tone 0 and past +255 at tone 13 in both parts
     response = np.full(frame.FFT_SIZE, 0.005 + 0.0j)
     for tone in range(frame.CLUSTER_TONES):
-        response[frame.cluster_bin(cluster, tone) % frame.FFT_SIZE] = (real[tone] + 1j * imag[tone]) / 256.0
+        sign = -1.0 if tone < 6 else 1.0
+        response[frame.cluster_bin(cluster, tone) % frame.FFT_SIZE] = sign * (1.0 + 1.0j) / np.sqrt(2.0)
     return response
 
 
@@ -370,8 +374,7 @@ def build_vectors(seed, pairs):
             plan += [(sub, sub & 1, 0, 1) for sub in (12, 9, 14, 10, 13, 11)]
             ready_modes = [2] * len(plan)
         elif index == 3:
-            # timing row of normal, kept and sent-from-kept slots back to back, its strong cluster in
-            # subchannel 2
+            # timing row of normal, kept and sent-from-kept slots back to back
             plan = [(sub, 1, 0, 0) for sub in range(4)]
             plan += [(sub, 1, 1, 0) for sub in range(4, 8)]
             plan += [(sub, 1, 0, 1) for sub in range(4, 8)]
@@ -384,10 +387,10 @@ def build_vectors(seed, pairs):
     reset_pair = pairs - 2 if pairs > 4 else None
     for index, (plan, ready_modes) in enumerate(plans):
         symbol_index = 2 * int(rng.integers(0, 15)) + 1
-        if index in (1, 3):
-            # the level puts the strong cluster's power near the top of its normalized range
-            response = limit_response(5, 1.0) if index == 1 else limit_response(2, -1.0)
-            params, words_a, words_b, _ = random_pair(rng, symbol_index, 60.0, 1, response, LIMIT_LEVEL)
+        if index == 1:
+            # at low random levels the weak pilots' rounding holds part of the pair's level, and the
+            # strong cluster then stays under the limiter
+            params, words_a, words_b, _ = random_pair(rng, symbol_index, 60.0, 1, limit_response(5), 2.0 ** 18)
         else:
             params, words_a, words_b, _ = random_pair(rng, symbol_index)
         model = PairModel(params, list(words_a), list(words_b))
@@ -440,12 +443,11 @@ def main():
               [len(commands), len(memory_a), len(expected), len(memory_check)], 8)
     print("pairs %d commands %d soft words %d" % (arguments.pairs, len(commands), len(expected)))
     reached = sorted(set().union(*limits))
-    print("estimate limits reached: %s; in the second pair: %s; in the fourth: %s" % (
-        " ".join(reached) or "none", " ".join(sorted(limits[1])) if len(limits) > 1 else "none",
-        " ".join(sorted(limits[3])) if len(limits) > 3 else "none"))
-    # the second and fourth pairs together must take the estimate past both ends in both parts
-    if len(limits) < 4 or limits[1] | limits[3] != {"+i", "-i", "+q", "-q"}:
-        print("FAIL the second and fourth pairs do not reach the estimate's limits at both ends")
+    print("estimate limits reached: %s; in the second pair: %s" % (
+        " ".join(reached) or "none", " ".join(sorted(limits[1])) if len(limits) > 1 else "no second pair"))
+    # the second pair must take the estimate past both ends in both parts
+    if len(limits) < 2 or limits[1] != {"+i", "-i", "+q", "-q"}:
+        print("FAIL the second pair does not reach the estimate's limits at both ends")
         sys.exit(1)
 
 

@@ -1012,12 +1012,13 @@ def committed_report(folder):
 
 
 def probe_job(job):
-    gain, phase, variants = job
+    # the noise-free qam16_fade frame at another input gain and carrier phase, from each decimator phase
+    gain, turn, phase, variants = job
     chain = chain_for("qam16_fade")
-    turned = chain.scene.clean * np.exp(2j * np.pi * phase)
-    real, imag = channel.quantize(turned, chain.scene.scale * gain)
-    results, found = chain.run(real, imag, 0, variants)
-    return gain, phase, results
+    turned = chain.scene.clean * (gain / chain.case.gain) * np.exp(2j * np.pi * turn)
+    real, imag = channel.quantize(turned, chain.scene.scale)
+    results, found = chain.run(real, imag, prepend_words(phase), variants)
+    return gain, turn, phase, results
 
 
 def main():
@@ -1028,7 +1029,7 @@ def main():
     parser.add_argument("--probe", action="store_true")
     parser.add_argument("--no-curve", dest="curve", action="store_false")
     parser.add_argument("--gains", default="0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6")
-    parser.add_argument("--phases", type=int, default=8)
+    parser.add_argument("--phases", type=int, default=8, help="carrier phases of the probe")
     parser.add_argument("--show", type=int, default=6)
     parser.add_argument("--draws", type=int, default=0)
     parser.add_argument("--first-draw", type=int, default=0)
@@ -1063,17 +1064,18 @@ def main():
 
     if arguments.probe:
         gains = [float(g) for g in arguments.gains.split(",")]
-        phases = np.arange(arguments.phases) / arguments.phases
-        jobs = [(gain, phase, variants) for gain in gains for phase in phases]
+        turns = np.arange(arguments.phases) / arguments.phases
+        jobs = [(gain, turn, phase, variants) for gain in gains for turn in turns for phase in range(PHASES)]
         failures = {v: [] for v in variants}
-        for gain, phase, results in pool.imap(probe_job, jobs):
+        for gain, turn, phase, results in pool.imap(probe_job, jobs):
             for variant, error in results.items():
                 if error is not None:
-                    failures[variant].append((gain, phase, error))
+                    failures[variant].append((gain, turn, phase, error))
         for variant in variants:
-            print(f"{variant}: {len(failures[variant])} of {len(jobs)} fail", flush=True)
-            for gain, phase, error in failures[variant][:arguments.show]:
-                print(f"   gain {gain:.2f} phase {phase:.3f}: {error}")
+            print(f"{variant}: {len(failures[variant])} of {len(jobs)} fail, at gains "
+                  + " ".join(sorted({"%.2f" % f[0] for f in failures[variant]})), flush=True)
+            for gain, turn, phase, error in failures[variant][:arguments.show]:
+                print(f"   gain {gain:.2f} carrier turn {turn:.3f} decimator phase {phase}: {error}")
 
     if arguments.committed:
         jobs = [(name, phase, parity, variants) for name in cases for phase in range(PHASES) for parity in (0, 1)]

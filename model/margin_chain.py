@@ -50,6 +50,10 @@ VARIANTS = {
     "magnitude level": {"magnitude_level": True},
     "no 16-QAM step": {"qam16_step": 0},
     "16-QAM two steps": {"qam16_step": 2},
+    "knee 5": {"knee": 5},
+    "knee 6": {"knee": 6},
+    "knee 7": {"knee": 7},
+    "knee 6 one": {"knee": 6, "knee_limit": 1},
     "QPSK one step finer": {"qpsk_step": 1},
     "power level": {"power_level": True},
     "values half a step larger": {"log_offset": -1},
@@ -468,9 +472,15 @@ def format_soft(options, product_real, product_imag, hr, hi, round_odd):
         imag = (product_imag + 4) >> 3
         threshold = (chan_est_ref.THRESHOLD_GAIN * ((hr >> 1) ** 2 + (hi >> 1) ** 2) + 32) >> 6
     lanes = [real, threshold - np.abs(real), imag, threshold - np.abs(imag)]
+    extra = 0
+    if options.get("knee") is not None:
+        # below the knee a tone is weighted by |H| times the knee's |H| in place of |H|^2
+        power = (hr >> 1) ** 2 + (hi >> 1) ** 2
+        leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), 0)
+        extra = np.minimum(options.get("knee_limit", 2), np.maximum(0, (options["knee"] - leading + 1) >> 1))
     result = []
     for step in (options.get("qpsk_step", 0), options.get("qam16_step", 1)):
-        shift = 2 + round_odd - step
+        shift = np.maximum(0, 2 + round_odd - step - extra)
         soft = []
         for value in lanes:
             if options.get("float_soft"):

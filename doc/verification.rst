@@ -81,13 +81,23 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - -1.88
      - 38
      - As offset_m2, in a single-path channel, with the preamble's energy on transmitted tone 99 alone. That tone lands in received bin 101, which lies on the cell search's scan, so the level shift is set by it and every other bin, holding only noise and leakage far below a sixteenth of it, becomes a sample of magnitude zero. Every tone product D(k) is then exactly zero and every metric is 0, and the tie rule gives class 0, u = 0 and slot 0, that is preamble 38 (segment 1, cell ID 0) at offset -2, which the frame carries. The rest of the frame is decoded as usual.
+   * - qam16_margin_e
+     - 11.9
+     - +0.33
+     - 88
+     - As qam16_margin, with its own seed.
+   * - qam16_fade
+     - none
+     - +0.424
+     - 30
+     - Four pairs, DL-MAP of 5 slots, QPSK with R = 4 on slots 11 to 14 (kept), 16-QAM on slots 17 to 21, QPSK with R = 6 on slots 30 to 41, 16-QAM on slots 44 to 57 and one QPSK slot at 59. No noise, and the profile's four delays with fixed gains (0.0023 - 0.0266j, -0.8654 - 0.1712j, -0.0160 + 0.4597j and -0.0899 + 0.0374j), whose deepest notch on a used tone is 9.2 dB, at an input gain of 1.1 and a carrier turned by an eighth of a turn. Its 16-QAM clusters lie up to 8 dB below the pair's mean pilot power. With the soft values of release 1.2 the first 16-QAM packet fails at every decimator phase.
    * - pulse_pairs
      - none
      - 0
      - none
      - No frame and no channel or noise. Two pairs of real pulses, interpolated as the frames are, at 5.6 MS/s samples 800 and 970 and samples 1,801 and 1,971, of 1,800 and 900 units. Within each pair the pulses are 170 samples apart, so the detector's correlation over any window reaches at most a quarter of the larger window power, ``|C|^2 <= (ab)^2 <= max(P)^2 / 4`` for heights a = 2b, about 0.21 max(P)^2 after the decimator at any of its phases. A detector whose lagged power loses its oldest sample one step early sees ``|C|^2 / max(P)^2`` of 0.63 or more at the sample that reaches back to the first pulse, at every decimator phase. The second pair lies an odd number of samples after the first, so one of them meets the measured parity.
 
-The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. With the line estimate qam16_margin_c decodes at every phase and no longer catches the FFT multiplier's quarter unit. qam16_margin_d and qpsk_margin_peak were therefore chosen for the arithmetic mutants that survived the line. 6,972 variants of the five margin cases (seeds 140 to 399, SNR from 1.5 dB under to 1.0 dB over the case's own in steps of 0.25 dB) that the line decodes at all four phases were played on the bit-exact chain of runs/margin-losses.rst with three mutants of sign-off's draw built into a copy of it: the quarter unit added to every product of the FFT multiplier (bit 1 of its rounding addend), bit 5 of one carry-save row of the equalizer's product lost in its majority term, and the estimate's upper limit removed. A probe copy of the bench showed that a case added at the end of test=dlmap_row_late starts at decimator phase 2 and one added at the end of test=qpsk_row also at phase 2. qam16_margin_d is a variant of qam16_margin (seed 191, 11.4 dB) that fails both the FFT and the equalizer mutant at that phase, on the chain and in test=dlmap_row_late on sign-off's mutated netlist. No margin case reaches the estimate's limit (the line's largest part in them was 73 on the chain), so qpsk_margin_peak was chosen from peaked channels of the same kind (seeds 138 to 149, 16 and 20 dB, eight channel shapes) as one that the line decodes at every phase and the mutant without the upper limit fails at every phase. Both new cases decode at all four phases in the phase check. The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
+The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. With the line estimate qam16_margin_c decodes at every phase and no longer catches the FFT multiplier's quarter unit. qam16_margin_d and qpsk_margin_peak were therefore chosen for the arithmetic mutants that survived the line. 6,972 variants of the five margin cases (seeds 140 to 399, SNR from 1.5 dB under to 1.0 dB over the case's own in steps of 0.25 dB) that the line decodes at all four phases were played on the bit-exact chain of runs/margin-losses.rst with three mutants of sign-off's draw built into a copy of it: the quarter unit added to every product of the FFT multiplier (bit 1 of its rounding addend), bit 5 of one carry-save row of the equalizer's product lost in its majority term, and the estimate's upper limit removed. A probe copy of the bench showed that a case added at the end of test=dlmap_row_late starts at decimator phase 2 and one added at the end of test=qpsk_row also at phase 2. qam16_margin_d is a variant of qam16_margin (seed 191, 11.4 dB) that fails both the FFT and the equalizer mutant at that phase, on the chain and in test=dlmap_row_late on sign-off's mutated netlist. No margin case reaches the estimate's limit (the line's largest part in them was 73 on the chain), so qpsk_margin_peak was chosen from peaked channels of the same kind (seeds 138 to 149, 16 and 20 dB, eight channel shapes) as one that the line decodes at every phase and the mutant without the upper limit fails at every phase. Both new cases decoded at all four phases in the phase check with the soft values of release 1.2. With the present soft values qpsk_margin_peak still does, and qam16_margin_d fails at phases 2 and 3 and no longer catches either mutant in its place. qam16_margin_e was then chosen on the same chain, with the three mutants of the present draw that bear on the soft values (the FFT multiplier's quarter unit, bit 5 of the equalizer product's carry-save row, and bit 1 of a row of the pair level's squarer set), from 1,419 variants of qam16_margin (seeds 400 to 720, 11.4 to 12.9 dB in steps of 0.25 dB). Three probe variants played in its place in test=dlmap_row_late put that place at phase 1 of the phase check. qam16_margin_e (seed 420, 11.9 dB) decodes at all four phases and fails the equalizer mutant at phases 1 and 0. No variant that decodes at all four phases failed the FFT mutant at phase 1, and none failed the squarer mutant (see "Open"). The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
 
 Checks in every run
 -------------------
@@ -137,8 +147,8 @@ Runs
      - The lowest supported SNR, 7 dB, with the DL-MAP repeated twice. Then REARM is written while the leakage plays (at input word 1,200), so that the detector's sums restart in a signal 6 dB above the preamble. The frame after the leakage must be detected and decoded exactly. THRESHOLD is then set to 0x6666 (lambda^2 of 0.4) and taken with REARM before the pulse pairs play. When they have played, STATUS must still show ARMED without ACQUIRED and no ul_strobe may have come. THRESHOLD is set back to its reset value with another REARM.
      - S1, S2
    * - test=qam16_row
-     - qam16_row, fch_fit
-     - A full-width 16-QAM row of five blocks, with beat 0 on the rising edge. Then the FCH whose DL-MAP does not fit: the FCH packet is sent, no DL-MAP packet follows, stat_error FCH and stat_irq are high 100 cycles after the frame's last packet, ERROR reads 8 and clears, and ARMED is back.
+     - qam16_row, fch_fit, qam16_fade
+     - A full-width 16-QAM row of five blocks, with beat 0 on the rising edge. Then the FCH whose DL-MAP does not fit: the FCH packet is sent, no DL-MAP packet follows, stat_error FCH and stat_irq are high 100 cycles after the frame's last packet, ERROR reads 8 and clears, and ARMED is back. Then the noise-free frame whose 16-QAM clusters lie up to 8 dB below the pair's mean, which must be decoded exactly.
      - R1
    * - test=qpsk_row
      - qpsk_row, qpsk_margin, qpsk_margin_peak
@@ -149,8 +159,8 @@ Runs
      - The burst in the DL-MAP's last row (K = 6, D = 696) has its descriptor taken 4 or 5 cycles before the deadline. STATUS before the deadline is exactly ACQUIRED, CELL_VALID, FCH_VALID, DLMAP_DONE and KEPT_WAIT with the pair count, and KEPT_WAIT is clear 40 cycles after it. The second descriptor and COMMIT follow. Every packet is expected. Then dlmap_kept, whose descriptors and COMMIT the firmware writes after its DL-MAP packet. That packet must leave at least 3 cycles before the deadline of the 14 kept slots, and every burst, the kept 16-QAM one and the QPSK one of the next pair, must decode exactly.
      - R2, S3, S4
    * - test=dlmap_row_late
-     - dlmap_row, qam16_margin_c, qam16_margin_d
-     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c and qam16_margin_d, which must decode exactly.
+     - dlmap_row, qam16_margin_c, qam16_margin_d, qam16_margin_e
+     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c, qam16_margin_d and qam16_margin_e, which must decode exactly.
      - R2, S4
    * - test=reset_core
      - offset_p2, qpsk_margin_b, qam16_row, tone_preamble

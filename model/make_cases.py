@@ -119,6 +119,14 @@ CASES = [
     ])]),
     Case("qpsk_margin_peak", 140, 20.0, 1.0 + 0.12, [FrameSpec(92, 2, 2, 1, [Burst(1, 0, 15, 2, 1)])],
          tap_delays=PEAK_DELAYS, tap_powers_db=[0.0] * len(PEAK_DELAYS), channel_peak=PEAK_CHANNEL),
+    Case("qam16_margin_e", 420, 11.9, 0.33, [FrameSpec(88, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])]),
+    Case("qam16_margin_f", 420, 11.9, 0.33, [FrameSpec(88, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])], gain=1.189),
     Case("qam16_fade", 141, None, 0.424, [FrameSpec(30, 4, 5, 1, [
         Burst(0, 11, 4, 2, 4),
         Burst(1, 2, 5, 4, 1),
@@ -179,7 +187,7 @@ def build_scene(case):
 
     transmitted = np.concatenate(pieces)
     clean = channel.rotate(np.convolve(transmitted, taps)[:transmitted.size], case.offset)
-    clean *= case.gain * np.exp(2j * np.pi * case.turn)
+    clean *= np.exp(2j * np.pi * case.turn)
     noise = channel.noise(-(-clean.size // channel.RATE_FACTOR), rng)[:clean.size]
 
     # leakage from the first word, a given level above the first preamble
@@ -188,7 +196,7 @@ def build_scene(case):
         leakage = channel.noise(-(-case.leakage_words // channel.RATE_FACTOR), rng)[:case.leakage_words]
         gain = np.sqrt(np.mean(np.abs(preamble) ** 2) / np.mean(np.abs(leakage) ** 2) * 10.0 ** (LEAKAGE_DB / 10.0))
         clean[:case.leakage_words] += gain * leakage
-    scale = channel.DATA_RMS / np.sqrt(DATA_POWER)
+    scale = case.gain * channel.DATA_RMS / np.sqrt(DATA_POWER)
     return Scene(clean, noise, scale, frame_starts, packets, taps)
 
 

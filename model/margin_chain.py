@@ -1025,8 +1025,8 @@ def probe_job(job):
     # the noise-free qam16_fade frame at another input gain and carrier phase, from each decimator phase
     gain, turn, phase, variants = job
     chain = chain_for("qam16_fade")
-    turned = chain.scene.clean * (gain / chain.case.gain) * np.exp(2j * np.pi * turn)
-    real, imag = channel.quantize(turned, chain.scene.scale)
+    turned = chain.scene.clean * np.exp(2j * np.pi * turn)
+    real, imag = channel.quantize(turned, chain.scene.scale * gain / chain.case.gain)
     results, found = chain.run(real, imag, prepend_words(phase), variants)
     return gain, turn, phase, results
 

@@ -19,7 +19,7 @@ TIMING_QUALIFY = 0.5
 WINDOW_BACKOFF = 4
 SOFT_LIMIT = 7
 QPSK_SOFT_SCALE = 4.0
-QAM16_SOFT_SCALE = 2.0
+QAM16_SOFT_SCALE = 3.5
 WRAP_FRACTION = 3
 MARGIN_STEP = 0.5
 FRACTIONAL_TOLERANCE = 0.05
@@ -279,7 +279,8 @@ class PairStore:
             first = self.symbol(2 * pair + 1)
             second = self.symbol(2 * pair + 2)
             estimates = cluster_estimates(first, second, self.pilots)
-            power = np.mean(np.abs(estimates) ** 2)
+            # geometric mean of the channel power, as the pair level's mean log power
+            power = np.exp(np.mean(np.log(np.maximum(np.abs(estimates) ** 2, 1e-12))))
             self.cache[pair] = ((first, second), estimates, power)
         return self.cache[pair]
 
@@ -460,12 +461,13 @@ def main():
         expected = parse_expected(read_hex(folder / "expected.hex"))
         results, _ = receive(read_hex(folder / "input.hex"))
         failures = compare(results, expected)
-        line = "%-14s %-4s snr %4.1f dB" % (case.name, "FAIL" if failures else "ok", case.snr_db)
+        snr = "none" if case.snr_db is None else "%4.1f dB" % case.snr_db
+        line = "%-14s %-4s snr %s" % (case.name, "FAIL" if failures else "ok", snr)
         for result, reference in zip(results, expected):
             timing_error = input_word(result.timing_index) - reference["start"]
             line += "  [p %3d mu %+d fcfo %+.3f (%+.3f) timing %+.1f]" % (
                 result.preamble, result.offset, result.fractional, reference["fractional"], timing_error)
-        if arguments.margin and not failures:
+        if arguments.margin and not failures and case.snr_db is not None:
             value = margin(case)
             line += "  margin %s" % ("none" if value is None else "%.1f dB" % value)
         print(line, flush=True)

@@ -1201,6 +1201,10 @@ module jaipur_rx_tb;
       finish_case(1);
       start_case("qam16_margin_d", 1'b0);
       finish_case(2);
+      start_case("qam16_margin_e", 1'b0);
+      finish_case(3);
+      start_case("qam16_margin_f", 1'b0);
+      finish_case(4);
       return;
     end
 

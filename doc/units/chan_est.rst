@@ -132,31 +132,40 @@ subchannel is reached in at most 14 cycles and the next one in 1.
 Pair level
 ~~~~~~~~~~
 
-The prepass reads the four pilots of all 30 clusters, 120 tone reads, and sums
-their power. Each pilot word is aligned, scaled by 2^-7 and limited to +-255,
-and the level is
+The prepass reads the four pilots of all 30 clusters, 120 tone reads, and
+measures the mean of their log powers. Each pilot word is aligned, scaled by
+2^-7 and limited to +-255, and its coarse power
 
 .. math::
 
-   L = \sum \left( \lfloor I / 2 \rfloor^2 + \lfloor Q / 2 \rfloor^2 \right),
+   p = \lfloor I / 2 \rfloor^2 + \lfloor Q / 2 \rfloor^2
 
-the coarse power that the equalizer also forms, through two squarers of the
-top eight bits. L is below 2^22 (at most 3,932,160). The position of L's
-leading one, lambda (0 for L = 0), fixes the number formats of the pair:
+is formed by two squarers of the top eight bits, as the equalizer forms it. The
+log power of a pilot, in halves of log2 p, is g = 2 lambda + b, where lambda is
+the position of p's leading one and b the bit below it, and g = 0 for p below
+2. The sum G of g over the 120 pilots is at most 3,600 and held in 12 bits. The
+level of the pair is
+
+.. math::
+
+   n = \left\lfloor \frac{17 G}{4096} \right\rfloor ,
+
+the mean of log2 p rounded down, with 17/4096 in place of 1/240. n lies between
+0 and 14 and fixes the number formats of the pair:
 
 * tone words of symbol X are taken as floor(w 16 / 2^s), limited to +-255, with
-  s = min(31, alignment of X + floor(lambda / 2) + 4)
-* the round bit r is lambda mod 2
+  s = min(31, alignment of X + floor(n / 2) + 8)
+* the round bit r is n mod 2
 
-Each step of lambda is half a power of two in amplitude. The sum of
-:math:`|P|^2` over the 120 pilots of the slot words then lies between 2^16 and
-2^17 for even lambda and between 2^17 and 2^18 for odd lambda, so the RMS pilot
-magnitude is between about 23 and 47 in 9-bit words, with room for peaks of
-about five times that, and r marks the upper half of that range. The level
-does not depend on the carrier phase, because a common turn of all tones
-changes :math:`I^2 + Q^2` only through the rounding of the words. The level is
-found by shifting L up until its leading one reaches bit 21, so the prepass
-takes 150 to 170 cycles from ``pair_start`` to ``slot_req_ready``.
+Each step of n is half a power of two in amplitude, so the geometric mean of the
+pilot magnitudes in the slot words lies between about 17 and 25 for r = 0 and
+between about 24 and 36 for r = 1, with room for peaks of about seven to fifteen times that.
+A mean of logarithms follows the bulk of the pilots, so a few strong clusters
+(a peaked channel) do not push the rest of the pair down, and a common turn of
+all tones changes p only through the rounding of the words, so the level does
+not depend on the carrier phase. The level takes one cycle after the last
+pilot, so the prepass takes about 146 cycles from ``pair_start`` to
+``slot_req_ready``.
 
 Pilots and cluster estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,13 +272,16 @@ Each value v becomes the soft value
 which rounds v / 2^(k + 1) to the nearest integer, with halves rounded up, and
 never gives -8. The shift k is 2 + r for QPSK and for a kept slot, and 1 + r for
 16-QAM. 16-QAM takes the finer step because its distances are 1/sqrt(5) of
-those of QPSK at the same channel. On a tone whose :math:`|H|^2` equals the mean
-over the pair's pilots, a QPSK value lies between about 4.5 and 9 before the
-limit and a 16-QAM inner value (b1 or b3) between about 4 and 8, depending on
-where the level falls in its half power of two. A cluster 6 dB below that
-mean keeps 16-QAM inner values of 1 to 2 and one 10 dB below values of 0.4
-to 0.8 before rounding. The soft word holds b0 in [3:0] upward, with [15:8]
-zero for QPSK.
+those of QPSK at the same channel. On a tone whose :math:`|H|` equals the
+geometric mean of the pilot magnitudes, a QPSK value lies between about 2.4 and
+5.3 and a 16-QAM inner value (b1 or b3) between about 2.1 and 4.7, depending on
+where the level falls in its half power of two. Stronger tones reach the limit
+of 7 and weaker ones fall towards 0. A cluster 4 dB below the mean pilot power
+keeps 16-QAM inner values of about 1 to 2, one 6 dB below about 1, and one 8 to
+10 dB below mostly 0 and 1. Larger values, or weighting weak tones by
+:math:`|H|` in place of :math:`|H|^2`, lost frames at the margin cases (run
+record "Soft values without erasures"). The soft word holds b0 in [3:0]
+upward, with [15:8] zero for QPSK.
 
 Slot order and pacing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -298,9 +310,9 @@ always demapped as 16-QAM, because its modulation is only known from the burst
 descriptors that arrive later, and on the QPSK scale (k = 2 + r). The 16-QAM
 values b0 and b2 are then exactly the QPSK values b0 and b1, so one kept word
 serves either modulation. A kept 16-QAM slot has half the scale of the other
-16-QAM slots of its burst, which cost nothing measurable at the margin cases
-(run record "Soft values without erasures"). The data
-tones of a cluster are taken tone by tone, A before B where a tone carries data
+16-QAM slots of its burst. Doubling the kept 16-QAM values on the way out
+gained nothing measurable at the margin cases (run record "Soft values without
+erasures"). The data tones of a cluster are taken tone by tone, A before B where a tone carries data
 in both symbols, and every tone t of the cluster gets one word at the bin of t
 in A, which is the address its raw A tone came from.
 
@@ -335,7 +347,7 @@ Cycle counts
    * - step
      - cycles
    * - prepass, ``pair_start`` to ``slot_req_ready``
-     - about 150
+     - 146
    * - normal slot, between accepted requests
      - 104 to 106
    * - kept slot, including the drain before the next request
@@ -370,7 +382,7 @@ Each margin case of the bench sits at the decoding edge of its own channel and n
    qam16_margin_c  11.25   11.65    10.85    11.25    11.45
    ==============  ======  =======  =======  =======  =======
 
-These edges were measured with the interpolation of releases 1.0 and 1.1, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line the phase check decodes 18 of its 20 plays of these cases and fails qam16_margin at phases 0 and 2 (byte 72 of its first burst packet bb for cc, and byte 99 06 for 29, runs/margin-phases.rst). The edges with the line were not measured on the RTL.
+These edges were measured with the interpolation of releases 1.0 and 1.1 and the soft values of release 1.2, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line and the present soft values the phase check decodes 23 of its 28 plays and fails qam16_margin at phase 0 (byte 72 of its first burst packet bb for cc), qam16_margin_b at phases 0 and 1 (byte 55 of its second burst packet 25 for 2f) and qam16_margin_d at phases 2 and 3 (byte 32 of its first burst packet f8 for e1). The edges with the line were not measured on the RTL.
 
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~
@@ -408,7 +420,27 @@ where the interpolation was the design and the line a candidate, and the
 record's commands give other tables on the present tree. The loss that remains
 with the line against the true channel was not measured. At the cases' own SNRs the line still fails 14% (qpsk_margin_b) to
 65% (qpsk_margin) of new noise draws, against 33% to 84% with the
-interpolation, so each case stays at its decoding edge. Rounding the 16-QAM inner bits b1 and b3 by 2^r alone
+interpolation, so each case stays at its decoding edge.
+
+The present soft values (pair level from the mean log power, products in
+eighths, 16-QAM one step finer) were compared with those of release 1.2 on 200
+new draws of each margin case at each phase, with the line in both (run record
+"Soft values without erasures"). They fail fewer frames at every case, and are
+no worse at any case and phase:
+
+.. table:: Frames failed of 800 at the case's SNR, soft values of release 1.2 and now
+
+   ==============  ===========  ===
+   Case            Release 1.2  Now
+   ==============  ===========  ===
+   qpsk_margin     522          461
+   qpsk_margin_b   112          95
+   qam16_margin    353          200
+   qam16_margin_b  156          114
+   qam16_margin_c  485          381
+   ==============  ===========  ===
+
+ Rounding the 16-QAM inner bits b1 and b3 by 2^r alone
 loses 0.43 to 0.56 dB, because they then weigh twice as much as b0 and b2 in the
 Viterbi metric.
 
@@ -438,9 +470,7 @@ followed by a ``pair_start`` in the first cycle after the reset.
    vvp -n build/eq/tb.vvp +vectors=build/eq/vectors
 
 ``make check-chan-est`` runs both seeds (16 and 24 pairs), and ``make ci``
-calls it. The test prints ``PASS chan_est`` and the cycle figures above. Main's
-cycle figures and latency are unchanged by the line: the RTL with the
-interpolation prints the same FIGURE lines on the same vectors. The first pairs
+calls it. The test prints ``PASS chan_est`` and the cycle figures above. The first pairs
 are fixed: a full-width 16-QAM row, a full-width QPSK row, a DL-MAP row with
 six kept slots sent back in another order, and a timing row. The rest are
 random mixes of subchannels, modulations, kept slots and gaps. The QPSK row's

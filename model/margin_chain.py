@@ -61,7 +61,8 @@ VARIANTS = {
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
 # main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1
-CANDIDATES = ["release 1.2", "power level", "magnitude level", "values half a step larger", "values half a step smaller", "no 16-QAM step", "16-QAM two steps", "QPSK one step finer"]
+CANDIDATES = ["release 1.2", "power level", "magnitude level", "values half a step larger", "values half a step smaller",
+              "no 16-QAM step", "16-QAM two steps", "QPSK one step finer", "knee 5", "knee 6"]
 
 
 # scenes

@@ -498,3 +498,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 48,555 at synthesis
      - 658,970 with the tree and repairs
+   * - soft-values.rst
+     - branch softval (not merged), bit-exact chain, RTL bench and phase check
+     - soft values without erasures: pair level from the mean log power, products in eighths, 16-QAM one step finer; candidates on 200 draws a case and phase, the report's frame at 16 gains and carrier phases, bench, mutants, coverage, phase check, chan_est alone through Yosys
+     -
+     -
+     -
+     -
+     -
+     - see the record
+     -

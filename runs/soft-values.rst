@@ -34,7 +34,7 @@ knee 7                      466          506            354           209       
 knee 6 one                  434          226            194           152             413             1,419  7
 ==========================  ===========  =============  ============  ==============  ==============  =====  =====
 
-The design is no worse than release 1.2 at any case and phase and fails 377 fewer frames of 4,000. Float soft is the design's values unrounded and unlimited in a floating-point Viterbi metric, so the 4-bit values still cost 296 frames. The power level (s and r from the leading one of the sum of p, with s = alignment + floor(lambda / 2) + 4) matches the design at these cases, whose channels are not peaked, but on the RTL and the chain it fails qpsk_margin_peak at all four phases, whose response is 13 times its median over a few clusters: the RMS level then sits about 10 dB above most tones, and their values fall to 0. The neighbouring scales are worse, the larger one at qpsk_margin_b and the 16-QAM cases through the limit of 7, the smaller one everywhere. A knee, below which a tone is weighted by |H| times the knee's |H| (shift reduced by ceil((K - lambda_p) / 2), at most 2, or at most 1 for knee 6 one), gives weak clusters larger values but loses at qpsk_margin_b and the 16-QAM cases, because at the margin SNR those tones are mostly noise.
+The design is no worse than release 1.2 at any case and phase and fails 377 fewer frames of 4,000. Float soft is the design's values unrounded and unlimited in a floating-point Viterbi metric, so the 4-bit values still cost 296 frames. The power level (s and r from the leading one of the sum of p, with s = alignment + floor(lambda / 2) + 4) matches the design at these cases, whose channels are not peaked, but fails qpsk_margin_peak at all four phases on the chain, whose response is 13 times its median over a few clusters: the RMS level then sits about 10 dB above most tones, and their values fall to 0. On the RTL it was the design for a while, and sign-off's bench then failed test=qpsk_row in qpsk_margin_peak (byte 29 of its first burst packet 3b for 63), test=dlmap_row_late in qam16_margin_d and test=axi_collide in qam16_margin. The neighbouring scales are worse, the larger one at qpsk_margin_b and the 16-QAM cases through the limit of 7, the smaller one everywhere. A knee, below which a tone is weighted by |H| times the knee's |H| (shift reduced by ceil((K - lambda_p) / 2), at most 2, or at most 1 for knee 6 one), gives weak clusters larger values but loses at qpsk_margin_b and the 16-QAM cases, because at the margin SNR those tones are mostly noise.
 
 Earlier steps of the same search, with chain options since removed, gave the same picture: weighting every tone by |H| (a shift from the tone's own p) failed 2,538 frames with the power level, 710 of them at qpsk_margin_b, and doubling the kept 16-QAM values on the way out changed the total by 24 frames of 4,000 (1,268 against 1,244, with the power level), which is within the draws' spread, so the kept slots keep the QPSK scale without doubling.
 
@@ -75,7 +75,23 @@ The frame is a step at the end of test=qam16_row, after fch_fit. On the RTL of r
    FAIL  bench        17 of 18 items passed, 103 s
            fail run/test=qam16_row: BENCH FAIL qam16_row: 2 errors, after: ERROR 2111066 ns frame 2 of qam16_fade: qam16_fade frame 2 burst packet 1 byte 0 is 24, expected 2e
 
-On this branch all 18 items pass. The step adds 2,588 us of simulated time ... (filled below)
+On this branch all 18 items pass. The case is 25,029 input words, about 1.1 ms of simulated time, and the run took 3.1 s of Verilator time against 2.1 s in the verification record's table.
+
+Mutants
+-------
+
+Sign-off's mutant check on the bench with qam16_fade alone (before the two cases below) caught 26 of 30 (bar 26) and 20 of 20 in control logic. Four survived: the FFT multiplier's quarter unit on its imaginary products (bit 1 of its rounding addend), bit 1 of a row of the new prepass squarer set (2 added to every pilot's I square), bit 5 of one carry-save row of the equalizer's product lost in its majority term, and the known bit 15 of the FFT memory's port 1 read register. qam16_margin_d had caught the first and third with the soft values of release 1.2 and no longer did.
+
+The chain was given the three arithmetic mutants (the FFT's quarter unit in its transform, the equalizer product as its Booth rows and carry-save tree, checked equal to the plain product on 100,000 random operands without the mutant, and 2 added to the I square of every pilot in the level) in a scratch copy, and played 1,419 variants of qam16_margin (seeds 400 to 720, 11.4 to 12.9 dB in steps of 0.25 dB) at the four phases. Three probe variants with known patterns, played after qam16_margin_d at the end of test=dlmap_row_late, put that place at phase 0 of the chain (phase 1 of the phase check), and a probe after the next case gave the same phase.
+
+==============  ====  =======  ======  ================  =======================
+Case            Seed  SNR dB   Gain    Design, phases    Mutant failed, phases
+==============  ====  =======  ======  ================  =======================
+qam16_margin_e  420   11.9     1       all four          equalizer at 0 and 3
+qam16_margin_f  420   11.9     1.189   all four          squarer at 0
+==============  ====  =======  ======  ================  =======================
+
+The squarer mutant raises the sum G by about 5 to 15 at these cases, so it moves the level only where G lies that close under a multiple of 241. qam16_margin_f was found by stepping the gain by 0.003 over 0.85 to 1.3 for twelve of the variants: its second pair's G is 1,441 at phase 0, 5 under 1,446, and 1,456 with the mutant. No variant that decodes at all four phases failed the FFT mutant at phase 0, among the 1,419 at gain 1 and 280 more at gains 0.9 to 1.25 of four seeds.
 
 Phase check
 -----------
@@ -100,6 +116,8 @@ Phase check
    PHASE qam16_margin_d 1 PASS
    PHASE qam16_margin_d 2 FAIL qam16_margin_d frame 0 burst packet 0 byte 32 is f8, expected e1
    PHASE qam16_margin_d 3 FAIL qam16_margin_d frame 0 burst packet 0 byte 32 is f8, expected e1
+   PHASE qam16_margin_e 0 to 3 PASS
+   PHASE qam16_margin_f 0 to 3 PASS
    PHASE qpsk_margin 0 PASS
    PHASE qpsk_margin 1 PASS
    PHASE qpsk_margin 2 PASS
@@ -112,6 +130,41 @@ Phase check
    PHASE qpsk_margin_peak 1 PASS
    PHASE qpsk_margin_peak 2 PASS
    PHASE qpsk_margin_peak 3 PASS
-   MARGIN PHASES FAIL: 5 of 28 plays failed
+   MARGIN PHASES FAIL: 5 of 36 plays failed
 
-Release 1.2 fails 2 of the 28 (qam16_margin at phases 0 and 2). The chain gives the same five failures with the same bytes (its phase p is the check's p + 1). Each margin case is one noise draw at its decoding edge, and on new draws the design fails fewer frames than release 1.2 at every case (table above), so the set of failing plays changed without a loss of margin. The failing plays stay open.
+Release 1.2 fails 2 of its 28 (qam16_margin at phases 0 and 2). The chain gives the same five failures with the same bytes (its phase p is the check's p + 1). Each margin case is one noise draw at its decoding edge, and on new draws the design fails fewer frames than release 1.2 at every case (table above), so the set of failing plays changed without a loss of margin. The failing plays stay open.
+
+Commands
+--------
+
+The candidates and the probe come from the chain of this branch, with 4 processes of one thread each:
+
+.. code-block:: text
+
+   python3 model/margin_chain.py --selftest
+   python3 model/margin_chain.py --draws 200 --no-curve --processes 4 --out build/cand4 \
+       --variants "main,release 1.2,float soft,power level,values half a step larger,values half a step smaller,no 16-QAM step,16-QAM two steps"
+   python3 model/margin_chain.py --draws 200 --no-curve --processes 4 --out build/cand5 \
+       --variants "main,knee 5,knee 6,knee 7,knee 6 one"
+   python3 model/margin_chain.py --probe --phases 16 --gains 0.25,0.35,0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6,1.8,2.0 \
+       --variants "main,release 1.2,power level" --out build/probe
+   python3 model/margin_chain.py --committed --variants "main,release 1.2,power level" --out build/committed
+   make check-chan-est
+   signoff run signoff/jaipur_rx.toml --only design,bench --out build/sigbench -j 4
+   signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage --out build/sigci -j 4
+   JOBS=4 scripts/margin_phases.sh
+
+The draws of the two candidate tables took about 4 and 2.5 minutes. The mutant search ran in a scratch copy of the chain outside the tree, and the bench of release 1.2 in a copy of this branch with rtl/ of 0a3b3e4.
+
+Sign-off
+--------
+
+``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage --out build/sigci -j 4`` with all three cases: lock, design, bench (18 of 18), coverage (98.091% of lines, 96.984% of branches) and mutants pass. The mutant check caught 28 of 30 (2 more proved equivalent) and 20 of 20 in control logic. qam16_margin_e catches the equalizer product's bit 5 and qam16_margin_f the squarer in test=dlmap_row_late. The FFT multiplier's quarter unit and bit 15 of the FFT memory's port 1 read register survive.
+
+Not run
+-------
+
+* No layout. The change adds two squarers and widens the equalizer's values from 13 to 16 bits, so synthesis, placement and timing must be run again (chan_est alone through Yosys below).
+* Gatesim did not run. The noise draws and the probe ran on the chain only, and no candidate but the design and release 1.2 ran on the RTL.
+* The losses were measured at the cases' own SNRs only, as frame counts, and not turned into dB.
+* The bench's phase for qam16_margin_e and qam16_margin_f was probed on this branch's RTL. Another change that moves the end of qam16_margin_d in time moves it.

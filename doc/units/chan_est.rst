@@ -261,7 +261,7 @@ channel power as a log-likelihood ratio should be. The values before scaling
 are :math:`e_r` and :math:`e_i` for QPSK, and :math:`e_r`, :math:`T - |e_r|`,
 :math:`e_i` and :math:`T - |e_i|` for 16-QAM, in the order of the mapper's bits
 b0 to b3. Positive means that the bit is more likely 0. e_r and e_i lie within
-+-16,257 and T within 0 to 7,680, so every value fits 16 bits.
++-16,256 and T within 0 to 7,680, so every value fits 16 bits.
 
 Each value v becomes the soft value
 
@@ -382,7 +382,7 @@ Each margin case of the bench sits at the decoding edge of its own channel and n
    qam16_margin_c  11.25   11.65    10.85    11.25    11.45
    ==============  ======  =======  =======  =======  =======
 
-These edges were measured with the interpolation of releases 1.0 and 1.1 and the soft values of release 1.2, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line and the present soft values the phase check decodes 23 of its 28 plays and fails qam16_margin at phase 0 (byte 72 of its first burst packet bb for cc), qam16_margin_b at phases 0 and 1 (byte 55 of its second burst packet 25 for 2f) and qam16_margin_d at phases 2 and 3 (byte 32 of its first burst packet f8 for e1). The edges with the line were not measured on the RTL.
+These edges were measured with the interpolation of releases 1.0 and 1.1 and the soft values of release 1.2, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line and the present soft values the phase check decodes 31 of its 36 plays (qam16_margin_e and qam16_margin_f at all four phases) and fails qam16_margin at phase 0 (byte 72 of its first burst packet bb for cc), qam16_margin_b at phases 0 and 1 (byte 55 of its second burst packet 25 for 2f) and qam16_margin_d at phases 2 and 3 (byte 32 of its first burst packet f8 for e1). The edges with the line were not measured on the RTL.
 
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~

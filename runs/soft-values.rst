@@ -161,6 +161,8 @@ Sign-off
 
 ``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage --out build/sigci -j 4`` with all three cases: lock, design, bench (18 of 18), coverage (98.091% of lines, 96.984% of branches) and mutants pass. The mutant check caught 28 of 30 (2 more proved equivalent) and 20 of 20 in control logic. qam16_margin_e catches the equalizer product's bit 5 and qam16_margin_f the squarer in test=dlmap_row_late. The FFT multiplier's quarter unit and bit 15 of the FFT memory's port 1 read register survive.
 
+chan_est alone through Yosys 0.69 (read_slang, synth -flatten, sky130_fd_sc_hd tt liberty, abc) gives 5,377 cells and 48,149 um2 on this branch against 5,011 cells and 46,013 um2 for the RTL of release 1.2 with the same script (+366 cells, +4.6%). The first synthesis record gave 4,931 cells for chan_est with its equalizer.
+
 Not run
 -------
 

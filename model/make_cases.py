@@ -31,6 +31,8 @@ FLOOR_DB = 54.0
 FLOOR_WORDS = 8000
 # 24 echoes one sample apart that add near bin 60, where the response rises to 13 times its median
 PEAK_CHANNEL = (24, 60, 4.71, 1.0)
+# the margin profile's delays with fixed gains, whose deepest notch on a used tone is 9.2 dB
+FADE_TAPS = [0.0023 - 0.0266j, -0.8654 - 0.1712j, -0.0160 + 0.4597j, -0.0899 + 0.0374j]
 PEAK_DELAYS = [channel.RATE_FACTOR * echo for echo in range(PEAK_CHANNEL[0] + 1)]
 
 
@@ -46,6 +48,9 @@ class Case:
     leakage_words: int = 0
     preamble_tone: int = None
     channel_peak: tuple = None
+    taps: list = None
+    gain: float = 1.0
+    turn: float = 0.0
 
 
 def mixed_frame(preamble):
@@ -130,6 +135,21 @@ CASES = [
     Case("row_slots", 142, 30.0, 1.0 + 0.36, [FrameSpec(95, 3, 11, 1, [
         Burst(1, subchannel, 1, 4, 1) for subchannel in range(15)
     ] + [Burst(2, 0, 15, 4, 1)])]),
+    Case("qam16_margin_e", 420, 11.9, 0.33, [FrameSpec(88, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])]),
+    Case("qam16_margin_f", 420, 11.9, 0.33, [FrameSpec(88, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])], gain=1.189),
+    Case("qam16_fade", 141, None, 0.424, [FrameSpec(30, 4, 5, 1, [
+        Burst(0, 11, 4, 2, 4),
+        Burst(1, 2, 5, 4, 1),
+        Burst(2, 0, 12, 2, 6),
+        Burst(2, 14, 14, 4, 1),
+        Burst(3, 14, 1, 2, 1),
+    ])], taps=FADE_TAPS, gain=1.1, turn=0.125),
 ]
 
 
@@ -153,7 +173,10 @@ class Scene:
 def build_scene(case):
     rng = np.random.default_rng(case.seed)
     spec = channel.ChannelSpec(case.snr_db, case.offset, case.tap_delays, case.tap_powers_db)
-    if case.channel_peak is None:
+    if case.taps is not None:
+        taps = np.zeros(max(case.tap_delays) + 1, dtype=complex)
+        taps[case.tap_delays] = case.taps
+    elif case.channel_peak is None:
         taps = channel.channel_taps(spec, rng)
     else:
         taps = channel.peaked_taps(*case.channel_peak)
@@ -180,6 +203,7 @@ def build_scene(case):
 
     transmitted = np.concatenate(pieces)
     clean = channel.rotate(np.convolve(transmitted, taps)[:transmitted.size], case.offset)
+    clean *= np.exp(2j * np.pi * case.turn)
     noise = channel.noise(-(-clean.size // channel.RATE_FACTOR), rng)[:clean.size]
 
     # leakage from the first word, a given level above the first preamble
@@ -188,12 +212,13 @@ def build_scene(case):
         leakage = channel.noise(-(-case.leakage_words // channel.RATE_FACTOR), rng)[:case.leakage_words]
         gain = np.sqrt(np.mean(np.abs(preamble) ** 2) / np.mean(np.abs(leakage) ** 2) * 10.0 ** (LEAKAGE_DB / 10.0))
         clean[:case.leakage_words] += gain * leakage
-    scale = channel.DATA_RMS / np.sqrt(DATA_POWER)
+    scale = case.gain * channel.DATA_RMS / np.sqrt(DATA_POWER)
     return Scene(clean, noise, scale, frame_starts, packets, taps)
 
 
 def scene_words(scene, snr_db):
-    samples = scene.clean + scene.noise * 10.0 ** (-snr_db / 20.0)
+    # no noise when snr_db is None
+    samples = scene.clean if snr_db is None else scene.clean + scene.noise * 10.0 ** (-snr_db / 20.0)
     real, imag = channel.quantize(samples, scene.scale)
     clipped = int(np.sum(np.abs(real) > channel.FULL_SCALE) + np.sum(np.abs(imag) > channel.FULL_SCALE))
     return channel.sample_words(real, imag), clipped

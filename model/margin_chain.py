@@ -44,14 +44,25 @@ VARIANTS = {
     "unrounded equalizer": {"exact_equalizer": True},
     "W": {"window": "slope"},
     "interpolation": {"estimate": "interpolation"},
-    "S1": {"inner_fine": True},
-    "S2": {"half_steps": True},
-    "W+S1": {"window": "slope", "inner_fine": True},
-    "W+S2": {"window": "slope", "half_steps": True},
+    "release 1.2": {"release": True},
+    "S1": {"release": True, "inner_fine": True},
+    "S2": {"release": True, "half_steps": True},
+    "magnitude level": {"magnitude_level": True},
+    "no 16-QAM step": {"qam16_step": 0},
+    "16-QAM two steps": {"qam16_step": 2},
+    "knee 5": {"knee": 5},
+    "knee 6": {"knee": 6},
+    "knee 7": {"knee": 7},
+    "knee 6 one": {"knee": 6, "knee_limit": 1},
+    "QPSK one step finer": {"qpsk_step": 1},
+    "power level": {"power_level": True},
+    "values half a step larger": {"log_offset": -1},
+    "values half a step smaller": {"log_offset": 1},
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
 # main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1
-CANDIDATES = ["interpolation", "W", "S1", "S2", "W+S1", "W+S2"]
+CANDIDATES = ["release 1.2", "power level", "magnitude level", "values half a step larger", "values half a step smaller",
+              "no 16-QAM step", "16-QAM two steps", "QPSK one step finer", "knee 5", "knee 6"]
 
 
 # scenes
@@ -374,6 +385,25 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
     level_shift = max(-4, leading + 13 - 2 * WIDTH)
     shifts = np.minimum(31, np.maximum(0, align + level_shift + 4))
     factor, round_shift = scale_choice(total, options.get("half_steps", False))
+    if not options.get("release"):
+        # mean of log2 p over the pilots, in halves, from each pilot's leading one and the bit below
+        power = (pr >> 1) ** 2 + (pi >> 1) ** 2
+        leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), 0)
+        below = np.where(leading > 0, (power >> np.maximum(leading - 1, 0)) & 1, 0)
+        halves = int(np.sum(2 * leading + below))
+        level = ((17 * halves) >> 12) + options.get("log_offset", 0)
+        shifts = np.minimum(31, align + (level >> 1) + 8)
+        round_odd = level & 1
+        if options.get("power_level"):
+            # the sum of the coarse pilot powers in place of the mean of their logarithms
+            power_total = int(np.sum(power))
+            power_leading = power_total.bit_length() - 1 if power_total > 0 else 0
+            shifts = np.minimum(31, align + (power_leading >> 1) + 4)
+            round_odd = power_leading & 1
+        if options.get("magnitude_level"):
+            # release 1.2's level from |I| + |Q|, with its rounding bit as the parity
+            round_odd = scale_choice(total, False)[1] - 1
+            shifts = np.minimum(31, np.maximum(0, align + level_shift + 4))
 
     first_step = (offset * params["symbol_index"]) & 7
     steps = np.array([first_step, (first_step + offset) & 7])
@@ -426,6 +456,9 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
         threshold = (chan_est_ref.THRESHOLD_GAIN * power + 256) >> 9
     lanes = [real, threshold - np.abs(real), imag, threshold - np.abs(imag)]
 
+    if not options.get("release"):
+        return format_soft(options, product_real, product_imag, hr, hi, round_odd)
+
     soft = []
     for lane, value in enumerate(lanes):
         weight = factor * (2 if options.get("inner_fine") and lane in (1, 3) else 1)
@@ -437,6 +470,39 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
             soft.append(soft_value(weight * value, round_shift))
     soft = np.stack(soft, axis=-1)
     return soft if options.get("float_soft") else soft.astype(np.int64)
+
+
+def format_soft(options, product_real, product_imag, hr, hi, round_odd):
+    """Soft values in eighths of a product, on the qpsk scale and on the 16-qam scale."""
+    if options.get("exact_equalizer"):
+        real = product_real / 8.0
+        imag = product_imag / 8.0
+        threshold = chan_est_ref.THRESHOLD_GAIN * ((hr / 2.0) ** 2 + (hi / 2.0) ** 2) / 64.0
+    else:
+        real = (product_real + 4) >> 3
+        imag = (product_imag + 4) >> 3
+        threshold = (chan_est_ref.THRESHOLD_GAIN * ((hr >> 1) ** 2 + (hi >> 1) ** 2) + 32) >> 6
+    lanes = [real, threshold - np.abs(real), imag, threshold - np.abs(imag)]
+    extra = 0
+    if options.get("knee") is not None:
+        # below the knee a tone is weighted by |H| times the knee's |H| in place of |H|^2
+        power = (hr >> 1) ** 2 + (hi >> 1) ** 2
+        leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), 0)
+        extra = np.minimum(options.get("knee_limit", 2), np.maximum(0, (options["knee"] - leading + 1) >> 1))
+    result = []
+    for step in (options.get("qpsk_step", 0), options.get("qam16_step", 1)):
+        shift = np.maximum(0, 2 + round_odd - step - extra)
+        soft = []
+        for value in lanes:
+            if options.get("float_soft"):
+                soft.append(value / 2.0 ** (shift + 1))
+            elif options.get("exact_equalizer"):
+                soft.append(soft_value_float(value, shift + 1))
+            else:
+                soft.append(soft_value(value, shift + 1))
+        result.append(np.stack(soft, axis=-1))
+    result = np.stack(result)
+    return result if options.get("float_soft") else result.astype(np.int64)
 
 
 def slot_values(pair_values, subchannel, qam16):
@@ -596,12 +662,20 @@ class Chain:
                                          self.params[pair], options,
                                          None if ideal is None else ideal[[a, b]]))
         jobs = []
+        dlmap = self.packets[1]
+        dlmap_end = dlmap.first_slot + dlmap.slots
+        kept_row = (dlmap_end - 1) // frame.SUBCHANNELS if dlmap_end % frame.SUBCHANNELS else None
         for block in self.blocks:
             # repetition copies are summed slot by slot in arrival order, then the slots are joined
             sums = []
             for number, slot in enumerate(block["slots"]):
                 pair, subchannel = divmod(slot, frame.SUBCHANNELS)
-                values = slot_values(pair_values[pair], subchannel, block["qam16"])
+                chosen = pair_values[pair]
+                if not options.get("release"):
+                    # kept slots are demapped on the qpsk scale
+                    kept = pair == kept_row and slot >= dlmap_end
+                    chosen = chosen[1 if block["qam16"] and not kept else 0]
+                values = slot_values(chosen, subchannel, block["qam16"])
                 if number % block["repetition"] == 0:
                     sums.append(values)
                 elif float_soft:
@@ -736,11 +810,11 @@ def selftest(name, prepend):
                     kept.append((subchannel, qam16))
                     continue
                 words = model.slot(subchannel, qam16, 0, 0)
-                mismatches += compare_slot(words, values, subchannel, qam16)
+                mismatches += compare_slot(words, values[int(qam16)], subchannel, qam16)
                 compared += 1
             for subchannel, qam16 in kept:
                 words = model.slot(subchannel, qam16, 0, 1)
-                mismatches += compare_slot(words, values, subchannel, qam16)
+                mismatches += compare_slot(words, values[0], subchannel, qam16)
                 compared += 1
         report(mismatches == 0 and compared > 0,
                f"equalizer soft words of {compared} slot requests with the {estimate} estimate, "
@@ -752,7 +826,7 @@ def selftest(name, prepend):
                            (int(exponents[2 * pair + 1]), int(exponents[2 * pair + 2])), chain.params[pair], {})
         for subchannel in range(frame.SUBCHANNELS):
             for qam16 in (False, True):
-                stored = slot_values(values, subchannel, qam16)
+                stored = slot_values(values[int(qam16)], subchannel, qam16)
                 jobs.append(block_pairs(stored, qam16))
     batch = viterbi_batch(jobs, False)
     single = [decoder_ref.viterbi_decode([tuple(int(v) for v in p) for p in pairs], steps) for pairs, steps in jobs]
@@ -958,11 +1032,26 @@ def committed_report(folder):
                 print(f"{row['case']} phase {row['phase']} {variant}: {error}")
 
 
+def probe_job(job):
+    # the noise-free qam16_fade frame at another input gain and carrier phase, from each decimator phase
+    gain, turn, phase, variants = job
+    chain = chain_for("qam16_fade")
+    turned = chain.scene.clean * np.exp(2j * np.pi * turn)
+    real, imag = channel.quantize(turned, chain.scene.scale * gain / chain.case.gain)
+    results, found = chain.run(real, imag, prepend_words(phase), variants)
+    return gain, turn, phase, results
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--committed", action="store_true")
     parser.add_argument("--report", action="store_true")
+    parser.add_argument("--probe", action="store_true")
+    parser.add_argument("--no-curve", dest="curve", action="store_false")
+    parser.add_argument("--gains", default="0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6")
+    parser.add_argument("--phases", type=int, default=8, help="carrier phases of the probe")
+    parser.add_argument("--show", type=int, default=6)
     parser.add_argument("--draws", type=int, default=0)
     parser.add_argument("--first-draw", type=int, default=0)
     parser.add_argument("--cases", default=",".join(MARGIN_CASES))
@@ -994,6 +1083,21 @@ def main():
     import multiprocessing
     pool = multiprocessing.Pool(arguments.processes)
 
+    if arguments.probe:
+        gains = [float(g) for g in arguments.gains.split(",")]
+        turns = np.arange(arguments.phases) / arguments.phases
+        jobs = [(gain, turn, phase, variants) for gain in gains for turn in turns for phase in range(PHASES)]
+        failures = {v: [] for v in variants}
+        for gain, turn, phase, results in pool.imap(probe_job, jobs):
+            for variant, error in results.items():
+                if error is not None:
+                    failures[variant].append((gain, turn, phase, error))
+        for variant in variants:
+            print(f"{variant}: {len(failures[variant])} of {len(jobs)} fail, at gains "
+                  + " ".join(sorted({"%.2f" % f[0] for f in failures[variant]})), flush=True)
+            for gain, turn, phase, error in failures[variant][:arguments.show]:
+                print(f"   gain {gain:.2f} carrier turn {turn:.3f} decimator phase {phase}: {error}")
+
     if arguments.committed:
         jobs = [(name, phase, parity, variants) for name in cases for phase in range(PHASES) for parity in (0, 1)]
         rows = []
@@ -1007,7 +1111,8 @@ def main():
         (out / "committed.json").write_text(json.dumps(rows, indent=1))
 
     if arguments.draws:
-        jobs = [(name, phase, draw, variants, SNR_STEPS) for name in cases for draw in
+        steps = SNR_STEPS if arguments.curve else (0.0,)
+        jobs = [(name, phase, draw, variants, steps) for name in cases for draw in
                 range(arguments.first_draw, arguments.first_draw + arguments.draws) for phase in range(PHASES)]
         started = time.time()
         path = out / f"draws_{arguments.first_draw}_{arguments.draws}.jsonl"

@@ -87,30 +87,31 @@ module chan_est (
     end
   end
 
-  // level of the pair from the sum of pilot magnitudes
-  logic [15:0] pilot_sum;
-  logic [4:0]  leading;
-  logic        level_found;
+  // level of the pair from the mean of the pilots' log powers
+  logic [11:0] pilot_halves;
+  logic [15:0] level_product;
+  logic [3:0]  level;
   logic [3:0]  level_term;
-  logic        round_high;
+  logic        round_odd;
   logic [5:0]  shift_sum_a;
   logic [5:0]  shift_sum_b;
   logic [4:0]  shift_a;
   logic [4:0]  shift_b;
 
-  // the sum is shifted up until its leading one reaches bit 15
-  assign level_found = pilot_sum[15] || (leading == 5'd0);
-  assign shift_sum_a = 6'(align_a) + 6'(level_term);
-  assign shift_sum_b = 6'(align_b) + 6'(level_term);
+  // 17 / 4096 of the sum over 120 pilots is the mean, as 1 / 241
+  assign level_product = (16'(pilot_halves) << 4) + 16'(pilot_halves);
+  assign level         = level_product[15:12];
+  assign shift_sum_a   = 6'(align_a) + 6'(level_term);
+  assign shift_sum_b   = 6'(align_b) + 6'(level_term);
 
-  // tone words are scaled by 2^-7 for the prepass and by 2^(5 - leading) for slots
+  // tone words are scaled by 2^-7 for the prepass and by 2^(-4 - floor(level / 2)) for slots
   always_ff @(posedge clk) begin
     if (pair_start) begin
       level_term <= 4'd11;
-      round_high <= 1'b0;
-    end else if ((state == STATE_LEVEL) && level_found) begin
-      level_term <= (leading == 5'd0) ? 4'd0 : 4'(leading - 5'd1);
-      round_high <= pilot_sum[14] || (pilot_sum[13] && pilot_sum[12]);
+      round_odd  <= 1'b0;
+    end else if (state == STATE_LEVEL) begin
+      level_term <= 4'(level[3:1]) + 4'd8;
+      round_odd  <= level[0];
     end
   end
 
@@ -308,9 +309,7 @@ module chan_est (
         end
       end
       STATE_LEVEL: begin
-        if (level_found) begin
-          state_next = STATE_SCALE;
-        end
+        state_next = STATE_SCALE;
       end
       STATE_SCALE: begin
         state_next = STATE_IDLE;
@@ -482,8 +481,8 @@ module chan_est (
   logic [TAG_WIDTH-1:0] tone_tag;
   logic signed [8:0]    tone_i;
   logic signed [8:0]    tone_q;
-  logic [7:0]           magnitude_i;
-  logic [7:0]           magnitude_q;
+  logic [14:0]          square_i;
+  logic [14:0]          square_q;
   logic [2:0]           tone_step;
 
   always_ff @(posedge clk) begin
@@ -501,19 +500,48 @@ module chan_est (
     tone_step <= (raw_tag[TAG_SECOND] ? step_b : step_a) + {raw_tag[TAG_NEGATIVE], 2'b00};
   end
 
-  // prepass sum of pilot magnitudes
-  assign magnitude_i = tone_i[8] ? 8'(-tone_i) : tone_i[7:0];
-  assign magnitude_q = tone_q[8] ? 8'(-tone_q) : tone_q[7:0];
+  // prepass sum of the pilots' log powers, in halves, from the coarse power that the equalizer
+  // also forms: its leading one and the bit below
+  logic        power_valid;
+  logic [15:0] pilot_power;
+  logic [4:0]  log_power;
+
+  equalizer_square u_square_i (
+    .value (tone_i[8:1]),
+    .square(square_i)
+  );
+
+  equalizer_square u_square_q (
+    .value (tone_q[8:1]),
+    .square(square_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      power_valid <= 1'b0;
+    end else begin
+      power_valid <= tone_valid && prepass_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot_power <= 16'(square_i) + 16'(square_q);
+  end
+
+  always_comb begin
+    log_power = '0;
+    for (int i = 1; i < 16; i++) begin
+      if (pilot_power[i]) begin
+        log_power = {4'(i), pilot_power[i - 1]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pair_start) begin
-      pilot_sum <= '0;
-      leading   <= 5'd15;
-    end else if (tone_valid && prepass_phase) begin
-      pilot_sum <= pilot_sum + 16'(magnitude_i) + 16'(magnitude_q);
-    end else if ((state == STATE_LEVEL) && !level_found) begin
-      pilot_sum <= pilot_sum << 1;
-      leading   <= leading - 5'd1;
+      pilot_halves <= '0;
+    end else if (power_valid) begin
+      pilot_halves <= pilot_halves + 12'(log_power);
     end
   end
 
@@ -585,7 +613,8 @@ module chan_est (
   ) u_equalizer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .round_high(round_high),
+    .round_odd (round_odd),
+    .kept      (keep_active),
     .in_valid  (estimate_valid),
     .in_second (estimate_second),
     .in_qam16  (estimate_tag[TAG_QAM16]),
@@ -613,7 +642,8 @@ module chan_est (
   logic [15:0] kept_half;
   logic [15:0] kept_soft;
 
-  // a kept slot is always demapped as 16-qam, whose b0 and b2 are the two qpsk values
+  // a kept slot is always demapped as 16-qam on the qpsk scale, whose b0 and b2 are the two qpsk
+  // values
   assign kept_half = raw_tag[TAG_SECOND] ? raw_word[31:16] : raw_word[15:0];
   assign kept_soft = raw_tag[TAG_QAM16] ? kept_half : {8'h00, kept_half[11:8], kept_half[3:0]};
 
@@ -692,7 +722,7 @@ module chan_est (
     end
   end
 
-  assign pipe_active = (read_valid != '0) || raw_valid || tone_valid || rotate_active
+  assign pipe_active = (read_valid != '0) || raw_valid || tone_valid || power_valid || rotate_active
                        || estimate_valid || equalizer_active || fifo_valid || soft_valid;
 
 endmodule

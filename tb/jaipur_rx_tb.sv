@@ -1213,6 +1213,12 @@ module jaipur_rx_tb;
     start_case("row_slots", 1'b0);
     write_ahead(2);
     finish_case(2);
+    firmware_mode = 0;
+
+    // 16-qam clusters about 6 dB below the pair's mean, without noise
+    step = "faded 16-QAM";
+    start_case("qam16_fade", 1'b0);
+    finish_case(3);
   endtask
 
   // cycle at which a symbol's lead reaches a count
@@ -1297,6 +1303,10 @@ module jaipur_rx_tb;
       finish_case(1);
       start_case("qam16_margin_d", 1'b0);
       finish_case(2);
+      start_case("qam16_margin_e", 1'b0);
+      finish_case(3);
+      start_case("qam16_margin_f", 1'b0);
+      finish_case(4);
       return;
     end
 

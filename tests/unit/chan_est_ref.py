@@ -95,29 +95,39 @@ def line_estimate(pilots, tone, limits=None):
     return tuple(parts)
 
 
-def soft_value(value, round_shift):
-    coarse = max(-16, min(15, value >> (round_shift - 1)))
+def soft_value(value, shift):
+    # value over 2^(shift + 1), rounded with halves up, never -8
+    coarse = max(-16, min(15, value >> shift))
     return max(-7, min(7, (coarse + 1) >> 1))
 
 
-def demap(received, channel, qam16, round_shift):
+def coarse_power(real, imag):
+    return (real >> 1) ** 2 + (imag >> 1) ** 2
+
+
+def log_power(power):
+    # log2 of the power in halves, from the leading one and the bit below it, 0 for powers below 2
+    leading = power.bit_length() - 1 if power > 0 else 0
+    below = (power >> (leading - 1)) & 1 if leading > 0 else 0
+    return 2 * leading + below
+
+
+def demap(received, channel, qam16, shift):
     y_real, y_imag = received
     h_real, h_imag = channel
     product_real = y_real * h_real + y_imag * h_imag
     product_imag = y_imag * h_real - y_real * h_imag
-    # products in units of 2^(2 WIDTH - 12), the channel power from the top eight bits
-    drop = 2 * WIDTH - 12
-    real = (product_real + (1 << (drop - 1))) >> drop
-    imag = (product_imag + (1 << (drop - 1))) >> drop
-    power = (h_real >> (WIDTH - 8)) ** 2 + (h_imag >> (WIDTH - 8)) ** 2
-    threshold = (THRESHOLD_GAIN * power + 256) >> 9
+    # products in eighths, the channel power from the top eight bits
+    real = (product_real + 4) >> 3
+    imag = (product_imag + 4) >> 3
+    threshold = (THRESHOLD_GAIN * coarse_power(h_real, h_imag) + 32) >> 6
     if qam16:
         values = (real, threshold - abs(real), imag, threshold - abs(imag))
     else:
         values = (real, imag)
     word = 0
     for index, value in enumerate(values):
-        word |= (soft_value(value, round_shift) & 15) << (4 * index)
+        word |= (soft_value(value, shift) & 15) << (4 * index)
     return word
 
 
@@ -160,24 +170,24 @@ class PairModel:
         return split_word(self.memory[address] if symbol == 0 else self.tones[address])
 
     def prepass(self):
-        total = 0
+        halves = 0
         for subchannel in range(frame.SUBCHANNELS):
             for upper in (0, 1):
                 base = cluster_base(subchannel, upper, self.offset)
                 for symbol, tone in PILOT_ORDER:
                     real, imag = self.read(symbol, (base + tone) % frame.FFT_SIZE)
                     real, imag = normalize(real, imag, self.align[symbol] + 20 - WIDTH)
-                    total += abs(real) + abs(imag)
-        self.pilot_sum = total
-        leading = total.bit_length() - 1 if total > 0 else 0
+                    halves += log_power(coarse_power(real, imag))
+        self.pilot_halves = halves
+        # the mean over the 120 pilots, 17 / 4096 being 1 / 241
+        level = (17 * halves) >> 12
+        self.level_shift = (level >> 1) + 8
+        self.shifts = tuple(min(31, align + self.level_shift) for align in self.align)
+        self.round_odd = level & 1
 
-        def bit(index):
-            return (total >> index) & 1 if index >= 0 else 0
-
-        self.mantissa_high = bit(leading - 1) | (bit(leading - 2) & bit(leading - 3))
-        self.level_shift = max(-4, leading + 13 - 2 * WIDTH)
-        self.shifts = tuple(min(31, max(0, align + self.level_shift + 4)) for align in self.align)
-        self.round_shift = 1 + self.mantissa_high
+    def soft_shift(self, qam16):
+        # 16-qam values are rounded one step finer than qpsk and kept values
+        return 2 + self.round_odd - int(qam16)
 
     def tone(self, symbol, address, step):
         real, imag = self.read(symbol, address)
@@ -202,7 +212,7 @@ class PairModel:
             if from_kept:
                 for symbol, tone in data_order(False):
                     word = (self.memory[(base + tone) % frame.FFT_SIZE] >> (16 * symbol)) & 0xFFFF
-                    # kept words hold 16-qam values, whose b0 and b2 are the qpsk ones
+                    # kept words hold 16-qam values on the qpsk scale, whose b0 and b2 are the qpsk ones
                     outputs.append(word if qam16 else ((word >> 4) & 0xF0) | (word & 0xF))
                 continue
             pilots = self.cluster_pilots(subchannel, upper)
@@ -214,7 +224,7 @@ class PairModel:
                     channel = line_estimate(pilots, tone, self.limits)
                 else:
                     channel = interpolate(pilots, tone)
-                soft = demap(received, channel, qam16 or keep, self.round_shift)
+                soft = demap(received, channel, qam16 or keep, self.soft_shift(qam16 and not keep))
                 if keep:
                     halves.setdefault(tone, [0, 0])[symbol] = soft
                 else:

@@ -45,7 +45,7 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - 30
      - +0.19
      - 21
-     - DL-MAP of 5 slots, QPSK with R = 6 on slots 11 to 16, 16-QAM on slots 19 to 25 (blocks of 3, 2 and 2 slots) and QPSK on slot 28, so that the modulation changes from each burst to the next.
+     - Two pairs. DL-MAP of 5 slots, 16-QAM on slots 11 to 22 (four blocks of 3 slots, 3 pages each) and QPSK on slots 23 to 28 (one block of 6 slots, 3 pages), so that the QPSK block needs pages that the 16-QAM blocks hold.
    * - drop_stall
      - 30
      - -0.33
@@ -206,7 +206,7 @@ Runs
      - R5
    * - test=axi_collide
      - pair_boundary, drop_block, qam16_margin
-     - Status reads (STATUS, FRAMES, SEARCH_CYCLES, CELL) all through the frame, each value one the register can hold. A table write while STATUS shows SEARCHING is taken within 12 cycles and answered only after 50 cycles or more, while a THRESHOLD read beside it is answered at once and no header has left. A read and a write of IRQ_ENABLE taken in one cycle return the old value. SLVERR and zero data for addresses outside the map and reads of the table window, SLVERR and no effect for table and descriptor writes with partial strobes (on DESC(12), whose VALID must stay clear), OKAY and no effect for a write to CELL, byte strobes honoured on THRESHOLD, bits 1:0 of the address ignored. DESC(0) rewritten while its burst is demapped changes nothing. REARM in the last burst ends that packet with dl_tuser and no error flag, and ARMED is back 2,000 cycles later. Then drop_block, whose descriptors and COMMIT are written before its frame, with REARM written at the tag beat of DESC(1)'s packet, while the QPSK block of DESC(2) waits for the deinterleaver. That packet must end with dl_tuser, and STATUS must show ARMED without DRAINING within 6,000 cycles of the write. Then the 16-QAM margin case, started at decimator phase 3, which must decode exactly.
+     - Status reads (STATUS, FRAMES, SEARCH_CYCLES, CELL) all through the frame, each value one the register can hold. A table write while STATUS shows SEARCHING is taken within 12 cycles and answered only after 50 cycles or more, while a THRESHOLD read beside it is answered at once and no header has left. A read and a write of IRQ_ENABLE taken in one cycle return the old value. SLVERR and zero data for addresses outside the map and reads of the table window, SLVERR and no effect for table and descriptor writes with partial strobes (on DESC(12), whose VALID must stay clear), OKAY and no effect for a write to CELL, byte strobes honoured on THRESHOLD, bits 1:0 of the address ignored. DESC(0) rewritten while its burst is demapped changes nothing. REARM in the last burst ends that packet with dl_tuser and no error flag, and ARMED is back 2,000 cycles later. Then drop_block, whose descriptors and COMMIT are written before its frame. dl_tready is held low from the end of the DL-MAP packet, so the decoder stops after two 16-QAM blocks and the QPSK block of DESC(1) waits for pages behind 16-QAM slot requests. REARM is written 2,000 cycles after STATUS first shows NEXT_DESC at 2. STATUS must show ARMED without DRAINING within 6,000 cycles of the write while dl_tready is still low, and once dl_tready returns DESC(0)'s packet must end with dl_tuser. Then the 16-QAM margin case, started at decimator phase 3, which must decode exactly.
      - R4
    * - test=backpressure
      - workload, qam16_margin_b, drop_stall

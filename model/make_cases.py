@@ -101,9 +101,8 @@ CASES = [
         Burst(2, 0, 15, 2, 1),
     ])]),
     Case("drop_block", 160, 30.0, 0.19, [FrameSpec(21, 2, 5, 1, [
-        Burst(0, 11, 6, 2, 6),
-        Burst(1, 4, 7, 4, 1),
-        Burst(1, 13, 1, 2, 1),
+        Burst(0, 11, 12, 4, 1),
+        Burst(1, 8, 6, 2, 1),
     ])]),
     Case("drop_stall", 161, 30.0, -0.33, [FrameSpec(77, 3, 5, 1, [Burst(1, 0, 30, 4, 1)])]),
     Case("fch_fit", 114, 15.0, 0.21, [FrameSpec(26, 2, 2, 1, [], fch_dlmap_slots=30)]),

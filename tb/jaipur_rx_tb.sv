@@ -1747,23 +1747,35 @@ module jaipur_rx_tb;
       fail($sformatf("ERROR reads %08h after REARM", value));
     wait_played();
 
-    // REARM just after the tag of DESC(1)'s packet, while the next block waits for the deinterleaver
+    // REARM under a stall from the DL-MAP's end: four 16-QAM blocks of three slots fill the deinterleaver's
+    // pages, so the QPSK block of DESC(1) waits for them behind 16-QAM slot requests
     firmware_mode = 1;
     start_case("drop_block", 1'b0);
     commit_ahead(1);
     step = "REARM with a block waiting";
-    wait (frame_active == 1 && open_kind == 3 && open_index == 1);
+    wait (frame_active == 1 && open_kind == 2 && packet_beats >= 2);
+    wait (open_kind != 2);
+    @(negedge core_clk);
+    ready_hold_low = 1'b1;
     frame_truncate[1] = 1'b1;
+    do begin
+      repeat (200) @(posedge core_clk);
+      cfg_read(STATUS, value);
+    end while (value[20:16] < 2 && sample_playing);
+    repeat (2000) @(posedge core_clk);
     cut = packets_cut;
     cfg_write(CONTROL, 32'h3);
     rearmed = core_cycle;
-    while (packets_cut == cut && core_cycle < rearmed + 6000)
+    wait_armed(rearmed + 6000, "REARM", rearmed);
+    repeat (100) @(posedge core_clk);
+    ready_hold_low = 1'b0;
+    while (packets_cut == cut && core_cycle < rearmed + 12000)
       @(posedge core_clk);
     if (packets_cut == cut)
-      fail("DESC(1)'s packet not ended with dl_tuser 6,000 cycles after REARM");
+      fail("DESC(0)'s packet not ended with dl_tuser after REARM and the stall");
     else
-      $display("DESC(1)'s packet ended %0d cycles after REARM", core_cycle - rearmed);
-    wait_armed(rearmed + 6000, "REARM", rearmed);
+      $display("DESC(0)'s packet ended %0d cycles after REARM, %0d after the stall", core_cycle - rearmed,
+               core_cycle - rearmed - 100);
     firmware_mode = 0;
     wait_played();
 

@@ -1,0 +1,69 @@
+Seven receiver mends after release 1.2
+======================================
+
+Seven legal inputs made the RTL of release 1.2 hang, lose or corrupt frames, or detect frames in noise. Each mend below changes the RTL, and each has a step in an existing run of the sign-off bench that fails on the RTL of release 1.2 and passes on the mended RTL. The bench still has twelve runs. The unit benches of the changed units were brought along and pass: ctrl_tb, the decoder's, the front end's and the channel estimation unit's (make check-chan-est, bit-exact at both seeds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Bench step
+   * - A drop while a block waits for the deinterleaver hangs the receiver (DRAINING for good)
+     - WALK_DRAIN requested the waiting block's slots with slot_req_qam16 of the slot requested before, so the deinterleaver never completed the block
+     - WALK_DRAIN sets slot_req_qam16 from the block's own modulation
+     - test=axi_collide, drop_block: REARM while the QPSK block of DESC(1) waits for pages behind 16-QAM slot requests
+   * - After a drop with dl_tready low the decoder does not drain and ARMED waits for dl_tready
+     - stream_out's STATE_PUSH waited for the port, so the discards in STATE_IDLE never began
+     - STATE_PUSH leaves on a pending drop and discards the assembled word; a drop met in STATE_CLOSE or STATE_TAIL marks the queue for discard at once
+     - test=backpressure, drop_stall: dl_tready low from the FCH packet's end, ARMED without DRAINING while dl_tready is still low
+   * - A kept row of one-slot 16-QAM bursts overruns the ring at its deadline
+     - the deadline allows 643 cycles a kept slot, and a one-slot 16-QAM block takes 835 in the decoder, which the two deinterleaver banks paced one block at a time
+     - u_dint_mem is a ring of eight 128-byte pages, a block taking one to three, and frame_ctrl and stream_out keep up to eight blocks ahead; D(K) = 984 - 48 K stays
+     - test=dlmap_row_deadline, kept_slots: K = 14, fourteen one-slot 16-QAM bursts, ERROR 0
+   * - A row of 14 or 15 one-slot 16-QAM bursts overruns the ring with dl_tready high
+     - the next pair's first symbol waits for the row's end, and the row's slot requests were paced by the decoder's 12,525 cycles
+     - the same page ring
+     - test=qam16_row, row_slots: fifteen one-slot 16-QAM bursts and a 15-slot burst, ERROR 0
+   * - 16-QAM bursts decode wrong without noise over a mild channel, by carrier phase and level
+     - soft values scaled with the pair level from the sum of abs(I) + abs(Q), which moves with the carrier phase, and were rounded so coarsely that 16-QAM clusters 6 dB down gave 0
+     - the pair level is the mean log power of the pilots, products are kept in eighths and 16-QAM values are rounded one step finer (runs/soft-values.rst)
+     - test=qam16_row, qam16_fade: the noise-free frame at gain 1.1 and a carrier turned by an eighth
+   * - The detector declares preambles in a quiet noise floor
+     - the correlator took the decimator's words as floor(x / 16), whose bias of half an LSB correlates at every lag
+     - the words are rounded to nearest, halves up, held at 2,047
+     - test=low_snr, noise_floor: noise 54 dB below the data level, no strobe or packet, ERROR 0
+   * - A restart early in a preamble takes a frame from the first data symbol
+     - the detector fired on the first measured sample above the threshold, without the metric having been below it
+     - the detector fires where the metric crosses the threshold from below, and after a full window above it without a hit only with the 32 samples before below it
+     - test=offsets, offset_p2 from decimator phase 0 with REARM 136 samples into its preamble, then offset_p1 decoded
+
+First errors of the new steps on the RTL before each mend, each taken on the branch of its mend:
+
+.. code-block:: text
+
+   drop_stall    stall from the FCH: STATUS 0000134a 6001 cycles after OVERRUN, ARMED without DRAINING expected
+   kept_slots    ERROR 2596423 ns frame 2 of kept_slots: stat_error 0001 where only 0000 may be set
+   row_slots     ERROR 2198163 ns frame 2 of row_slots: stat_error 0001 where only 0000 may be set
+   qam16_fade    ERROR 2111066 ns frame 2 of qam16_fade: qam16_fade frame 2 burst packet 1 byte 0 is 24, expected 2e
+   noise_floor   ERROR 2671974 ns noise floor: header of frame number 3 with no frame left to receive
+   restart       ERROR 1539797 ns restart in a preamble: ul_strobe 7712 cycles after the input word of the expected closing sample
+
+Measured after the mends
+------------------------
+
+* The page ring: the next symbol of row_slots was loaded 6,423 cycles after pair_start at an age of 650, and that of kept_slots 5,423 cycles after the release at an age of 719 (limit 984), on a probe copy of the bench. The decoder unit bench takes the fifteenth one-slot 16-QAM block 5,870 cycles after the first, against 10,880 with two banks.
+* The detector: on the bit-exact front end model, cut words fire at every floor from 40 to 56 dB below the data, and rounded words put no measured sample above the threshold at any floor from 40 to 60 dB (2,000,000 words a floor). Of 14,000 modelled restarts 102 to 171 samples into 200 generated frames, the plain crossing rule fired on 1,952 and the rule with its guard on 7.
+* The soft values: 0 of 1,024 plays of the noise-free frame fail on the chain (16 gains from 0.25 to 2.0, 16 carrier phases, 4 decimator phases), against 225 with release 1.2's format (runs/soft-values.rst).
+* The phase check on the merged RTL fails 5 of 36 plays (qam16_margin at phase 0, qam16_margin_b at phases 0 and 1, qam16_margin_d at phases 2 and 3), the table that the chain predicts for the new format.
+
+Open
+----
+
+* 16-QAM inner values of clusters 8 to 10 dB below the pair's mean pilot power are still mostly 0 and 1. Every larger scale tried lost frames at the margin cases, so the new format meets the fading frame and the margin cases, and meets the resolution asked for 10 dB down only in part.
+* 7 of the 14,000 modelled restarts (one frame, 154 to 169 samples into its preamble) still fire, because the first full window already lies just below the threshold on the falling tail. The bench's restart step depends on its restart point and decimator phase.
+* A drop while a header waits at the port with dl_tready low still holds ARMED until dl_tready returns, because stream_out reads the header's words from frame_ctrl and the next frame's close would change them.
+* The bench's slow-row steps also pass with four blocks ahead; the full depth of eight is held by the decoder unit bench and ctrl_tb. The discards beside a close that waits at the port are reached only by ctrl_tb.
+* A DL-MAP that ends at K = 14 in a six-slot block leaves its packet at the deadline, so the firmware has no window for the kept row's descriptors in that case, as before the mends.
+* The FFT multiplier's quarter-unit mutant, which qam16_margin_d caught with the soft values of release 1.2, survives in a mutant draw of the new format (runs/soft-values.rst); the mutant bars hold.

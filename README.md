@@ -8,9 +8,11 @@ The routed design of commit f31fbcd, from its make signoff on a clean checkout (
 
 jaipur_rx is not signed off. Release 1.2 (runs/release-1.2.rst, not yet tagged: its SDF strobe runs had not ended) is the layout of commit f31fbcd from its make signoff on a clean checkout (runs/make-signoff-f31fbcd.rst). Its release run, `signoff run signoff/jaipur_rx.toml --release`, ended SIGNOFF PASS with 30 checks passed: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 2 of its 28 plays on the RTL, qam16_margin at decimator phases 0 and 2, which sign-off's runs never play (see below and the Open table). Release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) were the hand-offs before it.
 
+Main has moved on from release 1.2 by seven receiver mends in the RTL, each with a bench step that fails on release 1.2's RTL (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver and drains while dl_tready is low, u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun the ring, the soft values no longer depend on the carrier phase and give weak 16-QAM clusters more resolution (runs/soft-values.rst), and the detector rounds its sample words and fires only on a crossing from below. The layout of release 1.2 is therefore not that of main. The layout of main is built by the make signoff of a298b01 (runs/make-signoff-a298b01.rst); until that record lands, every figure of the status table below is release 1.2's.
+
 Against release 1.1, release 1.2 carries one RTL change and one flow change. The cluster estimate is a line through the cluster's four pilots in place of the interpolation between neighbouring pilots, which gains 0.36 to 0.58 dB at the margin cases on new noise draws (runs/margin-losses.rst); two margin cases, qam16_margin_d and qpsk_margin_peak, were added to existing runs for the arithmetic mutants that the line let through (runs/line-estimate-review.rst). Its first make signoff on a clean checkout (commit 78a7726, runs/make-signoff-78a7726.rst) passed gatesim 24 of 24 but failed shift-mode slack by 0.060 ns of setup and 0.032 ns of hold, because under scan_clk the rx_fclk tree reached its registers 0.54 ns ahead of the core_clk registers at ss; the tree stage now sizes the delay cell on the rx_fclk mux's scan input to that gap. The make signoff of that commit (f31fbcd, runs/make-signoff-f31fbcd.rst) ended SIGNOFF PASS with 28 checks passed, and the phase check fails 2 of its 28 plays, as signoff/pending lists it.
 
-Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL gave these starts (doc/verification.rst, Known misses); the two qam16_margin plays that fail in the phase check are at phases that sign-off's runs never play.
+Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL of release 1.2 gave these starts (doc/verification.rst, Known misses). Main's bench plays qam16_margin at phase 3 by a wait of its own and adds qam16_margin_e and qam16_margin_f to test=dlmap_row_late; its other starts have not been probed again.
 
 ## Status
 
@@ -69,7 +71,10 @@ Every figure in the release 1.2 column comes from the release run of release 1.2
 
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
-| margin-phases: every margin case at the four decimator phases, on the RTL | 26 of 28 plays decode on main (16 of 20 in release 1.1) | with the line, qam16_margin fails at phases 0 and 2 (bytes 72 and 99 of its first burst packet), plays that the interpolation decoded; each play is one noise draw at an SNR where the line still fails 14% to 65% of new draws, so an arithmetic change moves single plays across the edge both ways (runs/margin-phases.rst) | none planned for the plays; the line was merged on its gain over 200 draws a case and phase |
+| margin-phases: every margin case at the four decimator phases, on the RTL | 31 of 36 plays decode on main (26 of 28 in release 1.2) | qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1 and qam16_margin_d at phases 2 and 3; each play is one noise draw at its case's edge, and with main's soft values the chain fails fewer new draws than release 1.2 at every case and phase (runs/soft-values.rst), yet single draws cross the edge both ways | none planned for the plays |
+| 16-QAM soft values of weak clusters | the noise-free fading frame decodes at every gain and carrier phase tried on the chain | inner values of clusters 8 to 10 dB below the pair's mean are still mostly 0 and 1; every larger scale tried lost frames at the margin cases (runs/soft-values.rst) | a format with more resolution at that depth, judged on the chain |
+| Restart late in a preamble | 7 of 14,000 modelled restarts 102 to 171 samples into a preamble still fire | the first full window can lie just below the threshold on the preamble's falling tail, where the crossing rule applies (runs/receiver-mends.rst) | not built |
+| Drop while a header waits at the port | ARMED returns once dl_tready does | stream_out reads the header's words from frame_ctrl, so detection cannot start again while a header is held (runs/receiver-mends.rst) | header words latched in stream_out; not built |
 | The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 

@@ -198,7 +198,7 @@ Runs
      - R3, R4, R5
    * - test=reset_cfg
      - offset_0, offset_p2
-     - cfg_rst_n alone while a descriptor write waits with its response held back, after the DL-MAP packet. The write is dropped. In the first cfg_clk cycle after the release a THRESHOLD read (reset value) and an IRQ_ENABLE write are made together. CONTROL, DESC(0) VALID, COMMIT and ERROR read as reset. The frame ends at its pair count without burst packets, SKIPPED stays 0 and the receiver stays idle. Setup is written again and the second case is decoded exactly.
+     - cfg_rst_n alone while a descriptor write waits with its response held back, after the DL-MAP packet. The write is dropped. A THRESHOLD read (reset value) and an IRQ_ENABLE write are presented together to the first cfg_clk edge after the release. CONTROL, DESC(0) VALID, COMMIT and ERROR read as reset. The frame ends at its pair count without burst packets, SKIPPED stays 0 and the receiver stays idle. Setup is written again and the second case is decoded exactly.
      - R4
    * - test=reset_rx
      - offset_m1, low_snr

@@ -1307,6 +1307,8 @@ module jaipur_rx_tb;
       finish_case(3);
       start_case("qam16_margin_f", 1'b0);
       finish_case(4);
+      start_case("qam16_margin_g", 1'b0);
+      finish_case(5);
       return;
     end
 

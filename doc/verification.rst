@@ -111,6 +111,11 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - +0.33
      - 88
      - qam16_margin_e at an input gain of 1.189.
+   * - qam16_margin_g
+     - 11.9
+     - +0.33
+     - 88
+     - qam16_margin_e at an input gain of 0.707, where the level n of both pairs is 6 at every decimator phase.
    * - qam16_fade
      - none
      - +0.424
@@ -127,7 +132,7 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - none
      - No frame. 8,000 words of white complex Gaussian noise, band-limited as the cases' noise and scaled to 54 dB below the data symbols' RMS of 256, about 0.4 LSB RMS a rail at the pins. A detector that cuts its words to their top 12 bits instead of rounding them sees its metric pass lambda0 = 0.26 within a few hundred samples of its first full window, at every decimator phase.
 
-The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. With the line estimate qam16_margin_c decodes at every phase and no longer catches the FFT multiplier's quarter unit. qam16_margin_d and qpsk_margin_peak were therefore chosen for the arithmetic mutants that survived the line. 6,972 variants of the five margin cases (seeds 140 to 399, SNR from 1.5 dB under to 1.0 dB over the case's own in steps of 0.25 dB) that the line decodes at all four phases were played on the bit-exact chain of runs/margin-losses.rst with three mutants of sign-off's draw built into a copy of it: the quarter unit added to every product of the FFT multiplier (bit 1 of its rounding addend), bit 5 of one carry-save row of the equalizer's product lost in its majority term, and the estimate's upper limit removed. A probe copy of the bench showed that a case added at the end of test=dlmap_row_late starts at decimator phase 2 and one added at the end of test=qpsk_row also at phase 2. qam16_margin_d is a variant of qam16_margin (seed 191, 11.4 dB) that fails both the FFT and the equalizer mutant at that phase, on the chain and in test=dlmap_row_late on sign-off's mutated netlist. No margin case reaches the estimate's limit (the line's largest part in them was 73 on the chain), so qpsk_margin_peak was chosen from peaked channels of the same kind (seeds 138 to 149, 16 and 20 dB, eight channel shapes) as one that the line decodes at every phase and the mutant without the upper limit fails at every phase. Both new cases decoded at all four phases in the phase check with the soft values of release 1.2. With the present soft values qpsk_margin_peak still does, and qam16_margin_d fails at phases 2 and 3 and no longer catches either mutant in its place. qam16_margin_e was then chosen on the same chain, with the three mutants of the present draw that bear on the soft values (the FFT multiplier's quarter unit, bit 5 of the equalizer product's carry-save row, and bit 1 of a row of the pair level's squarer set), from 1,419 variants of qam16_margin (seeds 400 to 720, 11.4 to 12.9 dB in steps of 0.25 dB). Three probe variants played in its place in test=dlmap_row_late put that place at phase 1 of the phase check. qam16_margin_e (seed 420, 11.9 dB) decodes at all four phases and fails the equalizer mutant at phases 1 and 0. The squarer mutant adds 2 to the power of every pilot, which raises the sum G of the pair level by about 5 to 15 at these cases and so moves n only where G lies that close under a multiple of 241, so no variant at the cases' own level failed it. qam16_margin_f is qam16_margin_e at an input gain of 1.189 (signal and noise alike), found by stepping the gain by 0.003 until a pair's sum at phase 1 lay that close: the second pair's G is 1,441, 5 under 1,446, and the mutant's 1,456. It decodes at all four phases on the chain and fails the squarer mutant at phase 1, where three probe variants put its place after qam16_margin_e. Its test is therefore as narrow as the mutant: another gain or phase misses it. No variant that decodes at all four phases failed the FFT mutant at phase 1 (1,419 variants at gain 1, and 280 at gains 0.9 to 1.25 of four seeds), so the present bench does not catch it (see "Known misses"). The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
+The first four margin cases sit at the lowest SNR at which the RTL decodes them exactly, found by running each case alone in steps of 0.1 dB (qam16_margin, qpsk_margin), 0.2 dB (qam16_margin_b) and 0.25 dB (qpsk_margin_b), and confirmed in the runs below. One step lower, a block of each fails, and qam16_margin_b also fails one step higher. qam16_margin_c was chosen from 124 generated variants of it (16 seeds, SNR in steps of 0.25 or 0.5 dB), each run in its place at the end of test=dlmap_row_late on the RTL and on two mutants of sign-off's draw: a quarter unit added to every imaginary product of the FFT multiplier, and the channel estimate's interpolation truncated instead of rounded. It is the one variant that the RTL decodes exactly and that both mutants fail. At 11.0 dB the RTL fails it too. With the line estimate qam16_margin_c decodes at every phase and no longer catches the FFT multiplier's quarter unit. qam16_margin_d and qpsk_margin_peak were therefore chosen for the arithmetic mutants that survived the line. 6,972 variants of the five margin cases (seeds 140 to 399, SNR from 1.5 dB under to 1.0 dB over the case's own in steps of 0.25 dB) that the line decodes at all four phases were played on the bit-exact chain of runs/margin-losses.rst with three mutants of sign-off's draw built into a copy of it: the quarter unit added to every product of the FFT multiplier (bit 1 of its rounding addend), bit 5 of one carry-save row of the equalizer's product lost in its majority term, and the estimate's upper limit removed. A probe copy of the bench showed that a case added at the end of test=dlmap_row_late starts at decimator phase 2 and one added at the end of test=qpsk_row also at phase 2. qam16_margin_d is a variant of qam16_margin (seed 191, 11.4 dB) that fails both the FFT and the equalizer mutant at that phase, on the chain and in test=dlmap_row_late on sign-off's mutated netlist. No margin case reaches the estimate's limit (the line's largest part in them was 73 on the chain), so qpsk_margin_peak was chosen from peaked channels of the same kind (seeds 138 to 149, 16 and 20 dB, eight channel shapes) as one that the line decodes at every phase and the mutant without the upper limit fails at every phase. Both new cases decoded at all four phases in the phase check with the soft values of release 1.2. With the present soft values qpsk_margin_peak still does, and qam16_margin_d fails at phases 2 and 3 and no longer catches either mutant in its place. qam16_margin_e was then chosen on the same chain, with the three mutants of the present draw that bear on the soft values (the FFT multiplier's quarter unit, bit 5 of the equalizer product's carry-save row, and bit 1 of a row of the pair level's squarer set), from 1,419 variants of qam16_margin (seeds 400 to 720, 11.4 to 12.9 dB in steps of 0.25 dB). Three probe variants played in its place in test=dlmap_row_late put that place at phase 1 of the phase check. qam16_margin_e (seed 420, 11.9 dB) decodes at all four phases and fails the equalizer mutant at phases 1 and 0. The squarer mutant adds 2 to the power of every pilot, which raises the sum G of the pair level by about 5 to 15 at these cases and so moves n only where G lies that close under a multiple of 241, so no variant at the cases' own level failed it. qam16_margin_f is qam16_margin_e at an input gain of 1.189 (signal and noise alike), found by stepping the gain by 0.003 until a pair's sum at phase 1 lay that close: the second pair's G is 1,441, 5 under 1,446, and the mutant's 1,456. It decodes at all four phases on the chain and fails the squarer mutant at phase 1, where three probe variants put its place after qam16_margin_e. Its test is therefore as narrow as the mutant: another gain or phase misses it. The 16-QAM values of a pair whose level is even (r = 0) take the equalizer's shift of 1. In the other cases of the bench (of workload, its first frame) that shift falls only on pairs at 30 dB or without noise (row_slots, tone_preamble and qam16_fade at some phases), which still decode with the b0 values of that shift taken at the shift of 3, and on pair 1 of qam16_margin_b, which with them fails at phase 3 of the phase check and still decodes in test=backpressure. qam16_margin_g is qam16_margin_e at an input gain of 0.707 (signal and noise alike, 3 dB lower), which puts n of both pairs at 6 at every phase. It decodes at all four phases and fails at all four with the b0 values at the shift of 3, on the chain and in the phase check on a probe copy of the RTL, so its test does not depend on its place. No variant that decodes at all four phases failed the FFT mutant at phase 1 (1,419 variants at gain 1, and 280 at gains 0.9 to 1.25 of four seeds), so the present bench does not catch it (see "Known misses"). The margin cases sit at the decoding edge of their own channel, and exist to expose changes of rounding or precision in the datapath, which shift a block across that edge. A failure in one of them alone is therefore a change of the datapath's exact arithmetic, which may or may not be a fault against the specification.
 
 Checks in every run
 -------------------
@@ -189,8 +194,8 @@ Runs
      - The burst in the DL-MAP's last row (K = 6, D = 696) has its descriptor taken 4 or 5 cycles before the deadline. STATUS before the deadline is exactly ACQUIRED, CELL_VALID, FCH_VALID, DLMAP_DONE and KEPT_WAIT with the pair count, and KEPT_WAIT is clear 40 cycles after it. The second descriptor and COMMIT follow. Every packet is expected. Then dlmap_kept, whose descriptors and COMMIT the firmware writes after its DL-MAP packet. That packet must leave at least 3 cycles before the deadline of the 14 kept slots, and every burst, the kept 16-QAM one and the QPSK one of the next pair, must decode exactly. Then kept_slots with its descriptors written ahead and no COMMIT, so that only the deadline releases the kept row: no burst packet may begin before the deadline, and all 14 bursts must decode exactly with ERROR 0.
      - R2, S3, S4
    * - test=dlmap_row_late
-     - dlmap_row, qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f
-     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c, qam16_margin_d, qam16_margin_e and qam16_margin_f, which must decode exactly.
+     - dlmap_row, qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f, qam16_margin_g
+     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f and qam16_margin_g, which must decode exactly.
      - R2, S4
    * - test=reset_core
      - offset_p2, qpsk_margin_b, qam16_row, tone_preamble
@@ -218,7 +223,7 @@ The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_s
 Results
 -------
 
-The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage -j 3``). Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, and depend on the machine's load. The noise floor adds 0.48 ms of simulated time to test=low_snr (2.26 to 2.74 ms) and the restart in offset_p2 adds 0.72 ms to test=offsets (2.00 to 2.72 ms).
+The table gives a run of the bench by sign-off on the RTL as it stands, built as sign-off builds it, with the kit's SRAM models (``signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage -j 3``). Times are Verilator's CPU time of each run on a shared machine, with three runs at a time, and depend on the machine's load. The noise floor adds 0.48 ms of simulated time to test=low_snr (2.26 to 2.74 ms) and the restart in offset_p2 adds 0.72 ms to test=offsets (2.00 to 2.72 ms). qam16_margin_g adds 15,553 input words (0.69 ms) to test=dlmap_row_late, which ends at 4.90 ms. The table's CPU times are of the bench without it.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +250,7 @@ The table gives a run of the bench by sign-off on the RTL as it stands, built as
      - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 510 cycles before its deadline, kept_slots released at its deadline and decoded with ERROR 0
      - 4.5
    * - test=dlmap_row_late
-     - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c, qam16_margin_d, qam16_margin_e and qam16_margin_f decoded
+     - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f and qam16_margin_g decoded
      - 3.2
    * - test=reset_core
      - pass, one-cycle core reset at cycle 190,014, tone_preamble found as preamble 38 at offset -2
@@ -496,7 +501,7 @@ Known misses
 * The FFT window starts at the first useful sample, while the reference model (model/receiver.py) starts it four samples inside the cyclic prefix. With the line estimate and the soft scale of the present design in both (the geometric mean of the channel power as the reference, and 16-QAM values on a finer step), the model decodes every case but tone_preamble. With the soft scale of release 1.2 it failed qam16_margin at 11.9 dB, qam16_margin_d and qpsk_margin_peak as well, and with the interpolation qpsk_margin_b in their place. The model's window and floating-point datapath differ from the RTL's, and the bench, not the model, decides these cases. It also reports tone_preamble as failed (preamble 25 at offset +1), because its cell search works in floating point without the level shift, so that its winner on that spectrum comes from rounding noise.
 * The cluster estimate is a line through the cluster's four pilots since release 1.1. It gains 0.36 to 0.58 dB at the margin cases over 200 new noise draws a case and phase and is no worse at any of them (runs/margin-losses.rst), but the phase check, which plays one draw a case and phase, fails qam16_margin at phases 0 and 2, which the interpolation of release 1.1 decoded, while it decodes the four plays that failed before (runs/margin-phases.rst). Any change of the datapath's arithmetic moves some single draws across the edge in both directions, so those two plays stay listed misses. On new draws the line still fails 65% (qpsk_margin), 14% (qpsk_margin_b), 44% (qam16_margin), 20% (qam16_margin_b) and 61% (qam16_margin_c) of frames at the cases' own SNRs, so the cases sit at their edges and not above them. qpsk_margin_b, qam16_margin and qam16_margin_b lie on the decoding side of a 50% failure rate, qpsk_margin and qam16_margin_c on the other. Their edges with the line were not measured on the RTL. The bench from the random starts that sign-off's gatesim uses (seeds 1 to 3 and all ones) passed all 48 runs on this RTL, so signoff/pending lists no gatesim row, and sign-off's gatesim passed 24 of 24 on synth.v and the final netlist in the make signoff of 78a7726 (runs/make-signoff-78a7726.rst).
 * Which margin cases the random starts move. The bench draws random numbers only for dl_tready, and only while a run sets dl_tready low part of the time. A probe copy of the bench printed the input word at which each case starts, in the five runs that hold margin cases, from gatesim's four starts on the RTL (20 runs, all passed). qpsk_margin and qpsk_margin_peak follow qpsk_row, which test=qpsk_row decodes with random stalls, so they start on a word that the seed decides: qpsk_margin at decimator phases 0, 2, 0 and 2 (all ones, seeds 1, 2 and 3), qpsk_margin_peak at 3, 2, 2 and 0. The other five start on the same word from every start, so each plays at one phase in sign-off's bench and gatesim: qam16_margin (test=axi_collide) at phase 3, qam16_margin_b (test=backpressure, whose random stalls begin only once it plays) at 3, qam16_margin_c and qam16_margin_d (test=dlmap_row_late) at 0 and 2, and qpsk_margin_b (test=reset_core) on word 16,687, whose phase the probe did not map, since that run's core resets move the decimator's count against the words driven. The phases count as the phase check counts them. The probe ran on the RTL only. The final netlist matches the RTL in sign-off's rtl check and synthesis in its equivalence check (with scan_en at 0), so the netlists should start each case on the same word; that was not simulated. qam16_margin's two failing plays of the phase check (phases 0 and 2) therefore never occur in sign-off's bench or gatesim, and the phase check is the only run that plays them.
-* The soft values resolve 16-QAM inner bits of clusters down to about 6 dB below the pair's mean pilot power. Clusters 8 to 10 dB below get mostly 0 and 1, because every larger scale or weighting tried lost frames at the margin cases (runs/soft-values.rst). The FFT multiplier's quarter unit on its imaginary products, which qam16_margin_d caught with the soft values of release 1.2, survives sign-off's mutant check on the present bench, and the squarer mutant of the pair level is caught only by qam16_margin_f at one gain and phase. Sign-off's mutant check on the present bench caught 28 of 30 and 20 of 20 in control logic, with coverage of 98.1% of lines and 97.0% of branches.
+* The soft values resolve 16-QAM inner bits of clusters down to about 6 dB below the pair's mean pilot power. Clusters 8 to 10 dB below get mostly 0 and 1, because every larger scale or weighting tried lost frames at the margin cases (runs/soft-values.rst). The FFT multiplier's quarter unit on its imaginary products, which qam16_margin_d caught with the soft values of release 1.2, survives sign-off's mutant check on the present bench, and the squarer mutant of the pair level is caught only by qam16_margin_f at one gain and phase. qam16_margin_g catches the b0 value of a 16-QAM slot at the shift of 1 taken at the shift of 3, at every phase. Sign-off's mutant check on the present bench caught 28 of 30 (2 more proved equivalent) and 20 of 20 in control logic, and the two survivors are the FFT multiplier's quarter unit and bit 15 of the FFT memory's port 1 read register. Coverage is 98.4% of lines and 97.4% of branches.
 * The line has a floor with long echoes: with two paths 3 dB apart, 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain). The estimate is built for delay spreads up to about 3 us, and no bench case has a longer echo.
 * The review of the line found two cases outside it on the chain, which were not repeated (doc/design_review.rst, L10 and L11): a timing search that closes 127 samples early in one flat-channel scene at 24 dB, and 16-QAM at 30 dB failing about 9% of frames in dense Rayleigh profiles with either estimate.
 * Gate-level runs (signoff gatesim, commit 7bfca13): 22 of 24 pass. test=qpsk_row fails from the random start seed2 on both synth.v and the final netlist, with one wrong byte in a burst of qpsk_margin (byte 80 is f7, expected fd). The seed also drives the bench's dl_tready stalls, which decide the decimator phase at which qpsk_margin starts. With full-rate ready and the start delayed by one input word at a time, one of the four phases fails with the same byte. The RTL fails the same way with seeds 2 and 6 of 40, with zero, one or random start values, so neither synthesis nor the power-up state is the cause. The failing run stays in.

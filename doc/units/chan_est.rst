@@ -382,7 +382,7 @@ Each margin case of the bench sits at the decoding edge of its own channel and n
    qam16_margin_c  11.25   11.65    10.85    11.25    11.45
    ==============  ======  =======  =======  =======  =======
 
-These edges were measured with the interpolation of releases 1.0 and 1.1 and the soft values of release 1.2, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line and the present soft values the phase check decodes 31 of its 36 plays (qam16_margin_e and qam16_margin_f at all four phases) and fails qam16_margin at phase 0 (byte 72 of its first burst packet bb for cc), qam16_margin_b at phases 0 and 1 (byte 55 of its second burst packet 25 for 2f) and qam16_margin_d at phases 2 and 3 (byte 32 of its first burst packet f8 for e1). The edges with the line were not measured on the RTL.
+These edges were measured with the interpolation of releases 1.0 and 1.1 and the soft values of release 1.2, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line and the present soft values the phase check decodes 35 of its 40 plays (qam16_margin_e, qam16_margin_f and qam16_margin_g at all four phases) and fails qam16_margin at phase 0 (byte 72 of its first burst packet bb for cc), qam16_margin_b at phases 0 and 1 (byte 55 of its second burst packet 25 for 2f) and qam16_margin_d at phases 2 and 3 (byte 32 of its first burst packet f8 for e1). The edges with the line were not measured on the RTL.
 
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~

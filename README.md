@@ -12,7 +12,7 @@ Main has moved on from release 1.2 by seven receiver mends in the RTL, each with
 
 Against release 1.1, release 1.2 carries one RTL change and one flow change. The cluster estimate is a line through the cluster's four pilots in place of the interpolation between neighbouring pilots, which gains 0.36 to 0.58 dB at the margin cases on new noise draws (runs/margin-losses.rst); two margin cases, qam16_margin_d and qpsk_margin_peak, were added to existing runs for the arithmetic mutants that the line let through (runs/line-estimate-review.rst). Its first make signoff on a clean checkout (commit 78a7726, runs/make-signoff-78a7726.rst) passed gatesim 24 of 24 but failed shift-mode slack by 0.060 ns of setup and 0.032 ns of hold, because under scan_clk the rx_fclk tree reached its registers 0.54 ns ahead of the core_clk registers at ss; the tree stage now sizes the delay cell on the rx_fclk mux's scan input to that gap. The make signoff of that commit (f31fbcd, runs/make-signoff-f31fbcd.rst) ended SIGNOFF PASS with 28 checks passed, and the phase check fails 2 of its 28 plays, as signoff/pending lists it.
 
-Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL of release 1.2 gave these starts (doc/verification.rst, Known misses). Main's bench plays qam16_margin at phase 3 by a wait of its own and adds qam16_margin_e and qam16_margin_f to test=dlmap_row_late; its other starts have not been probed again.
+Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL of release 1.2 gave these starts (doc/verification.rst, Known misses). Main's bench plays qam16_margin at phase 3 by a wait of its own and adds qam16_margin_e, qam16_margin_f and qam16_margin_g to test=dlmap_row_late; its other starts have not been probed again.
 
 ## Status
 
@@ -71,7 +71,7 @@ Every figure in the release 1.2 column comes from the release run of release 1.2
 
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
-| margin-phases: every margin case at the four decimator phases, on the RTL | 31 of 36 plays decode on main (26 of 28 in release 1.2) | qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1 and qam16_margin_d at phases 2 and 3; each play is one noise draw at its case's edge, and with main's soft values the chain fails fewer new draws than release 1.2 at every case and phase (runs/soft-values.rst), yet single draws cross the edge both ways | none planned for the plays |
+| margin-phases: every margin case at the four decimator phases, on the RTL | 35 of 40 plays decode on main (26 of 28 in release 1.2) | qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1 and qam16_margin_d at phases 2 and 3; each play is one noise draw at its case's edge, and with main's soft values the chain fails fewer new draws than release 1.2 at every case and phase (runs/soft-values.rst), yet single draws cross the edge both ways | none planned for the plays |
 | 16-QAM soft values of weak clusters | the noise-free fading frame decodes at every gain and carrier phase tried on the chain | inner values of clusters 8 to 10 dB below the pair's mean are still mostly 0 and 1; every larger scale tried lost frames at the margin cases (runs/soft-values.rst) | a format with more resolution at that depth, judged on the chain |
 | Restart late in a preamble | 7 of 14,000 modelled restarts 102 to 171 samples into a preamble still fire | the first full window can lie just below the threshold on the preamble's falling tail, where the crossing rule applies (runs/receiver-mends.rst) | not built |
 | Drop while a header waits at the port | ARMED returns once dl_tready does | stream_out reads the header's words from frame_ctrl, so detection cannot start again while a header is held (runs/receiver-mends.rst) | header words latched in stream_out; not built |

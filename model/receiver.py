@@ -66,16 +66,14 @@ def detect(samples, start):
     power = np.concatenate([[0], np.cumsum(energy)])
     last = samples.size - DETECT_WINDOW - 2 * DETECT_LAG
     quiet = 0
-    tail = False
     for position in range(start, last):
         c = correlation[position + DETECT_WINDOW] - correlation[position]
         p0 = power[position + DETECT_WINDOW] - power[position]
         p1 = power[position + DETECT_WINDOW + DETECT_LAG] - power[position + DETECT_LAG]
         above = np.abs(c) ** 2 > DETECT_THRESHOLD ** 2 * max(p0, p1) ** 2
-        # a crossing from below, after DETECT_QUIET positions below once the metric has been above
-        if above and quiet and (not tail or quiet >= DETECT_QUIET):
+        # a crossing from below, after DETECT_QUIET positions below
+        if above and quiet >= DETECT_QUIET:
             return position
-        tail |= above
         quiet = 0 if above else quiet + 1
     return None
 

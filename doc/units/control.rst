@@ -6,7 +6,7 @@ Three units control the receiver. frame_ctrl, on core_clk, runs acquisition, sch
 Acquisition
 ~~~~~~~~~~~
 
-With CONTROL.ENABLE set, frame_ctrl re-arms the sample ring, the detector, the timing search and the derotator with one pulse (ring_rearm), latches THRESHOLD into the detector and raises detect_enable. The detector's hit, which the front end section gives as the first crossing of the threshold from below, starts the timing search. While the detector and the timing search run, strobe_enable is high, so the timing unit's strobe, which it sends when it finds the peak and before it reports the close, reaches ul_strobe through two fixed transport registers.
+With CONTROL.ENABLE set, frame_ctrl re-arms the sample ring, the detector, the timing search and the derotator with one pulse (ring_rearm), latches THRESHOLD into the detector and raises detect_enable. The detector's hit, whose rule the front end section gives, starts the timing search. While the detector and the timing search run, strobe_enable is high, so the timing unit's strobe, which it sends when it finds the peak and before it reports the close, reaches ul_strobe through two fixed transport registers.
 
 At the close, frame_ctrl records the close index (the ring index of the preamble's first FFT sample) and the phase step, and loads the preamble: load_start with load_first_index equal to the close index and fft_park set. When that transform is done the preamble's spectrum is in u_chan_mem, and the cell search starts, with chan_mem_search_owns high until it is done. The search result, the close index and the phase step form the frame's header, which is offered to stream_out as soon as the search ends, and the frame number (FRAMES) counts up at that moment.
 

@@ -202,17 +202,16 @@ lag_valid of sample j + 2.
 
 A frame is declared where the metric crosses the threshold from below, that is
 M(d0 - 1) < lambda0 and M(d0) > lambda0 in section 4.1.1 of the reference
-chapter, with d0 - 1 the previous measured sample. After a rearm in noise, a
-preamble is found if its crossing comes at least 512 samples after the rearm.
-A rearm inside a preamble (REARM, an rx reset or ENABLE set) leaves the prefix
-before the ring restart, so the timing search could only close on a data
-symbol. The first full window then lies on the preamble's tail and is above the
-threshold, so it is not a crossing. The tail's metric falls through the
-threshold, and noise can lift it back across for a sample or two. Once a full
-window has been above the threshold without a hit, a crossing therefore counts
-only after 32 measured samples below the threshold in a row (64 samples, one
-prefix). A rearm so late in the preamble that the first full window already
-lies just below the threshold on the falling tail is not covered by this rule.
+chapter, with d0 - 1 the previous measured sample. The crossing counts only
+after 32 measured samples below the threshold in a row (64 samples, one
+prefix), counted from the first full window after reset or rearm. After a
+rearm in noise, a preamble is therefore found if its crossing comes at least
+574 samples (510 + 64) after the rearm. A rearm inside a preamble (REARM, an rx
+reset or ENABLE set) leaves the prefix before the ring restart, so the timing
+search could only close on a data symbol. The first full window then lies on
+the preamble's tail, above the threshold or just below it. The tail's metric
+falls through the threshold, and noise can lift it back across for a sample or
+two, which the 32 samples below in a row do not allow.
 
 .. list-table:: Detector interface rules
    :header-rows: 1
@@ -223,11 +222,9 @@ lies just below the threshold on the falling tail is not covered by this rule.
      - lambda^2 as unsigned Q0.16, so lambda0 = 0.26 is 0x114e. Bits 3:0 and
        31:16 are ignored, and values from 0x8000 up act as 0x7ff0.
    * - hit
-     - one cycle, for the first measured sample above the threshold whose
-       previous measured sample was below it, both with fill at least 510,
-       with enable high. Once a measured sample with fill at least 510 has been
-       above the threshold, the 32 measured samples before the hit must all be
-       below it. hit is then quiet until rearm.
+     - one cycle, for the first measured sample above the threshold whose 32
+       previous measured samples were all below it with fill at least 510,
+       with enable high. hit is then quiet until rearm.
    * - hit_index
      - ring index of that sample, counted from the ring restart at reset or rearm
 

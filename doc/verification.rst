@@ -173,8 +173,8 @@ Runs
      - Integer offsets -2 and +1 with fractional offsets, decoded one after the other. Each decoded frame gets one more descriptor after its real ones (subchannel 15, and a 16-QAM burst with repetition whose pair lies beyond the pair count), which must be skipped and counted. In offset_m1, CONTROL is written with REARM and without ENABLE while ARMED and ACQUIRED are both low after the detector has fired, that is during the timing search. No ul_strobe or header may follow, and STATUS must then read as before the preamble apart from ARMED. ENABLE is set again, and offset_p2 plays from decimator phase 0 with REARM written once 136 samples of its preamble, counted from the start of its prefix, have reached the pins. Its prefix then lies before the ring restart, and at that phase the metric of the preamble's tail crosses the threshold again a few samples after it has fallen below it. When the case has played, either nothing may have come from it or its frame must have been received whole. offset_p1, the next frame, must be decoded exactly. ENABLE is cleared in its frame, which must still finish, and STATUS then shows neither ARMED nor ACQUIRED.
      - R7, S1
    * - test=low_snr
-     - low_snr, leakage, pulse_pairs, noise_floor
-     - The lowest supported SNR, 7 dB, with the DL-MAP repeated twice. Then REARM is written while the leakage plays (at input word 1,200), so that the detector's sums restart in a signal 6 dB above the preamble. The frame after the leakage must be detected and decoded exactly. THRESHOLD is then set to 0x6666 (lambda^2 of 0.4) and taken with REARM before the pulse pairs play. When they have played, STATUS must still show ARMED without ACQUIRED and no ul_strobe may have come. THRESHOLD is set back to its reset value with another REARM, and the noise floor plays. No ul_strobe, header or packet may come, and 9,400 cycles after its end, longer than a timing search, STATUS must show ARMED without ACQUIRED and ERROR must read 0.
+     - low_snr, leakage, pulse_pairs, noise_floor, restart_tail
+     - The lowest supported SNR, 7 dB, with the DL-MAP repeated twice. Then REARM is written while the leakage plays (at input word 1,200), so that the detector's sums restart in a signal 6 dB above the preamble. The frame after the leakage must be detected and decoded exactly. THRESHOLD is then set to 0x6666 (lambda^2 of 0.4) and taken with REARM before the pulse pairs play. When they have played, STATUS must still show ARMED without ACQUIRED and no ul_strobe may have come. THRESHOLD is set back to its reset value with another REARM, and the noise floor plays. No ul_strobe, header or packet may come, and 9,400 cycles after its end, longer than a timing search, STATUS must show ARMED without ACQUIRED and ERROR must read 0. Then restart_tail plays from decimator phase 0 with REARM written once 132 samples of its first preamble, counted from the start of its prefix, have reached the pins. The first full window after the ring restart then lies just below the threshold on the preamble's falling tail, and the tail's metric rises back across the threshold a few samples later. By the start of the next frame's prefix either nothing may have come from the first frame or that frame must have been received whole, and the next frame must be decoded exactly.
      - S1, S2
    * - test=qam16_row
      - qam16_row, fch_fit, row_slots, qam16_fade

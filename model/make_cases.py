@@ -149,6 +149,11 @@ CASES = [
         Burst(2, 14, 14, 4, 1),
         Burst(3, 14, 1, 2, 1),
     ])], taps=FADE_TAPS, gain=1.1, turn=0.125),
+    # a REARM 120 to 127 samples into the first preamble meets its tail just below the threshold
+    Case("restart_tail", 840, 7.0, -1.0 - 0.02, [
+        FrameSpec(64, 2, 4, 2, [Burst(1, 0, 15, 2, 1)]),
+        FrameSpec(40, 2, 4, 2, [Burst(1, 0, 15, 2, 1)]),
+    ]),
 ]
 
 

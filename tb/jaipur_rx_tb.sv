@@ -1072,7 +1072,10 @@ module jaipur_rx_tb;
     $display("REARM %0d samples after the preamble's prefix began", taken);
     if (taken > 171)
       fail($sformatf("REARM taken %0d samples after the preamble's prefix began, not within 102 to 171", taken));
-    wait_played();
+    if (frame + 1 < frames.size())
+      wait (sample_next >= frames[frame + 1].cp_start);
+    else
+      wait_played();
     if (headers_seen == headers_before) begin
       if (strobes != strobes_before)
         fail("ul_strobe without a header after the REARM in the preamble");
@@ -1181,6 +1184,14 @@ module jaipur_rx_tb;
     cfg_read(ERROR, value);
     if (value != 0)
       fail($sformatf("ERROR reads %08h after the noise floor", value));
+
+    // at decimator phase 0 the first full window after this REARM lies just below the threshold on the
+    // preamble's tail
+    load_case("restart_tail");
+    extend_watchdog(300000.0);
+    play_at_phase(0);
+    restart_in_preamble(2, 132);
+    finish_case(3);
   endtask
 
   // an FCH whose DL-MAP does not fit its pair count

@@ -13,6 +13,7 @@ from frame import (CLUSTERS, CP_LENGTH, FFT_SIZE, PREAMBLES, PREAMBLES_PER_SEGME
 DETECT_LAG = 170
 DETECT_WINDOW = 340
 DETECT_THRESHOLD = 0.26
+DETECT_QUIET_FIRST = 32
 DETECT_QUIET = 64
 TIMING_HOLD = 64
 TIMING_LIMIT = 2 * SYMBOL_LENGTH
@@ -66,14 +67,16 @@ def detect(samples, start):
     power = np.concatenate([[0], np.cumsum(energy)])
     last = samples.size - DETECT_WINDOW - 2 * DETECT_LAG
     quiet = 0
+    tail = False
     for position in range(start, last):
         c = correlation[position + DETECT_WINDOW] - correlation[position]
         p0 = power[position + DETECT_WINDOW] - power[position]
         p1 = power[position + DETECT_WINDOW + DETECT_LAG] - power[position + DETECT_LAG]
         above = np.abs(c) ** 2 > DETECT_THRESHOLD ** 2 * max(p0, p1) ** 2
-        # a crossing from below, after DETECT_QUIET positions below
-        if above and quiet >= DETECT_QUIET:
+        # a crossing from below, after DETECT_QUIET positions below once the metric has been above
+        if above and quiet >= (DETECT_QUIET if tail else DETECT_QUIET_FIRST):
             return position
+        tail |= above
         quiet = 0 if above else quiet + 1
     return None
 

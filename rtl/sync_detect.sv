@@ -64,17 +64,20 @@ module sync_detect (
     .correlation_im()
   );
 
-  // crossing from below after 32 measured samples below in a row, with a full window at every one.
-  // the count starts at the first full window, because a restart inside a preamble can meet its tail
-  // just below the threshold, and noise can lift the falling metric back across for a sample or two.
+  // crossing from below after 16 measured samples below in a row, with a full window at each.
+  // once a full window has been above without a hit, as after a restart inside a preamble, 32 are
+  // needed, because noise can lift the falling metric of the preamble's tail back across.
+  localparam logic [5:0] QUIET_FIRST   = 6'd16;
   localparam logic [5:0] QUIET_SAMPLES = 6'd32;
 
   logic [5:0] quiet;
+  logic       tail;
   logic       fired;
 
   always_ff @(posedge clk) begin
     if (!rst_n || rearm) begin
       quiet     <= '0;
+      tail      <= 1'b0;
       fired     <= 1'b0;
       hit       <= 1'b0;
       hit_index <= '0;
@@ -83,11 +86,12 @@ module sync_detect (
       if (metric_valid && measured_tag[10]) begin
         if (above) begin
           quiet <= '0;
+          tail  <= 1'b1;
         end else if (quiet != QUIET_SAMPLES) begin
           quiet <= quiet + 6'd1;
         end
       end
-      if (metric_valid && above && quiet == QUIET_SAMPLES && enable && !fired) begin
+      if (metric_valid && above && quiet >= (tail ? QUIET_SAMPLES : QUIET_FIRST) && enable && !fired) begin
         fired     <= 1'b1;
         hit       <= 1'b1;
         hit_index <= measured_tag[9:0];

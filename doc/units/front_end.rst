@@ -203,15 +203,18 @@ lag_valid of sample j + 2.
 A frame is declared where the metric crosses the threshold from below, that is
 M(d0 - 1) < lambda0 and M(d0) > lambda0 in section 4.1.1 of the reference
 chapter, with d0 - 1 the previous measured sample. The crossing counts only
-after 32 measured samples below the threshold in a row (64 samples, one
-prefix), counted from the first full window after reset or rearm. After a
-rearm in noise, a preamble is therefore found if its crossing comes at least
-574 samples (510 + 64) after the rearm. A rearm inside a preamble (REARM, an rx
-reset or ENABLE set) leaves the prefix before the ring restart, so the timing
-search could only close on a data symbol. The first full window then lies on
-the preamble's tail, above the threshold or just below it. The tail's metric
-falls through the threshold, and noise can lift it back across for a sample or
-two, which the 32 samples below in a row do not allow.
+after 16 measured samples below the threshold in a row, counted from the first
+full window after reset or rearm. After a rearm in noise a preamble is
+therefore found if its crossing comes at least 542 samples (510 + 32) after the
+rearm. A rearm inside a preamble (REARM, an rx reset or ENABLE set) leaves the
+prefix before the ring restart, so the timing search could only close on a data
+symbol. The first full window then lies on the preamble's tail, above the
+threshold or just below it. The tail's metric falls through the threshold, and
+noise can lift it back across after a few samples. Once a full window has been
+above the threshold without a hit, a crossing therefore counts only after 32
+measured samples below in a row (64 samples, one prefix). On the bit-exact
+model of the front end, none of 350,000 restarts 102 to 171 samples into 5,000
+generated preambles at 7 to 30 dB SNR fired on the tail.
 
 .. list-table:: Detector interface rules
    :header-rows: 1
@@ -222,9 +225,11 @@ two, which the 32 samples below in a row do not allow.
      - lambda^2 as unsigned Q0.16, so lambda0 = 0.26 is 0x114e. Bits 3:0 and
        31:16 are ignored, and values from 0x8000 up act as 0x7ff0.
    * - hit
-     - one cycle, for the first measured sample above the threshold whose 32
-       previous measured samples were all below it with fill at least 510,
-       with enable high. hit is then quiet until rearm.
+     - one cycle, for the first measured sample above the threshold whose 16
+       previous measured samples were all below it, each with fill at least
+       510, with enable high. Once a measured sample with fill at least 510 has
+       been above the threshold, the 32 measured samples before the hit must all
+       be below it. hit is then quiet until rearm.
    * - hit_index
      - ring index of that sample, counted from the ring restart at reset or rearm
 

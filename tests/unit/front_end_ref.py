@@ -163,18 +163,21 @@ def correlate(ring, n, lag, window, leaving=True):
     return re, im, recent, lagged
 
 
+QUIET_FIRST = 16
 QUIET_SAMPLES = 32
 
 
 def detect(ring, scale):
     sums = [0, 0, 0, 0]
     quiet = 0
+    tail = False
     for n in range(len(ring.words)):
         sums = [s + v for s, v in zip(sums, correlate(ring, n, 170, 340))]
         if n % 2 == 0 and n + 1 >= 510:
             above = measure(sums, 34, 7, 0, False, scale)["above"]
-            if above and quiet == QUIET_SAMPLES:
+            if above and quiet >= (QUIET_SAMPLES if tail else QUIET_FIRST):
                 return n
+            tail |= above
             quiet = 0 if above else min(quiet + 1, QUIET_SAMPLES)
     return None
 

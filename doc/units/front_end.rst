@@ -213,7 +213,7 @@ threshold or just below it. The tail's metric falls through the threshold, and
 noise can lift it back across after a few samples. Once a full window has been
 above the threshold without a hit, a crossing therefore counts only after 32
 measured samples below in a row (64 samples, one prefix). On the bit-exact
-model of the front end, none of 350,000 restarts 102 to 171 samples into 5,000
+model of the front end, none of 700,000 restarts 102 to 171 samples into 10,000
 generated preambles at 7 to 30 dB SNR fired on the tail.
 
 .. list-table:: Detector interface rules

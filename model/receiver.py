@@ -13,6 +13,7 @@ from frame import (CLUSTERS, CP_LENGTH, FFT_SIZE, PREAMBLES, PREAMBLES_PER_SEGME
 DETECT_LAG = 170
 DETECT_WINDOW = 340
 DETECT_THRESHOLD = 0.26
+DETECT_QUIET_FIRST = 32
 DETECT_QUIET = 64
 TIMING_HOLD = 64
 TIMING_LIMIT = 2 * SYMBOL_LENGTH
@@ -73,7 +74,7 @@ def detect(samples, start):
         p1 = power[position + DETECT_WINDOW + DETECT_LAG] - power[position + DETECT_LAG]
         above = np.abs(c) ** 2 > DETECT_THRESHOLD ** 2 * max(p0, p1) ** 2
         # a crossing from below, after DETECT_QUIET positions below once the metric has been above
-        if above and quiet and (not tail or quiet >= DETECT_QUIET):
+        if above and quiet >= (DETECT_QUIET if tail else DETECT_QUIET_FIRST):
             return position
         tail |= above
         quiet = 0 if above else quiet + 1

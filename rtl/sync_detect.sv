@@ -64,10 +64,10 @@ module sync_detect (
     .correlation_im()
   );
 
-  // crossing from below, with a full window at both samples. once a full window has been above
-  // without a hit, as after a restart inside a preamble, the crossing counts only after 32 measured
-  // samples below in a row, because the metric of the preamble's tail falls through the threshold
-  // and noise can lift it back across for a sample or two.
+  // crossing from below after 16 measured samples below in a row, with a full window at each.
+  // once a full window has been above without a hit, as after a restart inside a preamble, 32 are
+  // needed, because noise can lift the falling metric of the preamble's tail back across.
+  localparam logic [5:0] QUIET_FIRST   = 6'd16;
   localparam logic [5:0] QUIET_SAMPLES = 6'd32;
 
   logic [5:0] quiet;
@@ -91,7 +91,7 @@ module sync_detect (
           quiet <= quiet + 6'd1;
         end
       end
-      if (metric_valid && above && quiet != '0 && (!tail || quiet == QUIET_SAMPLES) && enable && !fired) begin
+      if (metric_valid && above && quiet >= (tail ? QUIET_SAMPLES : QUIET_FIRST) && enable && !fired) begin
         fired     <= 1'b1;
         hit       <= 1'b1;
         hit_index <= measured_tag[9:0];

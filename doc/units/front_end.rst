@@ -212,9 +212,7 @@ symbol. The first full window then lies on the preamble's tail, above the
 threshold or just below it. The tail's metric falls through the threshold, and
 noise can lift it back across after a few samples. Once a full window has been
 above the threshold without a hit, a crossing therefore counts only after 32
-measured samples below in a row (64 samples, one prefix). On the bit-exact
-model of the front end, none of 700,000 restarts 102 to 171 samples into 10,000
-generated preambles at 7 to 30 dB SNR fired on the tail.
+measured samples below in a row (64 samples, one prefix).
 
 .. list-table:: Detector interface rules
    :header-rows: 1

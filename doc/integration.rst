@@ -208,7 +208,7 @@ Views
 
 The SRAMs have only a typical timing view, so every figure that rests on them is an estimate: the SRAM paths inside the block, the clock tree latencies in the models (through the macros' clock pin load) and any port arc that starts or ends at a macro. On the database of 11b4638 no port arc did; that was not checked again on later databases. Each Liberty file says so in its comment.
 
-The constraints are those of the sign-off with two changes. The mean clock arrival that the sign-off measures on the database is written in as numbers, the register's late arrival into every maximum delay and its early arrival into every minimum delay, as the timer uses them, and every clock is propagated. Because the arrival differs between corners, each corner has a file of its own. Each file is checked against the sign-off constraints on the final database (flow/handoff_sdc_check.tcl), and every port's setup and hold slack must agree within 1 ps.
+The constraints are those of the sign-off with two changes. The mean clock arrival that the sign-off measures on the database is written in as numbers, the register's late arrival into every maximum delay and its early arrival into every minimum delay, as the timer uses them, and every clock is propagated. Because the arrival differs between corners, each corner has a file of its own. Each file is checked against the sign-off constraints on the final database (flow/handoff_sdc_check.tcl), and every port's setup and hold slack must agree within 2 ps. The timer applies a reference register's arrival up to 1.2 ps away from the worst arrival path that the writer reads at that pin (scan_clk at ss), and within 0.5 ps in every other mode and corner on the layout of 9ed4e4d.
 
 Each timing model is written by write_timing_model in an OpenROAD session that holds one corner alone, from the constraints of that corner without their driving cells, since the model would otherwise count the driver of the clock port into every arc. The model is then placed alone at a top level under the same constraints (flow/model_check.tcl). write_timing_model leaves the spread between the early and late arrival of the capturing clock out of the input constraints, and the reset ports' maximum delays, which ignore the clock latency, are not in the model at all. Each input's setup and hold constraints are therefore raised by what its slack through the model exceeded the block's own, and the model is checked again. The outputs are left as written, and their remaining optimism is in the last two columns. write_timing_model also lists VPWR and VGND as plain input pins, which become pg_pins with a voltage map.
 

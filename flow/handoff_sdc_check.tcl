@@ -1,6 +1,8 @@
 source [file dirname [info script]]/handoff_setup.tcl
 set mode $::env(MODE)
-set tolerance 0.001
+# the timer applies a reference register's arrival up to 1.2 ps away from the worst arrival path
+# that the writer reads at that pin (scan_clk at ss), so the slacks agree to 2 ps
+set tolerance 0.002
 
 # the written constraints alone, without the sign-off tool's procedures
 read_spef $spef

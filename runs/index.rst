@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of f31fbcd (runs/make-signoff-f31fbcd.rst), as sign-off wrote them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of 9ed4e4d (runs/make-signoff-9ed4e4d.rst), as sign-off wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -508,3 +508,33 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      -
      - see the record
      -
+   * - receiver-mends.rst
+     - a298b01 to 9ed4e4d, RTL bench, unit benches and models
+     - seven receiver mends, each with a bench step that fails before it; the detector's count before a first crossing on the restart probe
+     -
+     -
+     -
+     -
+     -
+     - see the record
+     -
+   * - make-signoff-a298b01.rst
+     - a298b01 (the receiver mends without the detector's count), make signoff of a clean clone
+     - sign-off failed on the bench's old drop step alone (24 passed, every layout check); every project check, the phase check open (5 of 36)
+     - +0.262 (shift), +0.143 (func)
+     - 0
+     - +0.055 (func removal, ff), +0.053 (shift, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 49,946 at synthesis
+     - 671,570 with the tree and repairs
+   * - make-signoff-9ed4e4d.rst
+     - 9ed4e4d (the mends and the detector's count), make signoff of a clean clone; hand-off and view checks again with 81e4069
+     - SIGNOFF PASS, 29 passed; every project check, the phase check open (5 of 40); the hand-off SDC check passed at 2 ps
+     - +0.560 (shift), +0.062 (func)
+     - 0
+     - +0.038 (shift, ff), +0.047 (func, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 49,924 at synthesis
+     - 671,129 with the tree and repairs

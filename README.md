@@ -80,7 +80,7 @@ Every figure in the 9ed4e4d column comes from the make signoff of 9ed4e4d on a c
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of 7436de8 with an empty HOME returned 0 after 805 s: check-chan-est passed both seeds, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (mutants 29 of 30 and 19 of 20, coverage 98.1% and 97.2%), and the phase check failed 2 of 28 plays, which the rule of that commit excused because the row stood. The present rule, run alone on the same RTL, finds qam16_margin failing at phases 0 and 2, the two plays that the row names, and passes in about 3 minutes.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of 81e4069 with an empty HOME (env -i) returned 0 after 1,150 s: the floorplan check and its faults, check-chan-est at both seeds and the early sign-off passed, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (bench 18 of 18, mutants 28 of 30 and 20 of 20, coverage 98.35% and 97.36%), the phase check failed 5 of 40 plays, exactly those that signoff/pending names, and the rule's bad inputs all failed as they must.
 
 ## Other targets
 

@@ -304,7 +304,7 @@ AXI4-Stream master
 
 The stream port carries packets on core_clk. A beat transfers in a cycle with dl_tvalid and dl_tready both high. Within a word the first byte is in bits 7:0 and the fourth in bits 31:24. Every packet begins with a tag word, and only the last beat of a packet may have fewer than four bytes, in which case dl_tkeep marks the lower lanes (0001, 0011 or 0111). dl_tlast marks the last beat of every packet. dl_tuser is set only on a last beat and marks a packet cut short by a dropped frame, whose content is then incomplete.
 
-For each frame the port sends a header packet once the cell search has ended, then the FCH packet, the DL-MAP packet and one packet for each burst that is demapped, in descriptor order. A skipped burst has no packet. A frame dropped before its cell search ends sends nothing. A frame dropped later still sends its header packet whole. Its open packet ends with dl_tlast and dl_tuser, and nothing more of the frame is sent, so a drop while no packet is open sends nothing more. stream_out opens a packet when frame_ctrl queues the packet's first FEC block, before any of its beats is sent, so a packet cut short can consist of its tag word alone.
+For each frame the port sends a header packet once the cell search has ended, then the FCH packet, the DL-MAP packet and one packet for each burst that is demapped, in descriptor order. A skipped burst has no packet. A frame dropped before its cell search ends sends nothing. A frame dropped later still sends its header packet whole, also when that header waits at the port through the drop, which does not hold up detection: the header then leaves once dl_tready returns, possibly after stat_acquired has fallen or a later frame has been detected, ahead of that frame's header. Its open packet ends with dl_tlast and dl_tuser, and nothing more of the frame is sent, so a drop while no packet is open sends nothing more. stream_out opens a packet when frame_ctrl queues the packet's first FEC block, before any of its beats is sent, so a packet cut short can consist of its tag word alone.
 
 .. table:: Tag word, the first word of every packet
 

@@ -73,6 +73,9 @@ module stream_out (
   logic        drop_pending;
   logic        close_pending;
   logic [1:0]  header_beat;
+  logic [15:0] header_number;
+  logic [31:0] header_cell;
+  logic [31:0] header_timing;
   logic [31:0] held_word;
   logic [31:0] assembly;
   logic [2:0]  fill;
@@ -117,9 +120,9 @@ module stream_out (
       STATE_HEADER: begin
         beat_valid = 1'b1;
         case (header_beat)
-          2'd0:    beat_data = {frame_number, 14'd0, KIND_HEADER};
-          2'd1:    beat_data = header_word0;
-          default: beat_data = header_word1;
+          2'd0:    beat_data = {header_number, 14'd0, KIND_HEADER};
+          2'd1:    beat_data = header_cell;
+          default: beat_data = header_timing;
         endcase
         beat_last = (header_beat == 2'd2);
       end
@@ -206,8 +209,13 @@ module stream_out (
             fill        <= 3'd0;
             packet_open <= 1'b1;
           end else if (header_valid && !header_ready && !packet_open) begin
-            header_beat <= 2'd0;
-            state       <= STATE_HEADER;
+            // the header's words are taken as it starts, so frame_ctrl is free of it while it waits at the port
+            header_number <= frame_number;
+            header_cell   <= header_word0;
+            header_timing <= header_word1;
+            header_beat   <= 2'd0;
+            header_ready  <= 1'b1;
+            state         <= STATE_HEADER;
           end
         end
 
@@ -215,8 +223,7 @@ module stream_out (
           if (beat_fire) begin
             header_beat <= header_beat + 2'd1;
             if (header_beat == 2'd2) begin
-              header_ready <= 1'b1;
-              state        <= STATE_IDLE;
+              state <= STATE_IDLE;
             end
           end
         end
@@ -298,9 +305,9 @@ module stream_out (
         end
       endcase
 
-      // a close waiting at the port does not hold up the discards of a drop, because the packet it
-      // ends is already whole
-      if (state == STATE_CLOSE || state == STATE_TAIL) begin
+      // a header or a close waiting at the port does not hold up the discards of a drop: the header's
+      // words are latched and the packet a close ends is already whole
+      if (state == STATE_HEADER || state == STATE_CLOSE || state == STATE_TAIL) begin
         if (drop_pending) begin
           drop_pending  <= 1'b0;
           queue_discard <= 8'hff;

@@ -65,7 +65,26 @@ Open
 
 * 16-QAM inner values of clusters 8 to 10 dB below the pair's mean pilot power are still mostly 0 and 1. Every larger scale tried lost frames at the margin cases, so the new format meets the fading frame and the margin cases, and meets the resolution asked for 10 dB down only in part.
 * The bench's restart steps depend on their restart points and decimator phases, which a change of the front end's latency would move.
-* A drop while a header waits at the port with dl_tready low still holds ARMED until dl_tready returns, because stream_out reads the header's words from frame_ctrl and the next frame's close would change them.
 * The bench's slow-row steps also pass with four blocks ahead; the full depth of eight is held by the decoder unit bench and ctrl_tb. The discards beside a close that waits at the port are reached only by ctrl_tb.
 * A DL-MAP that ends at K = 14 in a six-slot block leaves its packet at the deadline, so the firmware has no window for the kept row's descriptors in that case, as before the mends.
 * The FFT multiplier's quarter-unit mutant, which qam16_margin_d caught with the soft values of release 1.2, survives in a mutant draw of the new format (runs/soft-values.rst); the mutant bars hold.
+
+A drop while the header waits
+-----------------------------
+
+On the RTL of 9ed4e4d, a frame dropped while its header waited at the port with dl_tready low stayed DRAINING (STATUS 0x00000042) until dl_tready returned. stream_out sent the header's beats from frame_ctrl's cell and timing words and the live frame count, and answered header_ready only after the third beat had left, while frame_ctrl's drain_done required header_valid low. A drop's discards also began only in STATE_IDLE, STATE_CLOSE and STATE_TAIL, so the FCH block queued behind the header could not drain either.
+
+The mend takes the header's three words (the tag word with the frame number, CELL and TIMING) into stream_out when the header starts, answers header_ready at that moment, and runs a drop's discards in STATE_HEADER as beside a close that waits at the port. frame_ctrl's header_sent, which lets the FCH block be queued, is now set when the header starts; the FCH packet still follows the header, since stream_out leaves STATE_HEADER only after its last beat. stream_out alone grows from 886 to 955 cells (yosys with read_slang, each module alone at ss), the 80 flops of the three words.
+
+The bench step is two plays of drop_stall at the end of test=backpressure, with its descriptors written before the frame without COMMIT and dl_tready low from ul_strobe on: the frame dropped by the OVERRUN that follows, and by REARM 1,000 cycles after dl_tvalid rises with the header's first beat. Each must show ARMED without DRAINING within 6,000 cycles of the drop while the header still waits, and then send the header whole and nothing more of the frame. ``signoff run signoff/jaipur_rx.toml --only design,bench`` with this bench:
+
+.. code-block:: text
+
+   RTL of 9ed4e4d:  FAIL bench 17 of 18 items passed
+                    STATUS 00000042 6001 cycles after OVERRUN, ARMED without DRAINING expected
+                    STATUS 00000042 6000 cycles after REARM, ARMED without DRAINING expected
+   mended RTL:      PASS bench 18 of 18 items passed
+                    OVERRUN 28588 cycles after ul_strobe; ARMED 19 cycles after OVERRUN
+                    REARM 9549 cycles after ul_strobe; ARMED 426 cycles after REARM
+
+The control unit test (tests/unit/ctrl_tb.sv, Verilator ``--binary --timing``) passes on the mended RTL unchanged.

@@ -531,6 +531,9 @@ module jaipur_rx_tb;
       advance_skipped();
   endfunction
 
+  // set while a header that waited at the port through its frame's drop may leave after detection restarted
+  bit header_after_drop = 1'b0;
+
   function automatic void check_header(input int number, input bit error_mark);
     frame_t frame;
     logic [31:0] cell_word;
@@ -572,7 +575,7 @@ module jaipur_rx_tb;
     epsilon = phase_step_tones(timing_word[15:0]);
     if (epsilon - frame.epsilon / 65536.0 > 3.0 / 128.0 || frame.epsilon / 65536.0 - epsilon > 3.0 / 128.0)
       fail($sformatf("%s frame %0d fractional offset %0.3f against %0.3f", case_name, frame_active, epsilon, frame.epsilon / 65536.0));
-    if (!stat_acquired || !stat_cell_valid)
+    if ((!stat_acquired || !stat_cell_valid) && !header_after_drop)
       fail($sformatf("header sent with stat_acquired %0d and stat_cell_valid %0d", stat_acquired, stat_cell_valid));
     $display("frame %0d (%s): preamble %0d cell %0d segment %0d offset %0d epsilon %0.3f index %0d", number, case_name,
              cell_word[6:0], cell_word[13:8], cell_word[17:16], signed_field(32'(cell_word[22:20]), 3), epsilon, timing_word[25:16]);
@@ -1883,6 +1886,85 @@ module jaipur_rx_tb;
       fail($sformatf("ERROR reads %08h after the overrun", value));
     cfg_write(ERROR, 32'h1);
     error_allowed = '0;
+    stop_playing();
+
+    // dl_tready low from ul_strobe on, so that the header waits at the port when the frame is dropped
+    drop_behind_header(1'b0);
+    drop_behind_header(1'b1);
+  endtask
+
+  // A frame dropped while its header waits at the port, by the ring's overrun or by REARM 1,000 cycles
+  // after the header's first beat is offered: detection starts again while dl_tready is still low, and
+  // when it returns the header leaves whole and nothing else of the frame follows.
+  task automatic drop_behind_header(input bit rearm);
+    logic [31:0] value;
+    longint stalled;
+    longint dropped;
+    longint offered;
+    int frame;
+    int strobes_before;
+    int headers_before;
+    string event_name;
+
+    step = rearm ? "REARM behind a waiting header" : "overrun behind a waiting header";
+    ready_percent = 100;
+    stall_left = 0;
+    firmware_mode = 1;
+    start_case("drop_stall", 1'b0);
+    frame = frames.size() - 1;
+    write_ahead(frame);
+    for (int p = frames[frame].packet_first; p < frames[frame].packet_first + frames[frame].packet_count; p++)
+      packet_skip[p] = 1'b1;
+    frame_truncate[frame] = 1'b1;
+    strobes_before = strobes;
+    headers_before = headers_seen;
+    wait (strobes > strobes_before);
+    @(negedge core_clk);
+    ready_hold_low = 1'b1;
+    stalled = core_cycle;
+    while (!dl_tvalid && core_cycle < stalled + 20000)
+      @(posedge core_clk);
+    if (!dl_tvalid)
+      fail("no header offered 20,000 cycles after ul_strobe");
+    offered = core_cycle;
+    if (rearm) begin
+      repeat (1000) @(posedge core_clk);
+      cfg_write(CONTROL, 32'h3);
+      event_name = "REARM";
+    end else begin
+      error_allowed = 4'b0001;
+      while (!stat_error[ERROR_OVERRUN] && core_cycle < stalled + 40000)
+        @(posedge core_clk);
+      if (!stat_error[ERROR_OVERRUN])
+        fail("no OVERRUN 40,000 cycles after ul_strobe with dl_tready low");
+      event_name = "OVERRUN";
+    end
+    dropped = core_cycle;
+    $display("%s %0d cycles after ul_strobe, the header offered %0d cycles after it", event_name, dropped - stalled,
+             offered - stalled);
+    wait_armed(dropped + 6000, event_name, dropped);
+    if (!dl_tvalid || headers_seen != headers_before)
+      fail("the header did not wait at the port through the drop");
+    header_after_drop = 1'b1;
+    ready_hold_low = 1'b0;
+    while (headers_seen == headers_before && core_cycle < dropped + 20000)
+      @(posedge core_clk);
+    header_after_drop = 1'b0;
+    if (headers_seen == headers_before)
+      fail("the waiting header did not leave when dl_tready returned");
+    else if (frame_active == frame)
+      advance_skipped();
+    repeat (3000) @(posedge core_clk);
+    if (dl_tvalid || packet_beats != 0)
+      fail("a packet of the dropped frame followed its header");
+    if (!rearm) begin
+      cfg_read(ERROR, value);
+      if (value != 32'h1)
+        fail($sformatf("ERROR reads %08h after the overrun", value));
+      cfg_write(ERROR, 32'h1);
+      error_allowed = '0;
+    end
+    firmware_mode = 0;
     stop_playing();
   endtask
 

@@ -136,7 +136,7 @@ The interface manual tables what each reset alone does at the ports. Inside, the
 Stream assembly
 ~~~~~~~~~~~~~~~
 
-stream_out keeps a queue of eight block entries from frame_ctrl (packet kind, descriptor index, opens, closes). At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low. A full word that still waits for the held word to leave is discarded, and the held word ends the packet with the error close. A packet whose closing beats already wait at the port is whole, or already marked, and ends as it stands while the discards go on beside it.
+stream_out keeps a queue of eight block entries from frame_ctrl (packet kind, descriptor index, opens, closes). A header starts only while no packet is open: stream_out then takes its three words (the tag word with the frame number, CELL and TIMING) into registers of its own and answers frame_ctrl at once, so frame_ctrl holds nothing of the header while its beats wait at the port. At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low. A full word that still waits for the held word to leave is discarded, and the held word ends the packet with the error close. A packet whose closing beats already wait at the port is whole, or already marked, and ends as it stands while the discards go on beside it. A header that waits at the port is likewise whole: a drop's discards run beside it, the FCH block queued behind it included, detection starts again while dl_tready is still low, and the header leaves whole when dl_tready returns, with nothing more of its frame after it.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -148,12 +148,12 @@ Size and verification
 
 .. table:: Cells after synthesis (yosys with read_slang, sky130_fd_sc_hd at ss, each module alone)
 
-   ==========  =====  ==============================================
+   ==========  =====  ====================================================
    Unit        Cells  Main content
-   ==========  =====  ==============================================
+   ==========  =====  ====================================================
    cfg_regs    1,915  16 descriptors in flops, read multiplexers
    frame_ctrl  1,981  sequencers, counters, descriptor checks
-   stream_out  845    block queue, word assembly, skid buffer
-   ==========  =====  ==============================================
+   stream_out  955    block queue, header words, word assembly, skid buffer
+   ==========  =====  ====================================================
 
 The unit test (tests/unit/ctrl_tb.sv) runs the three units with behavioural stand-ins for the datapath units. It checks the AXI4-Lite slave in the first cycle after reset, with a read and a write of one register in the same cycle, with held-back responses and with SLVERR cases, and a table write that waits for a search. It runs frames with the DL-MAP's last row kept, checking every slot request, block and packet byte, the strobe's latency and the age at which the kept row is released, then a kept-row descriptor written after its deadline, a long dl_tready stall that overruns the ring, a REARM while the first 16-QAM block after a QPSK burst waits for the deinterleaver, a stall from the end of the header so that the drop meets the FCH packet's close at the port, core_rst_n and cfg_rst_n each alone in mid-frame with accesses right after, a frame ended early by COMMIT, a failed FCH, a late cell search and a row of fifteen one-slot 16-QAM bursts. The stand-in of the deinterleaver and decoder takes blocks into eight pages as the deinterleaver's ring does and fails any slot request whose modulation differs from its block's. The test fails if frame_ctrl ever has more than eight blocks in it, or fewer than eight at most in the row of one-slot bursts, and after each drop under a stall detection must start again while dl_tready is still low. It runs under Verilator (``--binary --timing``). The stand-ins follow the other units' port behaviour but not their timing, so this test does not check the cycle figures above.

@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit 9ed4e4d, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. Commit 9ed4e4d carries seven receiver mends, each with a bench step that fails on the RTL before it (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver and drains while dl_tready is low, u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun it, the soft values no longer depend on the carrier phase (runs/soft-values.rst), and the detector rounds its sample words and fires only on a crossing from below after 16 measured samples below. Its make signoff on a clean checkout (runs/make-signoff-9ed4e4d.rst) laid the design out from synthesis and ended SIGNOFF PASS with 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 5 of its 40 plays on the RTL, as signoff/pending lists them (see the Open table). The hand-off views of that run failed their SDC check at first by 0.2 ps over a 1 ps tolerance, which commit 81e4069 set to 2 ps with its reason; make handoff and the view checks then passed on the same build. No release run (`signoff run signoff/jaipur_rx.toml --release`) has been made of this layout.
+jaipur_rx is not signed off. Commit 9ed4e4d carries seven receiver mends, each with a bench step that fails on the RTL before it (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver and drains while dl_tready is low, u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun it, the soft values no longer depend on the carrier phase (runs/soft-values.rst), and the detector rounds its sample words and fires only on a crossing from below after 16 measured samples below. Its make signoff on a clean checkout (runs/make-signoff-9ed4e4d.rst) laid the design out from synthesis and ended SIGNOFF PASS with 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 5 of its 40 plays on the RTL, as signoff/pending lists them (see the Open table). The hand-off views of that run failed their SDC check at first by 0.2 ps over a 1 ps tolerance, which commit 81e4069 set to 2 ps with its reason; make handoff and the view checks then passed on the same build. No release run (`signoff run signoff/jaipur_rx.toml --release`) has been made of this layout. A later commit mends a drop while the frame's header waits at the port, which held detection until dl_tready returned (runs/receiver-mends.rst, "A drop while the header waits"); the layout of 9ed4e4d does not carry that mend.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 
@@ -72,7 +72,6 @@ Every figure in the 9ed4e4d column comes from the make signoff of 9ed4e4d on a c
 |---|---|---|---|
 | margin-phases: every margin case at the four decimator phases, on the RTL | 35 of 40 plays decode on main (26 of 28 in release 1.2) | qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1 and qam16_margin_d at phases 2 and 3; each play is one noise draw at its case's edge, and with main's soft values the chain fails fewer new draws than release 1.2 at every case and phase (runs/soft-values.rst), yet single draws cross the edge both ways | none planned for the plays |
 | 16-QAM soft values of weak clusters | the noise-free fading frame decodes at every gain and carrier phase tried on the chain | inner values of clusters 8 to 10 dB below the pair's mean are still mostly 0 and 1; every larger scale tried lost frames at the margin cases (runs/soft-values.rst) | a format with more resolution at that depth, judged on the chain |
-| Drop while a header waits at the port | ARMED returns once dl_tready does | stream_out reads the header's words from frame_ctrl, so detection cannot start again while a header is held (runs/receiver-mends.rst) | header words latched in stream_out; not built |
 | The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 

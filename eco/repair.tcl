@@ -313,7 +313,8 @@ foreach {name slack} [lsort -stride 2 -index 1 -real $shift_slack] {
     if {$pin eq ""} { error "eco: shift hold endpoint $name not found" }
     set func_slack [get_property $pin slack_min]
     if {![string is double -strict $func_slack] || $func_slack > 1e3} {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        # the timer's name of an instance in a generate block has no escapes, its database name has
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         lassign [[$inst findITerm [lindex [split $name /] end]] getAvgXY] found x y
         insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.72}]] \

@@ -1,7 +1,7 @@
 Sample port capture
 ===================
 
-Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit f31fbcd, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
+Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit dfd55e9, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
 
 Corner ss
 ---------
@@ -20,102 +20,102 @@ Parasitics final_ss.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.511
-     - 0.769
-     - -0.955
-     - -1.385
-     - 2.111
-   * - rx_data[0]
-     - fall
-     - 1.612
-     - 0.561
-     - -0.992
-     - -1.424
-     - 2.150
-   * - rx_data[1]
-     - rise
-     - 0.527
-     - 0.754
-     - -0.967
-     - -1.397
-     - 2.115
-   * - rx_data[1]
-     - fall
-     - 1.688
-     - 0.476
-     - -1.058
-     - -1.497
-     - 2.215
-   * - rx_data[2]
-     - rise
-     - 0.471
-     - 0.807
+     - 0.483
+     - 0.799
      - -0.928
      - -1.355
-     - 2.084
+     - 2.090
+   * - rx_data[0]
+     - fall
+     - 1.623
+     - 0.548
+     - -0.999
+     - -1.433
+     - 2.167
+   * - rx_data[1]
+     - rise
+     - 0.438
+     - 0.840
+     - -0.895
+     - -1.321
+     - 2.080
+   * - rx_data[1]
+     - fall
+     - 1.601
+     - 0.569
+     - -0.981
+     - -1.414
+     - 2.173
+   * - rx_data[2]
+     - rise
+     - 0.445
+     - 0.831
+     - -0.911
+     - -1.338
+     - 2.080
    * - rx_data[2]
      - fall
-     - 1.615
-     - 0.556
-     - -0.996
-     - -1.429
-     - 2.159
+     - 1.585
+     - 0.586
+     - -0.976
+     - -1.409
+     - 2.151
    * - rx_data[3]
      - rise
-     - 0.508
-     - 0.772
-     - -0.954
-     - -1.384
-     - 2.115
+     - 0.415
+     - 0.861
+     - -0.887
+     - -1.313
+     - 2.073
    * - rx_data[3]
      - fall
-     - 1.665
-     - 0.497
-     - -1.042
-     - -1.481
-     - 2.212
+     - 1.561
+     - 0.610
+     - -0.957
+     - -1.388
+     - 2.149
    * - rx_data[4]
      - rise
-     - 0.478
-     - 0.799
-     - -0.933
-     - -1.361
-     - 2.089
+     - 0.442
+     - 0.834
+     - -0.907
+     - -1.334
+     - 2.082
    * - rx_data[4]
      - fall
-     - 1.618
-     - 0.554
-     - -0.998
-     - -1.431
+     - 1.621
+     - 0.545
+     - -1.007
+     - -1.443
+     - 2.190
+   * - rx_data[5]
+     - rise
+     - 0.483
+     - 0.795
+     - -0.936
+     - -1.364
+     - 2.086
+   * - rx_data[5]
+     - fall
+     - 1.625
+     - 0.547
+     - -1.003
+     - -1.437
      - 2.159
-   * - rx_data[5]
-     - rise
-     - 0.453
-     - 0.824
-     - -0.915
-     - -1.342
-     - 2.080
-   * - rx_data[5]
-     - fall
-     - 1.600
-     - 0.572
-     - -0.986
-     - -1.418
-     - 2.156
    * - rx_frame
      - rise
-     - 0.473
-     - 0.805
-     - -0.927
-     - -1.354
-     - 2.077
+     - 0.424
+     - 0.854
+     - -0.887
+     - -1.313
+     - 2.076
    * - rx_frame
      - fall
-     - 1.619
-     - 0.554
-     - -0.997
-     - -1.430
-     - 2.153
+     - 1.577
+     - 0.595
+     - -0.964
+     - -1.396
+     - 2.159
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,19 @@ Parasitics final_ss.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.453 ns
+     - 0.415 ns
      - pass
    * - Worst hold slack
      - positive
-     - 0.476 ns
+     - 0.545 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.079 ns (fall edge hold paths, from rx_data[1] to rx_data[5])
+     - 0.054 ns (fall edge hold paths, from rx_data[4] to rx_data[3])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 2.215 ns
+     - 2.190 ns
      - pass
 
 Corner ff
@@ -158,102 +158,102 @@ Parasitics final_ff.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.437
-     - 1.471
-     - -0.398
-     - -0.532
-     - 0.784
+     - 0.429
+     - 1.481
+     - -0.390
+     - -0.522
+     - 0.776
    * - rx_data[0]
      - fall
-     - 1.566
-     - 1.400
-     - -0.404
-     - -0.540
-     - 0.791
+     - 1.574
+     - 1.391
+     - -0.411
+     - -0.547
+     - 0.801
    * - rx_data[1]
      - rise
-     - 0.442
-     - 1.465
-     - -0.403
-     - -0.537
-     - 0.786
+     - 0.412
+     - 1.498
+     - -0.375
+     - -0.504
+     - 0.768
    * - rx_data[1]
-     - fall
-     - 1.601
-     - 1.361
-     - -0.434
-     - -0.573
-     - 0.822
-   * - rx_data[2]
-     - rise
-     - 0.419
-     - 1.489
-     - -0.382
-     - -0.513
-     - 0.766
-   * - rx_data[2]
      - fall
      - 1.568
-     - 1.397
-     - -0.407
-     - -0.543
-     - 0.796
-   * - rx_data[3]
+     - 1.399
+     - -0.406
+     - -0.540
+     - 0.803
+   * - rx_data[2]
      - rise
-     - 0.437
-     - 1.471
-     - -0.399
-     - -0.532
-     - 0.786
-   * - rx_data[3]
-     - fall
-     - 1.593
-     - 1.369
-     - -0.428
-     - -0.566
-     - 0.820
-   * - rx_data[4]
-     - rise
-     - 0.422
-     - 1.486
-     - -0.384
-     - -0.516
-     - 0.769
-   * - rx_data[4]
-     - fall
-     - 1.569
-     - 1.396
-     - -0.408
-     - -0.543
-     - 0.796
-   * - rx_data[5]
-     - rise
-     - 0.415
-     - 1.493
+     - 0.413
+     - 1.494
      - -0.378
      - -0.509
-     - 0.766
+     - 0.767
+   * - rx_data[2]
+     - fall
+     - 1.561
+     - 1.403
+     - -0.403
+     - -0.538
+     - 0.795
+   * - rx_data[3]
+     - rise
+     - 0.404
+     - 1.504
+     - -0.370
+     - -0.500
+     - 0.765
+   * - rx_data[3]
+     - fall
+     - 1.553
+     - 1.412
+     - -0.397
+     - -0.530
+     - 0.795
+   * - rx_data[4]
+     - rise
+     - 0.412
+     - 1.496
+     - -0.377
+     - -0.508
+     - 0.768
+   * - rx_data[4]
+     - fall
+     - 1.578
+     - 1.385
+     - -0.417
+     - -0.553
+     - 0.813
+   * - rx_data[5]
+     - rise
+     - 0.425
+     - 1.483
+     - -0.387
+     - -0.519
+     - 0.770
    * - rx_data[5]
      - fall
-     - 1.564
-     - 1.401
-     - -0.405
-     - -0.540
-     - 0.796
+     - 1.573
+     - 1.392
+     - -0.411
+     - -0.548
+     - 0.798
    * - rx_frame
      - rise
-     - 0.419
-     - 1.490
-     - -0.380
-     - -0.512
-     - 0.763
+     - 0.407
+     - 1.502
+     - -0.371
+     - -0.501
+     - 0.766
    * - rx_frame
      - fall
-     - 1.568
-     - 1.397
-     - -0.406
-     - -0.542
-     - 0.793
+     - 1.559
+     - 1.406
+     - -0.400
+     - -0.534
+     - 0.799
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +264,18 @@ Parasitics final_ff.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.415 ns
+     - 0.404 ns
      - pass
    * - Worst hold slack
      - positive
-     - 1.361 ns
+     - 1.385 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.033 ns (fall edge hold paths, from rx_data[1] to rx_data[0])
+     - 0.023 ns (fall edge hold paths, from rx_data[4] to rx_data[3])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 0.822 ns
+     - 0.813 ns
      - pass
 

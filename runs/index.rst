@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of 9ed4e4d (runs/make-signoff-9ed4e4d.rst), as sign-off wrote them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of dfd55e9 (runs/make-signoff-dfd55e9.rst), as sign-off wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +509,8 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - see the record
      -
    * - receiver-mends.rst
-     - a298b01 to 9ed4e4d, RTL bench, unit benches and models
-     - seven receiver mends, each with a bench step that fails before it; the detector's count before a first crossing on the restart probe
+     - a298b01 to 8ab41fa, RTL bench, unit benches and models
+     - eight receiver mends, each with a bench step that fails before it; the detector's count before a first crossing on the restart probe; the drop while the header waits at the port
      -
      -
      -
@@ -538,3 +538,13 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 49,924 at synthesis
      - 671,129 with the tree and repairs
+   * - make-signoff-dfd55e9.rst
+     - 8ab41fa from an empty build folder through detailed routing, then 00845d0 and dfd55e9 from the ECO on that folder
+     - SIGNOFF PASS, 29 passed; every project check, the phase check open (5 of 40); 00845d0's sign-off had failed shift hold at tt (-0.005) and one data slew
+     - +0.644 (shift), +0.415 (func)
+     - 0
+     - +0.040 (shift, ff), +0.068 (func, ff)
+     -
+     - 0 (router), DRC and LVS pass
+     - 50,117 at synthesis
+     - 673,676 with the tree and repairs

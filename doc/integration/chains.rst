@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit f31fbcd, make final
+.. written by scripts/integration_tables.py from final.odb of commit dfd55e9, make final
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -12,49 +12,49 @@
      - Domains
    * - scan_in[0]
      - scan_out[0]
-     - 1205
-     - 1205
+     - 1232
+     - 1232
      - 0
      - core
    * - scan_in[1]
      - scan_out[1]
-     - 1205
-     - 1204
+     - 1233
+     - 1232
      - 1
      - rx,core
    * - scan_in[2]
      - scan_out[2]
-     - 1204
-     - 1204
+     - 1233
+     - 1233
      - 1
      - cfg,core
    * - scan_in[3]
      - scan_out[3]
-     - 1205
-     - 1205
+     - 1233
+     - 1233
      - 0
      - core
    * - scan_in[4]
      - scan_out[4]
-     - 1205
-     - 1205
+     - 1233
+     - 1233
      - 1
      - cfg,core
    * - scan_in[5]
      - scan_out[5]
-     - 1205
-     - 1205
+     - 1233
+     - 1233
      - 1
      - cfg,core
    * - scan_in[6]
      - scan_out[6]
-     - 1205
-     - 1205
+     - 1233
+     - 1233
      - 0
      - core
    * - scan_in[7]
      - scan_out[7]
-     - 1205
-     - 1205
+     - 1232
+     - 1232
      - 1
      - cfg,core

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit f31fbcd, make final
+.. written by scripts/integration_tables.py from final.odb of commit dfd55e9, make final
 
 .. list-table:: Paths between core_clk and cfg_clk, worst slack (ns), and the skew at the pins that they absorb
    :header-rows: 1
@@ -10,17 +10,17 @@
      - cfg_clk late by at most
      - cfg_clk early by at most
    * - ss
-     - 4.350 / 0.631
-     - 6.394 / 0.705
-     - 0.631
-     - 0.705
+     - 4.353 / 0.523
+     - 3.271 / 0.682
+     - 0.523
+     - 0.682
    * - tt
-     - 5.553 / 0.348
-     - 9.624 / 0.296
-     - 0.348
+     - 5.552 / 0.296
+     - 8.198 / 0.277
      - 0.296
+     - 0.277
    * - ff
-     - 6.107 / 0.222
-     - 10.875 / 0.138
-     - 0.222
-     - 0.138
+     - 6.102 / 0.202
+     - 9.996 / 0.132
+     - 0.202
+     - 0.132

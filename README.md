@@ -4,9 +4,9 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 ![Routed jaipur_rx: nine SRAM macros in two rows, the datapath in the middle band](runs/jaipur_rx_final.png)
 
-The routed design of commit 9ed4e4d, from its make signoff on a clean checkout (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
+The routed design of commit dfd55e9, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. Commit 9ed4e4d carries seven receiver mends, each with a bench step that fails on the RTL before it (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver and drains while dl_tready is low, u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun it, the soft values no longer depend on the carrier phase (runs/soft-values.rst), and the detector rounds its sample words and fires only on a crossing from below after 16 measured samples below. Its make signoff on a clean checkout (runs/make-signoff-9ed4e4d.rst) laid the design out from synthesis and ended SIGNOFF PASS with 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 5 of its 40 plays on the RTL, as signoff/pending lists them (see the Open table). The hand-off views of that run failed their SDC check at first by 0.2 ps over a 1 ps tolerance, which commit 81e4069 set to 2 ps with its reason; make handoff and the view checks then passed on the same build. No release run (`signoff run signoff/jaipur_rx.toml --release`) has been made of this layout. A later commit mends a drop while the frame's header waits at the port, which held detection until dl_tready returned (runs/receiver-mends.rst, "A drop while the header waits"); the layout of 9ed4e4d does not carry that mend.
+jaipur_rx is not signed off. Commit dfd55e9 carries eight receiver mends, each with a bench step that fails on the RTL before it (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver, drains while dl_tready is low, and no longer holds detection while the frame's header waits at the port; u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun it; the soft values no longer depend on the carrier phase (runs/soft-values.rst); and the detector rounds its sample words and fires only on a crossing from below after 16 measured samples below. Its make signoff (runs/make-signoff-dfd55e9.rst) ended SIGNOFF PASS with 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 5 of its 40 plays on the RTL, exactly those that signoff/pending lists (see the Open table). That run began at the ECO stage on the build folder of a make signoff of 8ab41fa, which had run from an empty folder through detailed routing and stopped in the ECO on a name lookup; 00845d0 mends the lookup, and dfd55e9 adds two ECO scripts after a sign-off of 00845d0's ECO failed shift hold at tt by 0.005 ns and one data slew (the record tells the three runs). No release run (`signoff run signoff/jaipur_rx.toml --release`) has been made of this layout, and the strobe latency with SDF delays (make check-strobe-sdf) has not been measured on it.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 
@@ -14,16 +14,16 @@ Which margin cases the random starts of sign-off's bench and gatesim move: the b
 
 ## Status
 
-Every figure in the 9ed4e4d column comes from the make signoff of 9ed4e4d on a clean checkout (runs/make-signoff-9ed4e4d.rst): sign-off's checks, named in the last column, and the project's checks, which make signoff ran after sign-off on the same database. The hand-off views and the checks that read them (check-views, check-fails) ran again on the same build with commit 81e4069, whose only change to them is the SDC check's tolerance. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of releases 1.2, 1.1 and 1.0 are in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst.
+Every figure in the dfd55e9 column comes from the make signoff of dfd55e9 (runs/make-signoff-dfd55e9.rst): sign-off's checks, named in the last column, and the project's checks, which make signoff ran after sign-off on the same database. That run began at the ECO stage, on the build folder of a make signoff of 8ab41fa that had run from an empty folder through detailed routing; synthesis, constraints and the flow up to routing are the same in both commits. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of the layout before the last mend are in runs/make-signoff-9ed4e4d.rst, those of releases 1.2, 1.1 and 1.0 in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst.
 
-| Target | Specification | 9ed4e4d | Check |
+| Target | Specification | dfd55e9 | Check |
 |---|---|---|---|
-| Cell count | about 40,000 (estimate), at most 80,000 | 49,924 at synthesis; 48,721 in the final netlist, buffers and ties aside | size |
+| Cell count | about 40,000 (estimate), at most 80,000 | 50,117 at synthesis; 48,911 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
 | Bench runs | every run passes | 18 of 18 on the RTL | bench |
 | Bench on the netlists | every run passes from every start | 24 of 24, every run from seeds 1 to 3 and all ones on synth.v and on the final netlist | gatesim |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | mutants |
-| Coverage | 90% of lines and branches | 98.35% of lines, 97.36% of branches | coverage |
+| Coverage | 90% of lines and branches | 98.56% of lines, 97.76% of branches | coverage |
 | Equivalence, final netlist to synthesis | proved | proved, 6 of 6 | equiv |
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
@@ -31,25 +31,25 @@ Every figure in the 9ed4e4d column comes from the make signoff of 9ed4e4d on a c
 | Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, not measured | check-strobe |
 | Margin cases at the four decimator phases | every case decodes at every phase | 35 of 40 plays decode; qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1, qam16_margin_d at phases 2 and 3 (open, runs/margin-phases.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
-| Starting utilization | 46% within 0.5 points | 46.41% of the core | check-utilization |
-| Routing | no router violation | 0 violations, no open or short, 2.83 m of wire | routing |
-| Setup, func, with 5% OCV | positive | +0.062 ns at ss (rx_data[0] into its rising-edge capture flop), +0.234 ns at tt, +0.272 ns at ff | slack |
-| Hold, func | positive at ss, tt and ff | +0.359, +0.135, +0.047 ns (sign-off's slack items); removal +0.327, +0.157, +0.090 ns, from the rx reset synchronizer into capture_valid | slack |
-| Setup and hold, shift | positive | setup +0.560 ns at ss (rx_frame into its falling-edge capture flop); hold +0.214, +0.074, +0.038 ns (at ff cfg_rst_n into its synchronizer) | slack |
-| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.589 ns at ss (u_pre1 addr1[7]) | electrical |
-| Clock pin slew at tt | 150 ps | 0 of 9,787 pins over, worst 132.23 ps | clocks |
-| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.159 ns, cfg_clk 0.129 ns, rx_fclk 0.222 ns, scan_clk 0.207 ns at ss | clocks |
+| Starting utilization | 46% within 0.5 points | 46.45% of the core | check-utilization |
+| Routing | no router violation | 0 violations, no open or short, 2.84 m of wire | routing |
+| Setup, func, with 5% OCV | positive | +0.415 ns at ss, +0.439 ns at tt, +0.404 ns at ff (rx_data[3] into its rising-edge capture flop at each corner) | slack |
+| Hold, func | positive at ss, tt and ff | +0.421, +0.170, +0.068 ns (sign-off's slack items); removal +0.191, +0.122, +0.081 ns, from the sample FIFO's write release register into its write pointer | slack |
+| Setup and hold, shift | positive | setup +0.644 ns at ss (rx_data[3] into its falling-edge capture flop); hold +0.194, +0.071, +0.040 ns (at ff scan_in[3] into u_sample_buffer.read_address[0]_reg) | slack |
+| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.576 ns at ss (u_pre1 addr0[0]) | electrical |
+| Clock pin slew at tt | 150 ps | 0 of 9,867 pins over, worst 128.69 ps | clocks |
+| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.095 ns, cfg_clk 0.113 ns, rx_fclk 0.098 ns, scan_clk 0.259 ns at ss | clocks |
 | Antennas | none | none | antenna |
-| Power, workload run at tt | for the IR budget | 135.5 mW (estimate) | power |
+| Power, workload run at tt | for the IR budget | 135.0 mW (estimate) | power |
 | Static IR drop | 3% per rail | 0.53% on VPWR, 0.53% on VGND (estimate) | ir |
-| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.568 ns and 3.381 ns at ss; 0.210 ns and 1.302 ns at ff | check-clocks |
-| cfg_clk against core_clk | within 0.3 ns | +0.051 ns at ss, -0.031 ns at ff | check-clocks |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.062 ns, hold 0.745 ns, spread 0.094 ns, insertion 1.966 ns; ff: 0.272, 1.467, 0.047, 0.723 ns | check-capture |
+| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.380 ns and 3.184 ns at ss; 0.157 ns and 1.230 ns at ff | check-clocks |
+| cfg_clk against core_clk | within 0.3 ns | +0.032 ns at ss, -0.013 ns at ff | check-clocks |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.415 ns, hold 0.545 ns, spread 0.054 ns, insertion 2.190 ns; ff: 0.404, 1.385, 0.023, 0.813 ns | check-capture |
 | LVS | clean | 11 of 11 (SRAMs as the kit's black boxes) | lvs |
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
-| Scan shift through every chain | every chain flushes | 8 chains of 1,231 bits each flush on the final netlist | check-scan-flush |
+| Scan shift through every chain | every chain flushes | 8 chains of 1,241 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
-| Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs; each mode's and corner's SDC gives sign-off's port slacks within 1.2 ps | check-views |
+| Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs; each mode's and corner's SDC gives sign-off's port slacks within 1.2 ps (tolerance 2 ps) | check-views |
 | Checks fail on bad inputs | every project check | each check's script fails on its bad input (the phase check's rule on the patched RTL, a failed build, a missing case folder and a play without a verdict), and on a missing file, an empty report and an unparsed row | check-fails |
 
 ## Closed
@@ -64,7 +64,8 @@ Every figure in the 9ed4e4d column comes from the make signoff of 9ed4e4d on a c
 - The reset check on synth.v: the 810 registers whose next state reads their own output keep their synchronous reset as a gate of their own.
 - Antennas, routing, DRC, LVS, the power grid and IR drop, the rtl check on a layout of the synthesis that keeps every register, and equivalence of the final netlist.
 - The frame strobe latency on the RTL and the netlists (runs/strobe-latency.rst) and the hand-off views with the integration notes (doc/integration.rst).
-- Seven receiver defects after release 1.2, each mended with a bench step that fails before the mend (runs/receiver-mends.rst): the drop's drain of a waiting block and under dl_tready low, the page ring for rows and kept rows of one-slot 16-QAM bursts, soft values independent of the carrier phase, rounded detector words, and the crossing rule with 16 measured samples below before a first crossing (none of 700,000 modelled late restarts fires, model/restart_probe.py). The make signoff of 9ed4e4d laid them out.
+- Eight receiver defects after release 1.2, each mended with a bench step that fails before the mend (runs/receiver-mends.rst): the drop's drain of a waiting block, under dl_tready low, and behind a header that waits at the port; the page ring for rows and kept rows of one-slot 16-QAM bursts; soft values independent of the carrier phase; rounded detector words; and the crossing rule with 16 measured samples below before a first crossing (none of 700,000 modelled late restarts fires, model/restart_probe.py). The make signoff of dfd55e9 laid them out.
+- Shift hold at the sample port's lanes on routed wires: the capture flops sit at the far end of the rx_fclk tree, and with the tree stage's scan delay cell rx_data[0] missed shift hold at tt by 0.005 ns; eco/rx_scan_delay.tcl sets that cell to clkbuf_2 on the routed database (+0.071 ns at tt in dfd55e9). Data slew after the ECO's timing repairs: eco/slew.tcl sizes up any driver over 0.70 ns once they are done (runs/make-signoff-dfd55e9.rst).
 
 ## Open
 
@@ -72,14 +73,14 @@ Every figure in the 9ed4e4d column comes from the make signoff of 9ed4e4d on a c
 |---|---|---|---|
 | margin-phases: every margin case at the four decimator phases, on the RTL | 35 of 40 plays decode on main (26 of 28 in release 1.2) | qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1 and qam16_margin_d at phases 2 and 3; each play is one noise draw at its case's edge, and with main's soft values the chain fails fewer new draws than release 1.2 at every case and phase (runs/soft-values.rst), yet single draws cross the edge both ways | none planned for the plays |
 | 16-QAM soft values of weak clusters | the noise-free fading frame decodes at every gain and carrier phase tried on the chain | inner values of clusters 8 to 10 dB below the pair's mean are still mostly 0 and 1; every larger scale tried lost frames at the margin cases (runs/soft-values.rst) | a format with more resolution at that depth, judged on the chain |
-| The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
+| The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n), nor in dfd55e9 (+0.040 ns at worst, on scan_in[3]) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 
 ## Test command
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of 81e4069 with an empty HOME (env -i) returned 0 after 1,150 s: the floorplan check and its faults, check-chan-est at both seeds and the early sign-off passed, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (bench 18 of 18, mutants 28 of 30 and 20 of 20, coverage 98.35% and 97.36%), the phase check failed 5 of 40 plays, exactly those that signoff/pending names, and the rule's bad inputs all failed as they must.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of dfd55e9 with an empty HOME (env -i) returned 0 after 1,151 s: the floorplan check and its faults, check-chan-est at both seeds and the early sign-off passed, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (bench 18 of 18, mutants 28 of 30 and 20 of 20, coverage 98.56% and 97.76%), the phase check failed 5 of 40 plays, exactly those that signoff/pending names, and the rule's bad inputs all failed as they must.
 
 ## Other targets
 
@@ -103,7 +104,7 @@ The project's own checks cover what the sign-off command does not measure: scrip
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoffs of 9ed4e4d, a298b01, f31fbcd and 78a7726, like releases 1.2, 1.1 and 1.0 and the make signoffs before them, were built with these versions:
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoffs of dfd55e9, 9ed4e4d, a298b01, f31fbcd and 78a7726, like releases 1.2, 1.1 and 1.0 and the make signoffs before them, were built with these versions:
 
 | Tool | Version |
 |---|---|

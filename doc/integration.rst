@@ -228,4 +228,4 @@ RUN names the run that built the database in every file's note, and defaults to 
 Known misses
 ------------
 
-The block is not signed off. The make signoff of dfd55e9, whose final database these notes describe, ended SIGNOFF PASS, and every project check passed but one: the phase check, in which 5 of the 40 plays of the margin cases at the four decimator phases on the RTL fail, exactly the plays that signoff/pending names. The README's status table carries that miss, and its Open table the others (the 16-QAM soft values of weak clusters, long echoes with the line estimate, and the ECO's shift hold repair on crossing paths, which leaves no miss on this database). They concern the decoded bytes or the flow, not the views. No release run (``signoff run signoff/jaipur_rx.toml --release``) has been made of this database. Inside the block the core_clk skew is 0.380 ns and its insertion delay 3.184 ns at ss, every clock pin meets the 150 ps slew limit at tt (128.69 ps at worst), and the sample port's worst setup is 0.404 ns at ff (runs/make-signoff-dfd55e9.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.
+The block is not signed off. The make signoff of dfd55e9, whose final database these notes describe, ended SIGNOFF PASS, and every project check passed but one: the phase check, in which 5 of the 40 plays of the margin cases at the four decimator phases on the RTL fail, exactly the plays that signoff/pending names. The README's status table carries that miss, and its Open table the others (the 16-QAM soft values of weak clusters, long echoes with the line estimate, and the ECO's shift hold repair on crossing paths, which leaves no miss on this database). They concern the decoded bytes or the flow, not the views. Sign-off's release run of this database (``signoff run signoff/jaipur_rx.toml --release``) passes too (runs/make-signoff-dfd55e9.rst). Inside the block the core_clk skew is 0.380 ns and its insertion delay 3.184 ns at ss, every clock pin meets the 150 ps slew limit at tt (128.69 ps at worst), and the sample port's worst setup is 0.404 ns at ff (runs/make-signoff-dfd55e9.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.

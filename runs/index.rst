@@ -540,7 +540,7 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 671,129 with the tree and repairs
    * - make-signoff-dfd55e9.rst
      - 8ab41fa from an empty build folder through detailed routing, then 00845d0 and dfd55e9 from the ECO on that folder
-     - SIGNOFF PASS, 29 passed; every project check, the phase check open (5 of 40); 00845d0's sign-off had failed shift hold at tt (-0.005) and one data slew
+     - SIGNOFF PASS, 29 passed; every project check, the phase check open (5 of 40); release run SIGNOFF PASS, 30 passed; 00845d0's sign-off had failed shift hold at tt (-0.005) and one data slew
      - +0.644 (shift), +0.415 (func)
      - 0
      - +0.040 (shift, ff), +0.068 (func, ff)

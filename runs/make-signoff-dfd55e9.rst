@@ -112,4 +112,15 @@ make signoff then ran the project's checks four at a time on the same database. 
 
 At ff the capture report gave setup 0.404 ns, hold 1.385 ns, spread 0.023 ns and rx_fclk insertion 0.813 ns, and the clock report 0.157 ns of core_clk skew, 1.230 ns of insertion and cfg_clk -0.013 ns from core_clk. The reset check passed on the RTL and on synth.v, the strobe latency on the RTL (11 frames), synth.v and the final netlist (8 frames each), and the floorplan check and its faults on the stitched database. The hand-off SDC check held every mode and corner within 2 ps (1.2 ps at most, shift at tt; 0.5 ps at most elsewhere). Every other check's bad input failed as it must (reset check, strobe latency, scan flush, capture and clock reports, utilization, views). The scan chains hold 1,241 bits each, against 1,231 in 9ed4e4d, for the 80 header flops of stream_out. In the ff clock report's log one line was printed twice over itself ("limit 3.5 nsit 3.5 ns"); the report file that the check reads holds it whole.
 
-make capture-doc and make picture STAGE=final then ran on the same build (runs/capture-report.rst and the README's picture). Not run on this layout: the strobe latency with the SDF delays (make check-strobe-sdf) and the release run (``signoff run signoff/jaipur_rx.toml --release``).
+make capture-doc and make picture STAGE=final then ran on the same build (runs/capture-report.rst and the README's picture).
+
+Release run
+-----------
+
+``signoff run signoff/jaipur_rx.toml --release -j 12`` then ran alone on the same build from the clone at f470047, which adds only this record and documents to dfd55e9, from 02:51 to 03:29:
+
+.. code-block:: text
+
+   SIGNOFF PASS jaipur_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the make signoff passed again with the same figures, and record held the 14 figures of runs/signoff.csv to the run's (16 of 16 items). Not run on this layout: the strobe latency with the SDF delays (make check-strobe-sdf).

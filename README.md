@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit dfd55e9, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. Commit dfd55e9 carries eight receiver mends, each with a bench step that fails on the RTL before it (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver, drains while dl_tready is low, and no longer holds detection while the frame's header waits at the port; u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun it; the soft values no longer depend on the carrier phase (runs/soft-values.rst); and the detector rounds its sample words and fires only on a crossing from below after 16 measured samples below. Its make signoff (runs/make-signoff-dfd55e9.rst) ended SIGNOFF PASS with 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 5 of its 40 plays on the RTL, exactly those that signoff/pending lists (see the Open table). That run began at the ECO stage on the build folder of a make signoff of 8ab41fa, which had run from an empty folder through detailed routing and stopped in the ECO on a name lookup; 00845d0 mends the lookup, and dfd55e9 adds two ECO scripts after a sign-off of 00845d0's ECO failed shift hold at tt by 0.005 ns and one data slew (the record tells the three runs). No release run (`signoff run signoff/jaipur_rx.toml --release`) has been made of this layout, and the strobe latency with SDF delays (make check-strobe-sdf) has not been measured on it.
+jaipur_rx is not signed off. Commit dfd55e9 carries eight receiver mends, each with a bench step that fails on the RTL before it (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver, drains while dl_tready is low, and no longer holds detection while the frame's header waits at the port; u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun it; the soft values no longer depend on the carrier phase (runs/soft-values.rst); and the detector rounds its sample words and fires only on a crossing from below after 16 measured samples below. Its make signoff (runs/make-signoff-dfd55e9.rst) ended SIGNOFF PASS with 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 5 of its 40 plays on the RTL, exactly those that signoff/pending lists (see the Open table). That run began at the ECO stage on the build folder of a make signoff of 8ab41fa, which had run from an empty folder through detailed routing and stopped in the ECO on a name lookup; 00845d0 mends the lookup, and dfd55e9 adds two ECO scripts after a sign-off of 00845d0's ECO failed shift hold at tt by 0.005 ns and one data slew (the record tells the three runs). The release run of this layout (`signoff run signoff/jaipur_rx.toml --release`, on the same build) also ended SIGNOFF PASS, with 30 checks passed, record among them. The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on it, and the layout is not tagged.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 

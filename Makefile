@@ -174,7 +174,7 @@ ci: check-floorplan check-floorplan-fails early check-chan-est
 
 # the channel estimation unit bit for bit against its model, with the estimate driven to both limits
 CHAN_EST_SOURCES := tests/unit/chan_est_tb.sv rtl/chan_est.sv rtl/equalizer.sv rtl/equalizer_product.sv \
-	rtl/equalizer_square.sv rtl/soft_scale.sv rtl/tone_rotate.sv rtl/channel_estimate.sv rtl/pilot_prbs.sv rtl/soft_fifo.sv
+	rtl/equalizer_square.sv rtl/soft_scale.sv rtl/soft_code.sv rtl/tone_rotate.sv rtl/channel_estimate.sv rtl/pilot_prbs.sv rtl/soft_fifo.sv
 .PHONY: check-chan-est
 check-chan-est:
 	@mkdir -p $(BUILD)/chan_est

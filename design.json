@@ -30,7 +30,10 @@
     "rtl/rx_decimator.sv",
     "rtl/rx_sample_fifo.sv",
     "rtl/sample_buffer.sv",
+    "rtl/soft_code.sv",
+    "rtl/soft_combine.sv",
     "rtl/soft_fifo.sv",
+    "rtl/soft_level.sv",
     "rtl/soft_scale.sv",
     "rtl/split_accumulator.sv",
     "rtl/sram_1024x8.sv",

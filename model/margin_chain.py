@@ -35,6 +35,8 @@ DRAW_SEED = 7311
 SNR_STEPS = tuple(np.arange(-4, 9) * 0.25)
 WIDTH = chan_est_ref.WIDTH
 LIMIT = (1 << (WIDTH - 1)) - 1
+# main's soft values are codes of levels in quarter steps
+SOFT_FINE = 2
 
 VARIANTS = {
     "main": {},
@@ -58,6 +60,24 @@ VARIANTS = {
     "power level": {"power_level": True},
     "values half a step larger": {"log_offset": -1},
     "values half a step smaller": {"log_offset": 1},
+    "uniform steps": {"fine": 0, "levels": tuple(range(8))},
+    "five bits": {"fine": 1, "levels": tuple(range(16))},
+    "six bits": {"fine": 2, "levels": tuple(range(32))},
+    "L1": {"fine": 1, "levels": (0, 1, 2, 3, 4, 6, 9, 14)},
+    "L2": {"fine": 1, "levels": (0, 1, 2, 4, 6, 8, 11, 14)},
+    "L3": {"fine": 2, "levels": (0, 1, 2, 4, 7, 11, 17, 28)},
+    "L4": {"fine": 2, "levels": (0, 1, 3, 5, 8, 12, 18, 28)},
+    "L5": {"fine": 2, "levels": (0, 1, 2, 4, 6, 9, 14, 22)},
+    "L6": {"fine": 2, "levels": (0, 1, 3, 6, 10, 15, 22, 32)},
+    "L7": {"fine": 2, "levels": (0, 2, 4, 7, 11, 16, 22, 30)},
+    "L8": {"fine": 2, "levels": (0, 1, 3, 5, 8, 12, 17, 24)},
+    "L9": {"fine": 3, "levels": (0, 1, 3, 6, 11, 18, 30, 48)},
+    "L10": {"fine": 3, "levels": (0, 2, 5, 9, 15, 24, 36, 56)},
+    "L11": {"fine": 2, "levels": (0, 1, 3, 5, 8, 13, 21, 34)},
+    "L12": {"fine": 2, "levels": (0, 1, 3, 6, 10, 16, 25, 40)},
+    "L13": {"fine": 2, "levels": (0, 1, 3, 5, 9, 14, 22, 36)},
+    "L14": {"fine": 2, "levels": (0, 1, 2, 4, 7, 12, 20, 34)},
+    "L15": {"fine": 2, "levels": (0, 1, 3, 6, 9, 14, 20, 28)},
 }
 IDEALS = ["ideal window", "ideal estimate", "float soft", "unrounded equalizer"]
 # main's estimate is the line through the cluster's pilots; interpolation is that of releases 1.0 and 1.1
@@ -365,7 +385,7 @@ def scale_choice(total, half_steps):
     return 3, 3
 
 
-def pair_soft(spectra, exponents, params, options, ideal=None):
+def pair_soft(spectra, exponents, params, options, ideal=None, pilots=None):
     """Soft values of every data tone of a pair, as (30 clusters, 24 tones, 4 lanes)."""
     (re_a, im_a), (re_b, im_b) = spectra
     offset = params["offset"]
@@ -412,6 +432,8 @@ def pair_soft(spectra, exponents, params, options, ideal=None):
     pr, pi = normalize(words_re[pilot_symbol[None, :], pilot_address],
                        words_im[pilot_symbol[None, :], pilot_address], shifts[pilot_symbol][None, :])
     pr, pi = turn(pr, pi, (steps[pilot_symbol][None, :] + 4 * pilot_bits) & 7)
+    if pilots is not None:
+        pilots.append((pr, pi))
 
     # received data tones
     yr, yi = normalize(words_re[data_symbol[None, :], data_address],
@@ -494,7 +516,11 @@ def format_soft(options, product_real, product_imag, hr, hi, round_odd):
         shift = np.maximum(0, 2 + round_odd - step - extra)
         soft = []
         for value in lanes:
-            if options.get("float_soft"):
+            if levels_of(options) is not None:
+                fine_shift = shift + 1 - options.get("fine", SOFT_FINE)
+                fine = np.floor(value / 2.0 ** fine_shift + 0.5)
+                soft.append(level_code(fine, levels_of(options)))
+            elif options.get("float_soft"):
                 soft.append(value / 2.0 ** (shift + 1))
             elif options.get("exact_equalizer"):
                 soft.append(soft_value_float(value, shift + 1))
@@ -503,6 +529,27 @@ def format_soft(options, product_real, product_imag, hr, hi, round_odd):
         result.append(np.stack(soft, axis=-1))
     result = np.stack(result)
     return result if options.get("float_soft") else result.astype(np.int64)
+
+
+def levels_of(options):
+    """Levels of the variant's soft codes, or None for values read as they are."""
+    if options.get("release") or options.get("float_soft"):
+        return None
+    return options.get("levels", decoder_ref.SOFT_LEVELS)
+
+
+def level_code(fine_values, levels):
+    """Nearest level's index, with its sign, for values in fine steps (ties to the larger level)."""
+    levels = np.asarray(levels)
+    doubled = levels[:-1] + levels[1:]
+    magnitude = np.abs(fine_values)
+    index = np.sum(2 * magnitude[..., None] >= doubled, axis=-1)
+    return np.where(fine_values < 0, -index, index).astype(np.int64)
+
+
+def level_value(codes, levels):
+    levels = np.asarray(levels)
+    return np.where(codes < 0, -levels[np.abs(codes)], levels[np.abs(codes)])
 
 
 def slot_values(pair_values, subchannel, qam16):
@@ -533,8 +580,12 @@ def viterbi_tables():
 VITERBI_TAIL, PATTERN_ZERO, PATTERN_ONE = viterbi_tables()
 
 
-def viterbi_batch(blocks, float_soft):
+def viterbi_batch(blocks, float_soft, levels=None):
     """blocks: (pairs, steps) of one kind. Decoded bits of each, as decoder_ref.viterbi_decode gives them."""
+    if levels is not None:
+        # metrics on the levels without wrapping, which the decoder's width never needs
+        blocks = [(level_value(pairs, levels).astype(float), steps) for pairs, steps in blocks]
+        float_soft = True
     count = len(blocks)
     lengths = np.array([pairs.shape[0] for pairs, _ in blocks])
     longest = int(lengths.max())
@@ -678,12 +729,15 @@ class Chain:
                 values = slot_values(chosen, subchannel, block["qam16"])
                 if number % block["repetition"] == 0:
                     sums.append(values)
+                elif levels_of(options) is not None:
+                    levels = levels_of(options)
+                    sums[-1] = level_code(level_value(sums[-1], levels) + level_value(values, levels), levels)
                 elif float_soft:
                     sums[-1] = sums[-1] + values
                 else:
                     sums[-1] = np.clip(sums[-1] + values, -7, 7)
             jobs.append(block_pairs(np.concatenate(sums), block["qam16"]))
-        decoded = viterbi_batch(jobs, float_soft)
+        decoded = viterbi_batch(jobs, float_soft, levels_of(options))
         packets = [[] for _ in self.packets]
         for block, bits in zip(self.blocks, decoded):
             if block["randomized"]:
@@ -828,7 +882,7 @@ def selftest(name, prepend):
             for qam16 in (False, True):
                 stored = slot_values(values[int(qam16)], subchannel, qam16)
                 jobs.append(block_pairs(stored, qam16))
-    batch = viterbi_batch(jobs, False)
+    batch = viterbi_batch(jobs, False, decoder_ref.SOFT_LEVELS)
     single = [decoder_ref.viterbi_decode([tuple(int(v) for v in p) for p in pairs], steps) for pairs, steps in jobs]
     report(all(np.array_equal(a, b) for a, b in zip(batch, single)), f"viterbi over {len(jobs)} blocks")
     return ok
@@ -1042,12 +1096,68 @@ def probe_job(job):
     return gain, turn, phase, results
 
 
+def cluster_job(job):
+    # inner soft values (b1, b3) of a case's 16-qam clusters without noise, in whole steps, by the cluster's pilot power
+    name, gain, turn, variants = job
+    chain = chain_for(name)
+    turned = chain.scene.clean * np.exp(2j * np.pi * turn)
+    real, imag = channel.quantize(turned, chain.scene.scale * gain / chain.case.gain)
+    zi, zq = decimate(np.concatenate([np.zeros(prepend_words(0), dtype=np.int64), real]),
+                      np.concatenate([np.zeros(prepend_words(0), dtype=np.int64), imag]))
+    found = acquire(zi, zq)
+    re, im, exponents = chain.spectra(zi, zq, found["useful"], found["step"], "main")
+    clusters = {}
+    for allocation in chain.packets:
+        if allocation.bits_per_tone != 4:
+            continue
+        for slot in range(allocation.first_slot, allocation.first_slot + allocation.slots):
+            pair, subchannel = divmod(slot, frame.SUBCHANNELS)
+            clusters.setdefault(pair, []).extend([subchannel, subchannel + frame.SUBCHANNELS])
+    found_values = {}
+    for variant in variants:
+        options = VARIANTS[variant]
+        steps = 4 if levels_of(options) is not None and options.get("fine", SOFT_FINE) == 2 else 1
+        rows = []
+        for pair, members in clusters.items():
+            pilots = []
+            a, b = 2 * pair + 1, 2 * pair + 2
+            values = pair_soft(((re[a], im[a]), (re[b], im[b])), (int(exponents[a]), int(exponents[b])),
+                               chain.params[pair], options, pilots=pilots)[1]
+            pr, pi = pilots[0]
+            power = (pr.astype(float) ** 2 + pi.astype(float) ** 2).mean(axis=1)
+            for cluster in members:
+                ratio = 10 * np.log10(power[cluster] / power.mean())
+                inner = values[cluster][:, [1, 3]].reshape(-1)
+                if levels_of(options) is not None:
+                    inner = level_value(inner, levels_of(options))
+                rows.append((float(ratio), (np.asarray(inner, dtype=float) / steps).tolist()))
+        found_values[variant] = rows
+    return found_values
+
+
+def cluster_report(rows_by_job, variants):
+    print("16-QAM inner values without noise by cluster pilot power against the pair's mean (whole steps):")
+    for variant in variants:
+        groups = {}
+        for rows in rows_by_job:
+            for ratio, values in rows[variant]:
+                band = int(2 * np.round(ratio / 2))
+                if -12 <= band <= 0:
+                    groups.setdefault(band, []).extend(values)
+        print(f"  {variant}")
+        for band in sorted(groups):
+            values = np.abs(np.array(groups[band]))
+            print(f"    {band:+3d} dB: {values.size:6d} values, mean {values.mean():.2f}, zero {np.mean(values == 0):.0%}, "
+                  f"distinct {np.unique(values).size}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--committed", action="store_true")
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--probe", action="store_true")
+    parser.add_argument("--clusters", action="store_true")
     parser.add_argument("--no-curve", dest="curve", action="store_false")
     parser.add_argument("--gains", default="0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6")
     parser.add_argument("--phases", type=int, default=8, help="carrier phases of the probe")
@@ -1097,6 +1207,12 @@ def main():
                   + " ".join(sorted({"%.2f" % f[0] for f in failures[variant]})), flush=True)
             for gain, turn, phase, error in failures[variant][:arguments.show]:
                 print(f"   gain {gain:.2f} carrier turn {turn:.3f} decimator phase {phase}: {error}")
+
+    if arguments.clusters:
+        gains = [float(g) for g in arguments.gains.split(",")]
+        turns = np.arange(arguments.phases) / arguments.phases
+        jobs = [(name, gain, turn, variants) for name in cases for gain in gains for turn in turns]
+        cluster_report(list(pool.imap(cluster_job, jobs)), variants)
 
     if arguments.committed:
         jobs = [(name, phase, parity, variants) for name in cases for phase in range(PHASES) for parity in (0, 1)]

@@ -33,19 +33,6 @@ module deinterleaver #(
     FILL_HIGH
   } fill_state_t;
 
-  // saturating sum of two soft values
-  function automatic logic [3:0] combine(input logic [3:0] stored, input logic [3:0] fresh);
-    logic signed [4:0] sum;
-    sum = {stored[3], stored} + {fresh[3], fresh};
-    if (sum > 5'sd7) begin
-      return 4'd7;
-    end
-    if (sum < -5'sd7) begin
-      return 4'b1001;
-    end
-    return sum[3:0];
-  endfunction
-
   // pages a block of coded bits takes, 128 bytes a page
   function automatic logic [1:0] block_pages(input logic [11:0] bits);
     return bits[9:8] + {1'b0, bits[7:0] != 8'd0};
@@ -94,6 +81,24 @@ module deinterleaver #(
   logic        read_enable;
   logic [9:0]  read_address;
   logic [7:0]  read_rdata;
+
+  // stored copy and fresh copy of one byte, summed on the levels
+  logic [7:0]  fresh_byte;
+  logic [7:0]  combined_byte;
+
+  assign fresh_byte = (fill_state == FILL_HIGH) ? beat_data[15:8] : beat_data[7:0];
+
+  soft_combine u_combine_low (
+    .stored(write_rdata[3:0]),
+    .fresh (fresh_byte[3:0]),
+    .sum   (combined_byte[3:0])
+  );
+
+  soft_combine u_combine_high (
+    .stored(write_rdata[7:4]),
+    .fresh (fresh_byte[7:4]),
+    .sum   (combined_byte[7:4])
+  );
 
   logic        block_accept;
   logic        beat_accept;
@@ -208,7 +213,7 @@ module deinterleaver #(
           write_enable  <= 1'b1;
           write_write   <= 1'b1;
           write_address <= ring_address(fill_base, beat_address);
-          write_data    <= {combine(write_rdata[7:4], beat_data[7:4]), combine(write_rdata[3:0], beat_data[3:0])};
+          write_data    <= combined_byte;
           if (beat_wide) begin
             fill_state <= FILL_HIGH;
           end else if (beat_last) begin
@@ -224,7 +229,7 @@ module deinterleaver #(
           write_write   <= 1'b1;
           write_address <= ring_address(fill_base, {beat_address[8:1], 1'b1});
           if (beat_combine) begin
-            write_data <= {combine(write_rdata[7:4], beat_data[15:12]), combine(write_rdata[3:0], beat_data[11:8])};
+            write_data <= combined_byte;
           end else begin
             write_data <= beat_data[15:8];
           end

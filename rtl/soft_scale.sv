@@ -4,39 +4,35 @@ module soft_scale (
   output logic [3:0]         scaled
 );
 
-  logic signed [15:0] coarse;
-  logic signed [4:0]  limited;
-  logic signed [5:0]  rounded;
+  logic signed [16:0] halves;
+  logic signed [7:0]  limited;
+  logic signed [8:0]  quarters;
 
+  // value / 2^(shift - 1) in halves
   always_comb begin
     case (shift)
-      2'd1:    coarse = value >>> 1;
-      2'd2:    coarse = value >>> 2;
-      default: coarse = value >>> 3;
+      2'd1:    halves = 17'(value) <<< 1;
+      2'd2:    halves = 17'(value);
+      default: halves = 17'(value) >>> 1;
     endcase
   end
 
-  // halve with rounding after limiting to five bits, then drop -8
+  // limit, then round to quarter steps of the value / 2^(shift + 1)
   always_comb begin
-    if (coarse > 16'sd15) begin
-      limited = 5'sd15;
-    end else if (coarse < -16'sd16) begin
-      limited = -5'sd16;
+    if (halves > 17'sd127) begin
+      limited = 8'sd127;
+    end else if (halves < -17'sd128) begin
+      limited = -8'sd128;
     end else begin
-      limited = coarse[4:0];
+      limited = halves[7:0];
     end
   end
 
-  assign rounded = (6'(limited) + 6'sd1) >>> 1;
+  assign quarters = (9'(limited) + 9'sd1) >>> 1;
 
-  always_comb begin
-    if (rounded > 6'sd7) begin
-      scaled = 4'd7;
-    end else if (rounded < -6'sd7) begin
-      scaled = 4'b1001;
-    end else begin
-      scaled = rounded[3:0];
-    end
-  end
+  soft_code u_code (
+    .fine(quarters[7:0]),
+    .code(scaled)
+  );
 
 endmodule

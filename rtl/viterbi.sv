@@ -24,15 +24,15 @@ module viterbi #(
     FORWARD_HANDOFF
   } forward_state_t;
 
-  // cost of a soft value against the expected bit
-  function automatic logic [3:0] bit_cost(input logic [3:0] value, input logic expected);
+  // metrics wrap, and the spread of six steps of the largest branch stays under half the range
+  localparam int METRIC_WIDTH = 10;
+
+  // cost of a soft level against the expected bit
+  function automatic logic [5:0] bit_cost(input logic signed [6:0] level, input logic expected);
     if (expected) begin
-      return value[3] ? 4'd0 : value;
+      return level[6] ? 6'd0 : level[5:0];
     end
-    if (value == 4'b1000) begin
-      return 4'd7;
-    end
-    return value[3] ? 4'd0 - value : 4'd0;
+    return level[6] ? 6'(-level) : 6'd0;
   endfunction
 
   // pair waiting for its trellis step
@@ -51,19 +51,20 @@ module viterbi #(
   logic [5:0]  block_bytes;
   logic [8:0]  step_address;
   logic [8:0]  end_address;
-  logic [3:0]  step_branch [4];
-  logic [3:0]  branch_metric [4];
-  logic [4:0]  branch_difference [4];
+  logic signed [6:0] pair_level [2];
+  logic [6:0]  step_branch [4];
+  logic [6:0]  branch_metric [4];
+  logic [7:0]  branch_difference [4];
   logic        step_begin;
   logic        in_accept;
 
   // path metrics in four banks, held results and next operands
-  logic [7:0]  metric [64];
-  logic [7:0]  held_metric [16];
-  logic [7:0]  bank_metric [16];
-  logic [7:0]  operand [16];
-  logic [7:0]  lower_metric [8];
-  logic [7:0]  upper_metric [8];
+  logic [METRIC_WIDTH-1:0] metric [64];
+  logic [METRIC_WIDTH-1:0] held_metric [16];
+  logic [METRIC_WIDTH-1:0] bank_metric [16];
+  logic [METRIC_WIDTH-1:0] operand [16];
+  logic [METRIC_WIDTH-1:0] lower_metric [8];
+  logic [METRIC_WIDTH-1:0] upper_metric [8];
   logic [7:0]  lower_decision;
   logic [7:0]  upper_decision;
 
@@ -71,11 +72,11 @@ module viterbi #(
   logic [3:0]  search_entry;
   logic        search_issue;
   logic        candidate_valid;
-  logic [7:0]  candidate_metric;
+  logic [METRIC_WIDTH-1:0] candidate_metric;
   logic [5:0]  candidate_state;
-  logic [7:0]  best_metric;
+  logic [METRIC_WIDTH-1:0] best_metric;
   logic [5:0]  best_state;
-  logic [7:0]  candidate_lead;
+  logic [METRIC_WIDTH-1:0] candidate_lead;
 
   // survivor writes
   logic        survivor_write;
@@ -92,9 +93,19 @@ module viterbi #(
   logic [63:0] traceback_data;
 
   // branch metrics of the waiting pair
+  soft_level u_level_x (
+    .code (pair_soft[3:0]),
+    .level(pair_level[0])
+  );
+
+  soft_level u_level_y (
+    .code (pair_soft[7:4]),
+    .level(pair_level[1])
+  );
+
   always_comb begin
     for (int pattern = 0; pattern < 4; pattern++) begin
-      step_branch[pattern] = bit_cost(pair_soft[3:0], pattern[1]) + bit_cost(pair_soft[7:4], pattern[0]);
+      step_branch[pattern] = 7'(bit_cost(pair_level[0], pattern[1])) + 7'(bit_cost(pair_level[1], pattern[0]));
     end
   end
 
@@ -115,10 +126,10 @@ module viterbi #(
     localparam logic [2:0] INDEX = 3'(butterfly);
 
     logic [1:0] expected;
-    logic [3:0] branch_match;
-    logic [3:0] branch_other;
-    logic [4:0] difference_match;
-    logic [4:0] difference_other;
+    logic [6:0] branch_match;
+    logic [6:0] branch_other;
+    logic [7:0] difference_match;
+    logic [7:0] difference_other;
 
     assign expected     = {phase[1] ^ phase[0] ^ INDEX[2], phase[0] ^ INDEX[2] ^ INDEX[0]};
     assign branch_match = branch_metric[expected];
@@ -126,7 +137,7 @@ module viterbi #(
     assign difference_match   = branch_difference[expected];
     assign difference_other   = branch_difference[~expected];
 
-    viterbi_acs u_lower (
+    viterbi_acs #(.METRIC_WIDTH(METRIC_WIDTH)) u_lower (
       .metric_zero      (operand[2 * butterfly]),
       .metric_one       (operand[2 * butterfly + 1]),
       .branch_zero      (branch_match),
@@ -136,7 +147,7 @@ module viterbi #(
       .decision         (lower_decision[butterfly])
     );
 
-    viterbi_acs u_upper (
+    viterbi_acs #(.METRIC_WIDTH(METRIC_WIDTH)) u_upper (
       .metric_zero      (operand[2 * butterfly]),
       .metric_one       (operand[2 * butterfly + 1]),
       .branch_zero      (branch_other),
@@ -230,7 +241,7 @@ module viterbi #(
           end
           candidate_valid <= search_issue;
           if (candidate_valid) begin
-            if (candidate_state == 6'd0 || candidate_lead[7]) begin
+            if (candidate_state == 6'd0 || candidate_lead[METRIC_WIDTH-1]) begin
               best_metric <= candidate_metric;
               best_state  <= candidate_state;
             end
@@ -307,10 +318,10 @@ module viterbi #(
     // equal metrics at the first step of a block
     if (step_begin && pair_start) begin
       for (int state = 0; state < 64; state++) begin
-        metric[state] <= 8'd0;
+        metric[state] <= '0;
       end
       for (int entry = 0; entry < 16; entry++) begin
-        operand[entry] <= 8'd0;
+        operand[entry] <= '0;
       end
     end
   end

@@ -263,25 +263,48 @@ are :math:`e_r` and :math:`e_i` for QPSK, and :math:`e_r`, :math:`T - |e_r|`,
 b0 to b3. Positive means that the bit is more likely 0. e_r and e_i lie within
 +-16,256 and T within 0 to 7,680, so every value fits 16 bits.
 
-Each value v becomes the soft value
+Each value v is rounded to quarter steps of :math:`v / 2^{k + 1}`,
 
 .. math::
 
-   \mathrm{clamp}\left(\left\lfloor \frac{\mathrm{clamp}(\lfloor v / 2^k \rfloor, -16, 15) + 1}{2} \right\rfloor, -7, 7\right)
+   q = \left\lfloor \frac{\mathrm{clamp}(\lfloor 4 v / 2^k \rfloor, -128, 127) + 1}{2} \right\rfloor ,
 
-which rounds v / 2^(k + 1) to the nearest integer, with halves rounded up, and
-never gives -8. The shift k is 2 + r for QPSK and for a kept slot, and 1 + r for
+which is :math:`4 v / 2^{k + 1}` rounded to the nearest integer with halves
+rounded up. The shift k is 2 + r for QPSK and for a kept slot, and 1 + r for
 16-QAM. 16-QAM takes the finer step because its distances are 1/sqrt(5) of
-those of QPSK at the same channel. On a tone whose :math:`|H|` equals the
-geometric mean of the pilot magnitudes, a QPSK value lies between about 2.4 and
-5.3 and a 16-QAM inner value (b1 or b3) between about 2.1 and 4.7, depending on
-where the level falls in its half power of two. Stronger tones reach the limit
-of 7 and weaker ones fall towards 0. A cluster 4 dB below the mean pilot power
-keeps 16-QAM inner values of about 1 to 2, one 6 dB below about 1, and one 8 to
-10 dB below mostly 0 and 1. Larger values, or weighting weak tones by
-:math:`|H|` in place of :math:`|H|^2`, lost frames at the margin cases (run
-record "Soft values without erasures"). The soft word holds b0 in [3:0]
-upward, with [15:8] zero for QPSK.
+those of QPSK at the same channel. The soft value is a 4-bit two's complement
+code c from -7 to +7, with the sign of q, whose magnitude names the nearest of
+eight levels, a tie going to the larger:
+
+.. table:: Soft levels
+
+   =====  ===================  ==============
+   \|c|   Level, quarter steps  \|q\|
+   =====  ===================  ==============
+   0      0                    0
+   1      1                    1
+   2      3                    2 to 3
+   3      5                    4 to 6
+   4      8                    7 to 10
+   5      13                   11 to 16
+   6      20                   17 to 25
+   7      32                   26 and more
+   =====  ===================  ==============
+
+The code -8 is never produced. The levels are a quarter step apart at the
+bottom and grow by about half of themselves above 3, so that a weak tone keeps
+its sign and a measure of its size while a strong one still reaches 8 whole
+steps. On a tone whose :math:`|H|` equals the geometric mean of the pilot
+magnitudes, a QPSK value lies between about 2.4 and 5.3 whole steps and a
+16-QAM inner value (b1 or b3) between about 2.1 and 4.7, depending on where the
+level falls in its half power of two. Without noise, 16-QAM inner values of
+clusters 10 dB below the pair's mean pilot power are 0 in about one case in
+nine (run record "Soft levels"). The decoder takes the levels as its bit costs
+and adds them to combine repeated slots. Uniform whole steps, and weighting
+weak tones by :math:`|H|` in place of :math:`|H|^2`, lost frames at the margin
+cases, and none of the other tables tried failed fewer (run records "Soft
+values without erasures" and "Soft levels"). The soft word holds b0 in [3:0] upward,
+with [15:8] zero for QPSK.
 
 Slot order and pacing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +314,7 @@ each cluster the unit reads the four pilots, A0, B4, B8 and A12, then the data
 tones in the slot order of the frame definition, the twelve of A and then the
 twelve of B, each in rising tone order. Pilots are read back to back and data
 tones at most every second cycle. A tone whose soft word is to be sent is only
-read while the output FIFO has a place free for it. The 4-bit results leave in
+read while the output FIFO has a place free for it. The 4-bit codes leave in
 the same order, with ``soft_slot_end`` on the last tone of cluster j + 15 in
 B.
 
@@ -422,27 +445,26 @@ with the line against the true channel was not measured. At the cases' own SNRs 
 65% (qpsk_margin) of new noise draws, against 33% to 84% with the
 interpolation, so each case stays at its decoding edge.
 
-The present soft values (pair level from the mean log power, products in
-eighths, 16-QAM one step finer) were compared with those of release 1.2 on 200
-new draws of each margin case at each phase, with the line in both (run record
-"Soft values without erasures"). They fail fewer frames at every case, and are
-no worse at any case and phase:
+The soft levels were compared with the uniform whole steps that they replace
+and with the soft values of release 1.2 on 200 new draws of each margin case at
+each phase (draws 2,000 to 2,199, on which no choice was made), with the line
+estimate in all three (run record "Soft levels"). The levels fail fewer frames
+at every case and are no worse at any case and phase:
 
-.. table:: Frames failed of 800 at the case's SNR, soft values of release 1.2 and now
+.. table:: Frames failed of 800 at the case's SNR
 
-   ==============  ===========  ===
-   Case            Release 1.2  Now
-   ==============  ===========  ===
-   qpsk_margin     522          461
-   qpsk_margin_b   112          95
-   qam16_margin    353          200
-   qam16_margin_b  156          114
-   qam16_margin_c  485          381
-   ==============  ===========  ===
+   ==============  ===========  =============  ======
+   Case            Release 1.2  Uniform steps  Levels
+   ==============  ===========  =============  ======
+   qpsk_margin     474          411            337
+   qpsk_margin_b   150          136            130
+   qam16_margin    368          191            153
+   qam16_margin_b  171          121            94
+   qam16_margin_c  509          419            361
+   ==============  ===========  =============  ======
 
- Rounding the 16-QAM inner bits b1 and b3 by 2^r alone
-loses 0.43 to 0.56 dB, because they then weigh twice as much as b0 and b2 in the
-Viterbi metric.
+Rounding the 16-QAM inner bits b1 and b3 by 2^r alone loses 0.43 to 0.56 dB,
+because they then weigh twice as much as b0 and b2 in the Viterbi metric.
 
 Verification
 ~~~~~~~~~~~~

@@ -110,8 +110,10 @@ A block is opened with ``block_start`` and then takes exactly
 copy is 48 beats in either modulation. The soft values arrive in interleaved
 order, with the copies of a slot in consecutive slots as the frame definition
 prescribes. The first copy of a slot is stored as received. Every later copy is
-added to the stored value with saturation to the range -7 to +7, one copy at a
-time.
+combined with the stored code one copy at a time: the two levels (channel
+estimation section, soft levels) are added, and the sum is coded again as the
+nearest level with the sign of the sum, a tie going to the larger, so 26
+quarter steps or more give the top level of 32.
 
 A block is handed to the read side with its last write request, and
 ``block_ready`` rises one cycle later when the ring has room.
@@ -204,19 +206,20 @@ tap the input and the oldest bit, so
    Y = u \oplus b \oplus x_3 \oplus x_2 \oplus x_0 .
 
 The states (x, 0) and (x, 1) form butterfly x with the new states (0, x) and
-(1, x). The branch metric is a distance. A soft value v costs max(v, 0)
-against an expected 1 and min(max(-v, 0), 7) against an expected 0, and a
-branch adds the costs of X and Y, from 0 to 14. The four metrics of a step and
-their four differences BM(c) - BM(not c) are registered when the step begins.
+(1, x). The branch metric is a distance. A soft code c of level L, taken as
++L for c > 0 and -L for c < 0 (-8 as -7), costs max(L, 0) against an expected
+1 and max(-L, 0) against an expected 0, and a branch adds the costs of X and Y,
+from 0 to 64 quarter steps. The four metrics of a step and their four
+differences BM(c) - BM(not c) are registered when the step begins.
 
 Path metrics
 ~~~~~~~~~~~~
 
-Path metrics are 8 bits wide and wrap, so they are never normalized. From
+Path metrics are 10 bits wide and wrap, so they are never normalized. From
 every state any other state is reached in six steps, so two metrics of one
-step differ by at most 6 x 14 = 84. A comparison adds one branch difference of
-at most 14, so every compared difference stays within 98 and its sign in 8-bit
-two's complement orders the two candidates. A survivor decision is 1 when the
+step differ by at most 6 x 64 = 384. A comparison adds one branch difference of
+at most 64, so every compared difference stays within 448 and its sign in
+10-bit two's complement orders the two candidates. A survivor decision is 1 when the
 candidate from (x, 1) is smaller than or equal to the one from (x, 0). Every
 block starts from equal (zero) metrics.
 
@@ -266,8 +269,9 @@ complete by then, because bank 1 is last written at the end of phase 3, one
 cycle before it is loaded. The one-cycle loop is therefore operand register,
 branch metric select, add, compare, select and metric register. The compare
 forms m0 - m1 + (BM0 - BM1) in parallel with the two sums. A trial placement
-of the synthesized unit, buffered and without clock tree, left 2.1 ns of slack
-on this loop at the ss corner (estimate).
+of the synthesized unit with 8-bit metrics, buffered and without clock tree,
+left 2.1 ns of slack on this loop at the ss corner (estimate). The 10-bit loop
+is timed by sign-off's slack check on the layout.
 
 Survivor memory
 ~~~~~~~~~~~~~~~
@@ -395,8 +399,8 @@ Verification
 The unit test (``tests/unit/decoder_ref.py`` with ``tests/unit/decoder_tb.sv``)
 holds a bit-exact model of both units. It draws random data bits, encodes them
 with the tail-biting code, interleaves them with the IEEE 802.16 formula,
-repeats the slots and maps every coded bit to a 4-bit soft value with Gaussian
-noise. The bench drives both units with random gaps on the soft input and
+repeats the slots and maps every coded bit with Gaussian noise to the 4-bit
+code of the level nearest its value in quarter steps. The bench drives both units with random gaps on the soft input and
 random stalls, plus one stall of 6,000 cycles, on the byte output. It compares
 every pair between the units and every byte with the model. Registers without
 reset start from random values.
@@ -416,7 +420,7 @@ reset start from random values.
      - pairs and bytes exact, model decodes without error
    * - noisy
      - 10
-     - low signal-to-noise ratio, about 5% bit errors
+     - low signal-to-noise ratio, about 4% bit errors
      - pairs and bytes exact with the model, errors included
    * - row
      - 5

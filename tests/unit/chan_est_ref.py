@@ -10,6 +10,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import frame  # noqa: E402
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import decoder_ref  # noqa: E402
+
 WIDTH = 9
 ROTATION_GAIN = 23
 PILOT_ORDER = ((0, 0), (1, 4), (1, 8), (0, 12))
@@ -96,9 +100,9 @@ def line_estimate(pilots, tone, limits=None):
 
 
 def soft_value(value, shift):
-    # value over 2^(shift + 1), rounded with halves up, never -8
-    coarse = max(-16, min(15, value >> shift))
-    return max(-7, min(7, (coarse + 1) >> 1))
+    # code of the nearest level to the value over 2^(shift + 1), in quarter steps rounded with halves up
+    halves = max(-128, min(127, (value << 2) >> shift))
+    return int(decoder_ref.soft_code((halves + 1) >> 1))
 
 
 def coarse_power(real, imag):

@@ -12,12 +12,18 @@ WRAP_STEPS = 48
 SLOT_TONES = 48
 GENERATOR_X = 0o171
 GENERATOR_Y = 0o133
-SOFT_LIMIT = 7
+# soft levels in quarter steps, and the least quarter count of each code above 0
+SOFT_LEVELS = (0, 1, 3, 5, 8, 13, 20, 32)
+SOFT_THRESHOLDS = (1, 2, 4, 7, 11, 17, 26)
+METRIC_MODULUS = 1024
 
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
 SOURCES = [
     "tests/unit/decoder_tb.sv",
     "rtl/deinterleaver.sv",
+    "rtl/soft_code.sv",
+    "rtl/soft_combine.sv",
+    "rtl/soft_level.sv",
     "rtl/viterbi.sv",
     "rtl/viterbi_acs.sv",
     "rtl/viterbi_traceback.sv",
@@ -69,13 +75,26 @@ def deinterleave_positions(coded_bits, qam16):
     return 16 * m - (coded_bits - 1) * ((16 * m) // coded_bits)
 
 
+def soft_code(quarters):
+    quarters = np.asarray(quarters, dtype=np.int64)
+    index = np.sum(np.abs(quarters)[..., None] >= np.array(SOFT_THRESHOLDS), axis=-1)
+    return np.where(quarters < 0, -index, index).astype(np.int64)
+
+
+def soft_level(code):
+    code = np.asarray(code, dtype=np.int64)
+    magnitude = np.array(SOFT_LEVELS)[np.minimum(np.abs(code), 7)]
+    return np.where(code < 0, -magnitude, magnitude).astype(np.int64)
+
+
 def soft_values(coded, amplitude, sigma, rng):
+    # amplitude and sigma in whole steps, four quarter steps each
     received = amplitude * (1 - 2 * coded) + sigma * rng.standard_normal(coded.size)
-    return np.clip(np.rint(received), -SOFT_LIMIT, SOFT_LIMIT).astype(np.int64)
+    return soft_code(np.rint(4 * received))
 
 
-def saturate(values):
-    return np.clip(values, -SOFT_LIMIT, SOFT_LIMIT)
+def combine(stored, fresh):
+    return soft_code(soft_level(stored) + soft_level(fresh))
 
 
 def wrap_sequence(steps):
@@ -83,9 +102,10 @@ def wrap_sequence(steps):
 
 
 def bit_cost(soft, expected):
+    level = int(soft_level(soft))
     if expected:
-        return max(soft, 0)
-    return min(max(-soft, 0), SOFT_LIMIT)
+        return max(level, 0)
+    return max(-level, 0)
 
 
 def viterbi_decode(pairs, steps):
@@ -103,16 +123,16 @@ def viterbi_decode(pairs, steps):
     decisions = []
     for x_soft, y_soft in pairs:
         branch = np.array([bit_cost(x_soft, p >> 1) + bit_cost(y_soft, p & 1) for p in range(4)])
-        candidate_zero = (metric[2 * tail] + branch[pattern_zero]) & 255
-        candidate_one = (metric[2 * tail + 1] + branch[pattern_one]) & 255
-        difference = (candidate_zero - candidate_one) & 255
-        decision = difference < 128
+        candidate_zero = (metric[2 * tail] + branch[pattern_zero]) % METRIC_MODULUS
+        candidate_one = (metric[2 * tail + 1] + branch[pattern_one]) % METRIC_MODULUS
+        difference = (candidate_zero - candidate_one) % METRIC_MODULUS
+        decision = difference < METRIC_MODULUS // 2
         metric = np.where(decision, candidate_one, candidate_zero)
         decisions.append(decision.astype(np.int64))
 
     best = 0
     for state in range(1, 64):
-        if ((metric[state] - metric[best]) & 255) >= 128:
+        if ((metric[state] - metric[best]) % METRIC_MODULUS) >= METRIC_MODULUS // 2:
             best = state
 
     state = best
@@ -148,7 +168,7 @@ class Block:
                 soft = soft_values(section, amplitude, sigma, rng)
                 stream.extend(soft.tolist())
                 window = slice(slot * slot_values, (slot + 1) * slot_values)
-                stored[window] = soft if copy == 0 else saturate(stored[window] + soft)
+                stored[window] = soft if copy == 0 else combine(stored[window], soft)
         self.stream = stream
 
         # pairs in trellis order, wrapped on both sides

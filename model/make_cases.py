@@ -146,6 +146,14 @@ CASES = [
         Burst(0, 6, 9, 4, 1),
         Burst(1, 0, 15, 4, 1),
     ])], gain=0.707),
+    Case("qam16_margin_h", 404, 11.75, 0.33, [FrameSpec(88, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])]),
+    Case("qam16_margin_i", 582, 11.75, 0.33, [FrameSpec(88, 2, 2, 1, [
+        Burst(0, 6, 9, 4, 1),
+        Burst(1, 0, 15, 4, 1),
+    ])]),
     Case("qam16_fade", 141, None, 0.424, [FrameSpec(30, 4, 5, 1, [
         Burst(0, 11, 4, 2, 4),
         Burst(1, 2, 5, 4, 1),

@@ -2,6 +2,7 @@
 """Bit-exact chain of the unit models for the margin cases, with noise draws and candidate changes."""
 
 import argparse
+import dataclasses
 import json
 import os
 import sys
@@ -63,6 +64,10 @@ VARIANTS = {
     "uniform steps": {"fine": 0, "levels": tuple(range(8))},
     "five bits": {"fine": 1, "levels": tuple(range(16))},
     "six bits": {"fine": 2, "levels": tuple(range(32))},
+    # sign-off mutants of the soft values and the decoder, as the chain sees them
+    "mutant b2 rounding": {"b2_bias": 1},
+    "mutant squarer": {"square_bias": 2},
+    "mutant start state": {"start_state": 63},
     "L1": {"fine": 1, "levels": (0, 1, 2, 3, 4, 6, 9, 14)},
     "L2": {"fine": 1, "levels": (0, 1, 2, 4, 6, 8, 11, 14)},
     "L3": {"fine": 2, "levels": (0, 1, 2, 4, 7, 11, 17, 28)},
@@ -407,7 +412,7 @@ def pair_soft(spectra, exponents, params, options, ideal=None, pilots=None):
     factor, round_shift = scale_choice(total, options.get("half_steps", False))
     if not options.get("release"):
         # mean of log2 p over the pilots, in halves, from each pilot's leading one and the bit below
-        power = (pr >> 1) ** 2 + (pi >> 1) ** 2
+        power = (pr >> 1) ** 2 + (pi >> 1) ** 2 + options.get("square_bias", 0)
         leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), 0)
         below = np.where(leading > 0, (power >> np.maximum(leading - 1, 0)) & 1, 0)
         halves = int(np.sum(2 * leading + below))
@@ -512,13 +517,17 @@ def format_soft(options, product_real, product_imag, hr, hi, round_odd):
         leading = np.where(power > 0, np.floor(np.log2(np.maximum(power, 1))).astype(np.int64), 0)
         extra = np.minimum(options.get("knee_limit", 2), np.maximum(0, (options["knee"] - leading + 1) >> 1))
     result = []
-    for step in (options.get("qpsk_step", 0), options.get("qam16_step", 1)):
+    # the third set is the qpsk scale as the kept words hold it, whose b2 comes from the lane of b2
+    scales = (options.get("qpsk_step", 0), options.get("qam16_step", 1), options.get("qpsk_step", 0))
+    for number, step in enumerate(scales):
         shift = np.maximum(0, 2 + round_odd - step - extra)
         soft = []
-        for value in lanes:
+        for lane, value in enumerate(lanes):
             if levels_of(options) is not None:
                 fine_shift = shift + 1 - options.get("fine", SOFT_FINE)
                 fine = np.floor(value / 2.0 ** fine_shift + 0.5)
+                if lane == 2 and number > 0:
+                    fine = fine + options.get("b2_bias", 0)
                 soft.append(level_code(fine, levels_of(options)))
             elif options.get("float_soft"):
                 soft.append(value / 2.0 ** (shift + 1))
@@ -580,7 +589,7 @@ def viterbi_tables():
 VITERBI_TAIL, PATTERN_ZERO, PATTERN_ONE = viterbi_tables()
 
 
-def viterbi_batch(blocks, float_soft, levels=None):
+def viterbi_batch(blocks, float_soft, levels=None, start_state=None):
     """blocks: (pairs, steps) of one kind. Decoded bits of each, as decoder_ref.viterbi_decode gives them."""
     if levels is not None:
         # metrics on the levels without wrapping, which the decoder's width never needs
@@ -630,7 +639,9 @@ def viterbi_batch(blocks, float_soft, levels=None):
     results = []
     for index, (pairs, steps) in enumerate(blocks):
         last = final[index]
-        if float_soft:
+        if start_state is not None:
+            best = start_state
+        elif float_soft:
             best = int(np.argmin(last))
         else:
             best = 0
@@ -649,8 +660,8 @@ def viterbi_batch(blocks, float_soft, levels=None):
 # frame
 
 class Chain:
-    def __init__(self, name):
-        self.case = case_named(name)
+    def __init__(self, name, case=None):
+        self.case = case if case is not None else case_named(name)
         self.scene, self.tones = build_scene(self.case)
         self.spec = self.case.frames[0]
         self.segment, self.cell = frame.preamble_split(self.spec.preamble)
@@ -725,7 +736,7 @@ class Chain:
                 if not options.get("release"):
                     # kept slots are demapped on the qpsk scale
                     kept = pair == kept_row and slot >= dlmap_end
-                    chosen = chosen[1 if block["qam16"] and not kept else 0]
+                    chosen = chosen[2 if kept else 1 if block["qam16"] else 0]
                 values = slot_values(chosen, subchannel, block["qam16"])
                 if number % block["repetition"] == 0:
                     sums.append(values)
@@ -737,7 +748,7 @@ class Chain:
                 else:
                     sums[-1] = np.clip(sums[-1] + values, -7, 7)
             jobs.append(block_pairs(np.concatenate(sums), block["qam16"]))
-        decoded = viterbi_batch(jobs, float_soft, levels_of(options))
+        decoded = viterbi_batch(jobs, float_soft, levels_of(options), options.get("start_state"))
         packets = [[] for _ in self.packets]
         for block, bits in zip(self.blocks, decoded):
             if block["randomized"]:
@@ -1096,6 +1107,24 @@ def probe_job(job):
     return gain, turn, phase, results
 
 
+def search_job(job):
+    # a variant of a committed case at another seed, SNR and input gain, at the four decimator phases
+    base, seed, snr_db, gain, variants = job
+    case = dataclasses.replace(case_named(base), name=f"{base}@{seed}/{snr_db}/{gain}", seed=seed, snr_db=snr_db,
+                               gain=gain)
+    chain = Chain(case.name, case)
+    words, _ = make_cases.scene_words(chain.scene, snr_db)
+    words = np.array(words, dtype=np.int64)
+    real = ((words >> 12) & 0xFFF) - ((words >> 12) & 0x800) * 2
+    imag = (words & 0xFFF) - (words & 0x800) * 2
+    outcome = {}
+    for phase in range(PHASES):
+        results, found = chain.run(real, imag, prepend_words(phase), variants)
+        for variant, error in results.items():
+            outcome.setdefault(variant, []).append(error is None)
+    return base, seed, snr_db, gain, outcome
+
+
 def cluster_job(job):
     # inner soft values (b1, b3) of a case's 16-qam clusters without noise, in whole steps, by the cluster's pilot power
     name, gain, turn, variants = job
@@ -1158,6 +1187,7 @@ def main():
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--probe", action="store_true")
     parser.add_argument("--clusters", action="store_true")
+    parser.add_argument("--search", default=None, help="BASE:SEEDS:SNRS:GAINS, ranges as FIRST~LAST/STEP")
     parser.add_argument("--no-curve", dest="curve", action="store_false")
     parser.add_argument("--gains", default="0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6")
     parser.add_argument("--phases", type=int, default=8, help="carrier phases of the probe")
@@ -1207,6 +1237,33 @@ def main():
                   + " ".join(sorted({"%.2f" % f[0] for f in failures[variant]})), flush=True)
             for gain, turn, phase, error in failures[variant][:arguments.show]:
                 print(f"   gain {gain:.2f} carrier turn {turn:.3f} decimator phase {phase}: {error}")
+
+    if arguments.search:
+        base, seeds, snrs, gains = arguments.search.split(":")
+
+        def spread(text, kind):
+            values = []
+            for part in text.split(","):
+                if "/" in part:
+                    span, step = part.split("/")
+                    first, last = (kind(x) for x in span.split("~"))
+                    count = int(round((last - first) / kind(step)))
+                    values += [first + kind(step) * i for i in range(count + 1)]
+                else:
+                    values.append(kind(part))
+            return values
+
+        jobs = [(base, seed, round(snr, 3), round(gain, 4), variants) for seed in spread(seeds, int)
+                for snr in spread(snrs, float) for gain in spread(gains, float)]
+        path = out / "search.jsonl"
+        with open(path, "w") as handle:
+            for done, (name, seed, snr_db, gain, outcome) in enumerate(
+                    pool.imap_unordered(search_job, jobs), start=1):
+                handle.write(json.dumps({"base": name, "seed": seed, "snr": snr_db, "gain": gain,
+                                         "pass": outcome}) + "\n")
+                if done % 20 == 0 or done == len(jobs):
+                    handle.flush()
+                    log_line(log, f"search {done} of {len(jobs)}")
 
     if arguments.clusters:
         gains = [float(g) for g in arguments.gains.split(",")]

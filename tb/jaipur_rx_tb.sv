@@ -1323,6 +1323,10 @@ module jaipur_rx_tb;
       finish_case(4);
       start_case("qam16_margin_g", 1'b0);
       finish_case(5);
+      start_case("qam16_margin_h", 1'b0);
+      finish_case(6);
+      start_case("qam16_margin_i", 1'b0);
+      finish_case(7);
       return;
     end
 

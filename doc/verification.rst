@@ -116,11 +116,26 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - +0.33
      - 88
      - qam16_margin_e at an input gain of 0.707, where the level n of both pairs is 6 at every decimator phase.
+   * - qam16_margin_h
+     - 11.75
+     - +0.33
+     - 88
+     - As qam16_margin, with its own seed.
+   * - qam16_margin_i
+     - 11.75
+     - +0.33
+     - 88
+     - As qam16_margin, with its own seed.
    * - qam16_fade
      - none
      - +0.424
      - 30
      - Four pairs, DL-MAP of 5 slots, QPSK with R = 4 on slots 11 to 14 (kept), 16-QAM on slots 17 to 21, QPSK with R = 6 on slots 30 to 41, 16-QAM on slots 44 to 57 and one QPSK slot at 59. No noise, and the profile's four delays with fixed gains (0.0023 - 0.0266j, -0.8654 - 0.1712j, -0.0160 + 0.4597j and -0.0899 + 0.0374j), whose deepest notch on a used tone is 9.2 dB, at an input gain of 1.1 and a carrier turned by an eighth of a turn. Its 16-QAM clusters lie up to 8 dB below the pair's mean pilot power. With the soft values of release 1.2 the first 16-QAM packet fails at every decimator phase.
+   * - qam16_notch
+     - none
+     - +0.424
+     - 30
+     - As qam16_fade, with the third path 1.6 times as strong (-0.0256 + 0.7355j) and at an input gain of 0.8. Its 16-QAM clusters lie 10 to 12 dB below the pair's mean pilot power. With the uniform soft steps that the soft levels replace, the first 16-QAM packet fails at every decimator phase.
    * - pulse_pairs
      - none
      - 0
@@ -182,8 +197,8 @@ Runs
      - The lowest supported SNR, 7 dB, with the DL-MAP repeated twice. Then REARM is written while the leakage plays (at input word 1,200), so that the detector's sums restart in a signal 6 dB above the preamble. The frame after the leakage must be detected and decoded exactly. THRESHOLD is then set to 0x6666 (lambda^2 of 0.4) and taken with REARM before the pulse pairs play. When they have played, STATUS must still show ARMED without ACQUIRED and no ul_strobe may have come. THRESHOLD is set back to its reset value with another REARM, and the noise floor plays. No ul_strobe, header or packet may come, and 9,400 cycles after its end, longer than a timing search, STATUS must show ARMED without ACQUIRED and ERROR must read 0. Then restart_tail plays from decimator phase 0 with REARM written once 132 samples of its first preamble, counted from the start of its prefix, have reached the pins. The first full window after the ring restart then lies just below the threshold on the preamble's falling tail, and the tail's metric rises back across the threshold a few samples later. By the start of the next frame's prefix either nothing may have come from the first frame or that frame must have been received whole, and the next frame must be decoded exactly.
      - S1, S2
    * - test=qam16_row
-     - qam16_row, fch_fit, row_slots, qam16_fade
-     - A full-width 16-QAM row of five blocks, with beat 0 on the rising edge. Then the FCH whose DL-MAP does not fit: the FCH packet is sent, no DL-MAP packet follows, stat_error FCH and stat_irq are high 100 cycles after the frame's last packet, ERROR reads 8 and clears, and ARMED is back. Then row_slots with its descriptors written ahead, whose 16 bursts must all decode exactly with ERROR 0. Then the noise-free frame whose 16-QAM clusters lie up to 8 dB below the pair's mean, which must be decoded exactly.
+     - qam16_row, fch_fit, row_slots, qam16_fade, qam16_notch
+     - A full-width 16-QAM row of five blocks, with beat 0 on the rising edge. Then the FCH whose DL-MAP does not fit: the FCH packet is sent, no DL-MAP packet follows, stat_error FCH and stat_irq are high 100 cycles after the frame's last packet, ERROR reads 8 and clears, and ARMED is back. Then row_slots with its descriptors written ahead, whose 16 bursts must all decode exactly with ERROR 0. Then the noise-free frames whose 16-QAM clusters lie up to 8 dB and 10 to 12 dB below the pair's mean, which must be decoded exactly.
      - R1
    * - test=qpsk_row
      - qpsk_row, qpsk_margin, qpsk_margin_peak
@@ -194,8 +209,8 @@ Runs
      - The burst in the DL-MAP's last row (K = 6, D = 696) has its descriptor taken 4 or 5 cycles before the deadline. STATUS before the deadline is exactly ACQUIRED, CELL_VALID, FCH_VALID, DLMAP_DONE and KEPT_WAIT with the pair count, and KEPT_WAIT is clear 40 cycles after it. The second descriptor and COMMIT follow. Every packet is expected. Then dlmap_kept, whose descriptors and COMMIT the firmware writes after its DL-MAP packet. That packet must leave at least 3 cycles before the deadline of the 14 kept slots, and every burst, the kept 16-QAM one and the QPSK one of the next pair, must decode exactly. Then kept_slots with its descriptors written ahead and no COMMIT, so that only the deadline releases the kept row: no burst packet may begin before the deadline, and all 14 bursts must decode exactly with ERROR 0.
      - R2, S3, S4
    * - test=dlmap_row_late
-     - dlmap_row, qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f, qam16_margin_g
-     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f and qam16_margin_g, which must decode exactly.
+     - dlmap_row, qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f, qam16_margin_g, qam16_margin_h, qam16_margin_i
+     - As the first case above, with the descriptor taken 3 or 4 cycles after the deadline. The kept burst has no packet and SKIPPED reads 1. Then qam16_margin_c to qam16_margin_i, which must decode exactly.
      - R2, S4
    * - test=reset_core
      - offset_p2, qpsk_margin_b, qam16_row, tone_preamble

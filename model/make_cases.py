@@ -33,6 +33,8 @@ FLOOR_WORDS = 8000
 PEAK_CHANNEL = (24, 60, 4.71, 1.0)
 # the margin profile's delays with fixed gains, whose deepest notch on a used tone is 9.2 dB
 FADE_TAPS = [0.0023 - 0.0266j, -0.8654 - 0.1712j, -0.0160 + 0.4597j, -0.0899 + 0.0374j]
+# the third path 1.6 times as strong, for 16-qam clusters 10 to 12 dB below the pair's mean
+NOTCH_TAPS = [0.0023 - 0.0266j, -0.8654 - 0.1712j, -0.0256 + 0.7355j, -0.0899 + 0.0374j]
 PEAK_DELAYS = [channel.RATE_FACTOR * echo for echo in range(PEAK_CHANNEL[0] + 1)]
 
 
@@ -161,6 +163,13 @@ CASES = [
         Burst(2, 14, 14, 4, 1),
         Burst(3, 14, 1, 2, 1),
     ])], taps=FADE_TAPS, gain=1.1, turn=0.125),
+    Case("qam16_notch", 141, None, 0.424, [FrameSpec(30, 4, 5, 1, [
+        Burst(0, 11, 4, 2, 4),
+        Burst(1, 2, 5, 4, 1),
+        Burst(2, 0, 12, 2, 6),
+        Burst(2, 14, 14, 4, 1),
+        Burst(3, 14, 1, 2, 1),
+    ])], taps=NOTCH_TAPS, gain=0.8, turn=0.125),
     # a REARM 120 to 127 samples into the first preamble meets its tail just below the threshold
     Case("restart_tail", 840, 7.0, -1.0 - 0.02, [
         FrameSpec(64, 2, 4, 2, [Burst(1, 0, 15, 2, 1)]),

@@ -1098,9 +1098,9 @@ def committed_report(folder):
 
 
 def probe_job(job):
-    # the noise-free qam16_fade frame at another input gain and carrier phase, from each decimator phase
-    gain, turn, phase, variants = job
-    chain = chain_for("qam16_fade")
+    # a noise-free frame at another input gain and carrier phase, from each decimator phase
+    name, gain, turn, phase, variants = job
+    chain = chain_for(name)
     turned = chain.scene.clean * np.exp(2j * np.pi * turn)
     real, imag = channel.quantize(turned, chain.scene.scale * gain / chain.case.gain)
     results, found = chain.run(real, imag, prepend_words(phase), variants)
@@ -1187,6 +1187,7 @@ def main():
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--probe", action="store_true")
     parser.add_argument("--clusters", action="store_true")
+    parser.add_argument("--probe-case", default="qam16_fade")
     parser.add_argument("--search", default=None, help="BASE:SEEDS:SNRS:GAINS, ranges as FIRST~LAST/STEP")
     parser.add_argument("--no-curve", dest="curve", action="store_false")
     parser.add_argument("--gains", default="0.5,0.6,0.7,0.8,0.9,1.0,1.1,1.2,1.3,1.4,1.5,1.6")
@@ -1226,7 +1227,8 @@ def main():
     if arguments.probe:
         gains = [float(g) for g in arguments.gains.split(",")]
         turns = np.arange(arguments.phases) / arguments.phases
-        jobs = [(gain, turn, phase, variants) for gain in gains for turn in turns for phase in range(PHASES)]
+        jobs = [(arguments.probe_case, gain, turn, phase, variants) for gain in gains for turn in turns
+                for phase in range(PHASES)]
         failures = {v: [] for v in variants}
         for gain, turn, phase, results in pool.imap(probe_job, jobs):
             for variant, error in results.items():

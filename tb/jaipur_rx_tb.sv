@@ -1233,6 +1233,11 @@ module jaipur_rx_tb;
     step = "faded 16-QAM";
     start_case("qam16_fade", 1'b0);
     finish_case(3);
+
+    // 16-qam clusters 10 to 12 dB below the pair's mean, without noise
+    step = "notched 16-QAM";
+    start_case("qam16_notch", 1'b0);
+    finish_case(4);
   endtask
 
   // cycle at which a symbol's lead reaches a count

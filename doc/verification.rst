@@ -117,7 +117,7 @@ Besides the cases listed in the specification's test inputs, model/make_cases.py
      - 88
      - qam16_margin_e at an input gain of 0.707, where the level n of both pairs is 6 at every decimator phase.
    * - qam16_margin_h
-     - 11.75
+     - 12.25
      - +0.33
      - 88
      - As qam16_margin, with its own seed.

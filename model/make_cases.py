@@ -148,7 +148,7 @@ CASES = [
         Burst(0, 6, 9, 4, 1),
         Burst(1, 0, 15, 4, 1),
     ])], gain=0.707),
-    Case("qam16_margin_h", 404, 11.75, 0.33, [FrameSpec(88, 2, 2, 1, [
+    Case("qam16_margin_h", 717, 12.25, 0.33, [FrameSpec(88, 2, 2, 1, [
         Burst(0, 6, 9, 4, 1),
         Burst(1, 0, 15, 4, 1),
     ])]),

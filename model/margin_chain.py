@@ -65,7 +65,7 @@ VARIANTS = {
     "five bits": {"fine": 1, "levels": tuple(range(16))},
     "six bits": {"fine": 2, "levels": tuple(range(32))},
     # sign-off mutants of the soft values and the decoder, as the chain sees them
-    "mutant b2 rounding": {"b2_bias": 1},
+    "mutant b2 rounding": {"b2_bias": -1},
     "mutant squarer": {"square_bias": 2},
     "mutant start state": {"start_state": 63},
     "L1": {"fine": 1, "levels": (0, 1, 2, 3, 4, 6, 9, 14)},

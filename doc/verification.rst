@@ -532,7 +532,7 @@ Known misses
 * The FFT window starts at the first useful sample, while the reference model (model/receiver.py) starts it four samples inside the cyclic prefix. With the line estimate and the soft scale of the present design in both (the geometric mean of the channel power as the reference, and 16-QAM values on a finer step), the model decodes every case but tone_preamble. With the soft scale of release 1.2 it failed qam16_margin at 11.9 dB, qam16_margin_d and qpsk_margin_peak as well, and with the interpolation qpsk_margin_b in their place. The model's window and floating-point datapath differ from the RTL's, and the bench, not the model, decides these cases. It also reports tone_preamble as failed (preamble 25 at offset +1), because its cell search works in floating point without the level shift, so that its winner on that spectrum comes from rounding noise.
 * The cluster estimate is a line through the cluster's four pilots since release 1.1. It gains 0.36 to 0.58 dB at the margin cases over 200 new noise draws a case and phase and is no worse at any of them (runs/margin-losses.rst), but the phase check, which plays one draw a case and phase, fails qam16_margin at phases 0 and 2, which the interpolation of release 1.1 decoded, while it decodes the four plays that failed before (runs/margin-phases.rst). Any change of the datapath's arithmetic moves some single draws across the edge in both directions, so those two plays stay listed misses. On new draws the line still fails 65% (qpsk_margin), 14% (qpsk_margin_b), 44% (qam16_margin), 20% (qam16_margin_b) and 61% (qam16_margin_c) of frames at the cases' own SNRs, so the cases sit at their edges and not above them. qpsk_margin_b, qam16_margin and qam16_margin_b lie on the decoding side of a 50% failure rate, qpsk_margin and qam16_margin_c on the other. Their edges with the line were not measured on the RTL. The bench from the random starts that sign-off's gatesim uses (seeds 1 to 3 and all ones) passed all 48 runs on this RTL, so signoff/pending lists no gatesim row, and sign-off's gatesim passed 24 of 24 on synth.v and the final netlist in the make signoff of 78a7726 (runs/make-signoff-78a7726.rst).
 * Which margin cases the random starts move. The bench draws random numbers only for dl_tready, and only while a run sets dl_tready low part of the time. A probe copy of the bench printed the input word at which each case starts, in the five runs that hold margin cases, from gatesim's four starts on the RTL (20 runs, all passed). qpsk_margin and qpsk_margin_peak follow qpsk_row, which test=qpsk_row decodes with random stalls, so they start on a word that the seed decides: qpsk_margin at decimator phases 0, 2, 0 and 2 (all ones, seeds 1, 2 and 3), qpsk_margin_peak at 3, 2, 2 and 0. The other five start on the same word from every start, so each plays at one phase in sign-off's bench and gatesim: qam16_margin (test=axi_collide) at phase 3, qam16_margin_b (test=backpressure, whose random stalls begin only once it plays) at 3, qam16_margin_c and qam16_margin_d (test=dlmap_row_late) at 0 and 2, and qpsk_margin_b (test=reset_core) on word 16,687, whose phase the probe did not map, since that run's core resets move the decimator's count against the words driven. The phases count as the phase check counts them. The probe ran on the RTL only. The final netlist matches the RTL in sign-off's rtl check and synthesis in its equivalence check (with scan_en at 0), so the netlists should start each case on the same word; that was not simulated. qam16_margin's two failing plays of the phase check (phases 0 and 2) therefore never occur in sign-off's bench or gatesim, and the phase check is the only run that plays them.
-* The soft values resolve 16-QAM inner bits of clusters down to about 6 dB below the pair's mean pilot power. Clusters 8 to 10 dB below get mostly 0 and 1, because every larger scale or weighting tried lost frames at the margin cases (runs/soft-values.rst). The FFT multiplier's quarter unit on its imaginary products, which qam16_margin_d caught with the soft values of release 1.2, survives sign-off's mutant check on the present bench, and the squarer mutant of the pair level is caught only by qam16_margin_f at one gain and phase. qam16_margin_g catches the b0 value of a 16-QAM slot at the shift of 1 taken at the shift of 3, at every phase. Sign-off's mutant check on the present bench caught 28 of 30 (2 more proved equivalent) and 20 of 20 in control logic, and the two survivors are the FFT multiplier's quarter unit and bit 15 of the FFT memory's port 1 read register. Coverage is 98.4% of lines and 97.4% of branches.
+* The soft levels keep 16-QAM inner values of clusters 10 dB below the pair's mean pilot power nonzero in about 89% of cases without noise (runs/soft-levels.rst). The FFT multiplier's quarter unit on its imaginary products, which qam16_margin_d caught with the soft values of release 1.2, survives sign-off's mutant check on the present bench, and so does the pair level's squarer mutant (2 added to every pilot's power): it changes the level only where the sum G lies within a few counts under a multiple of 241, and the levels make a level change of one pair rarely decide a block, so qam16_margin_f no longer catches it and no variant of 6,013 searched on the chain failed it at all four phases. qam16_margin_g catches the b0 value of a 16-QAM slot at the shift of 1 taken at the shift of 3, at every phase, qam16_margin_h the b2 rounding mutant and qam16_margin_i a traceback that always starts from state 63, each at every phase. Sign-off's mutant check on the present bench caught 27 of 30 (2 more proved equivalent) and 20 of 20 in control logic, and the three survivors are the FFT multiplier's quarter unit, the squarer and bit 15 of the FFT memory's port 1 read register. Coverage is 98.57% of lines and 97.73% of branches (signoff run --only lock,design,bench,mutants,coverage on 35321e1).
 * The line has a floor with long echoes: with two paths 3 dB apart, 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain). The estimate is built for delay spreads up to about 3 us, and no bench case has a longer echo.
 * The review of the line found two cases outside it on the chain, which were not repeated (doc/design_review.rst, L10 and L11): a timing search that closes 127 samples early in one flat-channel scene at 24 dB, and 16-QAM at 30 dB failing about 9% of frames in dense Rayleigh profiles with either estimate.
 * Gate-level runs (signoff gatesim, commit 7bfca13): 22 of 24 pass. test=qpsk_row fails from the random start seed2 on both synth.v and the final netlist, with one wrong byte in a burst of qpsk_margin (byte 80 is f7, expected fd). The seed also drives the bench's dl_tready stalls, which decide the decimator phase at which qpsk_margin starts. With full-rate ready and the start delayed by one input word at a time, one of the four phases fails with the same byte. The RTL fails the same way with seeds 2 and 6 of 40, with zero, one or random start values, so neither synthesis nor the power-up state is the cause. The failing run stays in.

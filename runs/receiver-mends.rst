@@ -57,17 +57,17 @@ Measured after the mends
 * The page ring: the next symbol of row_slots was loaded 6,423 cycles after pair_start at an age of 650, and that of kept_slots 5,423 cycles after the release at an age of 719 (limit 984), on a probe copy of the bench. The decoder unit bench takes the fifteenth one-slot 16-QAM block 5,870 cycles after the first, against 10,880 with two banks.
 * The detector: on the bit-exact front end model, cut words fire at every floor from 40 to 56 dB below the data, and rounded words put no measured sample above the threshold at any floor from 40 to 60 dB (2,000,000 words a floor). Of 14,000 modelled restarts 102 to 171 samples into 200 generated frames, the plain crossing rule fired on 1,952. A guard of 32 samples below only after a full window above fired on 7, because the first full window after a late restart can lie just below the threshold on the falling tail. With 16 samples below required before any crossing as well, model/restart_probe.py fired on none of 700,000 restarts into 10,000 frames (seeds 400 to 599, 2000 to 2599 and 3000 to 4199 at 7, 10, 15, 20 and 30 dB), where counts of 8, 12 and 14 still fired on 8, 8 and 2 of 210,000 (seeds 1000 to 1599 for 8, 2000 to 2599 for 12 and 14). The count costs lead: after a rearm in noise a preamble is found if its crossing comes at least 542 samples after the rearm, against 512 before. The workload's closest crossing comes 546 samples after the rearm that follows the frame before it, so 32 samples before the first crossing, which need 574, missed its frame 1. The restart_tail step of test=low_snr fails on the RTL with the guard alone and passes with the count, and the bench passed at seeds 2, 3 and 7 as well as sign-off's seed 1.
 * The soft values: 0 of 1,024 plays of the noise-free frame fail on the chain (16 gains from 0.25 to 2.0, 16 carrier phases, 4 decimator phases), against 225 with release 1.2's format (runs/soft-values.rst).
+* The soft levels that followed (runs/soft-levels.rst) keep the 4-bit store and give 16-QAM inner values of clusters 10 dB below the pair's mean, without noise, a value of 0 in 11% of cases, against 53% with the uniform steps of this format. qam16_notch, at the end of test=qam16_row, has its 16-QAM clusters 10 to 12 dB down and fails on the RTL with the uniform steps (byte 0 of its second burst packet 0e for 2e) and decodes with the levels.
 * A mutant draw on the merged RTL left the soft scaler's shift of 1 (16-QAM at an even pair level) falling to a shift of 3 in its first lane alive, because every noisy 16-QAM pair of the bench but one sat at an odd level. qam16_margin_g, qam16_margin_e at an input gain of 0.707 (both pairs at level 6), is played at the end of test=dlmap_row_late and catches it (byte 108 of its second burst packet af for a5). The draw on the merged RTL then caught 28 of 30 and 20 of 20.
 * The phase check on the merged RTL fails 5 of 40 plays (qam16_margin at phase 0, qam16_margin_b at phases 0 and 1, qam16_margin_d at phases 2 and 3), the table that the chain predicts for the new format.
 
 Open
 ----
 
-* 16-QAM inner values of clusters 8 to 10 dB below the pair's mean pilot power are still mostly 0 and 1. Every larger scale tried lost frames at the margin cases, so the new format meets the fading frame and the margin cases, and meets the resolution asked for 10 dB down only in part.
 * The bench's restart steps depend on their restart points and decimator phases, which a change of the front end's latency would move.
 * The bench's slow-row steps also pass with four blocks ahead; the full depth of eight is held by the decoder unit bench and ctrl_tb. The discards beside a close that waits at the port are reached only by ctrl_tb.
 * A DL-MAP that ends at K = 14 in a six-slot block leaves its packet at the deadline, so the firmware has no window for the kept row's descriptors in that case, as before the mends.
-* The FFT multiplier's quarter-unit mutant, which qam16_margin_d caught with the soft values of release 1.2, survives in a mutant draw of the new format (runs/soft-values.rst); the mutant bars hold.
+* The FFT multiplier's quarter-unit mutant, which qam16_margin_d caught with the soft values of release 1.2, survives in the mutant draws since, and with the soft levels the pair level's squarer mutant survives too (runs/soft-levels.rst); the mutant bars hold.
 
 A drop while the header waits
 -----------------------------

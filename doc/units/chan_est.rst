@@ -278,21 +278,21 @@ eight levels, a tie going to the larger:
 
 .. table:: Soft levels
 
-   =====  ===================  ==============
-   \|c|   Level, quarter steps  \|q\|
-   =====  ===================  ==============
-   0      0                    0
-   1      1                    1
-   2      3                    2 to 3
-   3      5                    4 to 6
-   4      8                    7 to 10
-   5      13                   11 to 16
-   6      20                   17 to 25
-   7      32                   26 and more
-   =====  ===================  ==============
+   ==============  ====================  ==============
+   Magnitude of c  Level, quarter steps  Magnitude of q
+   ==============  ====================  ==============
+   0               0                     0
+   1               1                     1
+   2               3                     2 to 3
+   3               5                     4 to 6
+   4               8                     7 to 10
+   5               13                    11 to 16
+   6               20                    17 to 25
+   7               32                    26 and more
+   ==============  ====================  ==============
 
 The code -8 is never produced. The levels are a quarter step apart at the
-bottom and grow by about half of themselves above 3, so that a weak tone keeps
+bottom and grow by a factor of about 1.6 from 3 upward, so that a weak tone keeps
 its sign and a measure of its size while a strong one still reaches 8 whole
 steps. On a tone whose :math:`|H|` equals the geometric mean of the pilot
 magnitudes, a QPSK value lies between about 2.4 and 5.3 whole steps and a
@@ -405,7 +405,7 @@ Each margin case of the bench sits at the decoding edge of its own channel and n
    qam16_margin_c  11.25   11.65    10.85    11.25    11.45
    ==============  ======  =======  =======  =======  =======
 
-These edges were measured with the interpolation of releases 1.0 and 1.1 and the soft values of release 1.2, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line and the present soft values the phase check decodes 35 of its 40 plays (qam16_margin_e, qam16_margin_f and qam16_margin_g at all four phases) and fails qam16_margin at phase 0 (byte 72 of its first burst packet bb for cc), qam16_margin_b at phases 0 and 1 (byte 55 of its second burst packet 25 for 2f) and qam16_margin_d at phases 2 and 3 (byte 32 of its first burst packet f8 for e1). The edges with the line were not measured on the RTL.
+These edges were measured with the interpolation of releases 1.0 and 1.1 and the soft values of release 1.2, on which the largest gap between a case's worst edge and its own SNR was 1.0 dB (qam16_margin_b at phase 0). With the line and the soft levels the phase check decodes 45 of its 48 plays (qam16_margin_c to qam16_margin_i and the QPSK cases at all four phases) and fails qam16_margin at phases 0 and 1 (byte 13 of its first burst packet dd for d8) and qam16_margin_b at phase 1 (byte 55 of its second burst packet 25 for 2f). The edges with the line were not measured on the RTL.
 
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~

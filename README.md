@@ -65,14 +65,14 @@ Every figure in the dfd55e9 column comes from the make signoff of dfd55e9 (runs/
 - Antennas, routing, DRC, LVS, the power grid and IR drop, the rtl check on a layout of the synthesis that keeps every register, and equivalence of the final netlist.
 - The frame strobe latency on the RTL and the netlists (runs/strobe-latency.rst) and the hand-off views with the integration notes (doc/integration.rst).
 - Eight receiver defects after release 1.2, each mended with a bench step that fails before the mend (runs/receiver-mends.rst): the drop's drain of a waiting block, under dl_tready low, and behind a header that waits at the port; the page ring for rows and kept rows of one-slot 16-QAM bursts; soft values independent of the carrier phase; rounded detector words; and the crossing rule with 16 measured samples below before a first crossing (none of 700,000 modelled late restarts fires, model/restart_probe.py). The make signoff of dfd55e9 laid them out.
+- 16-QAM soft values of weak clusters: the 4-bit soft codes name eight levels in quarter steps (0, 1, 3, 5, 8, 13, 20 and 32), which the deinterleaver adds and the decoder costs with 10-bit path metrics. Without noise, inner values of clusters 10 dB below the pair's mean are 0 in 11% of cases against 53% with the uniform steps before, and on 4,000 new draws of the margin cases 1,075 frames fail against 1,278, no worse at any case and phase (runs/soft-levels.rst). qam16_notch, whose clusters lie 10 to 12 dB down, fails on the RTL before and decodes now.
 - Shift hold at the sample port's lanes on routed wires: the capture flops sit at the far end of the rx_fclk tree, and with the tree stage's scan delay cell rx_data[0] missed shift hold at tt by 0.005 ns; eco/rx_scan_delay.tcl sets that cell to clkbuf_2 on the routed database (+0.071 ns at tt in dfd55e9). Data slew after the ECO's timing repairs: eco/slew.tcl sizes up any driver over 0.70 ns once they are done (runs/make-signoff-dfd55e9.rst).
 
 ## Open
 
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
-| margin-phases: every margin case at the four decimator phases, on the RTL | 35 of 40 plays decode on main (26 of 28 in release 1.2) | qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1 and qam16_margin_d at phases 2 and 3; each play is one noise draw at its case's edge, and with main's soft values the chain fails fewer new draws than release 1.2 at every case and phase (runs/soft-values.rst), yet single draws cross the edge both ways | none planned for the plays |
-| 16-QAM soft values of weak clusters | the noise-free fading frame decodes at every gain and carrier phase tried on the chain | inner values of clusters 8 to 10 dB below the pair's mean are still mostly 0 and 1; every larger scale tried lost frames at the margin cases (runs/soft-values.rst) | a format with more resolution at that depth, judged on the chain |
+| margin-phases: every margin case at the four decimator phases, on the RTL | 45 of 48 plays decode on the RTL of the soft levels (35 of 40 before them, 26 of 28 in release 1.2) | qam16_margin fails at phases 0 and 1 and qam16_margin_b at phase 1; each play is one noise draw at its case's edge, and with the soft levels the chain fails 1,075 of 4,000 new draws of the first five margin cases against 1,278 with the uniform steps before them, no worse at any case and phase (runs/soft-levels.rst), yet single draws cross the edge both ways | none planned for the plays |
 | The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n), nor in dfd55e9 (+0.040 ns at worst, on scan_in[3]) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 
@@ -97,7 +97,7 @@ It takes the design through synthesis, global placement and scan stitching, hold
 | make check-margin-phases | every margin case at the four decimator phases on the RTL (scripts/margin_phases.sh, runs/margin-phases.rst) |
 | make check-margin-phases-fails | the phase check's make rule on the patched RTL, a bench that cannot build, a missing case folder and a play without a verdict, each of which must fail; it needs no layout, and make check-fails runs it |
 | model/margin_edges.sh FOLDER | the decoding edge of each margin case at each phase, in steps of 0.2 dB (runs/margin-edges.rst) |
-| python3 model/margin_chain.py | the bit-exact chain of the unit models, its losses and candidate changes over noise draws (runs/margin-losses.rst) |
+| python3 model/margin_chain.py | the bit-exact chain of the unit models, its losses and candidate changes over noise draws, the soft levels' resolution and probes, and its search for cases that catch a modelled mutant (runs/margin-losses.rst, runs/soft-levels.rst) |
 | signoff run signoff/jaipur_rx.toml -D build=FOLDER | sign-off of a database built in another build folder |
 
 The project's own checks cover what the sign-off command does not measure: scripts/clock_report.tcl (core_clk skew and insertion, cfg_clk against core_clk), scripts/capture_report.tcl (per-lane capture at ss and ff), scripts/strobe_latency.sh (frame strobe latency, RTL and netlists), scripts/margin_phases.sh (the margin cases at each decimator phase, RTL, judged against signoff/pending by scripts/margin_phases_pending.py), scripts/reset_check.sh (four-state reset check in Icarus), scripts/scan_flush.py (scan shift through every chain of the final netlist), scripts/check_views.py (the hand-off views against each other), scripts/utilization.py and scripts/check_floorplan.py. Each has a bad input that it must fail on, and `make check-fails` runs them all on their bad inputs.

@@ -155,11 +155,132 @@ foreach name $eco_nets {
     puts "eco: $name guides reached [expr {$span / 1000.0}] um for [expr {$reach / 1000.0}] um of pins, boxed"
 }
 
+# legal places for cells that changed after the first legalization
+proc legalize_changed {changed} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
+# slew on the guides
+# a buffer that the repair places by its Steiner tree can land on the far side of a macro from its
+# loads, and its net then goes round the macro: in the make signoff of 748f71a, load_slew5034, a
+# buf_4 at u_pre1's bottom edge, drove three scan enables above the macro over 650 um of guides
+# at 0.797 ns (limit 0.75 at ss); with parasitics from the guides, each driver of a rerouted net
+# whose net reaches over 0.70 ns is sized up in place, as in eco/slew.tcl
+estimate_parasitics -global_routing
+set guide_sized {}
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin eq ""} continue
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            set driver_pin $pin
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $pin
+        }
+    }
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] || [string match *clk* [$master getName]]} continue
+    set cell [get_cells -of_objects $driver_pin]
+    while {1} {
+        set worst [get_property $driver_pin slew_max]
+        foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+        if {$worst <= $slew_limit} break
+        set bigger [larger_size [get_property [get_lib_cells -of_objects $cell] name]]
+        if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} break
+        puts "eco: $name [format %.3f $worst] ns on its guides, [get_property [get_lib_cells -of_objects $cell] name] -> $bigger"
+        replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+        lappend guide_sized $inst
+    }
+}
+if {[llength $guide_sized]} { legalize_changed [lsort -unique $guide_sized] }
+puts "eco: [llength [lsort -unique $guide_sized]] drivers sized up for slew on their guides"
+
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64
 
 # antennas on the rerouted nets
 repair_routed_antennas $build/reports/eco_drc.rpt
 check_antennas -report_file $build/reports/eco_antenna.rpt
+
+# sram inputs over the antenna ratio after the reroute
+# the reroute can end a long met4 run on an sram input that was clean on the routed database, and
+# diodes do not bring a pin of 0.06 um2 under the ratio: in the make signoff of 748f71a u_pre0
+# din0[18] kept 10,660 against 9,051 beside 33 diodes; such a pin is split at the macro's edge as
+# at the start of eco/repair.tcl, and the split nets are routed again, for up to two rounds
+for {set round 1} {$round <= 2} {incr round} {
+    set split [dict create]
+    set net_name ""
+    set pin_name ""
+    set report [open $build/reports/eco_antenna.rpt]
+    foreach line [split [read $report] \n] {
+        regexp {^Net: (\S+)} $line -> net_name
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin_name
+        if {[string match *VIOLATED* $line]} { dict set split $net_name $pin_name 1 }
+    }
+    close $report
+    set pins {}
+    dict for {net_name names} $split {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $names $name] && [[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+        }
+    }
+    if {[llength $pins] == 0} break
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    global_route -start_incremental
+    set split_nets {}
+    set added {}
+    foreach iterm $pins {
+        set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set old_net [[$iterm getNet] getName]
+        lassign [pin_edge_point $iterm] edge x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $name] \
+            -location [list $x $y] -buffer_name sram_antenna_buffer -net_name sram_antenna
+        lappend split_nets $old_net [[$iterm getNet] getName]
+        puts "eco: $name split from $old_net at $edge edge ($x, $y) after the reroute, round $round"
+    }
+    foreach name $split_nets {
+        set net [$block findNet $name]
+        foreach item [$net getITerms] {
+            if {[string match sram_antenna_buffer* [[$item getInst] getName]]} { lappend added [$item getInst] }
+        }
+    }
+    legalize_changed [lsort -unique $added]
+    set split_nets [lsort -unique $split_nets]
+    set kept_guides [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [lsearch -sorted -exact $split_nets [$net getName]] >= 0} continue
+        dict set kept_guides $net [guide_list $net]
+    }
+    foreach name $split_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    dict for {net guides} $kept_guides {
+        if {[guide_list $net] ne $guides} { set_guides $net $guides }
+    }
+    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64
+    repair_routed_antennas $build/reports/eco_drc.rpt
+    check_antennas -report_file $build/reports/eco_antenna.rpt
+}
 
 write_db $build/eco.odb

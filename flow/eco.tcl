@@ -104,6 +104,7 @@ set gcell 6900
 set layers {}
 foreach name {li1 met1 met2 met3 met4} { lappend layers [[ord::get_db_tech] findLayer $name] }
 set macro_boxes {}
+set round_macro [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
@@ -143,6 +144,7 @@ foreach name $eco_nets {
     }
     if {$crossed} {
         puts "eco: $name guides reached [expr {$span / 1000.0}] um for [expr {$reach / 1000.0}] um of pins, kept round a macro"
+        dict set round_macro $name [expr {$span / 1000.0}]
         continue
     }
     set guides {}
@@ -167,17 +169,20 @@ proc legalize_changed {changed} {
     }
 }
 
-# slew on the guides
+# slew round macros
 # a buffer that the repair places by its Steiner tree can land on the far side of a macro from its
 # loads, and its net then goes round the macro: in the make signoff of 748f71a, load_slew5034, a
 # buf_4 at u_pre1's bottom edge, drove three scan enables above the macro over 650 um of guides
-# at 0.797 ns (limit 0.75 at ss); with parasitics from the guides, each driver of a rerouted net
-# whose net reaches over 0.70 ns is sized up in place, as in eco/slew.tcl
-estimate_parasitics -global_routing
-set guide_sized {}
-foreach name $eco_nets {
+# at 0.797 ns (limit 0.75 at ss), where the repair had loaded it by its pins' half perimeter of
+# 483 um; each net kept round a macro is loaded as in load_new_nets by the span of its guides
+# instead, and its driver is sized up in place, as in eco/slew.tcl, until the net is under 0.70 ns
+set per_um [expr {[est::wire_signal_capacitance [sta::find_scene ss]] * 1e6}]
+set round_sized {}
+dict for {name span} $round_macro {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set stretch [expr {$pins <= 4 ? 1.45 : ($pins <= 8 ? 1.6 : 2.25)}]
+    set_load [expr {$span * $stretch * $per_um}] [get_nets $name]
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -198,16 +203,16 @@ foreach name $eco_nets {
     while {1} {
         set worst [get_property $driver_pin slew_max]
         foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+        puts "eco: $name [format %.3f $worst] ns over [format %.0f $span] um of guides, [get_property [get_lib_cells -of_objects $cell] name]"
         if {$worst <= $slew_limit} break
         set bigger [larger_size [get_property [get_lib_cells -of_objects $cell] name]]
         if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} break
-        puts "eco: $name [format %.3f $worst] ns on its guides, [get_property [get_lib_cells -of_objects $cell] name] -> $bigger"
         replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
-        lappend guide_sized $inst
+        lappend round_sized $inst
     }
 }
-if {[llength $guide_sized]} { legalize_changed [lsort -unique $guide_sized] }
-puts "eco: [llength [lsort -unique $guide_sized]] drivers sized up for slew on their guides"
+if {[llength $round_sized]} { legalize_changed [lsort -unique $round_sized] }
+puts "eco: [llength [lsort -unique $round_sized]] drivers sized up for slew round macros"
 
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64

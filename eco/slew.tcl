@@ -5,6 +5,7 @@
 # limit as the ECO's own margin, is sized up in place until it is under, as the SRAM drivers are
 set slew_limit 0.70
 set sized_up {}
+set buffered {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     # clock tree cells and clock gates keep their sizes, which the tree's skew rests on, and
@@ -17,12 +18,31 @@ foreach inst [$block getInsts] {
         set cell [get_cells -of_objects $pin]
         while {[get_property $pin slew_max] > $slew_limit} {
             set bigger [larger_size [get_property [get_lib_cells -of_objects $cell] name]]
-            if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} break
+            if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} {
+                # a cell with no larger size gets a buffer beside it for all its loads: in the make
+                # signoff of fa55c47 _69427_, the only size of a222oi, drove 0.754 ns into a nand2
+                # 23 um away, and with a buf_2 beside it the same edge leaves it at about 0.5 ns; the
+                # driver's net keeps its old parasitics until it is routed again, so it is buffered once
+                set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+                if {[llength $loads] == 0 || $inst in $buffered} break
+                puts "eco: [get_full_name $pin] [format %.3f [get_property $pin slew_max]] ns, [get_property [get_lib_cells -of_objects $cell] name] buffered beside it"
+                lassign [$inst getLocation] x y
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name slew_buffer -net_name slew_net
+                load_new_nets
+                lappend buffered $inst
+                lappend sized_up $inst
+                continue
+            }
             puts "eco: [get_full_name $pin] [format %.3f [get_property $pin slew_max]] ns, [get_property [get_lib_cells -of_objects $cell] name] -> $bigger"
             replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
             lappend sized_up $inst
         }
     }
+}
+foreach inst [$block getInsts] {
+    if {[string match slew_buffer* [$inst getName]]} { lappend sized_up $inst }
 }
 foreach inst [lsort -unique $sized_up] {
     $inst setPlacementStatus PLACED

@@ -3,7 +3,7 @@ Integration notes
 
 jaipur_rx is placed in the chip as one hard block with nine SRAM macros inside it. Samples from the transceiver's pad-ring segment enter at the west edge, the MAC subsystem connects at the east edge, and the chip interconnect reaches the AXI4-Lite slave, the clocks and the resets at the north edge. The scan ports are on the south edge. What is seen at the ports is specified in the interface manual, and the block itself in the specification.
 
-Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables in this revision come from the final database of the make signoff of commit dfd55e9 (runs/make-signoff-dfd55e9.rst), written by the make handoff of that run's check-views. Release 1.2 (commit f31fbcd) and releases 1.0 and 1.1 (commits 81a7314 and 0c67a15, tagged) shipped with tables of their own, which those commits hold.
+Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables and figures in this revision come from the final database of the make signoff of commit dfd55e9 (runs/make-signoff-dfd55e9.rst), written by the make handoff of that run's check-views. The layout of ee2c378 (runs/make-signoff-ee2c378.rst) has the same outline, pins and straps, and its hand-off had not been written when this revision was made, so its port budgets, arrivals and chains are not yet in these notes. Release 1.2 (commit f31fbcd) and releases 1.0 and 1.1 (commits 81a7314 and 0c67a15, tagged) shipped with tables of their own, which those commits hold.
 
 Outline and placement
 ---------------------

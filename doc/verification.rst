@@ -238,7 +238,7 @@ The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_s
 Results
 -------
 
-The table gives the bench run of sign-off in the make signoff of dfd55e9 (runs/make-signoff-dfd55e9.rst), built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run, with twelve runs and other sign-off checks at a time, and depend on the machine's load.
+The table gives the bench run of sign-off in the make signoff of ee2c378 (runs/make-signoff-ee2c378.rst), built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run, with twelve runs and other sign-off checks at a time, and depend on the machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -250,59 +250,59 @@ The table gives the bench run of sign-off in the make signoff of dfd55e9 (runs/m
    * - test=workload
      - pass, search_cycles 5,357
      - 4
-     - 6.6
+     - 5.3
    * - test=offsets
      - pass, search abandoned 368 samples after the preamble's prefix began, REARM 136 samples into offset_p2's preamble with nothing from that preamble
      - 3
-     - 7.3
+     - 4.0
    * - test=low_snr
      - pass, no detection on the pulse pairs or the noise floor, REARM 132 samples into restart_tail's first preamble with nothing from that preamble and its second frame decoded
      - 4
-     - 8.1
+     - 6.1
    * - test=qam16_row
-     - pass, row_slots decoded with ERROR 0, qam16_fade decoded
-     - 4
-     - 8.4
+     - pass, row_slots decoded with ERROR 0, qam16_fade and qam16_notch decoded
+     - 5
+     - 7.1
    * - test=qpsk_row
      - pass
      - 2
-     - 4.8
+     - 3.8
    * - test=dlmap_row_deadline
      - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 512 cycles before its deadline, kept_slots released at its deadline and decoded with ERROR 0
      - 3
-     - 5.4
+     - 3.8
    * - test=dlmap_row_late
-     - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c, qam16_margin_d, qam16_margin_e, qam16_margin_f and qam16_margin_g decoded
-     - 5
-     - 7.9
+     - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c to qam16_margin_i decoded
+     - 7
+     - 9.5
    * - test=reset_core
      - pass, one-cycle core reset at cycle 190,022, tone_preamble found as preamble 38 at offset -2
      - 3
-     - 6.1
+     - 4.7
    * - test=reset_cfg
      - pass
      - 2
-     - 2.3
+     - 2.1
    * - test=reset_rx
      - pass, ERROR cleared 33 cycles after the release
      - 1
-     - 3.2
+     - 2.0
    * - test=axi_collide
      - pass, table write answered 5,295 cycles after it was offered, ARMED read 5,280 cycles and drop_block's DESC(0) packet ended 5,383 cycles after REARM
      - 2
-     - 4.0
+     - 3.4
    * - test=backpressure
      - pass, OVERRUN 8,459 cycles into the stall, 1 cycle before the estimated cycle, drop_stall ARMED 5,269 cycles after its OVERRUN; with the header waiting at the port, ARMED 19 cycles after the OVERRUN and 426 cycles after the REARM
      - 4
-     - 7.8
+     - 5.6
    * - all runs
      -
      -
-     - 71.7
+     - 57.4
 
 Simulated times are those at which Verilator reported $finish, in whole milliseconds.
 
-Sign-off's mutant check in the same make signoff caught 28 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 20 of the 20 drawn in control logic (bar 14). The two survivors are bit 1 of the rounding addend of the FFT multiplier's imaginary products and bit 15 of the FFT memory's port 1 read register, inverted. test=dlmap_row_late catches the soft scaler's shift of 1 taken as a shift of 3 with qam16_margin_g, whose two pairs sit at an even level (byte 108 of its second burst packet af for a5); every other noisy 16-QAM pair of the bench but one sits at an odd level. Earlier draws gave the following catches. With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check in the same make signoff gives 98.56% of lines and 97.76% of branches. The discards beside a header that waits at the port are reached by test=backpressure. The discards beside a close that already waits at the port are reached only by the control unit test.
+Sign-off's mutant check in the same make signoff caught 27 of the 30 mutants drawn over all modules (bar 26), with 2 more proved equivalent and replaced, and 20 of the 20 drawn in control logic (bar 14). The three survivors are bit 1 of the rounding addend of the FFT multiplier's imaginary products, bit 1 of a row constant of the pair level's squarer (2 added to every pilot's power), and bit 15 of the FFT memory's port 1 read register, inverted. test=dlmap_row_late catches the soft scaler's b2 rounding constant at -1 with qam16_margin_h (byte 78 of its first burst packet a4 for a7) and a traceback that always starts from state 63 with qam16_margin_i. Earlier draws, on the uniform soft steps and not replayed on the levels, gave the following catches. test=dlmap_row_late caught the soft scaler's shift of 1 taken as a shift of 3 with qam16_margin_g, whose two pairs sit at an even level (byte 108 of its second burst packet af for a5); every other noisy 16-QAM pair of the bench but one sits at an odd level. With the line estimate, test=dlmap_row_late catches the quarter unit in the FFT multiplier's products and bit 5 of the equalizer product's carry-save row with qam16_margin_d (byte 93 of its second burst packet 56 for 26, and byte 32 of the first f8 for e1), and test=qpsk_row catches the estimate's lost upper limit with qpsk_margin_peak, whose DL-MAP and burst then fail. Without those two cases the three survived, and the check held 26 of 30. test=reset_rx catches the sample FIFO's write Gray pointer without reset by the second RESTART. test=reset_core catches bit 6 of lane 10's held imaginary readout stuck at 1 after a shift (tone_preamble is then found as preamble 49, the first hypothesis of lane 11) and bit 1 of the cell search's partial imaginary sum inverted (preamble 63 at offset +1), and the deinterleaver's arrival_valid without reset by the one-cycle core reset, after which 36 bytes arrive in tone_preamble's FCH packet. test=low_snr catches the detector's d_i loaded in every cycle. Its slot 8 then takes the lag-510 value of the next sample, which has landed by then, so the lagged power loses the I part of its oldest sample one step early. At the sample whose lagged window begins at a pair's first pulse, that pulse is then gone from the lagged power but still in the correlation, the detector fires and ul_strobe follows. Sign-off's coverage check in the same make signoff gives 98.57% of lines and 97.73% of branches. The discards beside a header that waits at the port are reached by test=backpressure. The discards beside a close that already waits at the port are reached only by the control unit test.
 
 .. list-table:: Surviving mutants
    :header-rows: 1

@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of dfd55e9 (runs/make-signoff-dfd55e9.rst), as sign-off wrote them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of ee2c378 (runs/make-signoff-ee2c378.rst), as sign-off wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +548,23 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 50,117 at synthesis
      - 673,676 with the tree and repairs
+   * - soft-levels.rst
+     - 27897a5 to 35321e1, bit-exact chain, unit benches, RTL bench, mutants and phase check
+     - soft levels: 4-bit codes naming eight levels in quarter steps, summed on the levels, 10-bit path metrics; candidate tables on three sets of 200 draws a case and phase, resolution by cluster, probes of qam16_fade and qam16_notch, the cases for the b2 rounding and start-state mutants, phase check 45 of 48
+     -
+     -
+     -
+     -
+     -
+     - see the record
+     -
+   * - make-signoff-ee2c378.rst
+     - 27897a5 from an empty build folder through make final, then 748f71a, fa55c47 and ee2c378 from sign-off or the ECO on that folder
+     - SIGNOFF PASS, 29 passed; 748f71a's sign-off failed antenna and slew, fa55c47's one slew (0.754 ns); project checks: the starting utilization fails (46.61%), the phase check open (3 of 48)
+     - +0.156 (shift), +0.178 (func)
+     - 0
+     - +0.048 (func and shift, ff)
+     - 1 in four gcells
+     - 0 (router), DRC and LVS pass
+     - 51,597 at synthesis
+     - 688,927 with the tree and repairs

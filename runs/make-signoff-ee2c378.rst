@@ -21,3 +21,71 @@ net2226 runs 432 um from wire2226 (buf_8) to the top edge of u_pre0. Its pin was
    SIGNOFF FAIL jaipur_rx (not signed off): 28 passed; failed: electrical
 
 _69427_ is an a222oi_1, the only size of a222oi in the library, driving a nand2 23 um away. On the routed parasitics that the ECO reads its edge was 0.769 ns, and eco/slew.tcl found no larger size and left it. With a buf_2 beside it for its loads the edge is 0.42 to 0.56 ns for 1 to 4 fF of wire (OpenSTA on that final database), and the path through it has 6.37 ns of setup slack. Commit ee2c378 buffers such a driver in eco/slew.tcl, and the clone, moved to ee2c378, ran make signoff from the ECO at 07:48, after that run was stopped before its project checks. The machine ran nothing else beside these runs but edits and one-thread OpenSTA sessions on their databases.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to placement (27897a5)
+     - 3 min
+     - 51,597 cells at synthesis (sign-off's count), 50,117 in dfd55e9
+   * - clock trees (27897a5)
+     - 10 min
+     - setup repair to +0.037 ns against its 0.05 ns margin, 91 hold buffers
+   * - hold repair in shift, global routing with repair (27897a5)
+     - 8 min
+     - overflow of 1 in four gcells of the global route (the Viterbi decoder's butterflies and the cfg registers), none left by the detailed router
+   * - detailed routing (27897a5)
+     - 55 min
+     - 38,343 violations after the first pass, 0 at the end, with rounds of antenna repair on the routes
+   * - extraction and ECO (ee2c378)
+     - 22 min
+     - 15 SRAM inputs split at the macro edge and 21 long nets split on their routes, 15 shift hold endpoints taken for repair, the rx_fclk mux's scan delay cell clkdlybuf4s25_2 to clkbuf_2, two drivers sized up and _69427_ buffered for slew, load_slew5034 to buf_6 round u_pre1; 447 nets routed again, no antenna violation left
+   * - final database and GDS (ee2c378)
+     - 2 min
+     - synth.v sha256 151c1c28..., final.v 2d36df9e..., final.def fe901628...
+
+Sign-off
+--------
+
+::
+
+    figures: bench_search_cycles=5357 synth_cells=51597 die_area_um2=6.7668e+06 core_area_um2=6.648e+06 cell_area_um2=6.8893e+05 wire_length_um=2.884e+06 power_mw=137.8 period_ns=13.333 setup_slack_ns=0.15604 hold_slack_ns=0.047528 timed_endpoints=43762 exceptions=11 excepted_endpoints=93 max_delays_ns=62.321
+    SIGNOFF PASS jaipur_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off took 33 minutes, DRC last. Every check passed, lock among them. The record option wrote the 14 figures to runs/signoff.csv. The bench passed 18 of 18, gatesim 24 of 24 (every run from seeds 1 to 3 and all ones, on synth.v and on the final netlist), mutants 27 of 30 and 20 of 20 in control logic (survivors: bit 1 of the FFT multiplier's rounding addend, bit 1 of a row constant of the pair level's squarer, bit 15 of u_fft_mem's port 1 read register), coverage 98.57% of lines and 97.73% of branches. Sign-off's slack items, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ss
+     - tt
+     - ff
+   * - setup, func
+     - +0.178
+     - +0.304
+     - +0.315
+   * - hold, func
+     - +0.383
+     - +0.137
+     - +0.048
+   * - removal, func
+     - +0.184
+     - +0.111
+     - +0.061
+   * - setup, shift
+     - +0.156
+     - +1.457
+     - +1.950
+   * - hold, shift
+     - +0.333
+     - +0.137
+     - +0.048
+
+The worst setup in both modes is the sample port's lane rx_data[5], into its rising-edge capture flop in func and its falling-edge flop in shift, against rx_data[3] at +0.415 and +0.644 ns in dfd55e9: the new placement moved the capture cluster's clock arrival. The worst hold at ff in both modes is inside u_soft_fifo (entries[0][16] to entries[1][16], scan data pin), and at tt inside the tone rotation. Clock pin slew peaked at 134.35 ps at tt (limit 150), port skew at ss at 0.148 ns on core_clk, 0.198 ns on cfg_clk, 0.139 ns on rx_fclk and 0.493 ns on scan_clk. The worst data slew is 0.606 ns at ss (u_pre1 addr0[0]). The static drop is 0.533% on VPWR and 0.537% on VGND, on the workload's 137.8 mW at tt; both are estimates, since the SRAMs have no power view. 50,334 cells in the final netlist, buffers and ties aside, and 2.88 m of wire.

@@ -4,53 +4,53 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 ![Routed jaipur_rx: nine SRAM macros in two rows, the datapath in the middle band](runs/jaipur_rx_final.png)
 
-The routed design of commit dfd55e9, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
+The routed design of commit dfd55e9, the layout before the soft levels, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off. Commit dfd55e9 carries eight receiver mends, each with a bench step that fails on the RTL before it (runs/receiver-mends.rst): a drop drains a block that waits for the deinterleaver, drains while dl_tready is low, and no longer holds detection while the frame's header waits at the port; u_dint_mem is a ring of eight pages so that rows and kept rows of one-slot 16-QAM bursts no longer overrun it; the soft values no longer depend on the carrier phase (runs/soft-values.rst); and the detector rounds its sample words and fires only on a crossing from below after 16 measured samples below. Its make signoff (runs/make-signoff-dfd55e9.rst) ended SIGNOFF PASS with 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every project check passes too, with one exception, which is why the design is not signed off: the phase check (make check-margin-phases) fails 5 of its 40 plays on the RTL, exactly those that signoff/pending lists (see the Open table). That run began at the ECO stage on the build folder of a make signoff of 8ab41fa, which had run from an empty folder through detailed routing and stopped in the ECO on a name lookup; 00845d0 mends the lookup, and dfd55e9 adds two ECO scripts after a sign-off of 00845d0's ECO failed shift hold at tt by 0.005 ns and one data slew (the record tells the three runs). The release run of this layout (`signoff run signoff/jaipur_rx.toml --release`, on the same build) also ended SIGNOFF PASS, with 30 checks passed, record among them. The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on it, and the layout is not tagged.
+jaipur_rx is not signed off at this revision. Commit ee2c378 lays out the soft levels (runs/soft-levels.rst) on top of the receiver mends of dfd55e9 (runs/receiver-mends.rst): the 4-bit soft codes name eight levels in quarter steps, so that 16-QAM clusters 10 dB below the pair's mean keep nonzero inner values, the deinterleaver adds levels to combine repeated slots, and the Viterbi decoder costs the levels with 10-bit path metrics. Its make signoff (runs/make-signoff-ee2c378.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. The project checks that make signoff runs after sign-off on the same database were still running when this revision was written, and the status table says which of its figures come from the layout of dfd55e9. Two sign-offs of the same synthesis and routing failed before it: that of 748f71a on an antenna at an SRAM input after the ECO's reroute and on a slew behind a buffer that the ECO had placed across a macro from its loads, and that of fa55c47 on one slew of 0.754 ns at an a222oi_1, which has no larger size; flow/eco.tcl and eco/slew.tcl now mend each case. The phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 
-Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL of release 1.2 gave these starts (doc/verification.rst, Known misses). Main's bench plays qam16_margin at phase 3 by a wait of its own and adds qam16_margin_e, qam16_margin_f and qam16_margin_g to test=dlmap_row_late; its other starts have not been probed again.
+Which margin cases the random starts of sign-off's bench and gatesim move: the bench draws random numbers only for dl_tready stalls. qpsk_margin and qpsk_margin_peak start after a case that test=qpsk_row decodes under random stalls, so the seed decides the decimator phase at which they play (phases 0 and 2 for qpsk_margin, 0, 2 and 3 for qpsk_margin_peak, over gatesim's four starts). qam16_margin (test=axi_collide, phase 3), qam16_margin_b (test=backpressure, phase 3; its random stalls begin once it plays), qam16_margin_c and qam16_margin_d (test=dlmap_row_late, phases 0 and 2) and qpsk_margin_b (test=reset_core) start on the same input word from every start, so each plays at one fixed phase. A probe copy of the bench on the RTL of release 1.2 gave these starts (doc/verification.rst, Known misses). Main's bench plays qam16_margin at phase 3 by a wait of its own, adds qam16_margin_e to qam16_margin_i to test=dlmap_row_late and qam16_notch to test=qam16_row; qam16_margin_h and qam16_margin_i decode at every phase on the chain, and its other starts have not been probed again.
 
 ## Status
 
-Every figure in the dfd55e9 column comes from the make signoff of dfd55e9 (runs/make-signoff-dfd55e9.rst): sign-off's checks, named in the last column, and the project's checks, which make signoff ran after sign-off on the same database. That run began at the ECO stage, on the build folder of a make signoff of 8ab41fa that had run from an empty folder through detailed routing; synthesis, constraints and the flow up to routing are the same in both commits. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of the layout before the last mend are in runs/make-signoff-9ed4e4d.rst, those of releases 1.2, 1.1 and 1.0 in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst.
+Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/make-signoff-ee2c378.rst): sign-off's checks, named in the last column, on a database that make final built from an empty folder for 27897a5 (the same RTL, constraints and flow up to routing) and whose ECO stage ran again for ee2c378. The project's checks, which make signoff runs after sign-off on the same database, were still running when this revision was written; for them the table gives the figures of the layout of dfd55e9, marked so (runs/make-signoff-dfd55e9.rst). Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of releases 1.2, 1.1 and 1.0 are in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst.
 
-| Target | Specification | dfd55e9 | Check |
+| Target | Specification | ee2c378 | Check |
 |---|---|---|---|
-| Cell count | about 40,000 (estimate), at most 80,000 | 50,117 at synthesis; 48,911 in the final netlist, buffers and ties aside | size |
+| Cell count | about 40,000 (estimate), at most 80,000 | 51,597 at synthesis; 50,334 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
 | Bench runs | every run passes | 18 of 18 on the RTL | bench |
 | Bench on the netlists | every run passes from every start | 24 of 24, every run from seeds 1 to 3 and all ones on synth.v and on the final netlist | gatesim |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | mutants |
-| Coverage | 90% of lines and branches | 98.56% of lines, 97.76% of branches | coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 20 of 20 | mutants |
+| Coverage | 90% of lines and branches | 98.57% of lines, 97.73% of branches | coverage |
 | Equivalence, final netlist to synthesis | proved | proved, 6 of 6 | equiv |
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, not measured | check-strobe |
-| Margin cases at the four decimator phases | every case decodes at every phase | 35 of 40 plays decode; qam16_margin fails at phase 0, qam16_margin_b at phases 0 and 1, qam16_margin_d at phases 2 and 3 (open, runs/margin-phases.rst) | check-margin-phases |
+| Frame strobe latency | constant, at most 12 core cycles | running; dfd55e9: 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, not measured | check-strobe |
+| Margin cases at the four decimator phases | every case decodes at every phase | 45 of 48 plays decode on the RTL; qam16_margin fails at phases 0 and 1, qam16_margin_b at phase 1 (open, runs/soft-levels.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
-| Starting utilization | 46% within 0.5 points | 46.45% of the core | check-utilization |
-| Routing | no router violation | 0 violations, no open or short, 2.84 m of wire | routing |
-| Setup, func, with 5% OCV | positive | +0.415 ns at ss, +0.439 ns at tt, +0.404 ns at ff (rx_data[3] into its rising-edge capture flop at each corner) | slack |
-| Hold, func | positive at ss, tt and ff | +0.421, +0.170, +0.068 ns (sign-off's slack items); removal +0.191, +0.122, +0.081 ns, from the sample FIFO's write release register into its write pointer | slack |
-| Setup and hold, shift | positive | setup +0.644 ns at ss (rx_data[3] into its falling-edge capture flop); hold +0.194, +0.071, +0.040 ns (at ff scan_in[3] into u_sample_buffer.read_address[0]_reg) | slack |
-| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.576 ns at ss (u_pre1 addr0[0]) | electrical |
-| Clock pin slew at tt | 150 ps | 0 of 9,867 pins over, worst 128.69 ps | clocks |
-| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.095 ns, cfg_clk 0.113 ns, rx_fclk 0.098 ns, scan_clk 0.259 ns at ss | clocks |
+| Starting utilization | 46% within 0.5 points | 46.61% of the core, 0.11 points over (fail; 46.45% in dfd55e9, see the Open table) | check-utilization |
+| Routing | no router violation | 0 violations, no open or short, 2.88 m of wire | routing |
+| Setup, func, with 5% OCV | positive | +0.178 ns at ss, +0.304 ns at tt, +0.315 ns at ff (rx_data[5] into its rising-edge capture flop at each corner) | slack |
+| Hold, func | positive at ss, tt and ff | +0.383, +0.137, +0.048 ns (sign-off's slack items); removal +0.184, +0.111, +0.061 ns, from the sample FIFO's read release register into its read pointer and gap | slack |
+| Setup and hold, shift | positive | setup +0.156 ns at ss (rx_data[5] into its falling-edge capture flop); hold +0.333, +0.137, +0.048 ns (at ff inside u_soft_fifo) | slack |
+| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.606 ns at ss (u_pre1 addr0[0]) | electrical |
+| Clock pin slew at tt | 150 ps | 0 of 10,086 pins over, worst 134.35 ps | clocks |
+| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.148 ns, cfg_clk 0.198 ns, rx_fclk 0.139 ns, scan_clk 0.493 ns at ss | clocks |
 | Antennas | none | none | antenna |
-| Power, workload run at tt | for the IR budget | 135.0 mW (estimate) | power |
-| Static IR drop | 3% per rail | 0.53% on VPWR, 0.53% on VGND (estimate) | ir |
-| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.380 ns and 3.184 ns at ss; 0.157 ns and 1.230 ns at ff | check-clocks |
-| cfg_clk against core_clk | within 0.3 ns | +0.032 ns at ss, -0.013 ns at ff | check-clocks |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.415 ns, hold 0.545 ns, spread 0.054 ns, insertion 2.190 ns; ff: 0.404, 1.385, 0.023, 0.813 ns | check-capture |
+| Power, workload run at tt | for the IR budget | 137.8 mW (estimate) | power |
+| Static IR drop | 3% per rail | 0.53% on VPWR, 0.54% on VGND (estimate) | ir |
+| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.384 ns and 3.461 ns at ss; 0.172 ns and 1.337 ns at ff | check-clocks |
+| cfg_clk against core_clk | within 0.3 ns | +0.070 ns at ss, -0.028 ns at ff | check-clocks |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.178 ns, hold 0.641 ns, spread 0.131 ns, insertion 2.058 ns; ff: 0.314, 1.428, 0.052, 0.757 ns | check-capture |
 | LVS | clean | 11 of 11 (SRAMs as the kit's black boxes) | lvs |
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
-| Scan shift through every chain | every chain flushes | 8 chains of 1,241 bits each flush on the final netlist | check-scan-flush |
+| Scan shift through every chain | every chain flushes | 8 chains of 1,269 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
-| Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs; each mode's and corner's SDC gives sign-off's port slacks within 1.2 ps (tolerance 2 ps) | check-views |
-| Checks fail on bad inputs | every project check | each check's script fails on its bad input (the phase check's rule on the patched RTL, a failed build, a missing case folder and a play without a verdict), and on a missing file, an empty report and an unparsed row | check-fails |
+| Hand-off views | agree with each other | running; dfd55e9: 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs; each mode's and corner's SDC gives sign-off's port slacks within 1.2 ps (tolerance 2 ps) | check-views |
+| Checks fail on bad inputs | every project check | running; dfd55e9: each check's script fails on its bad input (the phase check's rule on the patched RTL, a failed build, a missing case folder and a play without a verdict), and on a missing file, an empty report and an unparsed row | check-fails |
 
 ## Closed
 
@@ -73,6 +73,7 @@ Every figure in the dfd55e9 column comes from the make signoff of dfd55e9 (runs/
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
 | margin-phases: every margin case at the four decimator phases, on the RTL | 45 of 48 plays decode on the RTL of the soft levels (35 of 40 before them, 26 of 28 in release 1.2) | qam16_margin fails at phases 0 and 1 and qam16_margin_b at phase 1; each play is one noise draw at its case's edge, and with the soft levels the chain fails 1,075 of 4,000 new draws of the first five margin cases against 1,278 with the uniform steps before them, no worse at any case and phase (runs/soft-levels.rst), yet single draws cross the edge both ways | none planned for the plays |
+| check-utilization: starting utilization 46% within 0.5 points | 46.61% of the core at global placement on the layout of ee2c378 (46.45% in dfd55e9) | the soft levels add about 10,600 um2 of cells at the start (10-bit path metrics, the level coders and the combiners), and the outline is locked at 6.77 mm2 at most (6.767 mm2 now), so the core cannot grow with them | shrink the start by 0.11 points of the core (about 7,300 um2) or plan the outline again with the limits; not started |
 | The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n), nor in dfd55e9 (+0.040 ns at worst, on scan_in[3]) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 
@@ -80,7 +81,7 @@ Every figure in the dfd55e9 column comes from the make signoff of dfd55e9 (runs/
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of dfd55e9 with an empty HOME (env -i) returned 0 after 1,151 s: the floorplan check and its faults, check-chan-est at both seeds and the early sign-off passed, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (bench 18 of 18, mutants 28 of 30 and 20 of 20, coverage 98.56% and 97.76%), the phase check failed 5 of 40 plays, exactly those that signoff/pending names, and the rule's bad inputs all failed as they must.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` has not been run as a whole on ee2c378; its parts ran on the tree of the soft levels: make check-chan-est at both seeds (27897a5), `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage -j 3` (35321e1: bench 18 of 18, mutants 27 of 30 and 20 of 20, coverage 98.57% and 97.73%) and the phase check (3 of 48 plays failed, exactly those that signoff/pending names); the floorplan check and the early sign-off ran on this layout's stitched database inside its make signoff. `.ci/run` on a clean clone of dfd55e9 with an empty HOME (env -i) returned 0 after 1,151 s: the floorplan check and its faults, check-chan-est at both seeds and the early sign-off passed, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (bench 18 of 18, mutants 28 of 30 and 20 of 20, coverage 98.56% and 97.76%), the phase check failed 5 of 40 plays, exactly those that signoff/pending names, and the rule's bad inputs all failed as they must.
 
 ## Other targets
 

@@ -1,7 +1,7 @@
 Sample port capture
 ===================
 
-Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit dfd55e9, make signoff THREADS=12, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
+Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit ee2c378, make final, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
 
 Corner ss
 ---------
@@ -20,102 +20,102 @@ Parasitics final_ss.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.483
-     - 0.799
-     - -0.928
-     - -1.355
-     - 2.090
+     - 0.212
+     - 1.086
+     - -0.682
+     - -1.086
+     - 1.842
    * - rx_data[0]
      - fall
-     - 1.623
-     - 0.548
-     - -0.999
-     - -1.433
-     - 2.167
+     - 1.482
+     - 0.694
+     - -0.872
+     - -1.294
+     - 2.050
    * - rx_data[1]
      - rise
-     - 0.438
-     - 0.840
+     - 0.230
+     - 1.069
+     - -0.694
+     - -1.097
+     - 1.839
+   * - rx_data[1]
+     - fall
+     - 1.504
+     - 0.675
+     - -0.886
+     - -1.308
+     - 2.050
+   * - rx_data[2]
+     - rise
+     - 0.227
+     - 1.072
+     - -0.691
+     - -1.095
+     - 1.835
+   * - rx_data[2]
+     - fall
+     - 1.514
+     - 0.663
      - -0.895
-     - -1.321
-     - 2.080
-   * - rx_data[1]
-     - fall
-     - 1.601
-     - 0.569
-     - -0.981
-     - -1.414
-     - 2.173
-   * - rx_data[2]
-     - rise
-     - 0.445
-     - 0.831
-     - -0.911
-     - -1.338
-     - 2.080
-   * - rx_data[2]
-     - fall
-     - 1.585
-     - 0.586
-     - -0.976
-     - -1.409
-     - 2.151
+     - -1.318
+     - 2.058
    * - rx_data[3]
      - rise
-     - 0.415
-     - 0.861
-     - -0.887
-     - -1.313
-     - 2.073
+     - 0.297
+     - 1.004
+     - -0.744
+     - -1.152
+     - 1.875
    * - rx_data[3]
      - fall
-     - 1.561
-     - 0.610
-     - -0.957
-     - -1.388
-     - 2.149
+     - 1.536
+     - 0.641
+     - -0.912
+     - -1.336
+     - 2.058
    * - rx_data[4]
      - rise
-     - 0.442
-     - 0.834
-     - -0.907
-     - -1.334
-     - 2.082
+     - 0.217
+     - 1.081
+     - -0.684
+     - -1.087
+     - 1.837
    * - rx_data[4]
      - fall
-     - 1.621
-     - 0.545
-     - -1.007
-     - -1.443
-     - 2.190
+     - 1.501
+     - 0.675
+     - -0.885
+     - -1.308
+     - 2.058
    * - rx_data[5]
      - rise
-     - 0.483
-     - 0.795
-     - -0.936
-     - -1.364
-     - 2.086
+     - 0.178
+     - 1.124
+     - -0.646
+     - -1.045
+     - 1.836
    * - rx_data[5]
      - fall
-     - 1.625
-     - 0.547
-     - -1.003
-     - -1.437
-     - 2.159
+     - 1.401
+     - 0.789
+     - -0.791
+     - -1.205
+     - 1.995
    * - rx_frame
      - rise
-     - 0.424
-     - 0.854
-     - -0.887
-     - -1.313
-     - 2.076
+     - 0.216
+     - 1.083
+     - -0.684
+     - -1.088
+     - 1.842
    * - rx_frame
      - fall
-     - 1.577
-     - 0.595
-     - -0.964
-     - -1.396
-     - 2.159
+     - 1.493
+     - 0.683
+     - -0.880
+     - -1.303
+     - 2.057
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,19 @@ Parasitics final_ss.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.415 ns
+     - 0.178 ns
      - pass
    * - Worst hold slack
      - positive
-     - 0.545 ns
+     - 0.641 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.054 ns (fall edge hold paths, from rx_data[4] to rx_data[3])
+     - 0.131 ns (fall edge hold paths, from rx_data[3] to rx_data[5])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 2.190 ns
+     - 2.058 ns
      - pass
 
 Corner ff
@@ -158,102 +158,102 @@ Parasitics final_ff.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.429
-     - 1.481
-     - -0.390
-     - -0.522
-     - 0.776
+     - 0.323
+     - 1.594
+     - -0.289
+     - -0.410
+     - 0.674
    * - rx_data[0]
      - fall
-     - 1.574
-     - 1.391
-     - -0.411
-     - -0.547
-     - 0.801
+     - 1.521
+     - 1.447
+     - -0.360
+     - -0.490
+     - 0.754
    * - rx_data[1]
      - rise
-     - 0.412
-     - 1.498
-     - -0.375
-     - -0.504
-     - 0.768
+     - 0.329
+     - 1.587
+     - -0.293
+     - -0.416
+     - 0.673
    * - rx_data[1]
      - fall
-     - 1.568
-     - 1.399
-     - -0.406
-     - -0.540
-     - 0.803
+     - 1.528
+     - 1.441
+     - -0.365
+     - -0.496
+     - 0.753
    * - rx_data[2]
      - rise
-     - 0.413
-     - 1.494
-     - -0.378
-     - -0.509
-     - 0.767
+     - 0.329
+     - 1.588
+     - -0.292
+     - -0.415
+     - 0.672
    * - rx_data[2]
      - fall
-     - 1.561
-     - 1.403
-     - -0.403
-     - -0.538
-     - 0.795
-   * - rx_data[3]
-     - rise
-     - 0.404
-     - 1.504
-     - -0.370
+     - 1.533
+     - 1.435
+     - -0.369
      - -0.500
-     - 0.765
+     - 0.757
+   * - rx_data[3]
+     - rise
+     - 0.356
+     - 1.559
+     - -0.318
+     - -0.444
+     - 0.694
    * - rx_data[3]
      - fall
-     - 1.553
-     - 1.412
-     - -0.397
-     - -0.530
-     - 0.795
+     - 1.540
+     - 1.428
+     - -0.375
+     - -0.507
+     - 0.757
    * - rx_data[4]
      - rise
-     - 0.412
-     - 1.496
-     - -0.377
-     - -0.508
-     - 0.768
+     - 0.326
+     - 1.591
+     - -0.290
+     - -0.412
+     - 0.672
    * - rx_data[4]
      - fall
-     - 1.578
-     - 1.385
-     - -0.417
-     - -0.553
-     - 0.813
+     - 1.529
+     - 1.439
+     - -0.366
+     - -0.497
+     - 0.757
    * - rx_data[5]
      - rise
-     - 0.425
-     - 1.483
-     - -0.387
-     - -0.519
-     - 0.770
+     - 0.314
+     - 1.605
+     - -0.279
+     - -0.398
+     - 0.672
    * - rx_data[5]
      - fall
-     - 1.573
-     - 1.392
+     - 1.488
+     - 1.486
+     - -0.330
+     - -0.455
+     - 0.728
+   * - rx_frame
+     - rise
+     - 0.324
+     - 1.592
+     - -0.290
      - -0.411
-     - -0.548
-     - 0.798
-   * - rx_frame
-     - rise
-     - 0.407
-     - 1.502
-     - -0.371
-     - -0.501
-     - 0.766
+     - 0.674
    * - rx_frame
      - fall
-     - 1.559
-     - 1.406
-     - -0.400
-     - -0.534
-     - 0.799
+     - 1.526
+     - 1.442
+     - -0.364
+     - -0.494
+     - 0.757
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +264,18 @@ Parasitics final_ff.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.404 ns
+     - 0.314 ns
      - pass
    * - Worst hold slack
      - positive
-     - 1.385 ns
+     - 1.428 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.023 ns (fall edge hold paths, from rx_data[4] to rx_data[3])
+     - 0.052 ns (fall edge hold paths, from rx_data[3] to rx_data[5])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 0.813 ns
+     - 0.757 ns
      - pass
 

@@ -89,3 +89,36 @@ Sign-off took 33 minutes, DRC last. Every check passed, lock among them. The rec
      - +0.048
 
 The worst setup in both modes is the sample port's lane rx_data[5], into its rising-edge capture flop in func and its falling-edge flop in shift, against rx_data[3] at +0.415 and +0.644 ns in dfd55e9: the new placement moved the capture cluster's clock arrival. The worst hold at ff in both modes is inside u_soft_fifo (entries[0][16] to entries[1][16], scan data pin), and at tt inside the tone rotation. Clock pin slew peaked at 134.35 ps at tt (limit 150), port skew at ss at 0.148 ns on core_clk, 0.198 ns on cfg_clk, 0.139 ns on rx_fclk and 0.493 ns on scan_clk. The worst data slew is 0.606 ns at ss (u_pre1 addr0[0]). The static drop is 0.533% on VPWR and 0.537% on VGND, on the workload's 137.8 mW at tt; both are estimates, since the SRAMs have no power view. 50,334 cells in the final netlist, buffers and ties aside, and 2.88 m of wire.
+
+Project checks
+--------------
+
+make signoff then ran the project's checks four at a time on the same database. The starting utilization failed, the phase check's failing plays are exactly those that signoff/pending names, the strobe latency on the final netlist was still running when this record was written, and every other check passed:
+
+.. code-block:: text
+
+   PASS slack: worst setup 0.178 ns, worst hold 0.641 ns, limit 0
+   PASS data-clock spread: 0.131 ns (fall edge hold paths, from rx_data[3] to rx_data[5]), limit 0.4 ns
+   PASS rx_fclk insertion: 2.058 ns, limit 3.0 ns
+   CAPTURE REPORT ss PASS
+   PASS core_clk skew: 0.384 ns from u_sample_buffer.u_sbuf0.u_macro/clk0 rise to u_chan_est.step_a[1]_reg/CLK rise, limit 0.6 ns
+   PASS core_clk insertion: 3.461 ns, limit 3.5 ns
+   PASS cfg_clk insertion: 3.531 ns, +0.070 ns from core_clk (means +0.052 ns), limit 0.3 ns
+   CLOCK REPORT ss PASS
+   UTILIZATION FAIL: 46.61% of the core at the start, target 46% within 0.5 points
+   RESET CHECK PASS: 14 control outputs known in all 1761 core cycles after all resets and after each reset alone
+   STROBE LATENCY PASS: 11 frames in 7 runs, each strobed 3 core cycles after its closing sample (limit 12)
+   STROBE LATENCY PASS: 8 frames in 6 runs, each strobed 3 core cycles after its closing sample (limit 12)
+   FLUSH PASS 8 chains, 1269 bits each
+   margin-phases open: qam16_margin:0 qam16_margin:1 qam16_margin_b:1 fail, exactly the plays that signoff/pending names
+   SDC func ss: 194 ports, 0 slacks differ by more than 0.002 ns, largest difference 0.0005 ns
+   VIEWS PASS: 194 ports and 2 power pins agree in the LEF, 6 Liberty files and both netlists; the LEF is 3845.14 x 1759.84 um, as the die; sta reads every Liberty file; the GDS holds both srams
+   MARGIN PHASES RULE PASS: the rule failed on the patched rtl, a failed build, a missing case folder and a play without a verdict
+   TIMING REPORTS NEGATIVE PASS: the late lane rx_data[3] and the late clock of u_sbuf0 were caught at ss and ff
+   MISSING INPUTS PASS: every check failed on a missing file, an empty report and an unparsed row
+
+At ff the capture report gave setup 0.314 ns, hold 1.428 ns, spread 0.052 ns and rx_fclk insertion 0.757 ns, and the clock report 0.172 ns of core_clk skew, 1.337 ns of insertion and cfg_clk -0.028 ns from core_clk. The core_clk insertion at ss rose from 3.184 ns in dfd55e9 to 3.461 ns, 0.039 ns under its limit. The strobe latency passed on the RTL (11 frames) and on synth.v (8 frames). The hand-off SDC check held every mode and corner within 0.5 ps. Every other check's bad input failed as it must (reset check, strobe latency, scan flush, capture and clock reports, utilization, views). The scan chains hold 1,269 bits each, against 1,241 in dfd55e9, mostly for the wider path metrics.
+
+The starting utilization is measured on global.odb: 535,026 um2 of cells and 83,961 um2 of taps and endcaps with the 2,479,581 um2 of macros fill 46.61% of the 6,647,982 um2 core, against 46.45% in dfd55e9. The outline was fixed at RTL freeze and the die area limit is 6.77 mm2 (6.767 mm2 now), so the core cannot grow with the 10,600 um2 that the soft levels add; about 7,300 um2 less at the start would bring it back within 46.5%.
+
+make capture-doc and make picture STAGE=final then ran on the same build (runs/capture-report.rst and the README's picture). No release run was made of this layout.

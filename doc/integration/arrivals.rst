@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit dfd55e9, make final
+.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
 
 .. list-table:: Mean clock arrival at the registers (ns), and the register nearest it, whose arrival the hand-off constraints carry as numbers
    :header-rows: 1
@@ -13,54 +13,54 @@
    * - cfg_clk
      - func
      - ss
-     - 2.941
-     - 2.791 / 3.091
-     - u_cfg_regs.desc_slots[1][7]_reg/CLK
+     - 3.214
+     - 3.050 / 3.377
+     - u_cfg_regs.desc_channel[14][1]_reg/CLK
    * - core_clk
      - func
      - ss
-     - 2.900
-     - 2.754 / 3.047
-     - u_cell_search.pre1_p0_rdata[6]_reg/CLK
+     - 3.166
+     - 3.006 / 3.325
+     - u_cell_search.chain[166]_reg/CLK
    * - cfg_clk
      - func
      - tt
-     - 1.639
-     - 1.555 / 1.722
-     - u_cfg_regs.desc_tag[9][4]_reg/CLK
+     - 1.779
+     - 1.688 / 1.869
+     - u_cfg_regs.desc_tag[14][3]_reg/CLK
    * - core_clk
      - func
      - tt
-     - 1.641
-     - 1.558 / 1.724
-     - u_rx_decimator.first_coefficient[5]_reg/CLK
+     - 1.781
+     - 1.691 / 1.870
+     - u_sync_derotator.u_rotate.g_stage[3].y_shifted[8]_reg/CLK
    * - cfg_clk
      - func
      - ff
-     - 1.107
-     - 1.051 / 1.162
-     - u_cfg_regs.write_address[4]_reg/CLK
+     - 1.199
+     - 1.139 / 1.260
+     - u_cfg_regs.desc_channel[5][0]_reg/CLK
    * - core_clk
      - func
      - ff
-     - 1.117
-     - 1.061 / 1.173
-     - u_rx_decimator.odd_i[39]_reg/CLK
+     - 1.210
+     - 1.149 / 1.270
+     - u_sync_timing.u_correlator.product[2]_reg/CLK
    * - scan_clk
      - shift
      - ss
-     - 4.154
-     - 3.945 / 4.363
-     - u_deinterleaver.read_last_step[6]_reg/CLK
+     - 4.402
+     - 4.181 / 4.624
+     - u_cell_search.g_lane[9].u_lane.sum_im[3]_reg/CLK
    * - scan_clk
      - shift
      - tt
-     - 2.360
-     - 2.240 / 2.479
-     - u_cfg_regs.desc_qam16[12]_reg/CLK
+     - 2.488
+     - 2.363 / 2.613
+     - u_cell_search.tone_word[25]_reg/CLK
    * - scan_clk
      - shift
      - ff
-     - 1.585
-     - 1.506 / 1.665
-     - u_cell_search.chain[68]_reg/CLK
+     - 1.671
+     - 1.587 / 1.755
+     - u_sync_timing.u_correlator.product[10]_reg/CLK

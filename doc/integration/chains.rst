@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit dfd55e9, make final
+.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -12,49 +12,49 @@
      - Domains
    * - scan_in[0]
      - scan_out[0]
-     - 1232
-     - 1232
+     - 1260
+     - 1260
      - 0
      - core
    * - scan_in[1]
      - scan_out[1]
-     - 1233
-     - 1232
+     - 1260
+     - 1259
      - 1
      - rx,core
    * - scan_in[2]
      - scan_out[2]
-     - 1233
-     - 1233
+     - 1260
+     - 1260
      - 1
      - cfg,core
    * - scan_in[3]
      - scan_out[3]
-     - 1233
-     - 1233
+     - 1261
+     - 1261
      - 0
      - core
    * - scan_in[4]
      - scan_out[4]
-     - 1233
-     - 1233
-     - 1
-     - cfg,core
+     - 1260
+     - 1260
+     - 0
+     - core
    * - scan_in[5]
      - scan_out[5]
-     - 1233
-     - 1233
+     - 1261
+     - 1261
      - 1
      - cfg,core
    * - scan_in[6]
      - scan_out[6]
-     - 1233
-     - 1233
+     - 1260
+     - 1260
      - 0
      - core
    * - scan_in[7]
      - scan_out[7]
-     - 1232
-     - 1232
+     - 1260
+     - 1260
      - 1
      - cfg,core

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit dfd55e9, make final
+.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
 
 .. list-table:: Paths between core_clk and cfg_clk, worst slack (ns), and the skew at the pins that they absorb
    :header-rows: 1
@@ -10,17 +10,17 @@
      - cfg_clk late by at most
      - cfg_clk early by at most
    * - ss
-     - 4.353 / 0.523
-     - 3.271 / 0.682
-     - 0.523
-     - 0.682
+     - 4.113 / 0.557
+     - 4.299 / 0.617
+     - 0.557
+     - 0.617
    * - tt
-     - 5.552 / 0.296
-     - 8.198 / 0.277
-     - 0.296
-     - 0.277
+     - 5.464 / 0.299
+     - 8.623 / 0.249
+     - 0.299
+     - 0.249
    * - ff
-     - 6.102 / 0.202
-     - 9.996 / 0.132
-     - 0.202
-     - 0.132
+     - 6.046 / 0.189
+     - 10.378 / 0.115
+     - 0.189
+     - 0.115

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit dfd55e9, make final
+.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
 
 .. list-table:: Power straps at the die edge
    :header-rows: 1

@@ -65,6 +65,7 @@ Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/
 - Antennas, routing, DRC, LVS, the power grid and IR drop, the rtl check on a layout of the synthesis that keeps every register, and equivalence of the final netlist.
 - The frame strobe latency on the RTL and the netlists (runs/strobe-latency.rst) and the hand-off views with the integration notes (doc/integration.rst).
 - Eight receiver defects after release 1.2, each mended with a bench step that fails before the mend (runs/receiver-mends.rst): the drop's drain of a waiting block, under dl_tready low, and behind a header that waits at the port; the page ring for rows and kept rows of one-slot 16-QAM bursts; soft values independent of the carrier phase; rounded detector words; and the crossing rule with 16 measured samples below before a first crossing (none of 700,000 modelled late restarts fires, model/restart_probe.py). The make signoff of dfd55e9 laid them out.
+- Antenna and slew after the ECO's reroute, on the layout of the soft levels: an SRAM input that the reroute leaves over the antenna ratio is split at the macro edge and routed again, a net that the reroute keeps round a macro is loaded by its guides' span and its driver sized for slew, and a driver over 0.70 ns that has no larger size gets a buffer beside it (flow/eco.tcl, eco/slew.tcl; runs/make-signoff-ee2c378.rst, whose first two sign-offs failed on net2226 at u_pre0 din0[18], net5033 at 0.797 ns and _69427_ at 0.754 ns).
 - 16-QAM soft values of weak clusters: the 4-bit soft codes name eight levels in quarter steps (0, 1, 3, 5, 8, 13, 20 and 32), which the deinterleaver adds and the decoder costs with 10-bit path metrics. Without noise, inner values of clusters 10 dB below the pair's mean are 0 in 11% of cases against 53% with the uniform steps before, and on 4,000 new draws of the margin cases 1,075 frames fail against 1,278, no worse at any case and phase (runs/soft-levels.rst). qam16_notch, whose clusters lie 10 to 12 dB down, fails on the RTL before and decodes now.
 - Shift hold at the sample port's lanes on routed wires: the capture flops sit at the far end of the rx_fclk tree, and with the tree stage's scan delay cell rx_data[0] missed shift hold at tt by 0.005 ns; eco/rx_scan_delay.tcl sets that cell to clkbuf_2 on the routed database (+0.071 ns at tt in dfd55e9). Data slew after the ECO's timing repairs: eco/slew.tcl sizes up any driver over 0.70 ns once they are done (runs/make-signoff-dfd55e9.rst).
 
@@ -105,7 +106,7 @@ The project's own checks cover what the sign-off command does not measure: scrip
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoffs of dfd55e9, 9ed4e4d, a298b01, f31fbcd and 78a7726, like releases 1.2, 1.1 and 1.0 and the make signoffs before them, were built with these versions:
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoffs of ee2c378, dfd55e9, 9ed4e4d, a298b01, f31fbcd and 78a7726, like releases 1.2, 1.1 and 1.0 and the make signoffs before them, were built with these versions:
 
 | Tool | Version |
 |---|---|

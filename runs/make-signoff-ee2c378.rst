@@ -93,7 +93,7 @@ The worst setup in both modes is the sample port's lane rx_data[5], into its ris
 Project checks
 --------------
 
-make signoff then ran the project's checks four at a time on the same database. The starting utilization failed, the phase check's failing plays are exactly those that signoff/pending names, the strobe latency on the final netlist was still running when this record was written, and every other check passed:
+make signoff then ran the project's checks four at a time on the same database. The starting utilization failed, the phase check's failing plays are exactly those that signoff/pending names, and every other check passed. make signoff returned 2 at 09:51, 2 hours 3 minutes after it began at the ECO:
 
 .. code-block:: text
 
@@ -109,6 +109,7 @@ make signoff then ran the project's checks four at a time on the same database. 
    RESET CHECK PASS: 14 control outputs known in all 1761 core cycles after all resets and after each reset alone
    STROBE LATENCY PASS: 11 frames in 7 runs, each strobed 3 core cycles after its closing sample (limit 12)
    STROBE LATENCY PASS: 8 frames in 6 runs, each strobed 3 core cycles after its closing sample (limit 12)
+   STROBE LATENCY PASS: 8 frames in 6 runs, each strobed 3 core cycles after its closing sample (limit 12)
    FLUSH PASS 8 chains, 1269 bits each
    margin-phases open: qam16_margin:0 qam16_margin:1 qam16_margin_b:1 fail, exactly the plays that signoff/pending names
    SDC func ss: 194 ports, 0 slacks differ by more than 0.002 ns, largest difference 0.0005 ns
@@ -117,7 +118,7 @@ make signoff then ran the project's checks four at a time on the same database. 
    TIMING REPORTS NEGATIVE PASS: the late lane rx_data[3] and the late clock of u_sbuf0 were caught at ss and ff
    MISSING INPUTS PASS: every check failed on a missing file, an empty report and an unparsed row
 
-At ff the capture report gave setup 0.314 ns, hold 1.428 ns, spread 0.052 ns and rx_fclk insertion 0.757 ns, and the clock report 0.172 ns of core_clk skew, 1.337 ns of insertion and cfg_clk -0.028 ns from core_clk. The core_clk insertion at ss rose from 3.184 ns in dfd55e9 to 3.461 ns, 0.039 ns under its limit. The strobe latency passed on the RTL (11 frames) and on synth.v (8 frames). The hand-off SDC check held every mode and corner within 0.5 ps. Every other check's bad input failed as it must (reset check, strobe latency, scan flush, capture and clock reports, utilization, views). The scan chains hold 1,269 bits each, against 1,241 in dfd55e9, mostly for the wider path metrics.
+At ff the capture report gave setup 0.314 ns, hold 1.428 ns, spread 0.052 ns and rx_fclk insertion 0.757 ns, and the clock report 0.172 ns of core_clk skew, 1.337 ns of insertion and cfg_clk -0.028 ns from core_clk. The core_clk insertion at ss rose from 3.184 ns in dfd55e9 to 3.461 ns, 0.039 ns under its limit. The strobe latency passed on the RTL (11 frames), synth.v and the final netlist (8 frames each); the final netlist's workload run in Icarus took 66 minutes. The hand-off SDC check held every mode and corner within 0.5 ps. Every other check's bad input failed as it must (reset check, strobe latency, scan flush, capture and clock reports, utilization, views). The scan chains hold 1,269 bits each, against 1,241 in dfd55e9, mostly for the wider path metrics.
 
 The starting utilization is measured on global.odb: 535,026 um2 of cells and 83,961 um2 of taps and endcaps with the 2,479,581 um2 of macros fill 46.61% of the 6,647,982 um2 core, against 46.45% in dfd55e9. The outline was fixed at RTL freeze and the die area limit is 6.77 mm2 (6.767 mm2 now), so the core cannot grow with the 10,600 um2 that the soft levels add; about 7,300 um2 less at the start would bring it back within 46.5%.
 

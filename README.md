@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit ee2c378, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off at this revision. Commit ee2c378 lays out the soft levels (runs/soft-levels.rst) on top of the receiver mends of dfd55e9 (runs/receiver-mends.rst): the 4-bit soft codes name eight levels in quarter steps, so that 16-QAM clusters 10 dB below the pair's mean keep nonzero inner values, the deinterleaver adds levels to combine repeated slots, and the Viterbi decoder costs the levels with 10-bit path metrics. Its make signoff (runs/make-signoff-ee2c378.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Of the project checks that make signoff then ran on the same database, the starting utilization fails (46.61% of the core against 46% within 0.5 points, see the Open table), which is why the design is not signed off, and the strobe latency on the final netlist was still running when this revision was written; every other project check passed, the phase check open exactly as pending. Two sign-offs of the same synthesis and routing failed before it: that of 748f71a on an antenna at an SRAM input after the ECO's reroute and on a slew behind a buffer that the ECO had placed across a macro from its loads, and that of fa55c47 on one slew of 0.754 ns at an a222oi_1, which has no larger size; flow/eco.tcl and eco/slew.tcl now mend each case. The phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
+jaipur_rx is not signed off at this revision. Commit ee2c378 lays out the soft levels (runs/soft-levels.rst) on top of the receiver mends of dfd55e9 (runs/receiver-mends.rst): the 4-bit soft codes name eight levels in quarter steps, so that 16-QAM clusters 10 dB below the pair's mean keep nonzero inner values, the deinterleaver adds levels to combine repeated slots, and the Viterbi decoder costs the levels with 10-bit path metrics. Its make signoff (runs/make-signoff-ee2c378.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Of the project checks that make signoff then ran on the same database, the starting utilization fails (46.61% of the core against 46% within 0.5 points, see the Open table), which is why the design is not signed off, and every other project check passed, the phase check open exactly as pending; make signoff therefore returned non-zero (2 hours 3 minutes from the ECO). Two sign-offs of the same synthesis and routing failed before it: that of 748f71a on an antenna at an SRAM input after the ECO's reroute and on a slew behind a buffer that the ECO had placed across a macro from its loads, and that of fa55c47 on one slew of 0.754 ns at an a222oi_1, which has no larger size; flow/eco.tcl and eco/slew.tcl now mend each case. The phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 
@@ -28,7 +28,7 @@ Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/
 | Final netlist against the RTL | equal | 6 of 6 | rtl |
 | Netlist structure | no unlisted latch, loop or constant output | 7 of 7 | structure |
 | Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 | crossings |
-| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL and in 8 frames on synth.v; on the final netlist still running when this revision was written; with the SDF delays at ss and at ff, not measured | check-strobe |
+| Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, not measured | check-strobe |
 | Margin cases at the four decimator phases | every case decodes at every phase | 45 of 48 plays decode on the RTL; qam16_margin fails at phases 0 and 1, qam16_margin_b at phase 1 (open, runs/soft-levels.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
 | Starting utilization | 46% within 0.5 points | 46.61% of the core, 0.11 points over (fail; 46.45% in dfd55e9, see the Open table) | check-utilization |

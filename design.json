@@ -113,7 +113,8 @@
       "+test=reset_cfg",
       "+test=reset_rx",
       "+test=axi_collide",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=port_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -180,8 +180,9 @@ Core-side registers are registers of the core domain read across to cfg_clk. A r
    Bits  Field        Set when
    ====  ===========  ==================================================================
    0     OVERRUN      A sample still needed would be overwritten in the ring before it
-                      is loaded, or the sample buffer refused a load. The frame is
-                      dropped.
+                      is loaded, the sample buffer refused a load, or the cell search
+                      ended while an earlier frame's header still waited at the stream
+                      port. The frame is dropped.
    1     SEARCH_LATE  The first data symbol would be parked in u_chan_mem before the
                       cell search ended. The frame is dropped.
    2     RESTART      The sample FIFO restarted or overflowed while the receiver was
@@ -201,7 +202,7 @@ A flag set by an event in the same cycle in which a write clears it stays set. A
    3:0   ENABLE   stat_irq is high while any ERROR bit with its enable is set
    ====  =======  ============================================================
 
-.. table:: CELL (0x0014), reset 0, updated when a cell search ends in a frame
+.. table:: CELL (0x0014), reset 0, updated when a cell search ends in a frame that sends its header
 
    =====  ========  ================================================
    Bits   Field     Meaning
@@ -304,7 +305,7 @@ AXI4-Stream master
 
 The stream port carries packets on core_clk. A beat transfers in a cycle with dl_tvalid and dl_tready both high. Within a word the first byte is in bits 7:0 and the fourth in bits 31:24. Every packet begins with a tag word, and only the last beat of a packet may have fewer than four bytes, in which case dl_tkeep marks the lower lanes (0001, 0011 or 0111). dl_tlast marks the last beat of every packet. dl_tuser is set only on a last beat and marks a packet cut short by a dropped frame, whose content is then incomplete.
 
-For each frame the port sends a header packet once the cell search has ended, then the FCH packet, the DL-MAP packet and one packet for each burst that is demapped, in descriptor order. A skipped burst has no packet. A frame dropped before its cell search ends sends nothing. A frame dropped later still sends its header packet whole, also when that header waits at the port through the drop, which does not hold up detection: the header then leaves once dl_tready returns, possibly after stat_acquired has fallen or a later frame has been detected, ahead of that frame's header. Its open packet ends with dl_tlast and dl_tuser, and nothing more of the frame is sent, so a drop while no packet is open sends nothing more. stream_out opens a packet when frame_ctrl queues the packet's first FEC block, before any of its beats is sent, so a packet cut short can consist of its tag word alone.
+For each frame the port sends a header packet once the cell search has ended, then the FCH packet, the DL-MAP packet and one packet for each burst that is demapped, in descriptor order. A skipped burst has no packet. A frame dropped before its cell search ends sends nothing. A frame dropped later still sends its header packet whole. Its open packet ends with dl_tlast and dl_tuser, and nothing more of the frame is sent, so a drop while no packet is open sends nothing more. The header may wait at the port through the drop, on its own or behind a packet of the frame before, which does not hold up detection. When dl_tready returns, that packet ends whole and the header follows, possibly after stat_acquired has fallen or a later frame has been detected. The port holds one waiting header, so a frame whose cell search ends while an earlier frame's header still waits is dropped at that moment with ERROR.OVERRUN. It sends nothing, and FRAMES and CELL keep their values. stream_out opens a packet when frame_ctrl queues the packet's first FEC block, before any of its beats is sent, so a packet cut short can consist of its tag word alone.
 
 .. table:: Tag word, the first word of every packet
 

@@ -82,6 +82,7 @@ module frame_ctrl #(
   // stream_out
   output logic        header_valid,
   input  logic        header_ready,
+  input  logic        header_waiting,
   output logic        block_push,
   output logic        block_opens,
   output logic        block_closes,
@@ -378,10 +379,13 @@ module frame_ctrl #(
     end
   end
 
-  // frame is dropped on the first fault
+  // frame is dropped on the first fault. stream_out holds one header at a time, so a frame whose cell
+  // search ends while the header of an earlier frame still waits at the port is dropped before its
+  // header, as the ring would otherwise overrun behind the stalled port
   always_comb begin
     drop_cause = 4'd0;
-    drop_cause[EVENT_OVERRUN] = load_overrun || (symbol_state != SYMBOL_END && symbol_exists && age > 12'(AGE_LIMIT));
+    drop_cause[EVENT_OVERRUN] = load_overrun || (symbol_state != SYMBOL_END && symbol_exists && age > 12'(AGE_LIMIT))
+                                || (search_done && search_running && phase == PHASE_FRAME && header_waiting);
     drop_cause[EVENT_LATE]    = park_watch && (park_count == 12'(PARK_GUARD)) && !search_finished;
     drop_cause[EVENT_RESTART] = fifo_restart || fifo_overflow;
     drop_cause[EVENT_FCH]     = fch_done && !fch_ok && (walk_state == WALK_NEXT) && !dlmap_started;
@@ -455,7 +459,7 @@ module frame_ctrl #(
         chan_mem_search_owns <= 1'b0;
       end
 
-      if (search_done && search_running && phase == PHASE_FRAME) begin
+      if (search_done && search_running && phase == PHASE_FRAME && !header_waiting) begin
         cell_valid           <= 1'b1;
         cell_preamble        <= search_preamble;
         cell_segment         <= search_segment;
@@ -1001,7 +1005,7 @@ module frame_ctrl #(
       if (phase == PHASE_TIMING && timing_close) begin
         header_sent <= 1'b0;
       end
-      if (search_done && search_running && phase == PHASE_FRAME) begin
+      if (search_done && search_running && phase == PHASE_FRAME && !header_waiting) begin
         header_valid <= 1'b1;
         frame_count  <= frame_count + 16'd1;
       end

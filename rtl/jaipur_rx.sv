@@ -515,6 +515,7 @@ module jaipur_rx #(
   // stream to the mac
   logic        header_valid;
   logic        header_ready;
+  logic        header_waiting;
   logic        block_push;
   logic        block_opens;
   logic        block_closes;
@@ -534,6 +535,7 @@ module jaipur_rx #(
     .header_word0     (cell_word),
     .header_word1     (timing_word),
     .frame_number     (frame_count),
+    .header_waiting   (header_waiting),
     .block_push       (block_push),
     .block_opens      (block_opens),
     .block_closes     (block_closes),
@@ -674,6 +676,7 @@ module jaipur_rx #(
     .desc_committed   (desc_committed),
     .header_valid     (header_valid),
     .header_ready     (header_ready),
+    .header_waiting   (header_waiting),
     .block_push       (block_push),
     .block_opens      (block_opens),
     .block_closes     (block_closes),

@@ -8,6 +8,7 @@ module stream_out (
   input  logic [31:0] header_word0,
   input  logic [31:0] header_word1,
   input  logic [15:0] frame_number,
+  output logic        header_waiting,
 
   // block plan from frame_ctrl
   input  logic        block_push,
@@ -72,6 +73,7 @@ module stream_out (
   logic        packet_error;
   logic        drop_pending;
   logic        close_pending;
+  logic        header_held;
   logic [1:0]  header_beat;
   logic [15:0] header_number;
   logic [31:0] header_cell;
@@ -87,8 +89,9 @@ module stream_out (
   logic        head_discard;
   logic        closing;
 
-  assign byte_accept  = byte_valid && byte_ready;
-  assign head_discard = queue_discard[queue_head];
+  assign byte_accept    = byte_valid && byte_ready;
+  assign header_waiting = header_held;
+  assign head_discard   = queue_discard[queue_head];
 
   // eight randomizer steps, first bit into bit 7
   always_comb begin
@@ -158,6 +161,7 @@ module stream_out (
       drop_pending  <= 1'b0;
       close_pending <= 1'b0;
       header_ready  <= 1'b0;
+      header_held   <= 1'b0;
       header_beat   <= 2'd0;
       byte_ready    <= 1'b0;
       fill          <= 3'd0;
@@ -204,18 +208,13 @@ module stream_out (
           end else if (queue_count != 4'd0 && packet_open) begin
             byte_ready <= 1'b1;
             state      <= STATE_BYTE;
+          end else if (header_held && !packet_open) begin
+            // every queued block belongs to the frame of a held header, so the header goes first
+            state <= STATE_HEADER;
           end else if (queue_count != 4'd0 && queue_opens[queue_head]) begin
             held_word   <= {frame_number, 8'd0, queue_index[queue_head], 2'd0, queue_kind[queue_head]};
             fill        <= 3'd0;
             packet_open <= 1'b1;
-          end else if (header_valid && !header_ready && !packet_open) begin
-            // the header's words are taken as it starts, so frame_ctrl is free of it while it waits at the port
-            header_number <= frame_number;
-            header_cell   <= header_word0;
-            header_timing <= header_word1;
-            header_beat   <= 2'd0;
-            header_ready  <= 1'b1;
-            state         <= STATE_HEADER;
           end
         end
 
@@ -223,7 +222,8 @@ module stream_out (
           if (beat_fire) begin
             header_beat <= header_beat + 2'd1;
             if (header_beat == 2'd2) begin
-              state <= STATE_IDLE;
+              header_held <= 1'b0;
+              state       <= STATE_IDLE;
             end
           end
         end
@@ -263,7 +263,8 @@ module stream_out (
           end
         end
 
-        // a full word waits in assembly while the held word leaves, and a drop discards it
+        // a full word waits in assembly while the held word leaves, and a drop discards it unless the
+        // packet belongs to the frame before a held header
         STATE_PUSH: begin
           if (beat_fire) begin
             held_word <= assembly;
@@ -273,7 +274,7 @@ module stream_out (
             end else begin
               state <= STATE_IDLE;
             end
-          end else if (drop_pending) begin
+          end else if (drop_pending && !header_held) begin
             fill  <= 3'd0;
             state <= STATE_IDLE;
           end
@@ -305,9 +306,22 @@ module stream_out (
         end
       endcase
 
+      // the header's words are taken as soon as frame_ctrl offers them, also while a packet of the frame
+      // before still waits at the port, so frame_ctrl is free of them; one header is held at a time
+      if (header_valid && !header_held) begin
+        header_number <= frame_number;
+        header_cell   <= header_word0;
+        header_timing <= header_word1;
+        header_beat   <= 2'd0;
+        header_ready  <= 1'b1;
+        header_held   <= 1'b1;
+      end
+
       // a header or a close waiting at the port does not hold up the discards of a drop: the header's
-      // words are latched and the packet a close ends is already whole
-      if (state == STATE_HEADER || state == STATE_CLOSE || state == STATE_TAIL) begin
+      // words are latched and the packet a close ends is already whole. Nor does a full word of the
+      // frame before a held header, whose packet the drop does not touch
+      if (state == STATE_HEADER || state == STATE_CLOSE || state == STATE_TAIL
+          || (state == STATE_PUSH && header_held)) begin
         if (drop_pending) begin
           drop_pending  <= 1'b0;
           queue_discard <= 8'hff;

@@ -1977,6 +1977,217 @@ module jaipur_rx_tb;
     stop_playing();
   endtask
 
+  // pair_boundary with its descriptors and COMMIT written ahead and dl_tready held low from the end of
+  // its first burst packet, so that the second waits at the port, then drop_stall with its descriptors
+  // written ahead without COMMIT, dropped by the ring's overrun or by REARM 10,000 cycles after its
+  // ul_strobe: detection starts again while dl_tready is still low, and when it returns the burst packet
+  // leaves whole, then the dropped frame's header and nothing else of that frame.
+  task automatic drop_behind_packet(input bit first, input bit rearm);
+    logic [31:0] value;
+    longint ended;
+    longint strobed;
+    longint dropped;
+    int earlier;
+    int frame;
+    int strobes_before;
+    int headers_before;
+    int cut;
+    string event_name;
+
+    ready_percent = 100;
+    stall_left = 0;
+    firmware_mode = 1;
+    start_case("pair_boundary", first);
+    earlier = frames.size() - 1;
+    commit_ahead(earlier);
+    step = "burst packet held at the port";
+    wait (frame_active == earlier && packet_next > frames[earlier].packet_first + 2);
+    @(negedge core_clk);
+    ready_hold_low = 1'b1;
+    wait (!stat_acquired);
+    ended = core_cycle;
+    wait_armed(ended + 6000, "the frame's end", ended);
+    if (!dl_tvalid || packet_beats != 0 || frame_closed[earlier])
+      fail("the last burst packet did not wait at the port");
+    check_frame_registers(earlier);
+    wait_played();
+
+    start_case("drop_stall", 1'b0);
+    frame = frames.size() - 1;
+    write_ahead(frame);
+    step = rearm ? "REARM behind a waiting packet" : "overrun behind a waiting packet";
+    for (int p = frames[frame].packet_first; p < frames[frame].packet_first + frames[frame].packet_count; p++)
+      packet_skip[p] = 1'b1;
+    frame_truncate[frame] = 1'b1;
+    strobes_before = strobes;
+    headers_before = headers_seen;
+    wait (strobes > strobes_before);
+    strobed = core_cycle;
+    if (rearm) begin
+      wait_core_cycle(strobed + 10000);
+      cfg_write(CONTROL, 32'h3);
+      event_name = "REARM";
+    end else begin
+      error_allowed = 4'b0001;
+      while (!stat_error[ERROR_OVERRUN] && core_cycle < strobed + 40000)
+        @(posedge core_clk);
+      if (!stat_error[ERROR_OVERRUN])
+        fail("no OVERRUN 40,000 cycles after ul_strobe behind the waiting packet");
+      event_name = "OVERRUN";
+    end
+    dropped = core_cycle;
+    $display("%s %0d cycles after ul_strobe", event_name, dropped - strobed);
+    wait_armed(dropped + 6000, event_name, dropped);
+    if (!dl_tvalid || packet_beats != 0 || headers_seen != headers_before)
+      fail("the burst packet did not wait at the port through the drop");
+
+    // the burst packet, then the header
+    cut = packets_cut;
+    header_after_drop = 1'b1;
+    ready_hold_low = 1'b0;
+    while (headers_seen == headers_before && core_cycle < dropped + 20000)
+      @(posedge core_clk);
+    header_after_drop = 1'b0;
+    if (headers_seen == headers_before)
+      fail("the dropped frame's header did not leave when dl_tready returned");
+    else if (frame_active == frame)
+      advance_skipped();
+    if (!frame_closed[earlier] || packets_cut != cut)
+      fail("the waiting burst packet did not leave whole ahead of the header");
+    check_frame_registers(frame);
+    repeat (3000) @(posedge core_clk);
+    if (dl_tvalid || packet_beats != 0 || headers_seen != headers_before + 1)
+      fail("a packet of the dropped frame followed its header");
+    if (!rearm) begin
+      cfg_read(ERROR, value);
+      if (value != 32'h1)
+        fail($sformatf("ERROR reads %08h after the overrun", value));
+      cfg_write(ERROR, 32'h1);
+      error_allowed = '0;
+    end
+    firmware_mode = 0;
+    stop_playing();
+  endtask
+
+  // drop_stall dropped by the ring's overrun while its header waits at the port, then drop_stall again,
+  // whose cell search ends while that header still waits. The second frame is dropped at its search's
+  // end with OVERRUN, sends nothing and leaves FRAMES, CELL and stat_cell_valid alone, and detection
+  // starts again while dl_tready is still low.
+  task automatic search_behind_header();
+    logic [31:0] value;
+    logic [31:0] frames_before;
+    logic [31:0] cell_before;
+    longint stalled;
+    longint offered;
+    longint strobed;
+    longint overrun;
+    int earlier;
+    int frame;
+    int strobes_before;
+    int headers_before;
+    bit cell_seen;
+
+    ready_percent = 100;
+    stall_left = 0;
+    firmware_mode = 1;
+    start_case("drop_stall", 1'b0);
+    earlier = frames.size() - 1;
+    write_ahead(earlier);
+    step = "overrun behind a waiting header";
+    for (int p = frames[earlier].packet_first; p < frames[earlier].packet_first + frames[earlier].packet_count; p++)
+      packet_skip[p] = 1'b1;
+    frame_truncate[earlier] = 1'b1;
+    strobes_before = strobes;
+    headers_before = headers_seen;
+    wait (strobes > strobes_before);
+    @(negedge core_clk);
+    ready_hold_low = 1'b1;
+    stalled = core_cycle;
+    while (!dl_tvalid && core_cycle < stalled + 20000)
+      @(posedge core_clk);
+    if (!dl_tvalid)
+      fail("no header offered 20,000 cycles after ul_strobe");
+    offered = core_cycle;
+    error_allowed = 4'b0001;
+    while (!stat_error[ERROR_OVERRUN] && core_cycle < stalled + 40000)
+      @(posedge core_clk);
+    if (!stat_error[ERROR_OVERRUN])
+      fail("no OVERRUN 40,000 cycles after ul_strobe with dl_tready low");
+    overrun = core_cycle;
+    wait_armed(overrun + 6000, "OVERRUN", overrun);
+    if (!dl_tvalid || headers_seen != headers_before)
+      fail("the header did not wait at the port through the drop");
+    cfg_write(ERROR, 32'h1);
+    repeat (8) @(posedge core_clk);
+    if (stat_error != 0)
+      fail($sformatf("stat_error %04b after clearing ERROR", stat_error));
+    stop_playing();
+    cfg_read(FRAMES, frames_before);
+    cfg_read(CELL, cell_before);
+
+    // its strobe has no header of its own
+    step = "search behind a waiting header";
+    strobe_extra_allowed = 1;
+    start_case("drop_stall", 1'b0);
+    frame = frames.size() - 1;
+    strobes_before = strobes;
+    wait (strobes > strobes_before);
+    strobed = core_cycle;
+    cell_seen = 1'b0;
+    while (!stat_error[ERROR_OVERRUN] && core_cycle < strobed + 40000) begin
+      cell_seen |= stat_cell_valid;
+      @(posedge core_clk);
+    end
+    overrun = core_cycle;
+    if (!stat_error[ERROR_OVERRUN])
+      fail("no OVERRUN 40,000 cycles after ul_strobe behind the waiting header");
+    $display("OVERRUN %0d cycles after ul_strobe, the first frame's header offered %0d cycles after its own", overrun - strobed,
+             offered - stalled);
+    if (overrun - strobed > offered - stalled + 100)
+      fail("OVERRUN later than the cell search's end");
+    wait_armed(overrun + 6000, "OVERRUN", overrun);
+    cell_seen |= stat_cell_valid;
+    if (cell_seen)
+      fail("stat_cell_valid for the frame dropped at its search's end");
+    if (!dl_tvalid || headers_seen != headers_before)
+      fail("the header did not wait at the port through the second drop");
+    cfg_read(FRAMES, value);
+    if (value != frames_before)
+      fail($sformatf("FRAMES reads %0d after the second drop, %0d before", value, frames_before));
+    cfg_read(CELL, value);
+    if (value != cell_before)
+      fail($sformatf("CELL reads %08h after the second drop, %08h before", value, cell_before));
+
+    // the first frame's header and nothing after it
+    header_after_drop = 1'b1;
+    ready_hold_low = 1'b0;
+    while (headers_seen == headers_before && core_cycle < overrun + 20000)
+      @(posedge core_clk);
+    header_after_drop = 1'b0;
+    if (headers_seen == headers_before)
+      fail("the waiting header did not leave when dl_tready returned");
+    else if (frame_active == earlier)
+      advance_skipped();
+    forget_frames(frame, frame);
+    repeat (3000) @(posedge core_clk);
+    if (dl_tvalid || packet_beats != 0 || headers_seen != headers_before + 1)
+      fail("a packet followed the waiting header");
+    cfg_read(ERROR, value);
+    if (value != 32'h1)
+      fail($sformatf("ERROR reads %08h after the overrun", value));
+    cfg_write(ERROR, 32'h1);
+    error_allowed = '0;
+    firmware_mode = 0;
+    stop_playing();
+  endtask
+
+  // frames found while the port still holds a packet or a header of the frame before
+  task automatic run_port_wait();
+    drop_behind_packet(1'b1, 1'b0);
+    drop_behind_packet(1'b0, 1'b1);
+    search_behind_header();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     cfg_idle();
@@ -2002,6 +2213,7 @@ module jaipur_rx_tb;
       "reset_rx": run_reset_rx();
       "axi_collide": run_axi_collide();
       "backpressure": run_backpressure();
+      "port_wait": run_port_wait();
       "margin_phase": run_margin_phase();
       default: fail($sformatf("no run named %s", test_name));
     endcase

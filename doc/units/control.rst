@@ -126,7 +126,7 @@ With a DL-MAP of 5 slots in pair 0 the DL-MAP's last byte leaves the decoder abo
 Faults and drops
 ~~~~~~~~~~~~~~~~
 
-A frame is dropped on the first of: the age passing 984 or a refused load (OVERRUN), the search-late check (SEARCH_LATE), a sample FIFO restart or overflow (RESTART), a failed FCH (FCH), or a REARM write, which sets no flag. frame_ctrl then tells stream_out, which ends the open packet with dl_tlast and dl_tuser and discards the bytes of every block of the frame still in the decoder. A block that was started but not fully requested receives its remaining slot requests with its own modulation, whatever the memories hold, so that the deinterleaver and the decoder finish it and drain. When the decoder, chan_est, the fft, the load and the search are idle and every block has left, detection starts again.
+A frame is dropped on the first of: the age passing 984, a refused load or a cell search that ends while an earlier frame's header still waits at the port (OVERRUN), the search-late check (SEARCH_LATE), a sample FIFO restart or overflow (RESTART), a failed FCH (FCH), or a REARM write, which sets no flag. frame_ctrl then tells stream_out, which ends the frame's open packet with dl_tlast and dl_tuser and discards the bytes of every block of the frame still in the decoder. A packet of the frame before, which still waits at the port ahead of the dropped frame's header, is not the dropped frame's and ends whole. A block that was started but not fully requested receives its remaining slot requests with its own modulation, whatever the memories hold, so that the deinterleaver and the decoder finish it and drain. When the decoder, chan_est, the fft, the load and the search are idle and every block has left, detection starts again.
 
 Resets
 ~~~~~~
@@ -136,7 +136,9 @@ The interface manual tables what each reset alone does at the ports. Inside, the
 Stream assembly
 ~~~~~~~~~~~~~~~
 
-stream_out keeps a queue of eight block entries from frame_ctrl (packet kind, descriptor index, opens, closes). A header starts only while no packet is open: stream_out then takes its three words (the tag word with the frame number, CELL and TIMING) into registers of its own and answers frame_ctrl at once, so frame_ctrl holds nothing of the header while its beats wait at the port. At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low. A full word that still waits for the held word to leave is discarded, and the held word ends the packet with the error close. A packet whose closing beats already wait at the port is whole, or already marked, and ends as it stands while the discards go on beside it. A header that waits at the port is likewise whole: a drop's discards run beside it, the FCH block queued behind it included, detection starts again while dl_tready is still low, and the header leaves whole when dl_tready returns, with nothing more of its frame after it.
+stream_out keeps a queue of eight block entries from frame_ctrl (packet kind, descriptor index, opens, closes). stream_out takes a header's three words (the tag word with the frame number, CELL and TIMING) into registers of its own as soon as frame_ctrl offers them and answers at once, so frame_ctrl holds nothing of the header while it waits. A header starts only while no packet is open, and it goes ahead of every packet of its own frame. A header offered while a packet of the frame before still waits at the port therefore leaves after that packet has closed. At a block that opens a packet it puts the tag word into a held register. Decoded bytes are derandomized, except in the FCH, eight PRBS steps a byte with the first step on bit 7, and the generator restarts from 0x5476 after every block's last byte. Bytes fill a word from bits 7:0 upward. A full word sends the held word on and takes its place, so the last word of a packet is always still held when the packet closes and can carry dl_tlast, and no empty beat is ever sent. Beats go through a two-entry skid buffer whose first entry is the output register, so dl_tready reaches only that buffer. On a drop the queued blocks are marked for discard and their bytes are taken without output ahead of the error close, so the decoder drains even while dl_tready is low. A full word that still waits for the held word to leave is discarded, and the held word ends the packet with the error close. A packet whose closing beats already wait at the port is whole, or already marked, and ends as it stands while the discards go on beside it. A header that waits at the port, or behind the open packet of the frame before, is likewise whole: a drop's discards run beside it, the FCH block queued behind it included, detection starts again while dl_tready is still low, and when dl_tready returns the packet of the frame before ends whole and the header follows whole, with nothing more of its frame after it.
+
+stream_out holds one header at a time. A frame whose cell search ends while the header of an earlier frame still waits is therefore dropped at that moment with ERROR.OVERRUN, ahead of its own header. It sends nothing, and FRAMES, CELL and CELL_VALID keep their values. Behind a port stalled that long the frame's samples would overrun the ring in any case, and the waiting header keeps its own frame's words.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~

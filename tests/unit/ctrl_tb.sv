@@ -141,6 +141,7 @@ module ctrl_tb;
   logic        byte_block_last;
   logic        header_valid;
   logic        header_ready;
+  logic        header_waiting;
   logic        block_push;
   logic        block_opens;
   logic        block_closes;
@@ -265,6 +266,7 @@ module ctrl_tb;
     .desc_committed      (desc_committed),
     .header_valid        (header_valid),
     .header_ready        (header_ready),
+    .header_waiting      (header_waiting),
     .block_push          (block_push),
     .block_opens         (block_opens),
     .block_closes        (block_closes),
@@ -292,6 +294,7 @@ module ctrl_tb;
     .header_word0   (cell_word),
     .header_word1   (timing_word),
     .frame_number   (frame_count),
+    .header_waiting (header_waiting),
     .block_push     (block_push),
     .block_opens    (block_opens),
     .block_closes   (block_closes),

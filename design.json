@@ -113,8 +113,7 @@
       "+test=reset_cfg",
       "+test=reset_rx",
       "+test=axi_collide",
-      "+test=backpressure",
-      "+test=port_wait"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

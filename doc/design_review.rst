@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work, by reading co
      - A long dl_tready stall lets the ring overwrite samples of a symbol not yet loaded, and mixed symbols reach the MAC as good data.
      - high
      - Before each load the ring distance is checked. On an overrun the frame is dropped, an error flag is set and the open packet ends with dl_tlast and an error mark.
-     - test=backpressure, test=port_wait
+     - test=backpressure
    * - V1
      - Multipath places the timing search's estimate of the first useful sample late, for qpsk_margin by 1.25 to 3 samples depending on the decimator's phase. The FFT window starts at that estimate, takes in samples of the next symbol, and at 7.7 dB one phase of four decodes byte 80 of a qpsk_margin burst wrong.
      - medium

@@ -229,12 +229,8 @@ Runs
      - Status reads (STATUS, FRAMES, SEARCH_CYCLES, CELL) all through the frame, each value one the register can hold. A table write while STATUS shows SEARCHING is taken within 12 cycles and answered only after 50 cycles or more, while a THRESHOLD read beside it is answered at once and no header has left. A read and a write of IRQ_ENABLE taken in one cycle return the old value. SLVERR and zero data for addresses outside the map and reads of the table window, SLVERR and no effect for table and descriptor writes with partial strobes (on DESC(12), whose VALID must stay clear), OKAY and no effect for a write to CELL, byte strobes honoured on THRESHOLD, bits 1:0 of the address ignored. DESC(0) rewritten while its burst is demapped changes nothing. REARM in the last burst ends that packet with dl_tuser and no error flag, and ARMED is back 2,000 cycles later. Then drop_block, whose descriptors and COMMIT are written before its frame. dl_tready is held low from the end of the DL-MAP packet, so the decoder stops after two 16-QAM blocks and the QPSK block of DESC(1) waits for pages behind 16-QAM slot requests. REARM is written 2,000 cycles after STATUS first shows NEXT_DESC at 2. STATUS must show ARMED without DRAINING within 6,000 cycles of the write while dl_tready is still low, and once dl_tready returns DESC(0)'s packet must end with dl_tuser. Then the 16-QAM margin case, started at decimator phase 3, which must decode exactly.
      - R4
    * - test=backpressure
-     - workload, qam16_margin_b, drop_stall
-     - dl_tready held low from the second beat of the first frame's 16-QAM burst. OVERRUN must rise within 4 cycles of the cycle at which the lead of symbol 5 passes 984, stat_irq with it. When dl_tready returns the open packet ends with dl_tuser, and ERROR reads 1 and clears. The workload is cut there, and the next case is decoded exactly with dl_tready low 30% of the time, random stalls and one stall of 3,000 cycles. Then drop_stall, with its descriptors and COMMIT written before its frame and dl_tready held low from the cycle after the FCH packet's last beat. After OVERRUN, STATUS must show ARMED without DRAINING within 6,000 cycles while dl_tready is still low and the DL-MAP packet still waits at the port. When dl_tready returns, that packet ends with dl_tuser. Then drop_stall twice more, with its descriptors written before its frame without COMMIT and dl_tready held low from ul_strobe on, so that the header's first beats wait at the port when the frame is dropped: once by the OVERRUN that follows, once by REARM written 1,000 cycles after dl_tvalid rises. Each time STATUS must show ARMED without DRAINING within 6,000 cycles of the drop while the header still waits, and when dl_tready returns the header must leave whole and nothing more of the frame may follow within 3,000 cycles.
-     - S5
-   * - test=port_wait
-     - pair_boundary, drop_stall
-     - pair_boundary with its descriptors and COMMIT written before its frame and dl_tready held low from the end of its first burst packet, so that the second burst packet waits at the port when the frame ends. ARMED must return within 6,000 cycles of the end. Then drop_stall, with its descriptors written before its frame without COMMIT, whose header waits behind that packet. It is dropped by the OVERRUN that follows and, in a second play of both cases, by REARM 10,000 cycles after its ul_strobe. Each time STATUS must show ARMED without DRAINING within 6,000 cycles of the drop while dl_tready is still low. When dl_tready returns, the burst packet must leave whole, then the header with drop_stall's own frame number, CELL and TIMING, and nothing more within 3,000 cycles. Last, drop_stall is dropped by OVERRUN while its own header waits at the port, and drop_stall is played again behind it. The second frame must be dropped with OVERRUN within 100 cycles of its search's end, with stat_cell_valid low and FRAMES and CELL unchanged, and ARMED must return within 6,000 cycles while dl_tready is still low. When dl_tready returns, only the first frame's header may leave.
+     - workload, qam16_margin_b, drop_stall, pair_boundary
+     - dl_tready held low from the second beat of the first frame's 16-QAM burst. OVERRUN must rise within 4 cycles of the cycle at which the lead of symbol 5 passes 984, stat_irq with it. When dl_tready returns the open packet ends with dl_tuser, and ERROR reads 1 and clears. The workload is cut there, and the next case is decoded exactly with dl_tready low 30% of the time, random stalls and one stall of 3,000 cycles. Then drop_stall, with its descriptors and COMMIT written before its frame and dl_tready held low from the cycle after the FCH packet's last beat. After OVERRUN, STATUS must show ARMED without DRAINING within 6,000 cycles while dl_tready is still low and the DL-MAP packet still waits at the port. When dl_tready returns, that packet ends with dl_tuser. Then drop_stall twice more, with its descriptors written before its frame without COMMIT and dl_tready held low from ul_strobe on, so that the header's first beats wait at the port when the frame is dropped: once by the OVERRUN that follows, once by REARM written 1,000 cycles after dl_tvalid rises. Each time STATUS must show ARMED without DRAINING within 6,000 cycles of the drop while the header still waits, and when dl_tready returns the header must leave whole and nothing more of the frame may follow within 3,000 cycles. Then pair_boundary, with its descriptors and COMMIT written before its frame and dl_tready held low from the end of its first burst packet, so that the second burst packet waits at the port when the frame ends. ARMED must return within 6,000 cycles of the end. Then drop_stall, with its descriptors written before its frame without COMMIT, whose header waits behind that packet. It is dropped by the OVERRUN that follows and, in a second play of both cases, by REARM 10,000 cycles after its ul_strobe. Each time STATUS must show ARMED without DRAINING within 6,000 cycles of the drop while dl_tready is still low. When dl_tready returns, the burst packet must leave whole, then the header with drop_stall's own frame number, CELL and TIMING, and nothing more within 3,000 cycles. Last, drop_stall is dropped by OVERRUN while its own header waits at the port, and drop_stall is played again behind it. The second frame must be dropped with OVERRUN within 100 cycles of its search's end, with stat_cell_valid low and FRAMES and CELL unchanged, and ARMED must return within 6,000 cycles while dl_tready is still low. When dl_tready returns, only the first frame's header may leave.
      - S5
 
 The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_strobe is asserted 3 cycles after the closing sample leaves the decimator, the closing sample is 68 samples after n_peak and 579 samples after the preamble's first useful sample, and the ring shows each sample 4 cycles after the decimator. The lead of symbol m therefore reaches c at about ul_strobe + 2 + (c + 576 m - 579) samples, at 4 x 2 x 22.3230 / 13.3333 = 13.394 cycles a sample. In the backpressure run the flag rises 3 cycles after this estimate, which places the estimate within about one cycle.

@@ -1900,6 +1900,11 @@ module jaipur_rx_tb;
     // dl_tready low from ul_strobe on, so that the header waits at the port when the frame is dropped
     drop_behind_header(1'b0);
     drop_behind_header(1'b1);
+
+    // frames found while the port still holds a packet or a header of the frame before
+    drop_behind_packet(1'b0);
+    drop_behind_packet(1'b1);
+    search_behind_header();
   endtask
 
   // A frame dropped while its header waits at the port, by the ring's overrun or by REARM 1,000 cycles
@@ -1982,7 +1987,7 @@ module jaipur_rx_tb;
   // written ahead without COMMIT, dropped by the ring's overrun or by REARM 10,000 cycles after its
   // ul_strobe: detection starts again while dl_tready is still low, and when it returns the burst packet
   // leaves whole, then the dropped frame's header and nothing else of that frame.
-  task automatic drop_behind_packet(input bit first, input bit rearm);
+  task automatic drop_behind_packet(input bit rearm);
     logic [31:0] value;
     longint ended;
     longint strobed;
@@ -1997,7 +2002,7 @@ module jaipur_rx_tb;
     ready_percent = 100;
     stall_left = 0;
     firmware_mode = 1;
-    start_case("pair_boundary", first);
+    start_case("pair_boundary", 1'b0);
     earlier = frames.size() - 1;
     commit_ahead(earlier);
     step = "burst packet held at the port";
@@ -2181,13 +2186,6 @@ module jaipur_rx_tb;
     stop_playing();
   endtask
 
-  // frames found while the port still holds a packet or a header of the frame before
-  task automatic run_port_wait();
-    drop_behind_packet(1'b1, 1'b0);
-    drop_behind_packet(1'b0, 1'b1);
-    search_behind_header();
-  endtask
-
   initial begin
     void'($value$plusargs("test=%s", test_name));
     cfg_idle();
@@ -2213,7 +2211,6 @@ module jaipur_rx_tb;
       "reset_rx": run_reset_rx();
       "axi_collide": run_axi_collide();
       "backpressure": run_backpressure();
-      "port_wait": run_port_wait();
       "margin_phase": run_margin_phase();
       default: fail($sformatf("no run named %s", test_name));
     endcase

@@ -12,7 +12,7 @@ The block is a rectangle, and the chip may place it in any of the orientations t
 
 .. include:: integration/outline.rst
 
-The band between the die edge and the first cell row holds only pins, signal routes and the ends of the power straps. The chip therefore needs no placement halo for the block's own sake. Its own pin access does need room outside the edges, because every signal pin sits on the die edge and is reached from outside it (met3 on the west and east edges, met2 on the north and south edges). A halo of 10 um, the width of the block's own band, leaves the chip's router those tracks.
+The band between the die edge and the first cell row holds only pins, signal routes and the ends of the power straps. The chip therefore needs no placement halo for the block's own sake. Its own pin access does need room outside the edges, because every signal pin sits on the die edge and is reached from outside it (met3 on the west and east edges, met2 on the north and south edges). The block's own band is 5.06 um wide at the west and east edges and 5.44 um at the north and south edges, and a halo of 10 um leaves the chip's router those tracks.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -105,7 +105,7 @@ At the slow corner the rx_fclk tree reaches the capture flops about 2.2 ns after
 Floorplan
 ---------
 
-The core area follows from the cell area at the first synthesis, the tap and endcap area and the macro area, at a starting utilization of 46% and an aspect ratio of 2.2 to 1, long side west to east.
+The die follows from the cell area at the first synthesis, the tap and endcap area and the macro area, at a starting utilization of 46% and an aspect ratio of 2.2 to 1, long side west to east, with a band of 10 um round the core. It froze with the RTL at 3,845.14 x 1,759.84 um (6.767 mm2). The core now leaves a band of 5.06 um (11 sites) at the west and east edges and 5.44 um (2 rows) at the north and south edges, so it measures 3,835.02 x 1,748.96 um and keeps the starting utilization near 46% with the cells that later changes added.
 
 .. table:: Macros
 

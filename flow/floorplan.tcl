@@ -94,12 +94,16 @@ proc grid_below {y} {
     return [expr {floor(($y - $::grid_offset) / $::grid_pitch) * $::grid_pitch + $::grid_offset}]
 }
 
-# outline, macros and taps for a core area
-proc lay_out {core_area} {
-    set core_height [expr {round(sqrt($core_area / $::aspect) / $::row_height) * $::row_height}]
-    set core_width [expr {round($core_area / $core_height / $::site_width) * $::site_width}]
-    set margin_x [expr {22 * $::site_width}]
-    set margin [expr {4 * $::row_height}]
+# outline, macros and taps
+# the die is the frozen core with a band of 22 sites and 4 rows round it; the core fills it but for
+# a band of 11 sites and 2 rows
+proc lay_out {frozen_core_area} {
+    set frozen_height [expr {round(sqrt($frozen_core_area / $::aspect) / $::row_height) * $::row_height}]
+    set frozen_width [expr {round($frozen_core_area / $frozen_height / $::site_width) * $::site_width}]
+    set margin_x [expr {11 * $::site_width}]
+    set margin [expr {2 * $::row_height}]
+    set core_width [expr {$frozen_width + 22 * $::site_width}]
+    set core_height [expr {$frozen_height + 4 * $::row_height}]
     initialize_floorplan -site unithd \
         -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin}]] \
         -core_area [list $margin_x $margin [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
@@ -140,13 +144,16 @@ proc lay_out {core_area} {
     return $tap_area
 }
 
-# the outline froze with the RTL: the core that the formula gave at the first synthesis
-# (3,824.90 x 1,738.08 um), which later synthesis changes no longer move
+# the die froze with the RTL: the core that the formula gave at the first synthesis (3,824.90 x
+# 1,738.08 um) with its 10 um band, 3,845.14 x 1,759.84 um. The cells of later changes had taken
+# the start to 46.61%, and the 5 um band gives the core the 59,300 um2 that bring it back to 46.2%
 set frozen_core_area 6647982
 set tap_area [lay_out $frozen_core_area]
 set_routing_layers -signal met1-met4 -clock met3-met4
-puts [format "outline: cells %.0f um2, taps and endcaps %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    $cell_area $tap_area $macro_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $frozen_core_area}]]
+set core_box [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core_box dx]] * [ord::dbu_to_microns [$core_box dy]]}]
+puts [format "outline: core %.0f um2, cells %.0f um2, taps and endcaps %.0f um2, macros %.0f um2, utilization %.2f%%" \
+    $core_area $cell_area $tap_area $macro_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 # sample port pins
 # the seven lanes sit at the west edge middle with rx_fclk between them, at equal pitch, so that

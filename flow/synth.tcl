@@ -38,9 +38,8 @@ yosys opt -keepdc
 yosys memory -nomap -nordff -nowiden
 yosys opt_clean
 
-# parallel-prefix adders, since the default ripple carry misses the period by 12 ns in the fft.
-# sklansky has the depth of kogge-stone with about half its prefix cells, 7,300 um2 less in all
-yosys techmap -map +/techmap.v -map +/choices/sklansky.v
+# parallel-prefix adders, since the default ripple carry misses the period by 12 ns in the fft
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
 yosys opt -fast -full -keepdc
 yosys memory_map
 yosys opt -full -keepdc
@@ -78,10 +77,7 @@ yosys opt_clean
 set dont_use {*probe* *lpflow* *clkdly* *dlygate* *dlymetal* sky130_fd_sc_hd__*_0 *sdf* *edf* *dl?tp* *dl?tn* *dlclkp*}
 set abc_dont_use {}
 foreach pattern $dont_use { lappend abc_dont_use -dont_use $pattern }
-# abc neither buffers nor upsizes: placement repairs slew and timing on real wire loads, and the
-# outline leaves no room for gates sized on a load model. Pin permutation (-p) and -E 100 gave the
-# smallest mapping of those tried
-set abc_script {+strash;&get,-n;&st;&dch;&nf,-p,-E,100,{D};&put}
+set abc_script {+strash;&get,-n;&st;&dch;&nf,{D};&put;buffer,-p;upsize,{D};dnsize,{D}}
 yosys abc -D [expr {int($::env(CORE_PERIOD) * 1000)}] -liberty $cell_lib {*}$abc_dont_use -script $abc_script
 yosys opt_clean -purge
 

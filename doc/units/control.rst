@@ -148,14 +148,14 @@ cfg_regs registers every output. A preamble table write holds pre_wr_en with its
 Size and verification
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. table:: Cells after synthesis (yosys with read_slang, sky130_fd_sc_hd at ss, each module alone)
+.. table:: Cells after synthesis (flow/synth.tcl of bcb2fd6 with each module as the top, sky130_fd_sc_hd at ss)
 
    ==========  =====  ====================================================
    Unit        Cells  Main content
    ==========  =====  ====================================================
-   cfg_regs    1,915  16 descriptors in flops, read multiplexers
-   frame_ctrl  1,981  sequencers, counters, descriptor checks
-   stream_out  955    block queue, header words, word assembly, skid buffer
+   cfg_regs    2,310  16 descriptors in flops, read multiplexers
+   frame_ctrl  2,334  sequencers, counters, descriptor checks
+   stream_out  1,022  block queue, header words, word assembly, skid buffer
    ==========  =====  ====================================================
 
 The unit test (tests/unit/ctrl_tb.sv) runs the three units with behavioural stand-ins for the datapath units. It checks the AXI4-Lite slave in the first cycle after reset, with a read and a write of one register in the same cycle, with held-back responses and with SLVERR cases, and a table write that waits for a search. It runs frames with the DL-MAP's last row kept, checking every slot request, block and packet byte, the strobe's latency and the age at which the kept row is released, then a kept-row descriptor written after its deadline, a long dl_tready stall that overruns the ring, a REARM while the first 16-QAM block after a QPSK burst waits for the deinterleaver, a stall from the end of the header so that the drop meets the FCH packet's close at the port, core_rst_n and cfg_rst_n each alone in mid-frame with accesses right after, a frame ended early by COMMIT, a failed FCH, a late cell search and a row of fifteen one-slot 16-QAM bursts. The stand-in of the deinterleaver and decoder takes blocks into eight pages as the deinterleaver's ring does and fails any slot request whose modulation differs from its block's. The test fails if frame_ctrl ever has more than eight blocks in it, or fewer than eight at most in the row of one-slot bursts, and after each drop under a stall detection must start again while dl_tready is still low. It runs under Verilator (``--binary --timing``). The stand-ins follow the other units' port behaviour but not their timing, so this test does not check the cycle figures above.

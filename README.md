@@ -82,7 +82,7 @@ Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/
 
     make ci
 
-It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of cdbf239 (the tree of ee2c378 with documents) with an empty HOME (env -i) returned 0 after 1,378 s: the floorplan check and its faults, check-chan-est at both seeds and the early sign-off passed, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (bench 18 of 18, mutants 27 of 30 and 20 of 20, coverage 98.57% and 97.73%; lock is not applicable in a clone that has no locked copy beside it), the phase check failed 3 of 48 plays, exactly those that signoff/pending names, and the rule's bad inputs all failed as they must.
+It takes the design through synthesis, global placement and scan stitching, holds the stitched database to the floorplan and scan targets (scripts/check_floorplan.py, and its failure on tests/cases/floorplan_faults.py), runs the channel estimation unit's testbench against its model (make check-chan-est), runs `signoff run signoff/jaipur_rx.toml --early` on it, then `signoff run signoff/jaipur_rx.toml --only lock,design,bench,mutants,coverage`, then `make check-margin-phases`, which plays every margin case at the four decimator phases on the RTL, and last `make check-margin-phases-fails`, which runs that rule on its bad inputs. The phase check counts as open only when its failing plays are exactly those that the margin-phases row of signoff/pending names, and it fails on a failed build, a missing tool or case file, and a play without a verdict. .ci/run sets the tool paths and calls it. `.ci/run` on a clean clone of 192092f (the RTL, bench and flow of this layout) with an empty HOME (env -i), pinned to six cores while a flow run used eight others, returned 0 after 1,634 s: the floorplan check and its faults, check-chan-est at both seeds and the early sign-off passed, sign-off's part ended SIGNOFF PARTIAL with every check it runs passed (bench 18 of 18, mutants 27 of 30 and 20 of 20, coverage 98.57% and 97.73%; lock is not applicable in a clone that has no locked copy beside it), the phase check failed 3 of 48 plays, exactly those that signoff/pending names, and the rule's bad inputs all failed as they must.
 
 ## Other targets
 

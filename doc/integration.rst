@@ -3,7 +3,7 @@ Integration notes
 
 jaipur_rx is placed in the chip as one hard block with nine SRAM macros inside it. Samples from the transceiver's pad-ring segment enter at the west edge, the MAC subsystem connects at the east edge, and the chip interconnect reaches the AXI4-Lite slave, the clocks and the resets at the north edge. The scan ports are on the south edge. What is seen at the ports is specified in the interface manual, and the block itself in the specification.
 
-Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables in this revision come from the final database of the make signoff of commit ee2c378 (runs/make-signoff-ee2c378.rst), written by the make handoff of that run's check-views. Release 1.2 (commit f31fbcd) and releases 1.0 and 1.1 (commits 81a7314 and 0c67a15, tagged) shipped with tables of their own, which those commits hold.
+Every figure below names the database that gave it. The tables under doc/integration/ are written by scripts/integration_tables.py from the final database and from the hand-off views that ``make handoff`` builds from it, and they are refreshed by copying the generator's output over them (see Rebuilding the views). The tables in this revision come from the final database of the make signoff of commit bb314a1 (runs/make-signoff-bb314a1.rst), written by the make handoff of that run's check-views. Release 1.2 (commit f31fbcd) and releases 1.0 and 1.1 (commits 81a7314 and 0c67a15, tagged) shipped with tables of their own, which those commits hold.
 
 Outline and placement
 ---------------------
@@ -33,7 +33,7 @@ VPWR and VGND are carried by vertical met4 straps and horizontal met5 straps ove
 
 .. include:: integration/straps.rst
 
-The static drop inside the block is 0.53% of the supply on VPWR (9.60 mV) and 0.54% on VGND (9.67 mV), with the supply applied at the strap ends, the workload's power of 137.8 mW at tt and 6 mW for each SRAM, on the database of ee2c378. These are estimates, because the SRAMs have no power view. Against the 3% budget for each rail, the chip grid, the package and the pads may therefore drop 2.46% (44.3 mV of 1.80 V) on each rail up to the strap ends.
+The static drop inside the block is 0.54% of the supply on VPWR (9.64 mV) and 0.54% on VGND (9.73 mV), with the supply applied at the strap ends, the workload's power of 137.0 mW at tt and 6 mW for each SRAM, on the database of bb314a1. These are estimates, because the SRAMs have no power view. Against the 3% budget for each rail, the chip grid, the package and the pads may therefore drop 2.46% (44.3 mV of 1.80 V) on each rail up to the strap ends.
 
 Clocks
 ------
@@ -47,18 +47,18 @@ Clocks
      - Requirement
    * - core_clk
      - 13.3333 ns
-     - From the chip clock generator. The block's own tree reaches the registers 3.17 ns after the pin on average at ss (table below) and 3.46 ns at the latest (runs/make-signoff-ee2c378.rst), so the chip tree that clocks the block's neighbours on core_clk is balanced to the block's mean arrival, not to its pin.
+     - From the chip clock generator. The block's own tree reaches the registers 3.07 ns after the pin on average at ss (table below) and 3.39 ns at the latest (runs/make-signoff-bb314a1.rst), so the chip tree that clocks the block's neighbours on core_clk is balanced to the block's mean arrival, not to its pin.
    * - cfg_clk
      - 26.6666 ns
      - core_clk divided by two ahead of the block, from the same source, with its rising edges on rising edges of core_clk. Paths between the two clocks are timed in both directions, so the skew between the two pins must stay within the window below.
    * - rx_fclk
      - 22.3214 ns
-     - Forwarded by the transceiver with the sample lanes, asynchronous to the other clocks, with 45% to 55% duty. Data must be valid from 2.0 ns before to 2.0 ns after each edge at the block pins, so the chip routes rx_fclk and the seven lanes from the pad ring as one matched group. Inside the block the worst lane keeps 0.178 ns of setup and 0.641 ns of hold, both at ss, with that window (runs/capture-report.rst).
+     - Forwarded by the transceiver with the sample lanes, asynchronous to the other clocks, with 45% to 55% duty. Data must be valid from 2.0 ns before to 2.0 ns after each edge at the block pins, so the chip routes rx_fclk and the seven lanes from the pad ring as one matched group. Inside the block the worst lane keeps 0.167 ns of setup and 0.654 ns of hold, both at ss, with that window (runs/capture-report.rst).
    * - scan_clk
      - 40 ns
      - From a test pad, used only in shift mode, where it drives all three trees. The tester drives and strobes every pin within 16 ns of the scan_clk edge as the block's registers see it.
 
-The window for cfg_clk against core_clk follows from the worst paths between the two clocks. If cfg_clk arrives at its pin later than core_clk, the paths from core_clk to cfg_clk lose hold and the paths from cfg_clk to core_clk lose setup, and the reverse holds if it arrives earlier. The uncertainties of the constraints (0.05 ns of hold, 0.40 and 0.80 ns of setup) are already inside these slacks. Hold at ff binds, so the chip must bring the two clocks to the pins within about 0.1 ns of each other (0.189 ns late or 0.115 ns early for cfg_clk on the database of ee2c378), which is tighter than the 0.3 ns that the block allows between the two trees inside it.
+The window for cfg_clk against core_clk follows from the worst paths between the two clocks. If cfg_clk arrives at its pin later than core_clk, the paths from core_clk to cfg_clk lose hold and the paths from cfg_clk to core_clk lose setup, and the reverse holds if it arrives earlier. The uncertainties of the constraints (0.05 ns of hold, 0.40 and 0.80 ns of setup) are already inside these slacks. Hold at ff binds, so the chip must bring the two clocks to the pins within about 0.1 ns of each other (0.190 ns late or 0.126 ns early for cfg_clk on the database of bb314a1), which is tighter than the 0.3 ns that the block allows between the two trees inside it.
 
 .. include:: integration/crossing.rst
 
@@ -208,7 +208,7 @@ Views
 
 The SRAMs have only a typical timing view, so every figure that rests on them is an estimate: the SRAM paths inside the block, the clock tree latencies in the models (through the macros' clock pin load) and any port arc that starts or ends at a macro. On the database of 11b4638 no port arc did; that was not checked again on later databases. Each Liberty file says so in its comment.
 
-The constraints are those of the sign-off with two changes. The mean clock arrival that the sign-off measures on the database is written in as numbers, the register's late arrival into every maximum delay and its early arrival into every minimum delay, as the timer uses them, and every clock is propagated. Because the arrival differs between corners, each corner has a file of its own. Each file is checked against the sign-off constraints on the final database (flow/handoff_sdc_check.tcl), and every port's setup and hold slack must agree within 2 ps. The timer applies a reference register's arrival within 0.5 ps of the worst arrival path that the writer reads at that pin in every mode and corner on the layout of ee2c378, and up to 1.2 ps away on earlier layouts (scan_clk at tt on that of dfd55e9).
+The constraints are those of the sign-off with two changes. The mean clock arrival that the sign-off measures on the database is written in as numbers, the register's late arrival into every maximum delay and its early arrival into every minimum delay, as the timer uses them, and every clock is propagated. Because the arrival differs between corners, each corner has a file of its own. Each file is checked against the sign-off constraints on the final database (flow/handoff_sdc_check.tcl), and every port's setup and hold slack must agree within 2 ps. The timer applies a reference register's arrival within 0.7 ps of the worst arrival path that the writer reads at that pin in every mode and corner on the layout of bb314a1, and up to 1.2 ps away on earlier layouts (scan_clk at tt on that of dfd55e9).
 
 Each timing model is written by write_timing_model in an OpenROAD session that holds one corner alone, from the constraints of that corner without their driving cells, since the model would otherwise count the driver of the clock port into every arc. The model is then placed alone at a top level under the same constraints (flow/model_check.tcl). write_timing_model leaves the spread between the early and late arrival of the capturing clock out of the input constraints, and the reset ports' maximum delays, which ignore the clock latency, are not in the model at all. Each input's setup and hold constraints are therefore raised by what its slack through the model exceeded the block's own, and the model is checked again. The outputs are left as written, and their remaining optimism is in the last two columns. write_timing_model also lists VPWR and VGND as plain input pins, which become pg_pins with a voltage map.
 
@@ -219,7 +219,7 @@ Rebuilding the views
 
 The views are built from a final database and checked with::
 
-    make check-views RUN="commit ee2c378, make final" THREADS=2
+    make check-views RUN="commit bb314a1, make final" THREADS=2
 
 RUN names the run that built the database in every file's note, and defaults to the current commit. check-views runs ``make handoff`` first, which takes about 12 minutes with one thread and depends on ``make final`` as the other targets do, so the flow runs first if its stamps have changed. The check holds the LEF pins, the Liberty pins and both netlists' ports to one set with the same directions, reads every Liberty file with OpenSTA, and holds the LEF size and the GDS outline to the die (scripts/check_views.py). The tables of this manual are refreshed with::
 
@@ -228,4 +228,4 @@ RUN names the run that built the database in every file's note, and defaults to 
 Known misses
 ------------
 
-The block is not signed off. The make signoff of ee2c378, whose final database these notes describe, ended SIGNOFF PASS, and two project checks do not pass: the starting utilization, 46.61% of the core against 46% within 0.5 points, and the phase check, in which 3 of the 48 plays of the margin cases at the four decimator phases on the RTL fail, exactly the plays that signoff/pending names. The README's status and Open tables carry both, and the Open table the others (long echoes with the line estimate, and the ECO's shift hold repair on crossing paths, which leaves no miss on this database). They concern the outline plan, the decoded bytes or the flow, not the views. No release run has been made of this database. Inside the block the core_clk skew is 0.384 ns and its insertion delay 3.461 ns at ss, every clock pin meets the 150 ps slew limit at tt (134.35 ps at worst), and the sample port's worst setup is 0.178 ns at ss (runs/make-signoff-ee2c378.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.
+The block is not signed off. The make signoff of bb314a1, whose final database these notes describe, ended SIGNOFF PASS, and every project check passed but the phase check, in which 3 of the 48 plays of the margin cases at the four decimator phases on the RTL fail, exactly the plays that signoff/pending names. The README's status and Open tables carry it, and the Open table the others (long echoes with the line estimate, and the ECO's shift hold repair on crossing paths, which leaves no miss on this database). They concern the decoded bytes or the flow, not the views. No release run has been made of this database. Inside the block the core_clk skew is 0.408 ns and its insertion delay 3.388 ns at ss, every clock pin meets the 150 ps slew limit at tt (129.05 ps at worst), and the sample port's worst setup is 0.167 ns at ss (runs/make-signoff-bb314a1.rst). Every setup and hold slack at the ports is positive in both modes at ss, tt and ff. The views add two limits of their own, the SRAM estimates and the output optimism of the models, both tabled above.

@@ -238,7 +238,7 @@ The cycle at which a symbol's lead reaches a count is found from ul_strobe. ul_s
 Results
 -------
 
-The table gives the bench run of sign-off in the make signoff of ee2c378 (runs/make-signoff-ee2c378.rst), built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run, with twelve runs and other sign-off checks at a time, and depend on the machine's load.
+The table gives the bench run of sign-off in the make signoff of bb314a1 (runs/make-signoff-bb314a1.rst), built as sign-off builds it, with the kit's SRAM models. Times are Verilator's CPU time of each run, with twelve runs and other sign-off checks at a time, and depend on the machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -250,55 +250,55 @@ The table gives the bench run of sign-off in the make signoff of ee2c378 (runs/m
    * - test=workload
      - pass, search_cycles 5,357
      - 4
-     - 5.3
+     - 6.6
    * - test=offsets
      - pass, search abandoned 368 samples after the preamble's prefix began, REARM 136 samples into offset_p2's preamble with nothing from that preamble
      - 3
-     - 4.0
+     - 4.8
    * - test=low_snr
      - pass, no detection on the pulse pairs or the noise floor, REARM 132 samples into restart_tail's first preamble with nothing from that preamble and its second frame decoded
      - 4
-     - 6.1
+     - 7.4
    * - test=qam16_row
      - pass, row_slots decoded with ERROR 0, qam16_fade and qam16_notch decoded
      - 5
-     - 7.1
+     - 8.6
    * - test=qpsk_row
      - pass
      - 2
-     - 3.8
+     - 4.4
    * - test=dlmap_row_deadline
      - pass, descriptor taken 4 cycles before the deadline, dlmap_kept's DL-MAP packet 512 cycles before its deadline, kept_slots released at its deadline and decoded with ERROR 0
      - 3
-     - 3.8
+     - 4.1
    * - test=dlmap_row_late
      - pass, descriptor taken 4 cycles after the deadline, qam16_margin_c to qam16_margin_i decoded
      - 7
-     - 9.5
+     - 10.9
    * - test=reset_core
      - pass, one-cycle core reset at cycle 190,022, tone_preamble found as preamble 38 at offset -2
      - 3
-     - 4.7
+     - 5.6
    * - test=reset_cfg
      - pass
      - 2
-     - 2.1
+     - 2.4
    * - test=reset_rx
      - pass, ERROR cleared 33 cycles after the release
      - 1
-     - 2.0
+     - 2.3
    * - test=axi_collide
      - pass, table write answered 5,295 cycles after it was offered, ARMED read 5,280 cycles and drop_block's DESC(0) packet ended 5,383 cycles after REARM
      - 2
-     - 3.4
+     - 4.1
    * - test=backpressure
-     - pass, OVERRUN 8,459 cycles into the stall, 1 cycle before the estimated cycle, drop_stall ARMED 5,269 cycles after its OVERRUN; with the header waiting at the port, ARMED 19 cycles after the OVERRUN and 426 cycles after the REARM
-     - 4
-     - 5.6
+     - pass, OVERRUN 8,459 cycles into the stall, 1 cycle before the estimated cycle, drop_stall ARMED 5,269 cycles after its OVERRUN; with the header waiting at the port, ARMED 19 cycles after the OVERRUN and 426 cycles after the REARM; behind pair_boundary's waiting packet, ARMED 19 cycles after the OVERRUN and 12 after the REARM; the search behind a waiting header dropped with OVERRUN 8,543 cycles after ul_strobe, at the search's end, and ARMED 1,429 cycles later
+     - 8
+     - 13.0
    * - all runs
      -
      -
-     - 57.4
+     - 74.1
 
 Simulated times are those at which Verilator reported $finish, in whole milliseconds.
 

@@ -1,7 +1,7 @@
 Sample port capture
 ===================
 
-Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit ee2c378, make final, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
+Written by scripts/capture_report.tcl (make capture-doc) from final.odb of commit bb314a1, make final, with the flow's extracted parasitics at each corner. For each lane and edge of the sample port it gives the setup and hold slack of the capture flop, the data arrival minus the rx_fclk arrival at that flop, and the rx_fclk insertion delay. The SRAMs play no part in these paths.
 
 Corner ss
 ---------
@@ -20,102 +20,102 @@ Parasitics final_ss.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.212
-     - 1.086
-     - -0.682
-     - -1.086
-     - 1.842
+     - 0.221
+     - 1.078
+     - -0.686
+     - -1.090
+     - 1.831
    * - rx_data[0]
      - fall
-     - 1.482
-     - 0.694
-     - -0.872
-     - -1.294
-     - 2.050
+     - 1.506
+     - 0.670
+     - -0.888
+     - -1.312
+     - 2.053
    * - rx_data[1]
      - rise
-     - 0.230
-     - 1.069
-     - -0.694
-     - -1.097
-     - 1.839
+     - 0.208
+     - 1.091
+     - -0.677
+     - -1.080
+     - 1.828
    * - rx_data[1]
      - fall
-     - 1.504
-     - 0.675
-     - -0.886
-     - -1.308
-     - 2.050
+     - 1.492
+     - 0.685
+     - -0.878
+     - -1.301
+     - 2.049
    * - rx_data[2]
      - rise
-     - 0.227
-     - 1.072
-     - -0.691
-     - -1.095
-     - 1.835
-   * - rx_data[2]
-     - fall
-     - 1.514
-     - 0.663
-     - -0.895
-     - -1.318
-     - 2.058
-   * - rx_data[3]
-     - rise
-     - 0.297
-     - 1.004
-     - -0.744
-     - -1.152
-     - 1.875
-   * - rx_data[3]
-     - fall
-     - 1.536
-     - 0.641
-     - -0.912
-     - -1.336
-     - 2.058
-   * - rx_data[4]
-     - rise
-     - 0.217
-     - 1.081
-     - -0.684
-     - -1.087
-     - 1.837
-   * - rx_data[4]
-     - fall
-     - 1.501
-     - 0.675
-     - -0.885
-     - -1.308
-     - 2.058
-   * - rx_data[5]
-     - rise
-     - 0.178
-     - 1.124
-     - -0.646
-     - -1.045
+     - 0.219
+     - 1.080
+     - -0.686
+     - -1.090
      - 1.836
+   * - rx_data[2]
+     - fall
+     - 1.499
+     - 0.677
+     - -0.884
+     - -1.307
+     - 2.053
+   * - rx_data[3]
+     - rise
+     - 0.292
+     - 1.009
+     - -0.740
+     - -1.148
+     - 1.876
+   * - rx_data[3]
+     - fall
+     - 1.523
+     - 0.654
+     - -0.902
+     - -1.325
+     - 2.053
+   * - rx_data[4]
+     - rise
+     - 0.211
+     - 1.088
+     - -0.678
+     - -1.082
+     - 1.833
+   * - rx_data[4]
+     - fall
+     - 1.435
+     - 0.752
+     - -0.825
+     - -1.242
+     - 1.994
+   * - rx_data[5]
+     - rise
+     - 0.167
+     - 1.138
+     - -0.634
+     - -1.032
+     - 1.825
    * - rx_data[5]
      - fall
-     - 1.401
-     - 0.789
-     - -0.791
-     - -1.205
-     - 1.995
+     - 1.397
+     - 0.795
+     - -0.786
+     - -1.198
+     - 1.991
    * - rx_frame
      - rise
-     - 0.216
-     - 1.083
-     - -0.684
-     - -1.088
-     - 1.842
+     - 0.265
+     - 1.036
+     - -0.719
+     - -1.126
+     - 1.870
    * - rx_frame
      - fall
-     - 1.493
-     - 0.683
-     - -0.880
-     - -1.303
-     - 2.057
+     - 1.498
+     - 0.680
+     - -0.882
+     - -1.304
+     - 2.048
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,19 @@ Parasitics final_ss.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.178 ns
+     - 0.167 ns
      - pass
    * - Worst hold slack
      - positive
-     - 0.641 ns
+     - 0.654 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.131 ns (fall edge hold paths, from rx_data[3] to rx_data[5])
+     - 0.127 ns (fall edge hold paths, from rx_data[3] to rx_data[5])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 2.058 ns
+     - 2.053 ns
      - pass
 
 Corner ff
@@ -158,102 +158,102 @@ Parasitics final_ff.spef, database final.odb.
      - rx_fclk insertion (ns)
    * - rx_data[0]
      - rise
-     - 0.323
+     - 0.327
+     - 1.590
+     - -0.292
+     - -0.413
+     - 0.671
+   * - rx_data[0]
+     - fall
+     - 1.530
+     - 1.438
+     - -0.367
+     - -0.498
+     - 0.755
+   * - rx_data[1]
+     - rise
+     - 0.324
      - 1.594
      - -0.289
      - -0.410
-     - 0.674
-   * - rx_data[0]
-     - fall
-     - 1.521
-     - 1.447
-     - -0.360
-     - -0.490
-     - 0.754
+     - 0.670
    * - rx_data[1]
-     - rise
-     - 0.329
-     - 1.587
-     - -0.293
-     - -0.416
-     - 0.673
-   * - rx_data[1]
-     - fall
-     - 1.528
-     - 1.441
-     - -0.365
-     - -0.496
-     - 0.753
-   * - rx_data[2]
-     - rise
-     - 0.329
-     - 1.588
-     - -0.292
-     - -0.415
-     - 0.672
-   * - rx_data[2]
-     - fall
-     - 1.533
-     - 1.435
-     - -0.369
-     - -0.500
-     - 0.757
-   * - rx_data[3]
-     - rise
-     - 0.356
-     - 1.559
-     - -0.318
-     - -0.444
-     - 0.694
-   * - rx_data[3]
-     - fall
-     - 1.540
-     - 1.428
-     - -0.375
-     - -0.507
-     - 0.757
-   * - rx_data[4]
-     - rise
-     - 0.326
-     - 1.591
-     - -0.290
-     - -0.412
-     - 0.672
-   * - rx_data[4]
-     - fall
-     - 1.529
-     - 1.439
-     - -0.366
-     - -0.497
-     - 0.757
-   * - rx_data[5]
-     - rise
-     - 0.314
-     - 1.605
-     - -0.279
-     - -0.398
-     - 0.672
-   * - rx_data[5]
-     - fall
-     - 1.488
-     - 1.486
-     - -0.330
-     - -0.455
-     - 0.728
-   * - rx_frame
-     - rise
-     - 0.324
-     - 1.592
-     - -0.290
-     - -0.411
-     - 0.674
-   * - rx_frame
      - fall
      - 1.526
      - 1.442
      - -0.364
      - -0.494
-     - 0.757
+     - 0.754
+   * - rx_data[2]
+     - rise
+     - 0.326
+     - 1.591
+     - -0.291
+     - -0.413
+     - 0.672
+   * - rx_data[2]
+     - fall
+     - 1.528
+     - 1.440
+     - -0.365
+     - -0.496
+     - 0.755
+   * - rx_data[3]
+     - rise
+     - 0.355
+     - 1.561
+     - -0.318
+     - -0.443
+     - 0.695
+   * - rx_data[3]
+     - fall
+     - 1.536
+     - 1.432
+     - -0.371
+     - -0.503
+     - 0.755
+   * - rx_data[4]
+     - rise
+     - 0.324
+     - 1.593
+     - -0.289
+     - -0.410
+     - 0.671
+   * - rx_data[4]
+     - fall
+     - 1.498
+     - 1.473
+     - -0.340
+     - -0.468
+     - 0.729
+   * - rx_data[5]
+     - rise
+     - 0.312
+     - 1.609
+     - -0.277
+     - -0.394
+     - 0.668
+   * - rx_data[5]
+     - fall
+     - 1.487
+     - 1.488
+     - -0.329
+     - -0.453
+     - 0.728
+   * - rx_frame
+     - rise
+     - 0.347
+     - 1.570
+     - -0.311
+     - -0.434
+     - 0.693
+   * - rx_frame
+     - fall
+     - 1.527
+     - 1.441
+     - -0.364
+     - -0.495
+     - 0.754
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +264,18 @@ Parasitics final_ff.spef, database final.odb.
      - Result
    * - Worst setup slack
      - positive
-     - 0.314 ns
+     - 0.312 ns
      - pass
    * - Worst hold slack
      - positive
-     - 1.428 ns
+     - 1.432 ns
      - pass
    * - Spread of data minus clock
      - at most 0.4 ns
-     - 0.052 ns (fall edge hold paths, from rx_data[3] to rx_data[5])
+     - 0.049 ns (fall edge hold paths, from rx_data[3] to rx_data[5])
      - pass
    * - rx_fclk insertion
      - at most 3.0 ns
-     - 0.757 ns
+     - 0.755 ns
      - pass
 

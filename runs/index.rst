@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow or sign-off run that decided something. Its record is the file named in the first column. Slacks are at ss_100C_1v60 for setup and at the worst of ss and ff for hold, in ns; overflow is the global-route overflow; area is the standard-cell area in um2 without the macros.
 
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of ee2c378 (runs/make-signoff-ee2c378.rst), as sign-off wrote them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the make signoff of bb314a1 (runs/make-signoff-bb314a1.rst), as sign-off wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -568,3 +568,23 @@ runs/signoff.csv holds the figures that ``signoff run --record`` wrote in the ma
      - 0 (router), DRC and LVS pass
      - 51,597 at synthesis
      - 688,927 with the tree and repairs
+   * - make-signoff-bb314a1.rst
+     - 8549bca (sklansky adders, abc without buffering or upsizing) through the clock trees, stopped in global routing
+     - tree stage: setup short in the lag correlator after repair (maj3 ripple of 14 cells); synthesis taken back
+     - -0.868 (func, placement estimates after the tree)
+     - -65.2
+     -
+     -
+     -
+     - 48,421 at synthesis (yosys)
+     - 458,666 at synthesis
+   * - make-signoff-bb314a1.rst
+     - 192092f through make final in the same folder from synthesis on, then make signoff at bb314a1
+     - SIGNOFF PASS, 29 passed; every project check passes (starting utilization 46.21%), the phase check open (3 of 48)
+     - +0.259 (shift), +0.167 (func)
+     - 0
+     - +0.040 (shift, ff)
+     - 1 in one gcell
+     - 0 (router), DRC and LVS pass
+     - 51,573 at synthesis
+     - 686,744 with the tree and repairs

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
+.. written by scripts/integration_tables.py from final.odb of commit bb314a1, make final
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -42,19 +42,19 @@
      - core
    * - scan_in[5]
      - scan_out[5]
-     - 1261
-     - 1261
+     - 1260
+     - 1260
      - 1
      - cfg,core
    * - scan_in[6]
      - scan_out[6]
-     - 1260
-     - 1260
+     - 1261
+     - 1261
      - 0
      - core
    * - scan_in[7]
      - scan_out[7]
-     - 1260
-     - 1260
+     - 1261
+     - 1261
      - 1
      - cfg,core

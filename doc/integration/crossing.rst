@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
+.. written by scripts/integration_tables.py from final.odb of commit bb314a1, make final
 
 .. list-table:: Paths between core_clk and cfg_clk, worst slack (ns), and the skew at the pins that they absorb
    :header-rows: 1
@@ -10,17 +10,17 @@
      - cfg_clk late by at most
      - cfg_clk early by at most
    * - ss
-     - 4.113 / 0.557
-     - 4.299 / 0.617
-     - 0.557
-     - 0.617
+     - 4.202 / 0.593
+     - 2.977 / 0.633
+     - 0.593
+     - 0.633
    * - tt
-     - 5.464 / 0.299
-     - 8.623 / 0.249
-     - 0.299
-     - 0.249
+     - 5.481 / 0.331
+     - 7.950 / 0.254
+     - 0.331
+     - 0.254
    * - ff
-     - 6.046 / 0.189
-     - 10.378 / 0.115
-     - 0.189
-     - 0.115
+     - 6.046 / 0.190
+     - 9.923 / 0.126
+     - 0.190
+     - 0.126

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
+.. written by scripts/integration_tables.py from final.odb of commit bb314a1, make final
 
 .. list-table:: Pins on the west edge (8)
    :header-rows: 1

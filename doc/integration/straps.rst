@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from final.odb of commit ee2c378, make final
+.. written by scripts/integration_tables.py from final.odb of commit bb314a1, make final
 
 .. list-table:: Power straps at the die edge
    :header-rows: 1
@@ -15,32 +15,32 @@
    * - VPWR
      - met4
      - south and north
-     - 37.260
-     - 3809.720
-     - 140
+     - 32.200
+     - 3831.800
+     - 141
      - 27.14
      - 1.60
    * - VGND
      - met4
      - south and north
-     - 23.690
-     - 3823.290
+     - 18.630
+     - 3818.230
      - 141
      - 27.14
      - 1.60
    * - VPWR
      - met5
      - west and east
-     - 38.080
-     - 1724.480
-     - 63
+     - 32.640
+     - 1746.240
+     - 64
      - 27.20
      - 1.60
    * - VGND
      - met5
      - west and east
-     - 24.480
-     - 1738.080
+     - 19.040
+     - 1732.640
      - 64
      - 27.20
      - 1.60

@@ -4,9 +4,9 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 ![Routed jaipur_rx: nine SRAM macros in two rows, the datapath in the middle band](runs/jaipur_rx_final.png)
 
-The routed design of commit ee2c378, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
+The routed design of commit bb314a1, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off at this revision. Commit ee2c378 lays out the soft levels (runs/soft-levels.rst) on top of the receiver mends of dfd55e9 (runs/receiver-mends.rst): the 4-bit soft codes name eight levels in quarter steps, so that 16-QAM clusters 10 dB below the pair's mean keep nonzero inner values, the deinterleaver adds levels to combine repeated slots, and the Viterbi decoder costs the levels with 10-bit path metrics. Its make signoff (runs/make-signoff-ee2c378.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Of the project checks that make signoff then ran on the same database, the starting utilization fails (46.61% of the core against 46% within 0.5 points, see the Open table), which is why the design is not signed off, and every other project check passed, the phase check open exactly as pending; make signoff therefore returned non-zero (2 hours 3 minutes from the ECO). Two sign-offs of the same synthesis and routing failed before it: that of 748f71a on an antenna at an SRAM input after the ECO's reroute and on a slew behind a buffer that the ECO had placed across a macro from its loads, and that of fa55c47 on one slew of 0.754 ns at an a222oi_1, which has no larger size; flow/eco.tcl and eco/slew.tcl now mend each case. The phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
+jaipur_rx is not signed off at this revision: sign-off passes and every project check passes, but the phase check is open. Commit bb314a1 lays out the mend of a drop while a frame's header waits behind a packet of the frame before (824f1f3) on top of the soft levels of ee2c378 (runs/soft-levels.rst), in a core that now leaves a band of 5 um inside the frozen die, so that the starting utilization is 46.21% against 46.61% in ee2c378. Its make signoff (runs/make-signoff-bb314a1.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. The project checks that make signoff then ran on the same database all passed, the starting utilization among them, and the phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). make signoff ended without a failed target, 1 hour 37 minutes after it began. A first layout of the same RTL cut the cells at synthesis instead (8549bca) and lost 0.87 ns of setup in the lag correlator, so that run was stopped and its synthesis taken back. The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 
@@ -14,11 +14,11 @@ Which margin cases the random starts of sign-off's bench and gatesim move: the b
 
 ## Status
 
-Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/make-signoff-ee2c378.rst): sign-off's checks, named in the last column, and the project's checks, which make signoff ran after sign-off on the same database. make final built that database from an empty folder for 27897a5 (the same RTL, constraints and flow up to routing), and its ECO stage ran again for ee2c378. Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of releases 1.2, 1.1 and 1.0 are in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst.
+Every figure in the bb314a1 column comes from the make signoff of bb314a1 (runs/make-signoff-bb314a1.rst): sign-off's checks, named in the last column, and the project's checks, which make signoff ran after sign-off on the same database. make final built that database from synthesis on for 192092f (the same RTL, constraints and flow as bb314a1, whose later commits change documents only). Figures that rest on the SRAMs' typical-only timing and power views are estimates. The figures of releases 1.2, 1.1 and 1.0 are in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst.
 
-| Target | Specification | ee2c378 | Check |
+| Target | Specification | bb314a1 | Check |
 |---|---|---|---|
-| Cell count | about 40,000 (estimate), at most 80,000 | 51,597 at synthesis; 50,334 in the final netlist, buffers and ties aside | size |
+| Cell count | about 40,000 (estimate), at most 80,000 | 51,573 at synthesis; 50,306 in the final netlist, buffers and ties aside | size |
 | Cell search length | at most 5,408 cycles (7,162 less the worst timing close of 1,754) | 5,357 cycles | goals |
 | Bench runs | every run passes | 18 of 18 on the RTL | bench |
 | Bench on the netlists | every run passes from every start | 24 of 24, every run from seeds 1 to 3 and all ones on synth.v and on the final netlist | gatesim |
@@ -31,25 +31,25 @@ Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/
 | Frame strobe latency | constant, at most 12 core cycles | 3 cycles in 11 frames on the RTL, in 8 frames on synth.v and in 8 frames on the final netlist; with the SDF delays at ss and at ff, not measured | check-strobe |
 | Margin cases at the four decimator phases | every case decodes at every phase | 45 of 48 plays decode on the RTL; qam16_margin fails at phases 0 and 1, qam16_margin_b at phase 1 (open, runs/soft-levels.rst) | check-margin-phases |
 | No unknown control output after reset | none | none in 1,761 cycles on the RTL and on synth.v | check-reset |
-| Starting utilization | 46% within 0.5 points | 46.61% of the core, 0.11 points over (fail; 46.45% in dfd55e9, see the Open table) | check-utilization |
-| Routing | no router violation | 0 violations, no open or short, 2.88 m of wire | routing |
-| Setup, func, with 5% OCV | positive | +0.178 ns at ss, +0.304 ns at tt, +0.315 ns at ff (rx_data[5] into its rising-edge capture flop at each corner) | slack |
-| Hold, func | positive at ss, tt and ff | +0.383, +0.137, +0.048 ns (sign-off's slack items); removal +0.184, +0.111, +0.061 ns, from the sample FIFO's read release register into its read pointer and gap | slack |
-| Setup and hold, shift | positive | setup +0.156 ns at ss (rx_data[5] into its falling-edge capture flop); hold +0.333, +0.137, +0.048 ns (at ff inside u_soft_fifo) | slack |
-| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.606 ns at ss (u_pre1 addr0[0]) | electrical |
-| Clock pin slew at tt | 150 ps | 0 of 10,086 pins over, worst 134.35 ps | clocks |
-| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.148 ns, cfg_clk 0.198 ns, rx_fclk 0.139 ns, scan_clk 0.493 ns at ss | clocks |
+| Starting utilization | 46% within 0.5 points | 46.21% of the core at global placement (46.61% in ee2c378, before the 5 um band) | check-utilization |
+| Routing | no router violation | 0 violations, no open or short, 2.87 m of wire | routing |
+| Setup, func, with 5% OCV | positive | +0.167 ns at ss, +0.299 ns at tt, +0.312 ns at ff (rx_data[5] into its rising-edge capture flop at each corner) | slack |
+| Hold, func | positive at ss, tt and ff | +0.351, +0.167, +0.075 ns (sign-off's slack items, cfg_wdata[29] into its write register at each corner); removal +0.953, +0.507, +0.352 ns, from the sample FIFO's write release register into its write pointer | slack |
+| Setup and hold, shift | positive | setup +0.259 ns at ss (rx_data[5] into its falling-edge capture flop); hold +0.204, +0.090, +0.040 ns (cfg_rst_n into its synchronizer at ss and tt, cfg_wdata[29] at ff) | slack |
+| Data slew, capacitance, fanout | 0.75 ns slew | every pin within its limits at ss, tt and ff; worst slew 0.619 ns at ss (u_pre1 addr0[0]) | electrical |
+| Clock pin slew at tt | 150 ps | 0 of 10,087 pins over, worst 129.05 ps | clocks |
+| Port skew | 0.5 ns core_clk, 0.8 ns cfg_clk, 1.2 ns scan | core_clk 0.129 ns, cfg_clk 0.306 ns, rx_fclk 0.134 ns, scan_clk 0.398 ns at ss | clocks |
 | Antennas | none | none | antenna |
-| Power, workload run at tt | for the IR budget | 137.8 mW (estimate) | power |
-| Static IR drop | 3% per rail | 0.53% on VPWR, 0.54% on VGND (estimate) | ir |
-| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.384 ns and 3.461 ns at ss; 0.172 ns and 1.337 ns at ff | check-clocks |
-| cfg_clk against core_clk | within 0.3 ns | +0.070 ns at ss, -0.028 ns at ff | check-clocks |
-| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.178 ns, hold 0.641 ns, spread 0.131 ns, insertion 2.058 ns; ff: 0.314, 1.428, 0.052, 0.757 ns | check-capture |
+| Power, workload run at tt | for the IR budget | 137.0 mW (estimate) | power |
+| Static IR drop | 3% per rail | 0.54% on VPWR, 0.54% on VGND (estimate) | ir |
+| core_clk skew and insertion, every sink | 0.6 ns, 3.5 ns | 0.408 ns and 3.388 ns at ss; 0.166 ns and 1.313 ns at ff | check-clocks |
+| cfg_clk against core_clk | within 0.3 ns | -0.027 ns at ss, -0.019 ns at ff | check-clocks |
+| Capture lanes: slack, spread, rx_fclk insertion | slack positive, 0.4 ns, 3.0 ns | ss: setup 0.167 ns, hold 0.654 ns, spread 0.127 ns, insertion 2.053 ns; ff: 0.312, 1.432, 0.049, 0.755 ns | check-capture |
 | LVS | clean | 11 of 11 (SRAMs as the kit's black boxes) | lvs |
 | DRC | clean | 3 of 3 (the kit's KLayout deck; SRAMs as black boxes; density not checked) | drc |
 | Scan shift through every chain | every chain flushes | 8 chains of 1,269 bits each flush on the final netlist | check-scan-flush |
 | Die area | at most 6.77 mm2 | 6.767 mm2 | goals |
-| Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs; each mode's and corner's SDC gives sign-off's port slacks within 0.5 ps (tolerance 2 ps) | check-views |
+| Hand-off views | agree with each other | 194 ports and 2 power pins agree in the LEF, the six Liberty files and both netlists; OpenSTA reads every Liberty file; the LEF's size is the die's; the GDS holds both SRAMs; each mode's and corner's SDC gives sign-off's port slacks within 0.7 ps (tolerance 2 ps) | check-views |
 | Checks fail on bad inputs | every project check | each check's script fails on its bad input (the phase check's rule on the patched RTL, a failed build, a missing case folder and a play without a verdict), and on a missing file, an empty report and an unparsed row | check-fails |
 
 ## Closed
@@ -67,6 +67,8 @@ Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/
 - Eight receiver defects after release 1.2, each mended with a bench step that fails before the mend (runs/receiver-mends.rst): the drop's drain of a waiting block, under dl_tready low, and behind a header that waits at the port; the page ring for rows and kept rows of one-slot 16-QAM bursts; soft values independent of the carrier phase; rounded detector words; and the crossing rule with 16 measured samples below before a first crossing (none of 700,000 modelled late restarts fires, model/restart_probe.py). The make signoff of dfd55e9 laid them out.
 - Antenna and slew after the ECO's reroute, on the layout of the soft levels: an SRAM input that the reroute leaves over the antenna ratio is split at the macro edge and routed again, a net that the reroute keeps round a macro is loaded by its guides' span and its driver sized for slew, and a driver over 0.70 ns that has no larger size gets a buffer beside it (flow/eco.tcl, eco/slew.tcl; runs/make-signoff-ee2c378.rst, whose first two sign-offs failed on net2226 at u_pre0 din0[18], net5033 at 0.797 ns and _69427_ at 0.754 ns).
 - 16-QAM soft values of weak clusters: the 4-bit soft codes name eight levels in quarter steps (0, 1, 3, 5, 8, 13, 20 and 32), which the deinterleaver adds and the decoder costs with 10-bit path metrics. Without noise, inner values of clusters 10 dB below the pair's mean are 0 in 11% of cases against 53% with the uniform steps before, and on 4,000 new draws of the margin cases 1,075 frames fail against 1,278, no worse at any case and phase (runs/soft-levels.rst). qam16_notch, whose clusters lie 10 to 12 dB down, fails on the RTL before and decodes now.
+- A drop while a frame's header waits behind a packet of the frame before (824f1f3): stream_out takes the header's words as soon as frame_ctrl offers them and sends the header after that packet, detection starts again while dl_tready is low, and a frame whose cell search ends while a header still waits is dropped there with ERROR.OVERRUN and sends nothing. The last steps of test=backpressure fail with 7 errors on the RTL before the mend and pass on it.
+- The starting utilization, 46.21% of the core (46.61% in ee2c378): the die keeps the outline frozen with the RTL and the core leaves a band of 5 um inside it in place of 10 um (runs/make-signoff-bb314a1.rst, which also records an area cut at synthesis that lost 0.87 ns of setup and was taken back).
 - Shift hold at the sample port's lanes on routed wires: the capture flops sit at the far end of the rx_fclk tree, and with the tree stage's scan delay cell rx_data[0] missed shift hold at tt by 0.005 ns; eco/rx_scan_delay.tcl sets that cell to clkbuf_2 on the routed database (+0.071 ns at tt in dfd55e9). Data slew after the ECO's timing repairs: eco/slew.tcl sizes up any driver over 0.70 ns once they are done (runs/make-signoff-dfd55e9.rst).
 
 ## Open
@@ -74,7 +76,6 @@ Every figure in the ee2c378 column comes from the make signoff of ee2c378 (runs/
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
 | margin-phases: every margin case at the four decimator phases, on the RTL | 45 of 48 plays decode on the RTL of the soft levels (35 of 40 before them, 26 of 28 in release 1.2) | qam16_margin fails at phases 0 and 1 and qam16_margin_b at phase 1; each play is one noise draw at its case's edge, and with the soft levels the chain fails 1,075 of 4,000 new draws of the first five margin cases against 1,278 with the uniform steps before them, no worse at any case and phase (runs/soft-levels.rst), yet single draws cross the edge both ways | none planned for the plays |
-| check-utilization: starting utilization 46% within 0.5 points | 46.61% of the core at global placement on the layout of ee2c378 (46.45% in dfd55e9) | the soft levels add about 10,600 um2 of cells at the start (10-bit path metrics, the level coders and the combiners), and the outline is locked at 6.77 mm2 at most (6.767 mm2 now), so the core cannot grow with them | shrink the start by 0.11 points of the core (about 7,300 um2) or plan the outline again with the limits; not started |
 | The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n), nor in dfd55e9 (+0.040 ns at worst, on scan_in[3]) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 
@@ -106,7 +107,7 @@ The project's own checks cover what the sign-off command does not measure: scrip
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoffs of ee2c378, dfd55e9, 9ed4e4d, a298b01, f31fbcd and 78a7726, like releases 1.2, 1.1 and 1.0 and the make signoffs before them, were built with these versions:
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick's convert (for the picture only), with the sky130A kit and its sky130_sram_macros under `$PDK_ROOT`. The make signoffs of bb314a1, ee2c378, dfd55e9, 9ed4e4d, a298b01, f31fbcd and 78a7726, like releases 1.2, 1.1 and 1.0 and the make signoffs before them, were built with these versions:
 
 | Tool | Version |
 |---|---|

@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit bb314a1, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off at this revision: sign-off passes and every project check passes, but the phase check is open. Commit bb314a1 lays out the mend of a drop while a frame's header waits behind a packet of the frame before (824f1f3) on top of the soft levels of ee2c378 (runs/soft-levels.rst), in a core that now leaves a band of 5 um inside the frozen die, so that the starting utilization is 46.21% against 46.61% in ee2c378. Its make signoff (runs/make-signoff-bb314a1.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. The project checks that make signoff then ran on the same database all passed, the starting utilization among them, and the phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). make signoff ended without a failed target, 1 hour 37 minutes after it began. A first layout of the same RTL cut the cells at synthesis instead (8549bca) and lost 0.87 ns of setup in the lag correlator, so that run was stopped and its synthesis taken back. The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
+jaipur_rx is not signed off at this revision: sign-off passes and every other project check passes, but the phase check is open. Commit bb314a1 lays out the mend of a drop while a frame's header waits behind a packet of the frame before (824f1f3) on top of the soft levels of ee2c378 (runs/soft-levels.rst), in a core that now leaves a band of 5 um inside the frozen die, so that the starting utilization is 46.21% against 46.61% in ee2c378. Its make signoff (runs/make-signoff-bb314a1.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every other project check that make signoff then ran on the same database passed, the starting utilization among them, and the phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). make signoff ended without a failed target, 1 hour 37 minutes after it began. A first layout of the same RTL cut the cells at synthesis instead (8549bca) and lost 0.87 ns of setup in the lag correlator, so that run was stopped and its synthesis taken back. The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 
@@ -76,7 +76,7 @@ Every figure in the bb314a1 column comes from the make signoff of bb314a1 (runs/
 | Miss | Best figure | Cause | Work |
 |---|---|---|---|
 | margin-phases: every margin case at the four decimator phases, on the RTL | 45 of 48 plays decode on the RTL of the soft levels (35 of 40 before them, 26 of 28 in release 1.2) | qam16_margin fails at phases 0 and 1 and qam16_margin_b at phase 1; each play is one noise draw at its case's edge, and with the soft levels the chain fails 1,075 of 4,000 new draws of the first five margin cases against 1,278 with the uniform steps before them, no worse at any case and phase (runs/soft-levels.rst), yet single draws cross the edge both ways | none planned for the plays |
-| The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n), nor in dfd55e9 (+0.040 ns at worst, on scan_in[3]) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
+| The ECO's shift hold repair on crossing paths | no such miss in f31fbcd (the sample FIFO's words at least 0.135 ns in the routed listing) or 9ed4e4d (shift hold +0.038 ns at worst, on cfg_rst_n), nor in dfd55e9 (+0.040 ns at worst, on scan_in[3]) or bb314a1 (+0.040 ns at worst, on cfg_wdata[29]) | the ECO raises a shift hold endpoint's clock uncertainty in its functional session, where func.sdc times no hold from rx_fclk to core_clk, so in 78a7726 five FIFO words kept shift hold misses of up to 0.032 ns at ff (runs/make-signoff-78a7726.rst) | not built: a delay cell ahead of such a pin, as for a pin that func does not time at all |
 | Long echoes with the line estimate | no frame lost up to 2.86 us with an echo 3 dB down | a line cannot follow a notch inside a cluster: 16-QAM at 30 dB loses 14 of 96 frames at 3.57 us and 45 at 5.71 us, where the interpolation loses 0 and 6 (runs/line-estimate-review.rst, on the chain); the estimate is built for delay spreads up to about 3 us | a choice per cluster by the pilots' curvature removed the floor on a copy of the chain; not built |
 
 ## Test command

@@ -91,7 +91,7 @@ It takes the design through synthesis, global placement and scan stitching, hold
 |---|---|
 | make place, make report STAGE=place | placement with repair, and its timing report |
 | make cts, make hold, make grt, make route | the clock trees, hold repair on the shift constraints, global routing with antenna and timing repair, detailed routing with antenna repair on the routes |
-| make final | the ECO stage (every script in eco/, on the routed database), the final database with SPEF at ss and ff, and the GDS |
+| make final | the ECO stage (every script in eco/, on the routed database; each of them acted on the layout of bb314a1, so none has left the build), the final database with SPEF at ss and ff, and the GDS |
 | make picture STAGE=final | the layout picture above |
 | make signoff | `signoff run` on the final database, then the project's own checks, four at a time (CHECK_JOBS) |
 | make capture-doc | the per-lane capture report of the final database as a document (runs/capture-report.rst) |

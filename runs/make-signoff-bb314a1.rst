@@ -120,4 +120,4 @@ The core_clk skew at ss is 0.408 ns, from u_pre1's clk1 to u_viterbi.metric[58][
 
 The starting utilization is measured on global.odb: 535,039 um2 of cells and 84,684 um2 of taps and endcaps with the 2,479,581 um2 of macros fill 46.21% of the 6,707,297 um2 core. The outline kept its die of 6.767 mm2 against the limit of 6.77 mm2, and the integration notes give the new band (doc/integration.rst). Every script in eco/ acted on this layout (build/jaipur_rx/logs/eco.log), so none of them leaves the build.
 
-The phase check is open as before: 3 of 48 plays fail, the same three that signoff/pending names. The strobe latency with the hand-off SDF (make check-strobe-sdf) was not run on this layout, and no release run was made of it. make capture-doc and make picture STAGE=final then ran on the same build (runs/capture-report.rst and the README's picture).
+The phase check is open as before: 3 of 48 plays fail, the same three that signoff/pending names. The strobe latency with the hand-off SDF (``make -j2 check-strobe-sdf``, offset_0 at ss and ff) started on this build at 16:08, after make signoff, and had not ended at 17:20, 72 minutes into its two runs, when the work stopped, so it gave no result. No release run was made of this layout. make capture-doc and make picture STAGE=final then ran on the same build (runs/capture-report.rst and the README's picture).

@@ -6,7 +6,7 @@ jaipur-rx is the AeroMACS OFDMA downlink baseband receiver of an airport-surface
 
 The routed design of commit bb314a1, from its make signoff (make picture STAGE=final on that run's build folder), with the sample port on the west edge and the stream port on the east edge.
 
-jaipur_rx is not signed off at this revision: sign-off passes and every other project check passes, but the phase check is open. Commit bb314a1 lays out the mend of a drop while a frame's header waits behind a packet of the frame before (824f1f3) on top of the soft levels of ee2c378 (runs/soft-levels.rst), in a core that now leaves a band of 5 um inside the frozen die, so that the starting utilization is 46.21% against 46.61% in ee2c378. Its make signoff (runs/make-signoff-bb314a1.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every other project check that make signoff then ran on the same database passed, the starting utilization among them, and the phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). make signoff ended without a failed target, 1 hour 37 minutes after it began. A first layout of the same RTL cut the cells at synthesis instead (8549bca) and lost 0.87 ns of setup in the lag correlator, so that run was stopped and its synthesis taken back. The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout, and no release run or tag has been made of it.
+jaipur_rx is not signed off at this revision: sign-off passes and every other project check passes, but the phase check is open. Commit bb314a1 lays out the mend of a drop while a frame's header waits behind a packet of the frame before (824f1f3) on top of the soft levels of ee2c378 (runs/soft-levels.rst), in a core that now leaves a band of 5 um inside the frozen die, so that the starting utilization is 46.21% against 46.61% in ee2c378. Its make signoff (runs/make-signoff-bb314a1.rst) ended sign-off with SIGNOFF PASS and 29 checks passed, lock among them: slack in both modes at ss, tt and ff, gatesim from every start on synth.v and the final netlist, clock pin slew, port skew, electrical limits, antennas, routing, DRC, LVS, equivalence, the rtl check, power and IR drop, mutants and coverage. Every other project check that make signoff then ran on the same database passed, the starting utilization among them, and the phase check (make check-margin-phases) fails 3 of its 48 plays on the RTL, exactly those that signoff/pending lists (see the Open table). make signoff ended without a failed target, 1 hour 37 minutes after it began. A first layout of the same RTL cut the cells at synthesis instead (8549bca) and lost 0.87 ns of setup in the lag correlator, so that run was stopped and its synthesis taken back. The strobe latency with SDF delays (make check-strobe-sdf) has not been measured on this layout (a run started after make signoff had not ended 72 minutes in), and no release run or tag has been made of it.
 
 Release 1.2 (commit f31fbcd, runs/release-1.2.rst, not tagged) is the layout before the mends, release 1.1 (commit 0c67a15, tag v1.1, runs/release-1.1.rst) and release 1.0 (commit 81a7314, tag v1.0, runs/release-1.0.rst) the hand-offs before it. Against release 1.1, release 1.2 carries the line estimate of the cluster pilots (runs/margin-losses.rst, runs/line-estimate-review.rst) and a delay cell on the rx_fclk mux's scan input sized in the tree stage (runs/make-signoff-78a7726.rst, runs/make-signoff-f31fbcd.rst).
 
